@@ -1,0 +1,70 @@
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["core_clk", "axi_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["west_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["west_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["east_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["east_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["load_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[goal]]
+figure = "bench_macs_per_cycle"
+min = 12.8
