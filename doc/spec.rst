@@ -1,0 +1,828 @@
+.. ============================================================================
+.. spec.rst : outer-product engine cluster specification
+.. ============================================================================
+
+==========================================
+Outer-Product Engine Cluster Specification
+==========================================
+
+====================
+1  Design
+====================
+
+1.1  Function
+-------------
+
+The cluster computes batched small complex matrix products C = A x B, such as
+Gram matrices and channel-times-precoder products, for the MIMO detector of a
+baseband DSP. It is built in ASAP7 for a 1.0 GHz core clock. One hardened tile,
+``ope_tile``, is placed four times as two mirrored pairs on either side of a
+central spine. Each tile keeps its operands in four SEC-DED protected SRAM
+banks and accumulates 2x2 blocks of C in an array of four complex MACs. The
+spine takes batch descriptors over AXI4-Lite, splits the 256-bit operand load
+stream into one 64-bit port per tile, and merges the tile results onto a
+256-bit result stream. Two 257-bit links between the front end (west) and the
+vector core (east) pass through the cluster, each through one row of tiles, in
+exactly three cycles.
+
+Peak throughput is 16 complex MACs per cycle. An even mix of 4x4 and 8x8
+products must sustain at least 12.8.
+
+1.2  Levels and instances
+-------------------------
+
+The design has two sign-off levels, listed below.
+
+=============== ========================= ============================ ============== ======================
+Level           Kind                      Instances                    Planned cells  Macros
+=============== ========================= ============================ ============== ======================
+``ope_tile``    hardened partition        ``u_tile0`` to ``u_tile3``   28,000         4 x ``fakeram_256x64``
+``ope_cluster`` top, spine as flat logic  1                            14,000 own     4 x ``ope_tile``
+=============== ========================= ============================ ============== ======================
+
+Tile numbering is fixed by position, as the next table shows. Load lane t and
+result source t belong to ``u_tile<t>``.
+
+============ ============ =========== ========
+Instance     Position     Orientation Link
+============ ============ =========== ========
+``u_tile0``  lower west   R0          link 0
+``u_tile1``  lower east   MY          link 0
+``u_tile2``  upper west   R0          link 1
+``u_tile3``  upper east   MY          link 1
+============ ============ =========== ========
+
+1.3  Units
+----------
+
+The tile contains the following modules, one module per file in ``rtl/``.
+
+======================== ===================================================
+Module                   Function
+======================== ===================================================
+``ope_tile``             tile top, port registers, reset register
+``ope_link_stage``       one registered feedthrough direction
+``ope_cmd_queue``        eight product slots, shape, shift, bank pair, load state
+``ope_load_unit``        load addressing, encoder, injection, bank writes
+``ope_bank``             wrapper of one ``fakeram_256x64``
+``ope_bank_sched``       choice of one compute step per cycle, load arbitration
+``ope_operand_read``     bank select, two decoders, operand registers
+``ope_secded_enc``       (55,48) encoder
+``ope_secded_dec``       (55,48) decoder
+``ope_cmac``             one pipelined complex multiplier
+``ope_acc_rf``           16-entry accumulator file, four read and four write ports
+``ope_readout``          shift, rounding, saturation, result FIFO and port
+``ope_clock_gate``       wrapper of ``ICGx1_ASAP7_75t_R`` with test enable
+======================== ===================================================
+
+The spine is flat logic in ``ope_cluster`` and contains the following modules.
+
+======================== ===================================================
+Module                   Function
+======================== ===================================================
+``ope_cluster``          top, tile instances, link registers, reset registers
+``ope_axi_regs``         AXI4-Lite slave on ``axi_clk``, domain crossing
+``ope_desc_queue``       16-entry batch descriptor queue
+``ope_dispatch``         product commands, group word and block counts
+``ope_load_split``       input register, four lane FIFOs, stages to the upper tiles
+``ope_result_merge``     four tile FIFOs, fixed-order pairing, ``result_last``
+``ope_fifo``             generic synchronous FIFO, also used in the tile
+======================== ===================================================
+
+SRAMs and clock gates are reached only through their wrappers. The parameter
+``MAC_COUNT`` of ``ope_tile`` sets the MAC array width. Its default is 4 (2x2).
+The only other permitted value is 2, in which each compute step takes two
+cycles and the throughput figures below halve.
+
+====================
+2  Data formats
+====================
+
+2.1  Elements and words
+-----------------------
+
+A complex element has 12-bit two's complement I and Q, packed as {Q, I} with I
+in the low bits. Bank and load words are laid out as follows.
+
+=========== ============================== ====================================
+Bits        Bank word                      Load lane word
+=========== ============================== ====================================
+11:0        e0.I                           e0.I
+23:12       e0.Q                           e0.Q
+35:24       e1.I                           e1.I
+47:36       e1.Q                           e1.Q
+54:48       check bits c[6:0]              ignored
+63:55       written as 0, never read       ignored
+=========== ============================== ====================================
+
+Accumulators hold 28-bit two's complement I and Q. The complex product is (a +
+jb)(c + jd) = (ac - bd) + j(ad + bc), and C[i][j] is the exact sum over k of
+A[i][k] B[k][j]. Because the magnitude of every ac - bd is at most 2^23 and K
+is at most 8, no accumulator can overflow. A result element has 16-bit I and Q,
+packed {Q, I}.
+
+2.2  Products and load word order
+---------------------------------
+
+A product has M and N in {2, 4, 6, 8} and K from 1 to 8. A is M x K and B is
+K x N. Operands travel as words of two elements, as the next table defines.
+
+================ =========== ============== ==============
+Word             Index range e0             e1
+================ =========== ============== ==============
+column (bi, k)   bi < M/2    A[2bi][k]      A[2bi+1][k]
+row (k, bj)      bj < N/2    B[k][2bj]      B[k][2bj+1]
+================ =========== ============== ==============
+
+The load of one product sends every column word, with k outer and bi inner,
+and then every row word, with k outer and bj inner. A product therefore takes
+K(M+N)/2 words.
+
+2.3  Result blocks
+------------------
+
+The result of a product is sent as (M/2)(N/2) blocks of 2x2 elements, in
+row-major order (bi outer, bj inner). A 128-bit block (bi, bj) is
+{c11, c10, c01, c00} with c00 in bits 31:0, where cRC = C[2bi+r][2bj+c].
+
+2.4  Readout
+------------
+
+Each 28-bit component x of a finished block is shifted by the product's shift
+s (0 to 15), rounded half up and saturated:
+
+- for s = 0 the value is x,
+- for s > 0 the value is floor((x + 2^(s-1)) / 2^s), with ties toward plus
+  infinity,
+- the value is then saturated to the range -32768 to 32767.
+
+The following examples show the rounding of ties and negative values.
+
+========== ===== ========
+x          s     Result
+========== ===== ========
+5          1     3
+-5         1     -2
+-6         2     -1
+-7         2     -2
+2^26       4     32767
+-2^26      4     -32768
+========== ===== ========
+
+A later ECO on the routed tile changes ties to round half to even, with the
+outline, pins and budgets unchanged. This document describes the design before
+that ECO.
+
+====================
+3  Tile operation
+====================
+
+3.1  Product slots
+------------------
+
+A tile holds up to eight products. Products are numbered p in order of arrival,
+and product p uses slot s = p mod 8. ``cmd_ready`` is 1 while a slot is free,
+and a slot is freed when the last block of its product has left the accumulator
+file for readout. A command carries the shape and shift of one product in
+``cmd_data``, with the fields given in the Outer-Product Engine Cluster
+Interface.
+
+3.2  Bank mapping
+-----------------
+
+When a command is accepted the product is given a bank pair q, which is banks
+2q and 2q+1. Operand A is stored in bank 2q and operand B in bank 2q+1, each at
+word offset 32s. The addresses are as follows.
+
+============== ======== ==========================
+Word           Bank     Address
+============== ======== ==========================
+column (bi, k) 2q       32s + k(M/2) + bi
+row (k, bj)    2q + 1   32s + k(N/2) + bj
+============== ======== ==========================
+
+Either operand needs at most 32 words (K = 8, M/2 = 4), and eight slots
+of 32 words fill the 256-word bank exactly.
+
+The tile keeps a sum for each pair, which is the total of MNK/4 over the
+resident products of that pair. A product is resident from its acceptance until
+its last compute step has issued. A new product takes the pair with the smaller
+sum. On a tie it takes the pair that the previous product did not take, and
+the first product after reset takes pair 0.
+
+With the pair taken as p mod 2, this is the plain mapping by matrix index, in
+which A of product p is matrix 2p, B is matrix 2p+1, and matrix m lies in bank
+m mod 4. That mapping gives consecutive products disjoint pairs, so the next
+product loads while the current one computes. It fails when shapes alternate at
+every product of a tile. An alternating run of 4x4x4 and 8x8x8 products then
+puts every 8x8x8 product in one pair, whose 64 writes and 128 compute cycles
+cannot overlap because each compute step reads both banks of the pair. Two
+products then take 192 cycles and the cluster reaches 4 x (64 + 512) / 192 =
+12.0 MACs per cycle. The selection by resident compute steps sends the second
+8x8x8 product to the pair that is not busy, and keeps the matrix-index layout
+inside the pair.
+
+3.3  Scheduler
+--------------
+
+A product is ready when every one of its words has been written. A compute step
+is one k of one block (bi, bj). It reads one column word and one row word, from
+the two banks of the product's pair, in one cycle, and feeds the 2x2 array, in
+which MAC (r, c) multiplies column element r by row element c. Blocks of a
+product issue in row-major order, with k from 0 to K-1 inside each block.
+
+Each cycle a load write takes one bank and a compute step takes two. The
+scheduler picks the oldest ready product that has an issuable step. When the
+next load word's bank belongs to that product's pair, the scheduler issues a
+step of a younger ready product in the other pair instead, if one exists, and
+the load writes. Otherwise the step of the oldest product issues and the load
+waits. No aging rule lets a waiting load override a compute step. Any order
+that these rules allow gives the same results, because only the cycle in which
+a word is written or read changes.
+
+3.4  Accumulator file
+---------------------
+
+The accumulator file holds 16 entries of 28-bit I and Q, grouped as four block
+slots of four entries. MAC (r, c) of block slot b owns entry 4b + 2r + c, so
+each of the four read ports is a 4:1 selection. The file reads an entry, adds
+the product and writes the sum back in one cycle. The step with k = 0 writes
+the product without reading.
+
+Two block slots are reserved for the oldest product in the tile, which is the
+next to send results. This is enough for back-to-back blocks of that product.
+Younger products may hold at most the other two, and a younger block that
+finds no free slot waits. Without the reservation, younger products could take
+every slot while their blocks wait for in-order readout, and the oldest product
+could never finish.
+
+On the last k the block passes to readout, and results leave the tile in order
+of product arrival and row-major order of blocks.
+
+3.5  Pipeline
+-------------
+
+The compute pipeline issues one step per cycle through the following stages.
+
+======= ==================================================================
+Stage   Work
+======= ==================================================================
+S0      choose the product and (block, k) step, register the bank addresses
+S1      SRAM access (218 ps), bank select, raw words registered
+S2      SEC-DED correction into the operand registers
+S3      four complex multipliers, partial products compressed to carry-save form
+S4      final additions, 25-bit real and imaginary sums
+S5      accumulate, with read, add and write-back in one cycle
+S6      on the last k, block to readout and block slot freed
+======= ==================================================================
+
+The accumulate loop in S5 is architectural and takes no added stage. Stages S1
+to S4 only add latency and may be merged or split as placed timing
+requires. Correction stays out of S3, because a 12x12 multiply alone needs
+about 0.9 ns of the cycle at the slow corner.
+
+=============================
+4  Error protection
+=============================
+
+4.1  The (55,48) code
+---------------------
+
+Each bank word carries a (55,48) single-error-correcting, double-error-detecting
+code of the minimum odd-weight-column construction, from M. Y. Hsiao,
+"A class of optimal minimum odd-weight-column SEC-DED codes", IBM Journal of
+Research and Development 14(4), 1970, pp. 395-401, as cited in I. Oz and
+S. Arslan, "A Survey on Multithreading Alternatives for Soft Error Fault
+Tolerance", ACM Computing Surveys 52(2), 2019, section 2.2 (Soft Error
+Resilience), on information redundancy.
+
+Data bit i has a 7-bit column h_i. Columns 0 to 34 are the 35 vectors of weight
+3 in ascending numeric order, and columns 35 to 47 are the 13 smallest vectors
+of weight 5 in ascending order. The columns are listed below in hexadecimal.
+
+========== =============================================================
+Data bits  Columns h_i
+========== =============================================================
+0 to 9     07 0B 0D 0E 13 15 16 19 1A 1C
+10 to 19   23 25 26 29 2A 2C 31 32 34 38
+20 to 29   43 45 46 49 4A 4C 51 52 54 58
+30 to 34   61 62 64 68 70
+35 to 41   1F 2F 37 3B 3D 3E 4F
+42 to 47   57 5B 5D 5E 67 6B
+========== =============================================================
+
+Check bit j (0 to 6) is the XOR of every data bit i whose column has bit j set.
+Check bit j has the column 1 << j of its own.
+
+4.2  Decoding
+-------------
+
+Each of the two decoders in S2 forms the syndrome S, which is the check
+recomputed from the read data bits XOR the read check bits. The outcome follows
+the table below.
+
+============================================ ================== ===============
+Syndrome                                     Data               Event
+============================================ ================== ===============
+0                                            unchanged          none
+equal to h_i                                 bit i inverted     corrected
+weight 1                                     unchanged          corrected
+any other value                              used as read       uncorrectable
+============================================ ================== ===============
+
+Any other value is an even-weight syndrome or an odd-weight one that matches no
+column. Data with an uncorrectable error is used exactly as read. The product
+continues and only the event records the fault.
+
+4.3  Reporting and injection
+----------------------------
+
+Each tile drives two corrected and two uncorrectable event bits to the spine
+every cycle, bit 0 for the column decoder and bit 1 for the row decoder. The
+spine counts the events of each tile on ``core_clk`` and sets a sticky bit on
+an uncorrectable event. ``irq`` is the output of an ``axi_clk`` register that
+samples the OR of the enabled sticky bits, because a core-domain register at
+the port would leave too little of the 900 ps budget.
+
+Injection is armed by a write to the INJECT register. It inverts one bit, or
+two, of the next 64-bit word that the chosen tile encodes, after encoding. The
+register fields and every case where events and clears meet are given in the
+Outer-Product Engine Cluster Interface.
+
+=============================
+5  Spine operation
+=============================
+
+5.1  Descriptors and dispatch
+-----------------------------
+
+A batch descriptor gives M, N, K, the shift, an 8-bit tag and a group count G
+from 1 to 256. Software writes the shape and batch registers and then
+DESC_PUSH, which places the descriptor in the 16-entry queue. A group is one
+product for each tile, every one of the batch's shape, which keeps the four
+lanes in step. Dispatch offers a group's four commands together, one to each
+tile, and offers the next group only when all four have been taken. Batches
+leave the queue in order. The register fields of a descriptor are given in the
+Outer-Product Engine Cluster Interface, section 4.2.
+
+5.2  Load stream
+----------------
+
+Lane t (``load_data[64t+63:64t]``) goes to ``u_tile<t>``. Beat w of a group
+carries word w of tile t's product in lane t, and a group takes K(M+N)/2 beats.
+A beat is accepted only as a whole, when all four lane FIFOs have space.
+``load_ready`` comes from a register. The load stream must carry exactly the
+beats of the queued descriptors, in their order.
+
+5.3  Result stream
+------------------
+
+For block b of a group, beat 2b carries {tile1 block, tile0 block} with tile 0
+in bits 127:0, and beat 2b+1 carries {tile3 block, tile2 block}. Groups and
+batches leave in order, and ``result_last`` is 1 on the last beat of each
+batch. The merge waits for the block of every tile in the fixed order, and a
+stalled tile stalls the stream without loss.
+
+5.4  Link pass-through
+----------------------
+
+Each link carries 256 data bits and a valid bit in each direction and has no
+ready. Link 0 crosses the lower row and link 1 the upper row. The west-to-east
+path of link 0 runs through the following registers.
+
+=============== ========= ===========================================
+Point           Register  Signals
+=============== ========= ===========================================
+cluster input   none      ``west_in_valid0``, ``west_in_data0``
+``u_tile0``     first     ``outer_in_*`` in, ``inner_out_*`` out
+spine           second    link register of row 0
+``u_tile1``     third     ``inner_in_*`` in, ``outer_out_*`` out
+cluster output  none      ``east_out_valid0``, ``east_out_data0``
+=============== ========= ===========================================
+
+The east-to-west path mirrors it through the same tiles, and link 1 runs the
+same way through ``u_tile2`` and ``u_tile3``. A word sampled at rising edge t
+on an input appears on the opposite output after edge t+2, so the receiver
+samples it at edge t+3. The vector core's schedule relies on this latency, so
+no stage may be added or removed.
+
+Every link register stage registers the valid bit on every cycle and loads the
+data only when the input valid is 1, through a clock gate. With valid 0 the
+data output holds the last valid word. Link registers have no reset. They run
+through every reset and flush from their inputs within three cycles. A word
+sent in the first cycle after a reset is never lost.
+
+=============================
+6  Clocks, modes and scan
+=============================
+
+6.1  Clocks
+-----------
+
+Both clocks enter at the spine's south edge, with the periods given below.
+
+============= ========== ========== ==================================
+Clock         ``func``   ``shift``  Reaches
+============= ========== ========== ==================================
+``core_clk``  1.000 ns   10.0 ns    spine datapath, all tiles, SRAMs
+``axi_clk``   2.000 ns   10.0 ns    AXI4-Lite register block
+============= ========== ========== ==================================
+
+``axi_clk`` is ``core_clk`` divided by two in the SoC clock controller, and its
+rising edges coincide with every second rising edge of ``core_clk``. Paths
+between the two clocks are timed as synchronous, and the top's clock tree
+balances ``axi_clk`` to the insertion delay of ``core_clk`` at the spine. Every
+AXI port, and ``irq``, is timed against ``axi_clk``.
+
+Timing is closed at SS 0.63 V 100 C for setup and hold and at FF 0.77 V 0 C
+for hold, with 5% OCV on cells and nets, 30 ps of setup uncertainty and 8 ps of
+hold uncertainty. The SRAM has a typical view only, which is derated by 10%,
+so figures on SRAM paths are estimates.
+
+6.2  Modes
+----------
+
+The mode ``func`` is normal operation with ``scan_en`` held at 0. The mode
+``shift`` is scan shift with ``scan_en`` held at 1 and both clocks at 100 MHz.
+Scan ports are constrained in both modes, because ``scan_out`` is driven by a
+working register in ``func``.
+
+6.3  Scan
+---------
+
+Every flip-flop is a scan flip-flop, swapped in and stitched by the project's
+own odb script after synthesis, because ``scan_replace`` fails on the ASAP7
+kit. Chains are stitched by placement and never cross a clock domain. The
+chains are assigned as follows.
+
+===================== ================= ============================
+Chains                Domain            Ports
+===================== ================= ============================
+0 to 3                ``u_tile0``       ``scan_in[3:0]``
+4 to 7                ``u_tile1``       ``scan_in[7:4]``
+8 to 11               ``u_tile2``       ``scan_in[11:8]``
+12 to 15              ``u_tile3``       ``scan_in[15:12]``
+16 to 18              spine, core_clk   ``scan_in[18:16]``
+19                    spine, axi_clk    ``scan_in[19]``
+===================== ================= ============================
+
+A tile brings its four chains to its inner edge, and the cluster brings all
+twenty to south pins. Every clock gate takes ``scan_en`` on its test enable.
+``scan_out`` is tied to 0 in the RTL and connected when the chains are
+stitched.
+
+====================
+7  Resets
+====================
+
+7.1  Reset registers
+--------------------
+
+Both resets, ``core_rst_n`` and ``axi_rst_n``, are active low and synchronous
+to their own clock, because ASAP7 scan flip-flops have no asynchronous reset.
+``axi_rst_n`` is registered once on ``axi_clk`` (``axi_rst_q``). ``core_rst_n``
+is registered once in the spine (``core_rst_q``), which drives the tiles'
+``rst_n``, and each tile registers it once more. Only control state is reset.
+Each side reads the other's registered reset as an ordinary synchronous path.
+
+No port accepts a transfer while the logic behind it is in reset.
+``load_ready`` and ``result_valid`` are 0 while ``core_rst_q`` is asserted, no
+tile takes a load word while its own reset is asserted, and AXI writes to
+core-domain registers wait while a core reset is seen.
+
+7.2  Crossing between the clocks
+--------------------------------
+
+Writes to core-domain registers (DESC_PUSH, ERR_CLEAR and INJECT) pass through
+one holding register in the AXI domain and a request toggle ``req`` on
+``axi_clk``. The core side keeps an acknowledge toggle ``ack``, and a write is
+pending while ``req`` differs from ``ack``. The rules are the following:
+
+- while ``axi_rst_q`` is asserted, ``req`` is cleared on every ``axi_clk``
+  edge,
+- otherwise a performed core-domain write loads the holding register and
+  inverts ``req``,
+- while ``core_rst_q`` or ``axi_rst_q`` is asserted, the core side copies
+  ``req`` into ``ack`` and takes no write,
+- otherwise, when ``req`` differs from ``ack``, the core side performs the
+  write and copies ``req`` into ``ack``.
+
+The AXI side performs a core-domain write only while no core reset is seen, no
+earlier core-domain write is pending and, for DESC_PUSH, the queue is not full.
+A reset of either side alone therefore neither creates nor repeats a request,
+overlapping resets in any order push nothing, and a request still pending when
+a reset starts is dropped.
+
+Clearing ``req`` in every AXI reset, and not only while both sides are in
+reset, is what makes overlapping resets safe. With the weaker rule, after an
+odd number of pushes, a core reset ending just after an AXI reset begins lets
+the core push the held descriptor while the AXI side copies the core's old
+toggle and requests a second push.
+
+7.3  Effect of each reset
+-------------------------
+
+The table below gives what each reset clears alone and what survives it.
+
+================ ============================================ ============================================
+Reset            Clears                                       Keeps
+================ ============================================ ============================================
+core alone       descriptor queue, dispatch, every tile,      IRQ_ENABLE, DESC_SHAPE, DESC_BATCH,
+                 FIFOs, counters, sticky bits, DONE,          INJECT copy, AXI channel state, links
+                 result stream state, pending request
+AXI alone        AXI channel state, IRQ_ENABLE, DESC_SHAPE,   queue, running batches, tiles, counters,
+                 DESC_BATCH, INJECT copy, holding register,   sticky bits, DONE, links
+                 ``req``, ``irq``, pending request
+both             the union of the two                         links
+================ ============================================ ============================================
+
+During a core reset, reads of core-domain registers return their reset values
+and writes to them wait with AWREADY and WREADY at 0. During an AXI reset the
+core keeps computing, and results of batches already queued continue to leave
+on the result stream. When both resets overlap, in any order and for any
+overlap, no descriptor is pushed and the state after both end is the reset
+state of both domains.
+
+7.4  Minimum lengths
+--------------------
+
+Each reset must be held low for at least the length given below, in cycles of
+its own clock.
+
+============== ========= ==========================================
+Reset          Minimum   Least length that the design needs
+============== ========= ==========================================
+``axi_rst_n``  4 cycles  2 cycles of ``axi_clk``
+``core_rst_n`` 8 cycles  3 cycles of ``core_clk``
+============== ========= ==========================================
+
+The AXI bound follows from the crossing. Let ``axi_rst_n`` be sampled low at
+AXI edges a0 to a(L-1), so that ``axi_rst_q`` is asserted from a0 to aL. The
+toggle ``req`` is 0 from edge a1 on, and the core must copy that 0 at a core
+edge where it still sees ``axi_rst_q``. The first such edge is the core edge
+after a1, which lies inside the reset only when L is at least 2. With L = 1 the
+core copies the old ``req`` at a1 while ``req`` is cleared at a1, so the two
+toggles differ after the reset and a cleared descriptor is pushed. Two AXI
+cycles are therefore the least, and the specification's minimum of four leaves
+two cycles of margin.
+
+The core bound is the largest of three:
+
+- every stage of the reset pipeline must pass the assertion, which needs 1
+  cycle,
+- the AXI side samples ``core_rst_q`` only on its own edges, and it must see
+  the reset on at least one of them to hold core-domain writes and report the
+  reset in STATUS, which needs 2 cycles,
+- link registers have no reset and flush from their inputs in three cycles, so
+  a reset of 3 cycles from a random state ends with every link output driven by
+  the inputs.
+
+The specification's minimum of eight core cycles is 8 ns, the same time as the
+AXI minimum, so one reset pulse of 8 ns or more meets both.
+
+=============================
+8  Floorplan
+=============================
+
+8.1  Tile outline
+-----------------
+
+The tile outline follows from the cell count and a utilization of 54%, counted
+over cells and banks together. The derivation for the planned count is:
+
+- standard cells, 28,000 x 0.12 um2 = 3,360 um2,
+- banks, 4 x 16.72 um x 42.0 um = 2,809 um2,
+- area at 54%, (3,360 + 2,809) / 0.54 = 11,424 um2,
+- a 1:2 rectangle of that area, 75.58 um x 151.16 um,
+- on the ASAP7 grid of 0.054 um sites and 0.27 um rows, 75.6 um x 151.2 um
+  (1,400 sites by 560 rows, 54.0%).
+
+The outline is set by this arithmetic from the cell area of the first
+synthesis and is frozen at RTL freeze. That area counts every flip-flop at the
+area of its scan flip-flop, because the scan cells are swapped in after the
+outline is set. The tile has no core margin, and the
+outline is the core.
+
+In R0 the outer edge is west and the inner edge, which faces the spine, is
+east. The four banks form a 2x2 block flush with the outer edge and centred in
+height. The west column is placed MY and the east column R0, so every bank pin
+faces a shared decode channel of at least 14 um between the columns, which
+holds the bank select, the decoders and the operand registers. Banks have a 2
+um halo and are never rotated by 90 degrees, which keeps their M4 supply pins
+horizontal. The bank block is about 52 um x 88 um with its halos. The MAC
+array, accumulator file, readout and port logic lie between the bank block and
+the inner edge, the scheduler and command queue near the middle, and the load
+unit and link registers in the bands above and below the bank block.
+
+The pins of the tile are placed as follows.
+
+============================================ ==========================================
+Pins                                         Place
+============================================ ==========================================
+``outer_*``                                  outer long edge, spread over its length
+``inner_in_*``, ``inner_out_*``              inner long edge, at the matching outer heights
+command, load, result, status and scan       middle third of the inner edge
+injection and ``rst_n``                      middle third of the inner edge
+``core_clk``                                 centre of the inner edge
+============================================ ==========================================
+
+Spine ports and ``core_clk`` are on M4. Link pins are on M4 and M6 at matching
+heights, so each feedthrough runs straight across, and only M6 is used over
+the banks and beside the spine ports. No pins are placed on the short edges.
+Tile routing uses M1 to M6. The grid has M1 and M2 rails and M5 and M6 straps,
+with the M6 straps as the supply pins and the M5 straps over the banks joined
+to their M4 pins.
+
+8.2  Cluster die
+----------------
+
+The die is built from the tile outline and the regions listed below, here for
+the planned outline of 75.6 um x 151.2 um.
+
+====================== ============ ===============================================
+Region                 Size         Contents
+====================== ============ ===============================================
+west and east strips   4.0 um wide  link port buffers and taps
+west tile column       75.6 um      ``u_tile0`` and ``u_tile2``, R0
+spine column           20.0 um      link registers, buses to the upper tiles
+east tile column       75.6 um      ``u_tile1`` and ``u_tile3``, MY
+south band             16.0 um      port buffers, load, result and AXI logic
+row gap                8.0 um       plain channel between lower and upper tiles
+north strip            2.0 um       no pins, rounding to the row grid
+====================== ============ ===============================================
+
+The width is 4.0 + 75.6 + 20.0 + 75.6 + 4.0 = 179.2 um. The height is
+16.0 + 151.2 + 8.0 + 151.2 + 2.0 = 328.4 um, rounded up to 1,217 rows of
+0.27 um, or 328.59 um. The die is therefore 179.2 um x 328.59 um (0.0589 mm2),
+with a core margin of 0.54 um. The row gap meets the limit of 10 um on plain
+channels, and each tile's outer edge is 4.0 um from its die edge.
+
+Link registers of the spine sit at each row's link pin heights. The upper
+tiles' load, command and result buses run north through the spine on M3, M5
+and M7, with a pipeline stage at each row, and may use M7 over the lower tiles.
+South pins spread over about 100 um centred on the spine, on M5 and M7. The top
+routes signals on M1 to M7, reaches the tiles' M6 pins with M7 straps, and uses
+M8 and M9 for power only.
+
+8.3  Clock distribution
+-----------------------
+
+The top's ``core_clk`` tree is a trunk up the spine with a tap for each tile
+row. Tile clock pins are balanced against the spine's registers using the
+insertion delay in each tile's Liberty view. In the tile, SRAM clock pins join
+the register tree rather than a separate macro tree, and port registers sit
+near the mean clock arrival. ``axi_clk`` is balanced to ``core_clk`` at the
+spine.
+
+=============================
+9  Port budgets
+=============================
+
+The cluster budgets are the following, at SS with 30 ps of setup uncertainty,
+as external delays from the clock at the cluster port.
+
+================================ ============ ============
+Cluster ports                    Input delay  Output delay
+================================ ============ ============
+``west_in_*``, ``west_out_*``    500 ps       500 ps
+``east_in_*``, ``east_out_*``    400 ps       400 ps
+``load_*``                       450 ps       450 ps
+``result_*``                     450 ps       450 ps
+``s_axi_*``, ``irq``             900 ps       900 ps (``axi_clk``)
+================================ ============ ============
+
+Every cluster output comes from a register, and load, result and AXI ports
+end in spine registers in the south band, so their budgets are met by the spine
+alone. The link ports go straight to the tiles. One tile design is placed at
+both the west and the east edge, so its outer ports take the tighter edge,
+which is the west with 500 ps, plus about 50 ps for the 4 um strip and its port
+buffers. The inner ports face spine registers a short wire away and get
+400 ps, which leaves the spine 400 ps for its clock-to-output, wire and
+buffers on each side. Budgets are counted from the tile's mean clock arrival.
+The derivation is shown below.
+
++-----------------------------------------------+-------------+--------------+--------------------------+
+| Tile ports                                    | Source      | Tile budget  | Left inside the tile     |
++===============================================+=============+==============+==========================+
+| ``outer_in_valid``, ``outer_in_data``         | 500 + 50 ps | 550 ps input | 1000 - 550 - 30 = 420 ps |
++-----------------------------------------------+-------------+--------------+--------------------------+
+| ``outer_out_valid``, ``outer_out_data``       | 500 + 50 ps | 550 ps output| 1000 - 550 - 30 = 420 ps |
++-----------------------------------------------+-------------+--------------+--------------------------+
+| ``inner_in_*``, ``cmd_valid``, ``cmd_data``,  | spine share | 400 ps input | 1000 - 400 - 30 = 570 ps |
+| ``load_valid``, ``load_data``,                |             |              |                          |
+| ``result_ready``, ``cfg_*``, ``rst_n``,       |             |              |                          |
+| ``scan_in``                                   |             |              |                          |
++-----------------------------------------------+-------------+--------------+--------------------------+
+| ``inner_out_*``, ``cmd_ready``,               | spine share | 400 ps output| 1000 - 400 - 30 = 570 ps |
+| ``load_ready``, ``result_valid``,             |             |              |                          |
+| ``result_data``, ``stat_*``, ``scan_out``     |             |              |                          |
++-----------------------------------------------+-------------+--------------+--------------------------+
+
+At the east edge the same ports need only 400 + 50 = 450 ps, which the 550 ps
+budget covers. Minimum delays are 0 for every port. Tile inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. ``scan_en`` is held by case
+analysis in ``func`` and budgeted as an input in ``shift``.
+
+=============================
+10  Power grid and IR drop
+=============================
+
+The static IR-drop limit is 3% of the supply on each rail, with 5 mW for each
+active SRAM. Because the drops of the two levels add, the limit is shared as
+0.5% inside the tile and 2.5% at the top. At 0.63 V these are 3.2 mV and 15.8
+mV.
+
+The sixteen SRAMs alone draw 80 mW, or 127 mA at 0.63 V, on a die of
+0.0589 mm2, and the top carries all of it from the bumps down through M9 to M7.
+The tile grid is short and dense, and each tile's four SRAMs draw 20 mW, so the
+tile gets the small share. Bumps are modelled as feed points on the M9 straps
+at a pitch of 50 um per rail. Each bump is a set of points spread over a 16 um
+pad, not one point, because a single point forces the whole bump current into
+one via stack and overstates the drop near it.
+
+=============================
+11  Throughput
+=============================
+
+A product needs MNK/4 compute cycles and K(M+N)/2 load words, and the load
+port delivers one word per cycle to each tile. The two shapes of the required
+mix give the figures below.
+
+=========== =============== =========== ================
+Product     Compute cycles  Load words  MACs (MNK)
+=========== =============== =========== ================
+4x4x4       16              16          64
+8x8x8       128             64          512
+=========== =============== =========== ================
+
+A load proceeds only while its bank is not read, and the throughput depends on
+the order of shapes each tile sees. The bench's workload sends alternating
+batches of four groups, in which each tile sees four 4x4x4 products and then
+four 8x8x8 products. The figure is the sum of MNK over all products divided by
+the cycles from the first accepted load beat to the last result beat.
+
+The scheduler's cycle model gives the figures below, printed by
+``python3 model/cycle_model.py``. Each run has 256 products, 64 per tile, with
+neither stream stalled. The bench's order uses batches of four groups and the
+alternating order batches of one group, so that each tile's shapes alternate
+at every product. The fixed pair p mod 2 is shown for comparison.
+
+=================================== ====================== ======================
+Order                               Pair selection rule    Fixed pair p mod 2
+=================================== ====================== ======================
+four 4x4x4, then four 8x8x8         14.976                 14.976
+4x4x4 and 8x8x8 alternating         15.538                 11.944
+=================================== ====================== ======================
+
+Both orders exceed 12.8 with the rule. The fixed pair reaches 11.9 in the
+alternating order, in line with the 12.0 derived in section 3.2, and the rule
+changes nothing in the bench's order. These are model figures, and the RTL
+figures come from the testbench's workload and alternating runs.
+
+Two bounds apply to any shape, as the next table shows. The load port gives a
+tile one word per cycle, which limits a tile to 2MN/(M+N) MACs per cycle, and
+the result port carries two blocks per cycle for the four tiles, which limits a
+tile to 2K.
+
+=================== ============ ============ ===========================
+Shape               Load bound   Result bound Cluster bound (MACs/cycle)
+=================== ============ ============ ===========================
+2x2xK               2            2K           8
+4x4xK, K >= 2       4            2K           16
+8x8x1               5.3          2            8
+8x8xK, K >= 2       5.3          2K           16
+=================== ============ ============ ===========================
+
+The model gives 7.802 for a run of 8x8x1 products, against the bound of 8.
+Products with K = 1 or with M and N of 2 are therefore limited to half the
+peak.
+
+=============================
+12  Verification
+=============================
+
+The Python reference model in ``model/`` holds bit-exact products, the code,
+readout and the scheduler's cycle model. The self-checking testbench
+``tb/ope_cluster_tb.sv`` tests the cluster at its ports and each tile where it
+stands, and its runs are chosen by plusarg as listed below.
+
+====================== =========================================================
+Run                    Checks
+====================== =========================================================
+``test=shapes``        every M, N and K against the model's arithmetic
+``test=backpressure``  random stalls on the load and result streams
+``test=errors``        single and double injection, counters, sticky bits, ``irq``
+``test=links``         random link data with valid gaps, exactly three cycles
+``test=axi``           register access, reset values, push into a full queue
+``test=resets``        each reset alone and both together at the minimum length
+``test=interleave``    8x8x8 batches under heavy interleaving, with a watchdog
+``test=workload``      bench order, prints ``FIGURE macs_per_cycle``
+``test=alternating``   alternating order, prints ``FIGURE alternating_macs_per_cycle``
+====================== =========================================================
+
+Both throughput figures must be at least 12.8. The reset run covers each reset
+in mid-traffic after one and after two pushes, a reset in each core cycle of a
+push, every overlap of the two resets from a random start state, and an access
+in the first cycle after each reset ends. The sign-off command is configured
+in ``signoff/ope_tile.toml`` and ``signoff/ope_cluster.toml``, which include the
+specification's limits.

@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# test_model.py : unit tests of the reference and cycle models
+# ==============================================================================
+
+import io
+import itertools
+import random
+import unittest
+from fractions import Fraction
+
+import cycle_model
+import ope_model as ope
+
+
+def random_matrix(generator, rows, columns, limit=2048):
+    return [[(generator.randrange(-limit, limit), generator.randrange(-limit, limit))
+             for _ in range(columns)] for _ in range(rows)]
+
+
+# ==============================================================================
+# SEC-DED code
+# ==============================================================================
+
+class CodeTest(unittest.TestCase):
+
+    def setUp(self):
+        generator = random.Random(55)
+        self.samples = [0, ope.mask(48), 0x555555555555, 0xAAAAAAAAAAAA]
+        self.samples += [generator.getrandbits(48) for _ in range(12)]
+
+    def test_columns(self):
+        columns = ope.H_COLUMNS
+        self.assertEqual(len(columns), 48)
+        self.assertEqual(len(set(columns)), 48)
+        self.assertEqual(columns[:5], [0x07, 0x0B, 0x0D, 0x0E, 0x13])
+        self.assertEqual(columns[35:42], [0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F])
+        for column in columns:
+            self.assertEqual(bin(column).count("1") % 2, 1)
+            self.assertNotEqual(column & (column - 1), 0)
+            self.assertLess(column, 1 << 7)
+        self.assertEqual([bin(column).count("1") for column in columns], [3] * 35 + [5] * 13)
+
+    def test_clean_words(self):
+        for data in self.samples:
+            word = ope.encode(data)
+            self.assertEqual(ope.syndrome(word), 0)
+            self.assertEqual(ope.decode(word), (data, ope.NO_ERROR))
+
+    def test_single_errors_corrected(self):
+        for data in self.samples:
+            word = ope.encode(data)
+            for bit in range(ope.CODE_BITS):
+                self.assertEqual(ope.decode(word ^ (1 << bit)), (data, ope.CORRECTED), f"bit {bit}")
+
+    def test_double_errors_flagged(self):
+        for data in self.samples:
+            word = ope.encode(data)
+            for first, second in itertools.combinations(range(ope.CODE_BITS), 2):
+                damaged = word ^ (1 << first) ^ (1 << second)
+                read_data = damaged & ope.mask(48)
+                self.assertEqual(ope.decode(damaged), (read_data, ope.UNCORRECTABLE),
+                                 f"bits {first} {second}")
+
+    def test_unused_bits_ignored(self):
+        for data in self.samples:
+            word = ope.encode(data)
+            for bit in range(ope.CODE_BITS, ope.STORED_BITS):
+                self.assertEqual(ope.decode(ope.inject(word, bit)), (data, ope.NO_ERROR))
+
+    def test_classify_every_syndrome(self):
+        for value in range(1 << 7):
+            status, bit = ope.classify(value)
+            weight = bin(value).count("1")
+            if value == 0:
+                self.assertEqual(status, ope.NO_ERROR)
+            elif weight == 1:
+                self.assertEqual((status, bit), (ope.CORRECTED, None))
+            elif value in ope.H_COLUMNS:
+                self.assertEqual((status, bit), (ope.CORRECTED, ope.H_COLUMNS.index(value)))
+            else:
+                self.assertEqual((status, bit), (ope.UNCORRECTABLE, None))
+
+    def test_known_words(self):
+        self.assertEqual(ope.encode(0), 0)
+        self.assertEqual(ope.encode(1), 1 | 0x07 << 48)
+        self.assertEqual(ope.encode(1 << 47), 1 << 47 | 0x6B << 48)
+        self.assertEqual(ope.check_bits(ope.mask(48)), 0x0C)
+        self.assertEqual(ope.CHECK_MASKS[0], 0xDEF844B12CB7)
+        self.assertEqual(ope.CHECK_MASKS[6], 0xFE07FFF00000)
+
+    def test_listing_matches(self):
+        listing = io.StringIO()
+        ope.print_code(listing)
+        columns = {}
+        masks = {}
+        for line in listing.getvalue().splitlines():
+            fields = line.split()
+            if fields[0] == "COLUMN":
+                columns[int(fields[1][1:])] = int(fields[4], 16)
+            elif fields[0] == "CHECK":
+                masks[int(fields[1][1:])] = int(fields[4], 16)
+                terms = {int(term[1:]) for term in fields[7:] if term != "^"}
+                self.assertEqual(sum(1 << bit for bit in terms), masks[int(fields[1][1:])])
+        self.assertEqual([columns[bit] for bit in range(48)], ope.H_COLUMNS)
+        self.assertEqual([masks[row] for row in range(7)], ope.CHECK_MASKS)
+
+    def test_injection(self):
+        word = ope.encode(0x123456789ABC)
+        self.assertEqual(ope.inject(word, 9, 9), word)
+        self.assertEqual(ope.decode(ope.inject(word, 9)), (0x123456789ABC, ope.CORRECTED))
+        self.assertEqual(ope.decode(ope.inject(word, 9, 50))[1], ope.UNCORRECTABLE)
+        self.assertEqual(ope.decode(ope.inject(word, 9, 60)), (0x123456789ABC, ope.CORRECTED))
+
+    def test_check_equations(self):
+        for row in range(7):
+            for bit in range(48):
+                expected = ope.H_COLUMNS[bit] >> row & 1
+                self.assertEqual(ope.CHECK_MASKS[row] >> bit & 1, expected)
+
+
+# ==============================================================================
+# Readout
+# ==============================================================================
+
+class ReadoutTest(unittest.TestCase):
+
+    def test_ties_positive(self):
+        self.assertEqual(ope.readout(1, 1), 1)
+        self.assertEqual(ope.readout(3, 1), 2)
+        self.assertEqual(ope.readout(2, 2), 1)
+        self.assertEqual(ope.readout(6, 2), 2)
+        self.assertEqual(ope.readout(1 << 14, 15), 1)
+        self.assertEqual(ope.readout(3 << 14, 15), 2)
+
+    def test_ties_negative(self):
+        self.assertEqual(ope.readout(-1, 1), 0)
+        self.assertEqual(ope.readout(-3, 1), -1)
+        self.assertEqual(ope.readout(-2, 2), 0)
+        self.assertEqual(ope.readout(-6, 2), -1)
+        self.assertEqual(ope.readout(-(1 << 14), 15), 0)
+        self.assertEqual(ope.readout(-(3 << 14), 15), -1)
+
+    def test_near_ties(self):
+        self.assertEqual(ope.readout(5, 2), 1)
+        self.assertEqual(ope.readout(7, 2), 2)
+        self.assertEqual(ope.readout(-5, 2), -1)
+        self.assertEqual(ope.readout(-7, 2), -2)
+
+    def test_shift_zero(self):
+        for value in (0, 1, -1, 12345, -12345, 32767, -32768):
+            self.assertEqual(ope.readout(value, 0), value)
+        self.assertEqual(ope.readout(32768, 0), 32767)
+        self.assertEqual(ope.readout(-32769, 0), -32768)
+
+    def test_saturation(self):
+        top = (1 << 27) - 1
+        bottom = -(1 << 27)
+        self.assertEqual(ope.readout(top, 0), 32767)
+        self.assertEqual(ope.readout(bottom, 0), -32768)
+        self.assertEqual(ope.readout(65533, 1), 32767)
+        self.assertEqual(ope.readout(65534, 1), 32767)
+        self.assertEqual(ope.readout(65535, 1), 32767)
+        self.assertEqual(ope.readout(-65536, 1), -32768)
+        self.assertEqual(ope.readout(-65537, 1), -32768)
+        self.assertEqual(ope.readout(-65538, 1), -32768)
+        self.assertEqual(ope.readout(top, 11), 32767)
+        self.assertEqual(ope.readout(bottom, 12), -32768)
+
+    def test_shift_fifteen(self):
+        self.assertEqual(ope.readout((1 << 27) - 1, 15), 4096)
+        self.assertEqual(ope.readout(-(1 << 27), 15), -4096)
+        self.assertEqual(ope.readout((1 << 14) - 1, 15), 0)
+        self.assertEqual(ope.readout(-(1 << 14) - 1, 15), -1)
+
+    def test_against_fraction(self):
+        generator = random.Random(16)
+        for _ in range(4000):
+            value = generator.randrange(-(1 << 27), 1 << 27)
+            shift = generator.randrange(16)
+            exact = Fraction(value, 1 << shift) + Fraction(1, 2)
+            expected = value if shift == 0 else exact.numerator // exact.denominator
+            expected = max(-32768, min(32767, expected))
+            self.assertEqual(ope.readout(value, shift), expected)
+
+    def test_half_even(self):
+        self.assertEqual(ope.readout(1, 1, "half_even"), 0)
+        self.assertEqual(ope.readout(3, 1, "half_even"), 2)
+        self.assertEqual(ope.readout(-1, 1, "half_even"), 0)
+        self.assertEqual(ope.readout(-3, 1, "half_even"), -2)
+        self.assertEqual(ope.readout(5, 2, "half_even"), 1)
+        self.assertEqual(ope.readout(65535, 1, "half_even"), 32767)
+        self.assertEqual(ope.readout(7, 0, "half_even"), 7)
+
+    def test_range_checked(self):
+        with self.assertRaises(ValueError):
+            ope.readout(1 << 27, 0)
+        with self.assertRaises(ValueError):
+            ope.readout(0, 16)
+
+
+# ==============================================================================
+# Arithmetic and stream formats
+# ==============================================================================
+
+class ArithmeticTest(unittest.TestCase):
+
+    def test_product_against_direct(self):
+        generator = random.Random(4)
+        for rows, columns, depth in itertools.product((2, 4, 6, 8), (2, 4, 6, 8), (1, 3, 8)):
+            a_matrix = random_matrix(generator, rows, depth)
+            b_matrix = random_matrix(generator, depth, columns)
+            result = ope.product(a_matrix, b_matrix)
+            for i in range(rows):
+                for j in range(columns):
+                    total = sum(complex(*a_matrix[i][k]) * complex(*b_matrix[k][j]) for k in range(depth))
+                    self.assertEqual(result[i][j], (int(total.real), int(total.imag)))
+
+    def test_extreme_operands(self):
+        low = -2048
+        high = 2047
+        cases = [((low, low), (low, high)), ((low, low), (low, low)), ((high, low), (low, high))]
+        for a_element, b_element in cases:
+            a_matrix = [[a_element] * 8 for _ in range(8)]
+            b_matrix = [[b_element] * 8 for _ in range(8)]
+            result = ope.product(a_matrix, b_matrix)
+            expected = ope.complex_multiply(a_element, b_element)
+            self.assertEqual(result[0][0], (8 * expected[0], 8 * expected[1]))
+            self.assertLess(max(abs(part) for part in result[0][0]), 1 << 27)
+
+    def test_element_packing(self):
+        self.assertEqual(ope.pack_element((-1, 1)), 0x001FFF)
+        self.assertEqual(ope.pack_element((-2048, 2047)), 0x7FF800)
+        for element in ((0, 0), (-2048, 2047), (5, -7)):
+            self.assertEqual(ope.unpack_element(ope.pack_element(element)), element)
+
+    def test_command_word(self):
+        self.assertEqual(ope.command_word(8, 8, 8, 15), 0x7FF)
+        self.assertEqual(ope.command_word(2, 2, 1, 0), 0x000)
+        self.assertEqual(ope.command_word(4, 6, 3, 2), 0x129)
+        for shape in itertools.product((2, 4, 6, 8), (2, 4, 6, 8), range(1, 9), (0, 7, 15)):
+            self.assertEqual(ope.command_fields(ope.command_word(*shape)), shape)
+
+    def test_load_word_order(self):
+        a_matrix = [[(10 * i + k, 0) for k in range(2)] for i in range(4)]
+        b_matrix = [[(0, 10 * k + j) for j in range(6)] for k in range(2)]
+        words = ope.load_words(a_matrix, b_matrix)
+        self.assertEqual(len(words), ope.word_count(4, 6, 2))
+        element = ope.pack_element
+        expected = []
+        for k in range(2):
+            for block_row in range(2):
+                expected.append(element(a_matrix[2 * block_row][k]) | element(a_matrix[2 * block_row + 1][k]) << 24)
+        for k in range(2):
+            for block_column in range(3):
+                expected.append(element(b_matrix[k][2 * block_column]) | element(b_matrix[k][2 * block_column + 1]) << 24)
+        self.assertEqual(words, expected)
+        self.assertEqual(words[1], 20 | 30 << 24)
+        self.assertEqual(words[4], element((0, 0)) | element((0, 1)) << 24)
+
+    def test_word_location(self):
+        self.assertEqual(ope.word_location(4, 6, 2, 0, 3, 1), (2, 96))
+        self.assertEqual(ope.word_location(4, 6, 2, 3, 3, 1), (2, 96 + 1 * 2 + 1))
+        self.assertEqual(ope.word_location(4, 6, 2, 4, 3, 1), (3, 96))
+        self.assertEqual(ope.word_location(4, 6, 2, 9, 3, 1), (3, 96 + 1 * 3 + 2))
+        self.assertEqual(ope.word_location(8, 8, 8, 63, 7, 0), (1, 224 + 31))
+
+    def test_load_beats(self):
+        generator = random.Random(7)
+        group = [(random_matrix(generator, 2, 1), random_matrix(generator, 1, 4)) for _ in range(4)]
+        beats = ope.load_beats(group)
+        self.assertEqual(len(beats), 3)
+        for lane, (a_matrix, b_matrix) in enumerate(group):
+            words = ope.load_words(a_matrix, b_matrix)
+            for beat, word in zip(beats, words):
+                self.assertEqual((beat >> (64 * lane)) & ope.mask(64), word)
+
+    def test_result_order(self):
+        c_matrix = [[(100 * i + j, -(100 * i + j)) for j in range(4)] for i in range(4)]
+        blocks = ope.result_blocks(c_matrix, 0)
+        self.assertEqual(len(blocks), 4)
+        for index, block in enumerate(blocks):
+            block_row, block_column = divmod(index, 2)
+            for r in range(2):
+                for c in range(2):
+                    value = 100 * (2 * block_row + r) + 2 * block_column + c
+                    field = (block >> (32 * (2 * r + c))) & ope.mask(32)
+                    self.assertEqual(ope.unpack_element(field, 16), (value, -value))
+
+        tiles = [[[(tile, 0)] * 2 for _ in range(2)] for tile in range(4)]
+        beats = ope.result_beats(tiles, 0)
+        lanes = [[(beat >> (32 * part)) & ope.mask(16) for part in (0, 4)] for beat in beats]
+        self.assertEqual(lanes, [[0, 1], [2, 3]])
+
+    def test_cluster_streams(self):
+        generator = random.Random(9)
+        group = [(random_matrix(generator, 4, 2), random_matrix(generator, 2, 2)) for _ in range(4)]
+        loads, results = ope.cluster_streams([(3, [group, group]), (0, [group])])
+        self.assertEqual(len(loads), 3 * 6)
+        self.assertEqual([last for _, last in results], [False] * 7 + [True] + [False, False, False, True])
+        c_matrix = ope.product(*group[2])
+        blocks = ope.result_blocks(c_matrix, 3)
+        self.assertEqual(results[3][0] & ope.mask(128), blocks[1])
+
+
+# ==============================================================================
+# Cycle model
+# ==============================================================================
+
+class CycleModelTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.figures = {}
+        cls.cycles = {}
+        for name, batches, rule in cycle_model.WORKLOADS:
+            cycles, figure, _ = cycle_model.simulate(batches, rule)
+            cls.figures[name] = figure
+            cls.cycles[name] = cycles
+
+    def test_required_throughput(self):
+        self.assertGreaterEqual(self.figures["macs_per_cycle"], 12.8)
+        self.assertGreaterEqual(self.figures["alternating_macs_per_cycle"], 12.8)
+
+    def test_peak_bounds(self):
+        for name, figure in self.figures.items():
+            self.assertLessEqual(figure, 16.0, name)
+        self.assertLessEqual(self.figures["k1_macs_per_cycle"], 8.0)
+        self.assertGreaterEqual(self.figures["large_only_macs_per_cycle"], 15.0)
+
+    def test_fixed_pair_rule(self):
+        self.assertAlmostEqual(self.figures["fixed_pair_macs_per_cycle"], self.figures["macs_per_cycle"], delta=0.5)
+        self.assertLess(self.figures["fixed_pair_alternating_macs_per_cycle"], 12.8)
+
+    def test_workload_sizes(self):
+        for name, batches, _ in cycle_model.WORKLOADS:
+            products = cycle_model.LANES * sum(batch[3] for batch in batches)
+            self.assertGreaterEqual(products, 128, name)
+        bench = cycle_model.WORKLOADS[0][1]
+        self.assertEqual(bench[:2], [(4, 4, 4, 4), (8, 8, 8, 4)])
+
+    def test_early_release(self):
+        for name, batches, rule in cycle_model.WORKLOADS:
+            for latency in (7, 12):
+                _, held, _ = cycle_model.simulate(batches, rule, latency)
+                _, early, _ = cycle_model.simulate(batches, rule, latency, early_release=True)
+                self.assertGreaterEqual(early, held - 0.05, f"{name} latency {latency}")
+
+    def test_single_product_latency(self):
+        base, _, _ = cycle_model.simulate([(2, 2, 1, 1)], latency=7)
+        for latency in (2, 4, 12):
+            cycles, _, _ = cycle_model.simulate([(2, 2, 1, 1)], latency=latency)
+            self.assertEqual(cycles - base, latency - 7)
+        words = 2
+        upper_load = cycle_model.LOAD_LATENCY[-1]
+        self.assertEqual(base, upper_load + words + 7 + cycle_model.MERGE_LATENCY + 2)
+
+    def test_pair_selection(self):
+        shapes = [(4, 4, 4), (8, 8, 8), (4, 4, 4), (8, 8, 8), (4, 4, 4)]
+        tile = cycle_model.Tile(0, shapes, cycle_model.pair_by_balance, 7)
+        for cycle in range(5):
+            tile.accept(cycle)
+        self.assertEqual([product.pair for product in tile.products], [0, 1, 0, 0, 1])
+
+        tile = cycle_model.Tile(0, [(4, 4, 4)] * 4, cycle_model.pair_by_balance, 7)
+        for cycle in range(4):
+            tile.accept(cycle)
+        self.assertEqual([product.pair for product in tile.products], [0, 1, 0, 1])
+
+    def test_random_workloads(self):
+        # Younger products can run at most two blocks of eight steps ahead of
+        # the oldest, and a slot held by an older block frees within the latency.
+        wait_bound = 2 * ope.DEPTH_MAX + cycle_model.LATENCY
+        generator = random.Random(3)
+        for _ in range(12):
+            batches = []
+            for _ in range(generator.randrange(2, 8)):
+                shape = (generator.choice((2, 4, 6, 8)), generator.choice((2, 4, 6, 8)), generator.randrange(1, 9))
+                batches.append(shape + (generator.randrange(1, 5),))
+            for rule, early in itertools.product(("balance", "fixed"), (False, True)):
+                cycles, figure, stats = cycle_model.simulate(batches, rule, early_release=early)
+                steps = cycle_model.LANES * sum(r * c * k // 4 * g for r, c, k, g in batches)
+                self.assertEqual(stats["steps"], steps)
+                self.assertLessEqual(figure, 16.0)
+                self.assertLessEqual(stats["oldest_wait_max"], wait_bound)
+
+
+if __name__ == "__main__":
+    unittest.main()
