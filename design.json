@@ -1,0 +1,97 @@
+{
+  "top": "ope_cluster",
+  "files": [
+    "rtl/ope_fifo.sv",
+    "rtl/ope_clock_gate.sv",
+    "rtl/ope_link_stage.sv",
+    "rtl/ope_cmd_queue.sv",
+    "rtl/ope_load_unit.sv",
+    "rtl/ope_bank.sv",
+    "rtl/ope_bank_sched.sv",
+    "rtl/ope_operand_read.sv",
+    "rtl/ope_secded_enc.sv",
+    "rtl/ope_secded_dec.sv",
+    "rtl/ope_cmac.sv",
+    "rtl/ope_acc_rf.sv",
+    "rtl/ope_readout.sv",
+    "rtl/ope_tile.sv",
+    "rtl/ope_axi_regs.sv",
+    "rtl/ope_desc_queue.sv",
+    "rtl/ope_dispatch.sv",
+    "rtl/ope_load_split.sv",
+    "rtl/ope_result_merge.sv",
+    "rtl/ope_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ope_cluster_tb",
+    "files": [
+      "tb/ope_ref_pkg.sv",
+      "tb/ope_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=shapes +seed=1",
+      "+test=shapes +seed=2",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=errors +seed=1",
+      "+test=errors +seed=2",
+      "+test=links +seed=1",
+      "+test=axi +seed=1",
+      "+test=resets +seed=1",
+      "+test=interleave +seed=1",
+      "+test=workload +seed=1",
+      "+test=alternating +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ope_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "ope_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "constraints/ope_cluster_func.sdc",
+      "constraints/ope_cluster_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
