@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/cluster/config.mk",
     "sdc": [
-      "constraints/ope_cluster_func.sdc",
-      "constraints/ope_cluster_shift.sdc"
+      "constraints/ope_cluster_func.sdc"
     ]
   },
   "goal": {

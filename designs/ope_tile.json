@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/tile/config.mk",
     "sdc": [
-      "constraints/ope_tile_func.sdc",
-      "constraints/ope_tile_shift.sdc"
+      "constraints/ope_tile_func.sdc"
     ]
   },
   "goal": {

@@ -40,6 +40,29 @@ name = "shift"
 sdc  = ["constraints/ope_cluster_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+# Resets and scan ports have no budget in the specification; these are the
+# team's, and every other port takes the driver and load below.
+[[timing.port]]
+name     = ["core_rst_n", "axi_rst_n"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+against   = "mean"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

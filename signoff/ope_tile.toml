@@ -31,6 +31,26 @@ name = "shift"
 sdc  = ["constraints/ope_tile_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets of the tile
+# ------------------------------------------------------------------------------
+# The outer edge takes the tighter cluster edge plus the top's port strip and
+# buffers; the inner edge faces spine registers a short wire away.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["outer_in_*"]
+input_ns  = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["outer_out_*"]
+output_ns = [0.0, 0.55]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -2027,6 +2027,17 @@ module ope_cluster_tb;
     end
     result_ready_percent = 95;
     wait_drained(200000);
+
+    // shallow products turn the accumulator slots over every few cycles
+    for (int i = 0; i < 24; i++) begin
+      if (chance(60)) begin
+        queue_spec(new_spec(2 * random_range(3, 4), 2 * random_range(3, 4), random_range(1, 2),
+                            random_range(0, 15), random_range(1, 4), random_range(0, 2)));
+      end else begin
+        queue_spec(new_spec(8, 8, 8, random_range(0, 15), 1, random_range(0, 2)));
+      end
+    end
+    wait_drained(200000);
     result_ready_percent = 100;
     check_idle();
   endtask

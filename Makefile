@@ -1,0 +1,73 @@
+# ==============================================================================
+# Makefile : build, check and sign off the outer-product cluster
+# ==============================================================================
+SHELL       := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS     ?= 6
+
+.PHONY: all model bench mutants early check-floorplan check-floorplan-faults ci signoff clean
+
+all: tile-place cluster-place
+
+# ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Implementation flows
+# ------------------------------------------------------------------------------
+include flow/tile/tile.mk
+include flow/cluster/cluster.mk
+
+# ------------------------------------------------------------------------------
+# Testbench through the sign-off command
+# ------------------------------------------------------------------------------
+bench:
+	signoff run signoff/ope_cluster.toml --only lock,design,bench --out build/signoff/bench_cluster
+	signoff run signoff/ope_tile.toml --only lock,design,bench --out build/signoff/bench_tile
+
+mutants:
+	signoff run signoff/ope_cluster.toml --only mutants --out build/signoff/mutants_cluster
+	signoff run signoff/ope_tile.toml --only mutants --out build/signoff/mutants_tile
+
+# ------------------------------------------------------------------------------
+# Early constraint checks and floorplan targets
+# ------------------------------------------------------------------------------
+early: tile-place cluster-synth
+	signoff run signoff/ope_tile.toml --early build/ope_tile/3_3_place.odb --out build/signoff/early_tile
+	signoff run signoff/ope_cluster.toml --early build/ope_cluster/synth/ope_cluster.v --out build/signoff/early_cluster
+
+FLOORPLAN_CHECK = openroad -python -no_init -exit scripts/check_floorplan.py
+
+check-floorplan: tile-place
+	$(FLOORPLAN_CHECK) --level ope_tile --stage floorplan --db build/ope_tile/2_floorplan.odb
+	$(FLOORPLAN_CHECK) --level ope_tile --db build/ope_tile/3_3_place.odb --flow flow/tile/place.tcl
+
+# Each planted fault must make the check fail with its own message
+FLOORPLAN_FAULTS = bank_orient:"is R0, expected MY" \
+                   pin_north:"on the north edge" \
+                   chain_cut:"does not end at scan_out"
+
+check-floorplan-faults: tile-place
+	openroad -python -no_init -exit tests/cases/floorplan_faults.py build/ope_tile/3_3_place.odb build/tests/floorplan
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	    name=$${fault%%:*}; expected=$${fault#*:}; \
+	    if $(FLOORPLAN_CHECK) --level ope_tile --db build/tests/floorplan/$$name.odb > build/tests/floorplan/$$name.log 2>&1; then \
+	        echo "planted fault $$name passed the floorplan check"; exit 1; \
+	    fi; \
+	    grep -q "$$expected" build/tests/floorplan/$$name.log || { echo "planted fault $$name failed for another reason"; exit 1; }; \
+	    echo "planted fault $$name caught"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Continuous integration and full sign-off
+# ------------------------------------------------------------------------------
+ci: model bench mutants early check-floorplan check-floorplan-faults
+
+signoff:
+	signoff run signoff/ope_tile.toml
+	signoff run signoff/ope_cluster.toml
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,119 @@
+# ==============================================================================
+# tile.mk : implementation targets of ope_tile
+# ==============================================================================
+FLOW_HOME        ?= /opt/orfs/flow
+TILE_THREADS     ?= $(if $(THREADS),$(THREADS),6)
+TILE_CONFIG      := flow/tile/config.mk
+TILE_OUT         := build/ope_tile
+TILE_ORFS        := $(TILE_OUT)/orfs
+TILE_RESULTS     := $(TILE_ORFS)/results/asap7/ope_tile/base
+TILE_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's
+# command line. DFFHQx4 is barred because it has no scan twin. SLVT is left
+# to timing repair after placement, because ABC mapped about 40% of the cells
+# to it, over the specification's 35%.
+TILE_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+TILE_VT          := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TILE_CONFIG))
+TILE_MODULES     := $(shell awk '/^TILE_MODULES/{p=1} p{print} p&&!/\\$$/{exit}' $(TILE_CONFIG) | sed 's/^TILE_MODULES *=//; s/\\//g')
+TILE_RTL         := $(or $(VERILOG_FILES),$(TILE_MODULES:%=rtl/%.sv))
+TILE_SDC         := constraints/ope_tile_flow.sdc constraints/ope_tile_func.sdc constraints/ope_tile_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Tool environment
+# ------------------------------------------------------------------------------
+TILE_LIB_DIR := $(TILE_PLATFORM)/lib/NLDM
+tile_libs = $(foreach vt,$(TILE_VT), \
+              $(TILE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(TILE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(TILE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(TILE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(TILE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+            $(TILE_LIB_DIR)/fakeram_256x64.lib
+
+TILE_ENV = TILE_OUT=$(abspath $(TILE_OUT)) \
+           TILE_ROOT=$(CURDIR) \
+           TILE_PLATFORM=$(TILE_PLATFORM) \
+           TILE_VT="$(TILE_VT)" \
+           TILE_LIBS_SS="$(strip $(call tile_libs,SS))" \
+           TILE_LIBS_FF="$(strip $(call tile_libs,FF))" \
+           TILE_LIBS_TT="$(strip $(call tile_libs,TT))" \
+           TILE_THREADS=$(TILE_THREADS) \
+           QT_QPA_PLATFORM=offscreen
+
+TILE_OPENROAD = $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS)
+
+TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 FLOW_HOME=$(FLOW_HOME) \
+                 DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
+                 WORK_HOME=$(abspath $(TILE_ORFS)) \
+                 NUM_CORES=$(TILE_THREADS) \
+                 DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and not on a touched file.
+define tile_stamp
+	@mkdir -p $(@D)
+	@{ cat $(1); echo '$(2)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: tile-stamps-force
+tile-stamps-force:
+
+$(TILE_OUT)/stamps/synth: tile-stamps-force
+	$(call tile_stamp,$(TILE_RTL) $(TILE_CONFIG) constraints/ope_tile_flow.sdc,$(TILE_DONT_USE))
+
+$(TILE_OUT)/stamps/floorplan: tile-stamps-force
+	$(call tile_stamp,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_insert.tcl,$(TILE_VT))
+
+$(TILE_OUT)/stamps/place: tile-stamps-force
+	$(call tile_stamp,flow/tile/place.tcl flow/common/scan_insert.tcl $(TILE_SDC),$(TILE_VT))
+
+$(TILE_OUT)/stamps/views: tile-stamps-force
+	$(call tile_stamp,flow/tile/views.tcl constraints/ope_tile_func.sdc,$(TILE_VT))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+.PHONY: tile-synth tile-floorplan tile-place tile-views
+
+tile-synth: $(TILE_OUT)/1_synth.odb
+
+$(TILE_OUT)/1_synth.odb: $(TILE_OUT)/stamps/synth
+	@mkdir -p $(TILE_OUT)/synth $(TILE_OUT)/reports $(TILE_OUT)/logs
+	$(TILE_ORFS_MAKE) clean_synth
+	$(TILE_ORFS_MAKE) synth
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_OUT)/synth/ope_tile.v
+	cp $(TILE_ORFS)/reports/asap7/ope_tile/base/synth_stat.txt $(TILE_OUT)/reports/synth_stat.txt
+	cp $(TILE_RESULTS)/1_synth.odb $@
+
+# ------------------------------------------------------------------------------
+# Floorplan, placement and views
+# ------------------------------------------------------------------------------
+tile-floorplan: $(TILE_OUT)/2_floorplan.odb
+
+$(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/1_synth.odb $(TILE_OUT)/stamps/floorplan
+	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/reports
+	@echo "openroad flow/tile/floorplan.tcl > $(TILE_OUT)/logs/2_floorplan.log"
+	@$(TILE_OPENROAD) -log $(TILE_OUT)/logs/2_floorplan.log flow/tile/floorplan.tcl
+
+tile-place: $(TILE_OUT)/3_3_place.odb
+
+$(TILE_OUT)/3_3_place.odb: $(TILE_OUT)/2_floorplan.odb $(TILE_OUT)/stamps/place
+	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/reports
+	@echo "openroad flow/tile/place.tcl > $(TILE_OUT)/logs/3_place.log"
+	@$(TILE_OPENROAD) -log $(TILE_OUT)/logs/3_place.log flow/tile/place.tcl
+
+tile-views: $(TILE_OUT)/views/ope_tile.lef
+
+$(TILE_OUT)/views/ope_tile.lef: $(TILE_OUT)/3_3_place.odb $(TILE_OUT)/stamps/views
+	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/views
+	@for corner in SS FF TT; do \
+	    echo "openroad flow/tile/views.tcl ($$corner) > $(TILE_OUT)/logs/views_$$corner.log"; \
+	    TILE_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_OUT)/logs/views_$$corner.log flow/tile/views.tcl || exit 1; \
+	done

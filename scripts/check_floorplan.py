@@ -1,0 +1,425 @@
+# ==============================================================================
+# check_floorplan.py : floorplan, pin and scan targets on a database
+# ==============================================================================
+# Run as: openroad -python -no_init scripts/check_floorplan.py --level ope_tile --db DB
+import argparse
+import re
+import sys
+
+import odb
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+TILE = {
+    "utilization_floorplan": (0.53, 0.55),
+    "aspect": (1.8, 2.2),
+    "banks": 4,
+    "bank_master": "fakeram_256x64",
+    "halo_um": 2.0,
+    "channel_um": 14.0,
+    "centre_tolerance_um": 1.0,
+    "link_layers": {"M4", "M6"},
+    "top_layer": 6,
+    "chains": 4,
+}
+
+CLUSTER = {
+    "tile_master": "ope_tile",
+    "edge_gap_um": 4.0,
+    "row_gap_max_um": 10.0,
+    "south_layers": {"M5", "M7"},
+    "top_layer": 7,
+    "chains": 20,
+}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def note(message):
+    print(f"     {message}")
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name)
+    return int(match.group(1)) if match else 0
+
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+def pin_shapes(block):
+    shapes = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                boxes.append(box)
+        shapes[bterm.getName()] = boxes
+    return shapes
+
+
+def pin_edge(box, die, tolerance):
+    if box.xMin() - die.xMin() <= tolerance:
+        return "west"
+    if die.xMax() - box.xMax() <= tolerance:
+        return "east"
+    if box.yMin() - die.yMin() <= tolerance:
+        return "south"
+    if die.yMax() - box.yMax() <= tolerance:
+        return "north"
+    return "inside"
+
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("SDF")
+
+
+def single_input_cell(inst):
+    inputs = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getNet() is not None]
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if len(inputs) == 1 and len(outputs) == 1:
+        return outputs[0]
+    return None
+
+
+def trace_chain(block, start_port, limit=100000):
+    bterm = block.findBTerm(start_port)
+    if bterm is None or bterm.getNet() is None:
+        return None, []
+    net = bterm.getNet()
+    flops = []
+    seen = set()
+    while len(flops) < limit:
+        next_net = None
+        for bterm_out in net.getBTerms():
+            if bterm_out.getIoType() == "OUTPUT":
+                return bterm_out.getName(), flops
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getId() in seen or not iterm.isInputSignal():
+                continue
+            pin = iterm.getMTerm().getName()
+            if is_scan_flop(inst) and pin == "SI":
+                seen.add(inst.getId())
+                flops.append(inst)
+                output = [t for t in inst.getITerms() if t.isOutputSignal()][0]
+                next_net = output.getNet()
+                break
+            output = single_input_cell(inst)
+            if output is not None and not is_scan_flop(inst):
+                seen.add(inst.getId())
+                next_net = output.getNet()
+                break
+        if next_net is None:
+            return None, flops
+        net = next_net
+    return None, flops
+
+
+def clock_root(block, inst, depth=0):
+    clock_pin = None
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getName() in ("CLK", "clk"):
+            clock_pin = iterm
+    if clock_pin is None or clock_pin.getNet() is None:
+        return None
+    net = clock_pin.getNet()
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    if depth > 40:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            driver = iterm.getInst()
+            for inner in driver.getITerms():
+                name = inner.getMTerm().getName()
+                if inner.isInputSignal() and name in ("A", "CLK"):
+                    if name == "CLK":
+                        return clock_root(block, driver, depth + 1)
+                    fake = inner.getNet()
+                    for bterm in fake.getBTerms():
+                        return bterm.getName()
+                    for upstream in fake.getITerms():
+                        if upstream.isOutputSignal():
+                            return clock_root_net(block, upstream.getInst(), depth + 1)
+    return None
+
+
+def clock_root_net(block, driver, depth):
+    for inner in driver.getITerms():
+        name = inner.getMTerm().getName()
+        if inner.isInputSignal() and name in ("A", "CLK"):
+            net = inner.getNet()
+            for bterm in net.getBTerms():
+                return bterm.getName()
+            for upstream in net.getITerms():
+                if upstream.isOutputSignal() and depth < 40:
+                    return clock_root_net(block, upstream.getInst(), depth + 1)
+    return None
+
+
+def check_chains(block, count, stitched):
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getType() == "CORE" and
+             any(t.getMTerm().getName() in ("CLK",) for t in inst.getITerms()) and
+             not inst.getMaster().getName().startswith("ICG")]
+    plain = [inst for inst in flops if not is_scan_flop(inst)]
+    if plain:
+        fail(f"{len(plain)} flip-flops are not scan flip-flops (first: {plain[0].getName()})")
+    lengths = []
+    chained = set()
+    for index in range(count):
+        end, chain = trace_chain(block, f"scan_in[{index}]")
+        lengths.append(len(chain))
+        if not stitched:
+            continue
+        if end != f"scan_out[{index}]":
+            fail(f"chain {index} does not end at scan_out[{index}] (ends at {end}, {len(chain)} flops)")
+            continue
+        roots = {clock_root(block, inst) for inst in chain}
+        if len(roots) > 1:
+            fail(f"chain {index} crosses clock domains {sorted(str(r) for r in roots)}")
+        chained.update(inst.getId() for inst in chain)
+    if not stitched:
+        note("chains not stitched yet, only scan flip-flop swap judged")
+        return
+    note(f"chain lengths {lengths}")
+    missing = [inst for inst in flops if is_scan_flop(inst) and inst.getId() not in chained]
+    if missing:
+        fail(f"{len(missing)} scan flip-flops are on no chain (first: {missing[0].getName()})")
+    if lengths and max(lengths) - min(lengths) > max(2, max(lengths) // 20):
+        fail(f"chains unbalanced: {lengths}")
+
+
+# ------------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------------
+def check_tile(block, args):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    width = die.dx() / dbu
+    height = die.dy() / dbu
+    note(f"die {width:.2f} x {height:.2f} um, core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
+    aspect = height / width
+    low, high = TILE["aspect"]
+    if not low <= aspect <= high:
+        fail(f"aspect height/width {aspect:.2f} outside {low} to {high}")
+
+    # Utilization
+    cell_area = 0.0
+    macro_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+        elif master.getType() == "CORE":
+            cell_area += area
+    core_area = core.dx() * core.dy() / dbu / dbu
+    utilization = (cell_area + macro_area) / core_area
+    note(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization * 100:.1f}%")
+    if args.stage == "floorplan":
+        low, high = TILE["utilization_floorplan"]
+        if not low <= utilization <= high:
+            fail(f"floorplan utilization {utilization * 100:.1f}% outside {low * 100:.0f} to {high * 100:.0f}%")
+
+    # Banks
+    banks = [inst for inst in block.getInsts() if inst.getMaster().getName() == TILE["bank_master"]]
+    if len(banks) != TILE["banks"]:
+        fail(f"{len(banks)} banks, expected {TILE['banks']}")
+        return
+    boxes = [inst.getBBox() for inst in banks]
+    left = min(box.xMin() for box in boxes)
+    columns = {"west": [], "east": []}
+    for inst, box in zip(banks, boxes):
+        columns["west" if box.xMin() == left else "east"].append(inst)
+    if len(columns["west"]) != 2 or len(columns["east"]) != 2:
+        fail(f"banks are not in two columns of two ({[i.getName() for i in banks]})")
+        return
+    for side, expected in (("west", "MY"), ("east", "R0")):
+        for inst in columns[side]:
+            if inst.getOrient() != expected:
+                fail(f"bank {inst.getName()} in the {side} column is {inst.getOrient()}, expected {expected}")
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+                fail(f"bank {inst.getName()} is not fixed ({inst.getPlacementStatus()})")
+    if (left - core.xMin()) / dbu > 0.5:
+        fail(f"bank block is {(left - core.xMin()) / dbu:.2f} um from the outer core edge, expected flush")
+    west_right = max(inst.getBBox().xMax() for inst in columns["west"])
+    east_left = min(inst.getBBox().xMin() for inst in columns["east"])
+    channel = (east_left - west_right) / dbu
+    note(f"decode channel {channel:.2f} um")
+    if channel < TILE["channel_um"]:
+        fail(f"decode channel {channel:.2f} um below {TILE['channel_um']} um")
+    block_low = min(box.yMin() for box in boxes)
+    block_high = max(box.yMax() for box in boxes)
+    offset = ((block_low + block_high) / 2 - (core.yMin() + core.yMax()) / 2) / dbu
+    if abs(offset) > TILE["centre_tolerance_um"]:
+        fail(f"bank block centre {offset:.2f} um off the core centre")
+    halo = int(TILE["halo_um"] * dbu)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE" or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        for box in boxes:
+            if (cell.xMax() > box.xMin() - halo and cell.xMin() < box.xMax() + halo and
+                    cell.yMax() > box.yMin() - halo and cell.yMin() < box.yMax() + halo):
+                fail(f"cell {inst.getName()} inside a bank halo")
+                break
+
+    # Pins
+    shapes = pin_shapes(block)
+    tolerance = int(0.5 * dbu)
+    inner_low = die.yMin() + die.dy() / 3
+    inner_high = die.yMin() + 2 * die.dy() / 3
+    for name, pins in shapes.items():
+        if not pins:
+            fail(f"port {name} has no pin")
+            continue
+        for box in pins:
+            edge = pin_edge(box, die, tolerance)
+            layer = box.getTechLayer().getName()
+            expected = "west" if name.startswith("outer_") else "east"
+            if edge != expected:
+                fail(f"pin {name} on the {edge} edge, expected {expected}")
+            if layer_number(layer) > TILE["top_layer"]:
+                fail(f"pin {name} on {layer}, above the tile's top layer")
+            link = name.startswith(("outer_", "inner_"))
+            if link and layer not in TILE["link_layers"]:
+                fail(f"link pin {name} on {layer}, expected M4 or M6")
+            centre = (box.yMin() + box.yMax()) / 2
+            if not link and not (inner_low <= centre <= inner_high):
+                fail(f"spine port {name} outside the middle third of the inner edge")
+            if name == "core_clk":
+                if abs(centre - (die.yMin() + die.yMax()) / 2) > 2 * dbu:
+                    fail("core_clk is not at the centre of the inner edge")
+    heights = {}
+    for name, pins in shapes.items():
+        match = re.match(r"(outer|inner)_(in|out)_data\[(\d+)\]", name)
+        if match and pins:
+            heights[(match.group(1), match.group(2), int(match.group(3)))] = pins[0].yMin()
+    mismatched = 0
+    for bit in range(256):
+        pairs = ((("outer", "in"), ("inner", "out")), (("inner", "in"), ("outer", "out")))
+        for source, sink in pairs:
+            a = heights.get(source + (bit,))
+            b = heights.get(sink + (bit,))
+            if a is not None and b is not None and abs(a - b) > 2 * dbu:
+                mismatched += 1
+    if mismatched:
+        fail(f"{mismatched} feedthrough bits have input and output pins at different heights")
+
+    check_chains(block, TILE["chains"], args.stage == "placed")
+
+
+# ------------------------------------------------------------------------------
+# Cluster
+# ------------------------------------------------------------------------------
+def check_cluster(block, args):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    note(f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
+    tiles = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().getName() == CLUSTER["tile_master"]}
+    expected = {"u_tile0": ("R0", "west", "lower"), "u_tile1": ("MY", "east", "lower"),
+                "u_tile2": ("R0", "west", "upper"), "u_tile3": ("MY", "east", "upper")}
+    if sorted(tiles) != sorted(expected):
+        fail(f"tile instances {sorted(tiles)}, expected {sorted(expected)}")
+        return
+    gap = int(CLUSTER["edge_gap_um"] * dbu)
+    for name, (orient, side, row) in expected.items():
+        inst = tiles[name]
+        box = inst.getBBox()
+        if inst.getOrient() != orient:
+            fail(f"{name} is {inst.getOrient()}, expected {orient}")
+        distance = box.xMin() - die.xMin() if side == "west" else die.xMax() - box.xMax()
+        if abs(distance - gap) > dbu // 10:
+            fail(f"{name} outer edge {distance / dbu:.2f} um from the {side} die edge, expected 4")
+    lower = max(tiles["u_tile0"].getBBox().yMax(), tiles["u_tile1"].getBBox().yMax())
+    upper = min(tiles["u_tile2"].getBBox().yMin(), tiles["u_tile3"].getBBox().yMin())
+    row_gap = (upper - lower) / dbu
+    note(f"row gap {row_gap:.2f} um")
+    if row_gap > CLUSTER["row_gap_max_um"]:
+        fail(f"channel between tile rows {row_gap:.2f} um, above {CLUSTER['row_gap_max_um']} um")
+    shapes = pin_shapes(block)
+    tolerance = int(0.5 * dbu)
+    for name, pins in shapes.items():
+        if not pins:
+            fail(f"port {name} has no pin")
+            continue
+        for box in pins:
+            edge = pin_edge(box, die, tolerance)
+            layer = box.getTechLayer().getName()
+            if name.startswith("west_"):
+                wanted = "west"
+            elif name.startswith("east_"):
+                wanted = "east"
+            else:
+                wanted = "south"
+            if edge != wanted:
+                fail(f"pin {name} on the {edge} edge, expected {wanted}")
+            if wanted == "south" and layer not in CLUSTER["south_layers"]:
+                fail(f"south pin {name} on {layer}, expected M5 or M7")
+            if layer_number(layer) > CLUSTER["top_layer"]:
+                fail(f"pin {name} on {layer}, above the top's signal layers")
+
+
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+def check_routing_layers(script, top_layer):
+    try:
+        text = open(script).read()
+    except OSError:
+        fail(f"flow script {script} not found")
+        return
+    settings = re.findall(r"set_routing_layers\s+-signal\s+M(\d+)-M(\d+)", text)
+    if not settings:
+        fail(f"{script} sets no signal routing layers")
+        return
+    for low, high in settings:
+        note(f"{script}: signal layers M{low} to M{high}")
+        if int(high) != top_layer:
+            fail(f"{script} routes signals up to M{high}, expected M{top_layer}")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+parser = argparse.ArgumentParser()
+parser.add_argument("--level", required=True, choices=["ope_tile", "ope_cluster"])
+parser.add_argument("--db", required=True)
+parser.add_argument("--stage", default="placed", choices=["floorplan", "placed"])
+parser.add_argument("--flow", help="placement script whose layer settings are judged")
+args = parser.parse_args()
+
+database = odb.dbDatabase.create()
+odb.read_db(database, args.db)
+block = database.getChip().getBlock()
+print(f"check_floorplan {args.level} {args.stage} {args.db}")
+if args.level == "ope_tile":
+    check_tile(block, args)
+    top_layer = TILE["top_layer"]
+else:
+    check_cluster(block, args)
+    top_layer = CLUSTER["top_layer"]
+if args.flow:
+    check_routing_layers(args.flow, top_layer)
+
+if failures:
+    print(f"FLOORPLAN FAIL {len(failures)}")
+    sys.exit(1)
+print("FLOORPLAN PASS")

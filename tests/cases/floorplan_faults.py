@@ -1,0 +1,61 @@
+# ==============================================================================
+# floorplan_faults.py : planted faults for the floorplan check
+# ==============================================================================
+# Run as: openroad -python -no_init -exit tests/cases/floorplan_faults.py GOOD_DB OUT_DIR
+import os
+import sys
+
+import odb
+
+good, out_dir = sys.argv[1], sys.argv[2]
+os.makedirs(out_dir, exist_ok=True)
+
+
+def load():
+    database = odb.dbDatabase.create()
+    odb.read_db(database, good)
+    return database, database.getChip().getBlock()
+
+
+# ------------------------------------------------------------------------------
+# Bank turned to R0 in the west column
+# ------------------------------------------------------------------------------
+database, block = load()
+banks = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"]
+west = min(banks, key=lambda inst: inst.getBBox().xMin())
+x, y = west.getBBox().xMin(), west.getBBox().yMin()
+west.setPlacementStatus("PLACED")
+west.setOrient("R0")
+west.setLocation(x, y)
+west.setPlacementStatus("FIRM")
+odb.write_db(database, os.path.join(out_dir, "bank_orient.odb"))
+
+# ------------------------------------------------------------------------------
+# Link pin moved to the north edge
+# ------------------------------------------------------------------------------
+database, block = load()
+die = block.getDieArea()
+bterm = block.findBTerm("outer_in_data[0]")
+for bpin in bterm.getBPins():
+    box = bpin.getBoxes()[0]
+    layer = box.getTechLayer()
+    width, height = box.getDX(), box.getDY()
+    odb.dbBPin_destroy(bpin)
+    moved = odb.dbBPin_create(bterm)
+    moved.setPlacementStatus("PLACED")
+    x = (die.xMin() + die.xMax()) // 2
+    odb.dbBox_create(moved, layer, x, die.yMax() - height, x + width, die.yMax())
+    break
+odb.write_db(database, os.path.join(out_dir, "pin_north.odb"))
+
+# ------------------------------------------------------------------------------
+# Scan chain cut at one flip-flop
+# ------------------------------------------------------------------------------
+database, block = load()
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("SDF"):
+        scan_input = inst.findITerm("SI")
+        if scan_input is not None and scan_input.getNet() is not None:
+            scan_input.disconnect()
+            break
+odb.write_db(database, os.path.join(out_dir, "chain_cut.odb"))
