@@ -4,8 +4,9 @@
 SHELL       := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS     ?= 6
+SIGNOFF_JOBS ?= 6
 
-.PHONY: all model bench mutants early check-floorplan check-floorplan-faults ci signoff clean
+.PHONY: all model bench mutants early check-floorplan check-floorplan-faults ci ci-verify ci-flow signoff clean
 
 all: tile-place cluster-place
 
@@ -23,20 +24,22 @@ include flow/cluster/cluster.mk
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command
 # ------------------------------------------------------------------------------
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
+
 bench:
-	signoff run signoff/ope_cluster.toml --only lock,design,bench --out build/signoff/bench_cluster
-	signoff run signoff/ope_tile.toml --only lock,design,bench --out build/signoff/bench_tile
+	$(SIGNOFF_RUN) signoff/ope_cluster.toml --only lock,design,bench,coverage --out build/signoff/bench_cluster
+	$(SIGNOFF_RUN) signoff/ope_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_tile
 
 mutants:
-	signoff run signoff/ope_cluster.toml --only mutants --out build/signoff/mutants_cluster
-	signoff run signoff/ope_tile.toml --only mutants --out build/signoff/mutants_tile
+	$(SIGNOFF_RUN) signoff/ope_cluster.toml --only mutants --out build/signoff/mutants_cluster
+	$(SIGNOFF_RUN) signoff/ope_tile.toml --only mutants --out build/signoff/mutants_tile
 
 # ------------------------------------------------------------------------------
 # Early constraint checks and floorplan targets
 # ------------------------------------------------------------------------------
 early: tile-place cluster-synth
-	signoff run signoff/ope_tile.toml --early build/ope_tile/3_3_place.odb --out build/signoff/early_tile
-	signoff run signoff/ope_cluster.toml --early build/ope_cluster/synth/ope_cluster.v --out build/signoff/early_cluster
+	$(SIGNOFF_RUN) signoff/ope_tile.toml --early build/ope_tile/3_3_place.odb --out build/signoff/early_tile
+	$(SIGNOFF_RUN) signoff/ope_cluster.toml --early build/ope_cluster/synth/ope_cluster.v --out build/signoff/early_cluster
 
 FLOORPLAN_CHECK = openroad -python -no_init -exit scripts/check_floorplan.py
 
@@ -63,11 +66,19 @@ check-floorplan-faults: tile-place
 # ------------------------------------------------------------------------------
 # Continuous integration and full sign-off
 # ------------------------------------------------------------------------------
-ci: model bench mutants early check-floorplan check-floorplan-faults
+# The bench and the flow run side by side, each in order within itself
+ci:
+	$(MAKE) -j2 ci-verify ci-flow
+
+ci-verify:
+	$(MAKE) -j1 model bench mutants
+
+ci-flow:
+	$(MAKE) -j1 early check-floorplan check-floorplan-faults
 
 signoff:
-	signoff run signoff/ope_tile.toml
-	signoff run signoff/ope_cluster.toml
+	$(SIGNOFF_RUN) signoff/ope_tile.toml
+	$(SIGNOFF_RUN) signoff/ope_cluster.toml
 
 clean:
 	rm -rf build/*

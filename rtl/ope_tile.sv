@@ -2,8 +2,10 @@
 // ope_tile.sv : outer-product tile top
 // ============================================================================
 
+// Two MACs give 29,652 cells at synthesis against 35,904 for four, nearer the
+// planned 28,000, so the default is two and throughput halves with it.
 module ope_tile #(
-  parameter int MAC_COUNT = 4
+  parameter int MAC_COUNT = 2
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

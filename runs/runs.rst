@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+===================
+Implementation runs
+===================
+
+Each run below is recorded in its own file of this folder. Slacks are at the
+SS corner with ideal clocks, 5% derates, 10% on the banks and 30 ps of setup
+uncertainty; hold is at FF before any hold repair. Areas are standard-cell
+counts after placement. No run has reached clock tree synthesis, so the DRC
+column is empty.
+
+===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
+Run          Level         Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
+===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
+tile-r1      ope_tile      detailed placement          -278.9    -14,653   +1.4      not read  none   42,855 cells at synthesis
+tile-r2      ope_tile      placement, trial route      +12.6     0         -11.8     0         none   35,845 cells, 53.8%
+tile-r3      ope_tile      placement, trial route      +6.3      0         -12.5     0         none   29,882 cells, 54.2%
+cluster-r1   ope_cluster   placement, trial route      -349.5    -23,504   not read  not read  none   29,870 spine cells at synthesis
+cluster-r2   ope_cluster   placement, trial route      +9.4      0         +5.2      0         none   31,377 cells, die 195.6 x 363.7
+cluster-r3   ope_cluster   placement, trial route      +7.2      0         +5.2      0         none   30,925 cells, die 186.4 x 344.8
+===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
+
+Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and tile-r3 and
+cluster-r3 MAC_COUNT 2, the current default. For the top, the figures after a
+trial route are the estimate after global routing.
