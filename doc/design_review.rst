@@ -16,95 +16,113 @@ rows 9 to 11 from the second. Each row
 below gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Tests are runs of ``tb/ope_cluster_tb.sv``
 selected by plusarg, and sign-off items are those of the ``signoff`` command.
-The status column says which covering runs have been made.
+The status column says which covering runs have been made. Bench runs are
+those of ``signoff run signoff/NAME.toml --only design,bench`` at the tile
+(``ope_tile``) and at the cluster (``ope_cluster``). Throughput is judged
+against the figure scaled to the MAC count of the build, 6.4 for the two MACs
+of the default and 12.8 for four.
 
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covering test or run               | Status             |
-+======+==========================================+==========+==========================================+====================================+====================+
-| 1    | With A of product p in bank p mod 4 and  | high     | Matrix m is stored in bank m mod 4, with | ``python3 model/cycle_model.py``   | Model run, 14.976. |
-|      | B in the bank after it, the first A word |          | A as matrix 2p and B as matrix 2p+1, so  | on the bench's order.              | Bench not run yet. |
-|      | of product p+1 goes to a bank that p     |          | consecutive products use disjoint bank   | ``test=workload``, with ``FIGURE   |                    |
-|      | reads on every cycle. The load waits     |          | pairs. A load blocked by the oldest      | macs_per_cycle`` at least 12.8.    |                    |
-|      | until p finishes, an 8x8x8 product takes |          | product lets a younger ready product in  |                                    |                    |
-|      | 192 cycles, and the required mix reaches |          | the other pair issue. No aging rule is   |                                    |                    |
-|      | 10.3 MACs per cycle.                     |          | added.                                   |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 2    | Younger products fill three accumulator  | high     | Two slots are reserved for the oldest    | ``test=interleave``, 8x8x8 batches | Model run, longest |
-|      | slots while their blocks wait for        |          | product, and younger products hold at    | under heavy interleaving with a    | wait 16 cycles.    |
-|      | in-order readout. The oldest product     |          | most two. A younger block without a slot | watchdog. ``python3                | Bench not run yet. |
-|      | then has no slot for its next block and  |          | waits.                                   | model/cycle_model.py --stats`` for |                    |
-|      | never finishes, and the fixed-order      |          |                                          | the longest wait of the oldest     |                    |
-|      | merge stalls all four tiles.             |          |                                          | ready product.                     |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 3    | After one push, a core reset alone       | high     | Each side reads the other's registered   | ``test=resets``, each reset alone  | Not run yet.       |
-|      | cleared the core's copy of the request   |          | reset and toggle. The request toggle is  | at its minimum length after one    |                    |
-|      | toggle and the held descriptor was       |          | cleared in any AXI reset, and the core   | and after two pushes, then one     |                    |
-|      | pushed again with no AXI write. An AXI   |          | copies it and takes nothing while either | more push with exact results, and  |                    |
-|      | reset alone after an odd number of       |          | reset is seen (row 9). AWREADY and       | a reset in each core cycle of a    |                    |
-|      | pushes pushed a cleared descriptor. A    |          | WREADY are 0 while a core reset is seen, | push. ``test=axi``, a push into a  |                    |
-|      | push was also accepted while the core    |          | the queue is full or a core-domain write | full queue. Gate-level start from  |                    |
-|      | was in reset or the queue was full.      |          | is pending.                              | all ones and the four-state reset  |                    |
-|      |                                          |          |                                          | check.                             |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 4    | ``scan_out`` is driven by a working      | high     | Scan ports are constrained in both       | ``check_setup`` in the CI          | Not run yet.       |
-|      | register, so in ``func`` it is an        |          | modes. ``scan_en`` is held by case       | placement run after stitching.     |                    |
-|      | endpoint without an output delay.        |          | analysis at 0 in ``func`` and 1 in       | ``signoff`` constrained in every   |                    |
-|      | ``check_setup`` fails at both levels,    |          | ``shift``, at the tile and at the        | mode at both levels.               |                    |
-|      | and so do CI and the sign-off item       |          | cluster.                                 |                                    |                    |
-|      | ``constrained``.                         |          |                                          |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 5    | The sixteen SRAMs draw 80 mW on about    | high     | The limit is shared as 0.5% in the tile  | ``signoff`` ir at the tile and at  | Not run yet.       |
-|      | 0.06 mm2. With one feed point per bump   |          | and 2.5% at the top. Each bump is        | the top on the first routed grid,  |                    |
-|      | at a 50 um pitch the top alone was       |          | modelled as points spread over a 16 um   | with 5 mW per SRAM.                |                    |
-|      | estimated at about 3.4% drop, over the   |          | pad on the M9 straps.                    |                                    |                    |
-|      | whole 3% limit, while the tile's drop is |          |                                          |                                    |                    |
-|      | near 0.2%.                               |          |                                          |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 6    | A core-domain register launching ``irq`` | high     | Counters and sticky bits stay on         | ``signoff`` port budgets on        | Not run yet.       |
-|      | at 1 ns, captured on ``axi_clk`` at 2 ns |          | ``core_clk``, and ``irq`` is driven by   | ``irq``. ``test=errors``, a        |                    |
-|      | with a 900 ps output delay, leaves 70    |          | an ``axi_clk`` register.                 | double-bit error on an odd core    |                    |
-|      | ps, less than the clock-to-output of a   |          |                                          | cycle with the count and ``irq``   |                    |
-|      | scan flip-flop at SS.                    |          |                                          | checked.                           |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 7    | The throughput estimate assumed tiles    | medium   | Throughput is derived for the bench's    | ``python3 model/cycle_model.py``.  | Model run, 14.976. |
-|      | alternating 8x8 and 4x4 at every         |          | order, and the cycle model is quoted for | ``test=workload``, four 4x4x4 and  | Bench not run yet. |
-|      | product, an order the bench never        |          | it. The alternating order is measured as | then four 8x8x8 products per tile. |                    |
-|      | produces, because each batch gives a     |          | well and, since row 10, meets the        |                                    |                    |
-|      | tile four products of one shape.         |          | target.                                  |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 8    | Moving correction into the multiplier    | medium   | The raw SRAM word is registered in S1,   | Tile timing report after placement | Not run yet.       |
-|      | stage as a fallback makes that stage     |          | corrected in S2, and the multiplier is   | at SS, with the worst S1, S2, S3,  |                    |
-|      | about 1.3 ns at SS, while a 12x12        |          | split into compression (S3) and final    | S4 and accumulate paths reported   |                    |
-|      | multiply alone needs about 0.9 ns of the |          | additions (S4).                          | separately.                        |                    |
-|      | 0.97 ns available.                       |          |                                          |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 9    | After an odd number of pushes both       | high     | The AXI request toggle is cleared in any | ``test=resets``, every overlap of  | Not run yet.       |
-|      | toggles are 1, and an AXI reset starts   |          | AXI reset, and the core copies it and    | the two resets from a random start |                    |
-|      | while a core reset ends. The core clears |          | takes no write while either registered   | state, with no push expected.      |                    |
-|      | its toggle in the overlap, leaves reset  |          | reset is asserted. The AXI reset must    |                                    |                    |
-|      | and pushes the held descriptor, while    |          | last at least two AXI cycles for the     |                                    |                    |
-|      | the AXI side, in reset alone, copies the |          | core to copy the cleared toggle, and its |                                    |                    |
-|      | core's old 0. The toggles then differ    |          | minimum is set to four.                  |                                    |                    |
-|      | again and a second, cleared descriptor   |          |                                          |                                    |                    |
-|      | is pushed. Later load data feeds these   |          |                                          |                                    |                    |
-|      | false batches.                           |          |                                          |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 10   | Batches of one group alternating 4x4x4   | high     | A new product takes the bank pair with   | ``python3 model/cycle_model.py``.  | Model run, 15.538. |
-|      | and 8x8x8 put every 8x8x8 product of a   |          | the smaller sum of resident compute      | ``test=alternating``, with         | Bench not run yet. |
-|      | tile in one bank pair. Its 64 writes and |          | steps, and on a tie the pair the         | ``FIGURE                           |                    |
-|      | 128 compute cycles cannot overlap, two   |          | previous product did not take. The cycle | alternating_macs_per_cycle`` at    |                    |
-|      | products take 192 cycles, and the        |          | model gives 15.538 with the rule and     | least 12.8.                        |                    |
-|      | cluster reaches 4 x 576 / 192 = 12.0     |          | 11.944 with the fixed pair.              |                                    |                    |
-|      | MACs per cycle against the required      |          |                                          |                                    |                    |
-|      | 12.8.                                    |          |                                          |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
-| 11   | Link valid bits cleared by the core      | high     | Link registers have no reset and run     | ``test=links``, with a core reset  | Not run yet.       |
-|      | reset are still held clear at the first  |          | through every reset. They flush from     | during random link traffic and     |                    |
-|      | two edges after the reset ends, because  |          | their inputs in three cycles, and the    | words in the first cycles after    |                    |
-|      | the tile registers the reset once more.  |          | minimum core reset is eight cycles.      | it. ``test=resets``.               |                    |
-|      | Two words sent in those cycles are lost, |          |                                          |                                    |                    |
-|      | and the sender has no ready to wait on.  |          |                                          |                                    |                    |
-+------+------------------------------------------+----------+------------------------------------------+------------------------------------+--------------------+
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covering test or run               | Status                           |
++======+==========================================+==========+==========================================+====================================+==================================+
+| 1    | With A of product p in bank p mod 4 and  | high     | Matrix m is stored in bank m mod 4, with | ``python3 model/cycle_model.py``   | Model run, 7.975 with two MACs   |
+|      | B in the bank after it, the first A word |          | A as matrix 2p and B as matrix 2p+1, so  | on the bench's order.              | and 14.976 with four.            |
+|      | of product p+1 goes to a bank that p     |          | consecutive products use disjoint bank   | ``test=workload``, with ``FIGURE   | ``test=workload`` passes at both |
+|      | reads on every cycle. The load waits     |          | pairs. A load blocked by the oldest      | macs_per_cycle`` at least 6.4 with | levels, 7.87 with two MACs       |
+|      | until p finishes, an 8x8x8 product takes |          | product lets a younger ready product in  | two MACs.                          | (14.392 with four) against the   |
+|      | 192 cycles, and the required mix reaches |          | the other pair issue. No aging rule is   |                                    | scaled 6.4. The specification's  |
+|      | 10.3 MACs per cycle.                     |          | added.                                   |                                    | goal of 12.8 is open.            |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 2    | Younger products fill three accumulator  | high     | Two slots are reserved for the oldest    | ``test=interleave``, 8x8x8 batches | Model run, longest wait 33       |
+|      | slots while their blocks wait for        |          | product, and younger products hold at    | under heavy interleaving with a    | cycles with two MACs and 16 with |
+|      | in-order readout. The oldest product     |          | most two. A younger block without a slot | watchdog. ``python3                | four. ``test=interleave`` passes |
+|      | then has no slot for its next block and  |          | waits.                                   | model/cycle_model.py --stats`` for | at both levels.                  |
+|      | never finishes, and the fixed-order      |          |                                          | the longest wait of the oldest     |                                  |
+|      | merge stalls all four tiles.             |          |                                          | ready product.                     |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 3    | After one push, a core reset alone       | high     | Each side reads the other's registered   | ``test=resets``, each reset alone  | ``test=resets`` and ``test=axi`` |
+|      | cleared the core's copy of the request   |          | reset and toggle. The request toggle is  | at its minimum length after one    | pass at both levels. Gate-level  |
+|      | toggle and the held descriptor was       |          | cleared in any AXI reset, and the core   | and after two pushes, then one     | start and four-state reset check |
+|      | pushed again with no AXI write. An AXI   |          | copies it and takes nothing while either | more push with exact results, and  | not run yet.                     |
+|      | reset alone after an odd number of       |          | reset is seen (row 9). AWREADY and       | a reset in each core cycle of a    |                                  |
+|      | pushes pushed a cleared descriptor. A    |          | WREADY are 0 while a core reset is seen, | push. ``test=axi``, a push into a  |                                  |
+|      | push was also accepted while the core    |          | the queue is full or a core-domain write | full queue. Gate-level start from  |                                  |
+|      | was in reset or the queue was full.      |          | is pending.                              | all ones and the four-state reset  |                                  |
+|      |                                          |          |                                          | check.                             |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 4    | ``scan_out`` is driven by a working      | high     | Scan ports are constrained in both       | ``check_setup`` in the CI          | ``signoff run --early`` passes   |
+|      | register, so in ``func`` it is an        |          | modes. ``scan_en`` is held by case       | placement run after stitching.     | at both levels, the tile on its  |
+|      | endpoint without an output delay.        |          | analysis at 0 in ``func`` and 1 in       | ``signoff`` constrained in every   | placed database and the cluster  |
+|      | ``check_setup`` fails at both levels,    |          | ``shift``, at the tile and at the        | mode at both levels.               | on its synthesized netlist.      |
+|      | and so do CI and the sign-off item       |          | cluster.                                 |                                    | Whole run not run yet.           |
+|      | ``constrained``.                         |          |                                          |                                    |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 5    | The sixteen SRAMs draw 80 mW on about    | high     | The limit is shared as 0.5% in the tile  | ``signoff`` ir at the tile and at  | Not run yet.                     |
+|      | 0.06 mm2. With one feed point per bump   |          | and 2.5% at the top. Each bump is        | the top on the first routed grid,  |                                  |
+|      | at a 50 um pitch the top alone was       |          | modelled as points spread over a 16 um   | with 5 mW per SRAM.                |                                  |
+|      | estimated at about 3.4% drop, over the   |          | pad on the M9 straps.                    |                                    |                                  |
+|      | whole 3% limit, while the tile's drop is |          |                                          |                                    |                                  |
+|      | near 0.2%.                               |          |                                          |                                    |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 6    | A core-domain register launching ``irq`` | high     | Counters and sticky bits stay on         | ``signoff`` port budgets on        | ``test=errors`` passes at both   |
+|      | at 1 ns, captured on ``axi_clk`` at 2 ns |          | ``core_clk``, and ``irq`` is driven by   | ``irq``. ``test=errors``, a        | levels. Port budget on ``irq``   |
+|      | with a 900 ps output delay, leaves 70    |          | an ``axi_clk`` register.                 | double-bit error on an odd core    | not run yet.                     |
+|      | ps, less than the clock-to-output of a   |          |                                          | cycle with the count and ``irq``   |                                  |
+|      | scan flip-flop at SS.                    |          |                                          | checked.                           |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 7    | The throughput estimate assumed tiles    | medium   | Throughput is derived for the bench's    | ``python3 model/cycle_model.py``.  | Model run, 7.975 with two MACs   |
+|      | alternating 8x8 and 4x4 at every         |          | order, and the cycle model is quoted for | ``test=workload``, four 4x4x4 and  | and 14.976 with four.            |
+|      | product, an order the bench never        |          | it. The alternating order is measured as | then four 8x8x8 products per tile. | ``test=workload`` passes at both |
+|      | produces, because each batch gives a     |          | well and, since row 10, meets the        |                                    | levels.                          |
+|      | tile four products of one shape.         |          | target.                                  |                                    |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 8    | Moving correction into the multiplier    | medium   | The raw SRAM word is registered in S1,   | Tile timing report after placement | Placed tile stage report at SS   |
+|      | stage as a fallback makes that stage     |          | corrected in S2, and the multiplier is   | at SS, with the worst S1, S2, S3,  | with four MACs: S1 +588.6, S2    |
+|      | about 1.3 ns at SS, while a 12x12        |          | split into compression (S3) and final    | S4 and accumulate paths reported   | +279.7, S3 +101.0, S4 +288.6, S5 |
+|      | multiply alone needs about 0.9 ns of the |          | additions (S4).                          | separately.                        | +206.0 ps. Not yet rerun with    |
+|      | 0.97 ns available.                       |          |                                          |                                    | two MACs.                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 9    | After an odd number of pushes both       | high     | The AXI request toggle is cleared in any | ``test=resets``, every overlap of  | ``test=resets`` passes at both   |
+|      | toggles are 1, and an AXI reset starts   |          | AXI reset, and the core copies it and    | the two resets from a random start | levels.                          |
+|      | while a core reset ends. The core clears |          | takes no write while either registered   | state, with no push expected.      |                                  |
+|      | its toggle in the overlap, leaves reset  |          | reset is asserted. The AXI reset must    |                                    |                                  |
+|      | and pushes the held descriptor, while    |          | last at least two AXI cycles for the     |                                    |                                  |
+|      | the AXI side, in reset alone, copies the |          | core to copy the cleared toggle, and its |                                    |                                  |
+|      | core's old 0. The toggles then differ    |          | minimum is set to four.                  |                                    |                                  |
+|      | again and a second, cleared descriptor   |          |                                          |                                    |                                  |
+|      | is pushed. Later load data feeds these   |          |                                          |                                    |                                  |
+|      | false batches.                           |          |                                          |                                    |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 10   | Batches of one group alternating 4x4x4   | high     | A new product takes the bank pair with   | ``python3 model/cycle_model.py``.  | Model run, 7.947 with two MACs   |
+|      | and 8x8x8 put every 8x8x8 product of a   |          | the smaller sum of resident compute      | ``test=alternating``, with         | and 15.538 with four.            |
+|      | tile in one bank pair. Its 64 writes and |          | steps, and on a tie the pair the         | ``FIGURE                           | ``test=alternating`` passes at   |
+|      | 128 compute cycles cannot overlap, two   |          | previous product did not take. With four | alternating_macs_per_cycle`` at    | both levels, 7.727 with two MACs |
+|      | products take 192 cycles, and the        |          | MACs the cycle model gives 15.538 with   | least 6.4 with two MACs.           | (14.847 with four) against the   |
+|      | cluster reaches 4 x 576 / 192 = 12.0     |          | the rule and 11.944 with the fixed pair. |                                    | scaled 6.4. The specification's  |
+|      | MACs per cycle against the required      |          | With two MACs loads write in the second  |                                    | goal of 12.8 is open.            |
+|      | 12.8.                                    |          | cycle of each step, and both give 7.947. |                                    |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+| 11   | Link valid bits cleared by the core      | high     | Link registers have no reset and run     | ``test=links``, with a core reset  | ``test=links`` and               |
+|      | reset are still held clear at the first  |          | through every reset. They flush from     | during random link traffic and     | ``test=resets`` pass at both     |
+|      | two edges after the reset ends, because  |          | their inputs in three cycles, and the    | words in the first cycles after    | levels.                          |
+|      | the tile registers the reset once more.  |          | minimum core reset is eight cycles.      | it. ``test=resets``.               |                                  |
+|      | Two words sent in those cycles are lost, |          |                                          |                                    |                                  |
+|      | and the sender has no ready to wait on.  |          |                                          |                                    |                                  |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
+
+The sign-off runs below were made beside the bench runs.
+
+======================= =============== ================================================
+Run                     Level           Result
+======================= =============== ================================================
+coverage                ``ope_cluster`` pass, line 100%, branch 99.3%
+mutants                 ``ope_cluster`` pass, 28 of 30 caught, 18 of 20 more in control
+``signoff run --early`` ``ope_tile``    pass, on the placed database
+``signoff run --early`` ``ope_cluster`` pass, on the synthesized netlist
+======================= =============== ================================================
+
+Coverage and mutants were run with four MACs, and their rerun with two MACs is
+pending.
 
 ====================
 2  Remaining limits
@@ -112,6 +130,11 @@ The status column says which covering runs have been made.
 
 No row is left without a fix. The bounds of section 11 of the specification
 remain by design, because the load port carries one word per tile per cycle and
-the result port two blocks per cycle. Products with K = 1, or with M and N of
-2, reach at most half the peak, and the cycle model gives 7.802 MACs per cycle
-for a run of 8x8x1 products.
+the result port two blocks per cycle. With four MACs, products with K = 1, or
+with M and N of 2, reach at most half the peak, and the cycle model gives 7.802
+MACs per cycle for a run of 8x8x1 products. With two MACs the same bounds equal
+the peak of 8, and the model gives 7.725.
+
+The specification's sign-off goals of 12.8 on both bench figures are not
+scaled to the MAC count. With two MACs the bench gives 7.87 and 7.727, so these
+goals remain open.

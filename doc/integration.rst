@@ -6,7 +6,7 @@
 Outer-Product Engine Cluster Integration Notes
 ==============================================
 
-The cluster ``ope_cluster`` is one hard block of about 179 um x 329 um in
+The cluster ``ope_cluster`` is one hard block of 186.354 um x 344.790 um in
 ASAP7, with four copies of the hardened tile ``ope_tile`` and a spine of flat
 logic. It sits beside a DSP core, with the front end on its west edge, the
 vector core on its east edge and a neighbour on its north edge, which carries
@@ -109,17 +109,28 @@ clear takes effect if no other enabled bit is set.
 4  Throughput
 ====================
 
-Peak throughput is 16 complex MACs per cycle. The scheduler's cycle model
-(``python3 model/cycle_model.py``) gives 14.976 for batches of four groups
-alternating 4x4x4 and 8x8x8, and 15.538 when those shapes alternate at every
-product of a tile. Both exceed the required 12.8. These are model figures, and
-the testbench's workload and alternating runs measure the RTL.
+The tile is built with two complex MACs (``MAC_COUNT`` = 2), so the peak
+throughput of the cluster is 8 complex MACs per cycle and the required figure
+on an even mix of 4x4x4 and 8x8x8 products is 6.4. The testbench's workload
+and alternating runs under ``signoff run signoff/ope_cluster.toml --only
+design,bench`` measured the figures below, and ``make -f model/model.mk model``
+printed the cycle model's figures beside them.
 
-Two limits hold for every order. A tile receives one load word per cycle, and
-the result port carries two blocks per cycle for the four tiles. Products with
-K = 1, or with M and N of 2, therefore reach at most 8 MACs per cycle, half the
-peak, and the model gives 7.802 for a run of 8x8x1 products. Batches of such
-shapes should be merged into deeper products where the algorithm allows.
+=============================================== ========= ======= ===========
+Order                                           Required  Bench   Cycle model
+=============================================== ========= ======= ===========
+batches of four groups, alternating shapes      6.4       7.87    7.975
+batches of one group, alternating shapes        6.4       7.727   7.947
+=============================================== ========= ======= ===========
+
+The specification's sign-off goal of 12.8 on these figures was set for four
+MACs and is not met with two, so it stays open. With four MACs the bench gave
+14.392 and 14.847.
+
+A tile receives one load word per cycle, and the result port carries two
+blocks per cycle for the four tiles. With two MACs neither limit falls below
+the peak of 8 for any shape, so products with K = 1, or with M and N of 2, run
+close to the peak. The model gives 7.725 for a run of 8x8x1 products.
 
 ======================
 5  Tile and abstracts
@@ -136,7 +147,7 @@ Instance     Position     Orientation Outer edge
 ``u_tile3``  upper east   MY          4 um from the east die edge
 ============ ============ =========== ===========================
 
-The planned tile outline is 75.6 um x 151.2 um. It is set from the first
+The tile outline is 79.164 um x 159.300 um. It is set from the first
 synthesis count and frozen at RTL freeze, after which outline, pins and
 budgets never change, including for the readout ECO. The tile has pins on its
 two long edges only and routes on M1 to M6, with its M6 straps as supply pins.

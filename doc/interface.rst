@@ -238,6 +238,13 @@ Bit                     Meaning
 ``cfg_inject_double``   1 inverts both positions, 0 only ``pos0``
 ======================= ==================================================
 
+The accumulator file has five read paths. Each of the four accumulate read
+ports serves one MAC position and selects one of the four block slots. The
+fifth path serves readout and reads all four entries of one complete block
+slot through a 4:1 block selection. Readout therefore never takes a read port
+from accumulation, and a block can be read out in the same cycle that another
+block slot accumulates.
+
 ====================
 4  Register map
 ====================
@@ -334,7 +341,10 @@ ERR_UNCORR_t    15:0    uncorrectable events of tile t, saturating at 0xFFFF
 =============== ======= ==========================================================
 
 A counter adds the cycle's events of its tile, which are 0, 1 or 2 because
-each tile has two decoders. An event is counted on every read of a faulty
+each tile has two decoders. The spine registers the tiles' ``stat_*`` bits
+before it counts them, so an event that a tile reports in the cycle after edge
+t changes the counter and the sticky bit at edge t+2, one cycle later than a
+direct count would. ``irq`` follows at the next ``axi_clk`` edge. An event is counted on every read of a faulty
 word. A column word is read once for each of the N/2 blocks of its block row
 and a row word once for each of the M/2 blocks of its block column, so one
 injected word of either kind produces N/2 or M/2 events. An inversion of a
@@ -380,17 +390,37 @@ edge at which the write's BVALID rises, and the old value when it is accepted
 earlier. A read and a write of one register accepted on the same edge therefore
 return the value before the write.
 
-5.3  After a reset
-------------------
+5.3  Around a reset
+-------------------
 
-The first AXI transfer after an AXI reset can be presented on the first edge at
-which ``axi_rst_n`` is sampled high. It is accepted as soon as the registered
-ready is 1, no later than the third ``axi_clk`` edge after that one. A
-core-domain write presented in the first cycle after a core reset ends waits
-until the AXI side no longer sees the reset and is then performed with its
-normal effect. The first load beat after a core reset is accepted once
-``load_ready`` rises, no later than the third ``core_clk`` edge after the first
-edge that samples ``core_rst_n`` high, and the tiles take its words once a
+The spine's port registers are cleared from the reset pins themselves, one
+cycle ahead of the registered resets ``core_rst_q`` and ``axi_rst_q``, as listed
+below. The rest of the spine is cleared from the registered resets.
+
+================================================== ================
+Port registers                                     Cleared from
+================================================== ================
+``load_ready``, ``result_valid``                   ``core_rst_n``
+``s_axi_awready``, ``s_axi_wready``,               ``axi_rst_n``
+``s_axi_bvalid``, ``s_axi_arready``,
+``s_axi_rvalid``, ``irq``
+================================================== ================
+
+Let e0 be the first edge of the port's clock that samples its reset pin low.
+The ready and valid outputs above are 0 from e0 on, so no transfer takes
+place at a later edge while the reset is asserted. A transfer at e0 itself
+still completes, because the outputs held their old values until that edge.
+A load beat or an AW, W or AR transfer taken at e0 is then discarded when the
+registered reset clears the buffers at the next edge, and it receives no
+response. A result beat or an R or B response taken at e0 has been delivered.
+
+Let r0 be the first edge that samples the pin high again. The ready registers
+take their normal values at r0, so the first transfer after a reset is
+accepted on edge r1, the second edge after the pin rises. This holds for
+``load_ready`` after a core reset and for AWREADY, WREADY and ARREADY after an
+AXI reset. A core-domain write presented in the first cycle after a core reset
+ends waits until the AXI side no longer sees the reset and is then performed
+with its normal effect. The tiles take the words of the first load beat once a
 product has been dispatched.
 
 =========================================

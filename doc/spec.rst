@@ -18,15 +18,16 @@ Gram matrices and channel-times-precoder products, for the MIMO detector of a
 baseband DSP. It is built in ASAP7 for a 1.0 GHz core clock. One hardened tile,
 ``ope_tile``, is placed four times as two mirrored pairs on either side of a
 central spine. Each tile keeps its operands in four SEC-DED protected SRAM
-banks and accumulates 2x2 blocks of C in an array of four complex MACs. The
+banks and accumulates 2x2 blocks of C in an array of two complex MACs. The
 spine takes batch descriptors over AXI4-Lite, splits the 256-bit operand load
 stream into one 64-bit port per tile, and merges the tile results onto a
 256-bit result stream. Two 257-bit links between the front end (west) and the
 vector core (east) pass through the cluster, each through one row of tiles, in
 exactly three cycles.
 
-Peak throughput is 16 complex MACs per cycle. An even mix of 4x4 and 8x8
-products must sustain at least 12.8.
+With two MACs per tile the peak throughput is 8 complex MACs per cycle, and an
+even mix of 4x4 and 8x8 products must sustain at least 6.4. These are the
+planned 16 and 12.8 scaled to the MAC count, as section 1.4 explains.
 
 1.2  Levels and instances
 -------------------------
@@ -89,10 +90,32 @@ Module                   Function
 ``ope_fifo``             generic synchronous FIFO, also used in the tile
 ======================== ===================================================
 
-SRAMs and clock gates are reached only through their wrappers. The parameter
-``MAC_COUNT`` of ``ope_tile`` sets the MAC array width. Its default is 4 (2x2).
-The only other permitted value is 2, in which each compute step takes two
-cycles and the throughput figures below halve.
+SRAMs and clock gates are reached only through their wrappers.
+
+1.4  MAC count
+--------------
+
+The parameter ``MAC_COUNT`` of ``ope_tile`` sets the width of the MAC array,
+and the permitted values are 2 and 4. Throughput scales with it. The value was
+chosen from a trial synthesis of the tile at each count in
+OpenROAD-flow-scripts, taking the count whose cell total comes nearest the
+planned 28,000 cells per tile. The results are given below.
+
+=========== ================ ================ ============ ==================
+MAC_COUNT   Cells after      Over the 28,000  Peak of the  Required on the
+            synthesis        planned          cluster      4x4 and 8x8 mix
+=========== ================ ================ ============ ==================
+2           29,652           1,652            8            6.4
+4           35,904           7,904            16           12.8
+=========== ================ ================ ============ ==================
+
+``MAC_COUNT`` is therefore 2, the default of ``ope_tile``. The required
+figure keeps the planned ratio of 80% of the peak. The specification's
+sign-off goals on the bench figures (``bench_macs_per_cycle`` and
+``bench_alternating_macs_per_cycle``) are locked at 12.8 and are not scaled,
+so with two MACs both stay open. With two MACs every compute step takes two
+cycles, as section 3.3 describes, and a product needs MNK/2 compute cycles
+instead of MNK/4.
 
 ====================
 2  Data formats
@@ -213,23 +236,36 @@ the first product after reset takes pair 0.
 With the pair taken as p mod 2, this is the plain mapping by matrix index, in
 which A of product p is matrix 2p, B is matrix 2p+1, and matrix m lies in bank
 m mod 4. That mapping gives consecutive products disjoint pairs, so the next
-product loads while the current one computes. It fails when shapes alternate at
-every product of a tile. An alternating run of 4x4x4 and 8x8x8 products then
-puts every 8x8x8 product in one pair, whose 64 writes and 128 compute cycles
-cannot overlap because each compute step reads both banks of the pair. Two
-products then take 192 cycles and the cluster reaches 4 x (64 + 512) / 192 =
-12.0 MACs per cycle. The selection by resident compute steps sends the second
-8x8x8 product to the pair that is not busy, and keeps the matrix-index layout
-inside the pair.
+product loads while the current one computes. With four MACs it fails when
+shapes alternate at every product of a tile. An alternating run of 4x4x4 and
+8x8x8 products then puts every 8x8x8 product in one pair, whose 64 writes and
+128 compute cycles cannot overlap because each compute step reads both banks of
+the pair. Two products then take 192 cycles and the cluster reaches
+4 x (64 + 512) / 192 = 12.0 MACs per cycle. The selection by resident compute
+steps sends the second 8x8x8 product to the pair that is not busy, and keeps
+the matrix-index layout inside the pair.
+
+With two MACs the pair choice no longer matters for this order. An 8x8x8
+product takes 256 cycles, and in the 128 second cycles of its steps the banks
+are free, which is room for the 64 writes of the next product in the same
+pair. The
+selection rule is kept at both MAC counts.
 
 3.3  Scheduler
 --------------
 
 A product is ready when every one of its words has been written. A compute step
 is one k of one block (bi, bj). It reads one column word and one row word, from
-the two banks of the product's pair, in one cycle, and feeds the 2x2 array, in
-which MAC (r, c) multiplies column element r by row element c. Blocks of a
-product issue in row-major order, with k from 0 to K-1 inside each block.
+the two banks of the product's pair, in one cycle. Product (r, c) of the step
+is column element r times row element c. Blocks of a product issue in
+row-major order, with k from 0 to K-1 inside each block.
+
+With two MACs a step occupies the array for two cycles. MAC r takes column
+element r times row element 0 in the first cycle and times row element 1 in
+the second, while the operand registers hold both words. The scheduler issues
+no step in the second cycle, so no bank is read in it, and a waiting load word
+is written to its bank whatever the pair. With four MACs (2x2, MAC (r, c)) a
+step takes one cycle.
 
 Each cycle a load write takes one bank and a compute step takes two. The
 scheduler picks the oldest ready product that has an issuable step. When the
@@ -270,7 +306,7 @@ Stage   Work
 S0      choose the product and (block, k) step, register the bank addresses
 S1      SRAM access (218 ps), bank select, raw words registered
 S2      SEC-DED correction into the operand registers
-S3      four complex multipliers, partial products compressed to carry-save form
+S3      complex multipliers, partial products compressed to carry-save form
 S4      final additions, 25-bit real and imaginary sums
 S5      accumulate, with read, add and write-back in one cycle
 S6      on the last k, block to readout and block slot freed
@@ -280,6 +316,10 @@ The accumulate loop in S5 is architectural and takes no added stage. Stages S1
 to S4 only add latency and may be merged or split as placed timing
 requires. Correction stays out of S3, because a 12x12 multiply alone needs
 about 0.9 ns of the cycle at the slow corner.
+
+With two MACs the second half of a step passes S3 to S5 one cycle behind the
+first. Entries with c = 0 are written before those with c = 1, and a block
+reaches readout one cycle later than with four MACs.
 
 =============================
 4  Error protection
@@ -587,21 +627,36 @@ AXI minimum, so one reset pulse of 8 ns or more meets both.
 8.1  Tile outline
 -----------------
 
-The tile outline follows from the cell count and a utilization of 54%, counted
-over cells and banks together. The derivation for the planned count is:
+The tile outline follows from the synthesized cell area and a utilization of
+54%, counted over cells and banks together. The floorplan stage of the tile
+flow (``flow/tile/floorplan.tcl``) reads the synthesized netlist, counts every
+flip-flop at the area of its scan flip-flop, because the scan cells are swapped
+in only after the outline is set, and sizes a 1:2 core on the ASAP7 grid of
+0.054 um sites and 0.27 um rows. Two empty rows above and below the core keep
+the outer supply rails and their vias inside the outline. For the
+``MAC_COUNT`` = 2 netlist of 29,652 cells the derivation is:
 
-- standard cells, 28,000 x 0.12 um2 = 3,360 um2,
-- banks, 4 x 16.72 um x 42.0 um = 2,809 um2,
-- area at 54%, (3,360 + 2,809) / 0.54 = 11,424 um2,
-- a 1:2 rectangle of that area, 75.58 um x 151.16 um,
-- on the ASAP7 grid of 0.054 um sites and 0.27 um rows, 75.6 um x 151.2 um
-  (1,400 sites by 560 rows, 54.0%).
+- standard cells, 3,688.1 um2 as synthesized plus 268.7 um2 for the scan
+  swap, 3,956.8 um2 in all,
+- banks, 4 x 16.72 um x 42.0 um = 2,809.0 um2,
+- area at 54%, (3,956.8 + 2,809.0) / 0.54 = 12,529.3 um2,
+- width sqrt(12,529.3 / 2) = 79.15 um, rounded to 1,466 sites, 79.164 um,
+- height 12,529.3 / 79.164 = 158.27 um, rounded to 586 rows, 158.220 um,
+- core 79.164 um x 158.220 um (12,525.3 um2, 54.0%),
+- outline with the two empty rows at each end, 79.164 um x 159.300 um.
 
-The outline is set by this arithmetic from the cell area of the first
-synthesis and is frozen at RTL freeze. That area counts every flip-flop at the
-area of its scan flip-flop, because the scan cells are swapped in after the
-outline is set. The tile has no core margin, and the
-outline is the core.
+The floorplan stage of that run printed the following lines.
+
+.. code-block:: text
+
+   floorplan: cells 3956.8 um2 (scan adds 268.7), banks 2809.0 um2
+   floorplan: core 79.164 x 158.220 um, 12525.3 um2 at 54%
+   floorplan: die 79.164 x 159.300 um, aspect 2.01
+   floorplan: banks 16.72 x 42.00 um, channel 15.03 um, block 35.62 to 123.70 um
+
+OpenROAD reports an effective utilization of 0.519 for the same core, because
+it counts the cells before the scan swap. The plan's estimate of 28,000 cells
+of 0.12 um2 gave 75.6 um x 151.2 um. The outline is frozen at RTL freeze.
 
 In R0 the outer edge is west and the inner edge, which faces the spine, is
 east. The four banks form a 2x2 block flush with the outer edge and centred in
@@ -609,7 +664,8 @@ height. The west column is placed MY and the east column R0, so every bank pin
 faces a shared decode channel of at least 14 um between the columns, which
 holds the bank select, the decoders and the operand registers. Banks have a 2
 um halo and are never rotated by 90 degrees, which keeps their M4 supply pins
-horizontal. The bank block is about 52 um x 88 um with its halos. The MAC
+horizontal. In the ``MAC_COUNT`` = 2 floorplan the decode channel is
+15.03 um wide and the bank block spans heights 35.62 um to 123.70 um. The MAC
 array, accumulator file, readout and port logic lie between the bank block and
 the inner edge, the scheduler and command queue near the middle, and the load
 unit and link registers in the bands above and below the bank block.
@@ -637,25 +693,28 @@ to their M4 pins.
 ----------------
 
 The die is built from the tile outline and the regions listed below, here for
-the planned outline of 75.6 um x 151.2 um.
+the tile outline of 79.164 um x 159.300 um.
 
 ====================== ============ ===============================================
 Region                 Size         Contents
 ====================== ============ ===============================================
 west and east strips   4.0 um wide  link port buffers and taps
-west tile column       75.6 um      ``u_tile0`` and ``u_tile2``, R0
+west tile column       79.164 um    ``u_tile0`` and ``u_tile2``, R0
 spine column           20.0 um      link registers, buses to the upper tiles
-east tile column       75.6 um      ``u_tile1`` and ``u_tile3``, MY
+east tile column       79.164 um    ``u_tile1`` and ``u_tile3``, MY
 south band             16.0 um      port buffers, load, result and AXI logic
 row gap                8.0 um       plain channel between lower and upper tiles
 north strip            2.0 um       no pins, rounding to the row grid
 ====================== ============ ===============================================
 
-The width is 4.0 + 75.6 + 20.0 + 75.6 + 4.0 = 179.2 um. The height is
-16.0 + 151.2 + 8.0 + 151.2 + 2.0 = 328.4 um, rounded up to 1,217 rows of
-0.27 um, or 328.59 um. The die is therefore 179.2 um x 328.59 um (0.0589 mm2),
-with a core margin of 0.54 um. The row gap meets the limit of 10 um on plain
-channels, and each tile's outer edge is 4.0 um from its die edge.
+The width is 4.0 + 79.164 + 20.0 + 79.164 + 4.0 = 186.328 um, rounded up to
+3,451 sites, or 186.354 um. The height is 16.0 + 159.3 + 8.0 + 159.3 + 2.0 =
+344.6 um, rounded up to 1,277 rows of 0.27 um, or 344.79 um. The die is
+therefore 186.354 um x 344.790 um (0.0643 mm2), with a core margin of 0.54 um.
+The floorplan stage of the cluster flow printed the same die
+(``die 186.354 x 344.790 um, tile 79.164 x 159.300 um``) and placed the upper
+tiles 8.12 um above the lower ones, within the limit of 10 um on plain
+channels. Each tile's outer edge is 4.0 um from its die edge.
 
 Link registers of the spine sit at each row's link pin heights. The upper
 tiles' load, command and result buses run north through the spine on M3, M5
@@ -733,7 +792,7 @@ active SRAM. Because the drops of the two levels add, the limit is shared as
 mV.
 
 The sixteen SRAMs alone draw 80 mW, or 127 mA at 0.63 V, on a die of
-0.0589 mm2, and the top carries all of it from the bumps down through M9 to M7.
+0.0643 mm2, and the top carries all of it from the bumps down through M9 to M7.
 The tile grid is short and dense, and each tile's four SRAMs draw 20 mW, so the
 tile gets the small share. Bumps are modelled as feed points on the M9 straps
 at a pitch of 50 um per rail. Each bump is a set of points spread over a 16 um
@@ -744,58 +803,82 @@ one via stack and overstates the drop near it.
 11  Throughput
 =============================
 
-A product needs MNK/4 compute cycles and K(M+N)/2 load words, and the load
-port delivers one word per cycle to each tile. The two shapes of the required
-mix give the figures below.
+A product has MNK/4 compute steps and K(M+N)/2 load words, and the load port
+delivers one word per cycle to each tile. A step takes two cycles with two MACs
+and one with four. The two shapes of the required mix give the figures below.
 
-=========== =============== =========== ================
-Product     Compute cycles  Load words  MACs (MNK)
-=========== =============== =========== ================
-4x4x4       16              16          64
-8x8x8       128             64          512
-=========== =============== =========== ================
+=========== ======= ==================== ==================== =========== ==========
+Product     Steps   Cycles, 2 MACs       Cycles, 4 MACs       Load words  MACs (MNK)
+=========== ======= ==================== ==================== =========== ==========
+4x4x4       16      32                   16                   16          64
+8x8x8       128     256                  128                  64          512
+=========== ======= ==================== ==================== =========== ==========
 
-A load proceeds only while its bank is not read, and the throughput depends on
-the order of shapes each tile sees. The bench's workload sends alternating
-batches of four groups, in which each tile sees four 4x4x4 products and then
-four 8x8x8 products. The figure is the sum of MNK over all products divided by
-the cycles from the first accepted load beat to the last result beat.
+A load proceeds only while its bank is not read, and with four MACs the
+throughput depends on the order of shapes each tile sees. The bench's workload
+sends alternating batches of four groups, in which each tile sees four 4x4x4
+products and then four 8x8x8 products. The figure is the sum of MNK over all
+products divided by the cycles from the first accepted load beat to the last
+result beat.
 
 The scheduler's cycle model gives the figures below, printed by
-``python3 model/cycle_model.py``. Each run has 256 products, 64 per tile, with
+``make -f model/model.mk model``, which runs ``model/cycle_model.py`` with
+``--macs 2`` and with ``--macs 4``. Each run has 256 products, 64 per tile, with
 neither stream stalled. The bench's order uses batches of four groups and the
 alternating order batches of one group, so that each tile's shapes alternate
 at every product. The fixed pair p mod 2 is shown for comparison.
 
-=================================== ====================== ======================
-Order                               Pair selection rule    Fixed pair p mod 2
-=================================== ====================== ======================
-four 4x4x4, then four 8x8x8         14.976                 14.976
-4x4x4 and 8x8x8 alternating         15.538                 11.944
-=================================== ====================== ======================
+=================================== ============= ============ ============
+Order                               Pair rule     2 MACs       4 MACs
+=================================== ============= ============ ============
+four 4x4x4, then four 8x8x8         selection     7.975        14.976
+4x4x4 and 8x8x8 alternating         selection     7.947        15.538
+four 4x4x4, then four 8x8x8         fixed         7.975        14.976
+4x4x4 and 8x8x8 alternating         fixed         7.947        11.944
+8x8x8 only                          selection     7.963        15.851
+8x8x1 only                          selection     7.725        7.802
+=================================== ============= ============ ============
 
-Both orders exceed 12.8 with the rule. The fixed pair reaches 11.9 in the
-alternating order, in line with the 12.0 derived in section 3.2, and the rule
-changes nothing in the bench's order. These are model figures, and the RTL
-figures come from the testbench's workload and alternating runs.
+With four MACs the fixed pair reaches 11.9 in the alternating order, in line
+with the 12.0 derived in section 3.2, and the selection rule restores 15.5.
+With two MACs both rules give the same figures, because loads are written in
+the second cycle of every step. Both orders clear the required figure of each
+MAC count, 6.4 and 12.8.
 
-Two bounds apply to any shape, as the next table shows. The load port gives a
-tile one word per cycle, which limits a tile to 2MN/(M+N) MACs per cycle, and
-the result port carries two blocks per cycle for the four tiles, which limits a
-tile to 2K.
+The testbench's workload and alternating runs measured the RTL with
+``signoff run signoff/ope_cluster.toml --only design,bench``, with the results
+below.
 
-=================== ============ ============ ===========================
-Shape               Load bound   Result bound Cluster bound (MACs/cycle)
-=================== ============ ============ ===========================
-2x2xK               2            2K           8
-4x4xK, K >= 2       4            2K           16
-8x8x1               5.3          2            8
-8x8xK, K >= 2       5.3          2K           16
-=================== ============ ============ ===========================
+==================== ==================================== ======== ======== ========
+Run                  Figure                               2 MACs   4 MACs   Required
+==================== ==================================== ======== ======== ========
+``test=workload``    ``bench_macs_per_cycle``             7.87     14.392   6.4
+``test=alternating`` ``bench_alternating_macs_per_cycle`` 7.727    14.847   6.4
+==================== ==================================== ======== ======== ========
 
-The model gives 7.802 for a run of 8x8x1 products, against the bound of 8.
-Products with K = 1 or with M and N of 2 are therefore limited to half the
-peak.
+The required column is the figure scaled for two MACs. The workload run with
+two MACs took 9,368 cycles, and the cycle model 9,245 for the same order. Both
+bench figures meet 6.4 but not the specification's unscaled goal of 12.8,
+which stays open as section 1.4 states.
+
+Three bounds apply to any shape, as the next table shows. A tile computes at
+most ``MAC_COUNT`` MACs per cycle. The load port gives a tile one word per
+cycle, which limits a tile to 2MN/(M+N) MACs per cycle, and the result port
+carries two blocks per cycle for the four tiles, which limits a tile to 2K.
+
+=================== ============ ============ ====================== ======================
+Shape               Load bound   Result bound Cluster bound, 2 MACs  Cluster bound, 4 MACs
+=================== ============ ============ ====================== ======================
+2x2xK               2            2K           8                      8
+4x4xK, K >= 2       4            2K           8                      16
+8x8x1               5.3          2            8                      8
+8x8xK, K >= 2       5.3          2K           8                      16
+=================== ============ ============ ====================== ======================
+
+With two MACs every shape of the table can reach the peak, and the model gives
+7.725 for a run of 8x8x1 products. With four MACs, products with K = 1 or with
+M and N of 2 are limited to half the peak, and the model gives 7.802 for the
+same run.
 
 =============================
 12  Verification
@@ -820,9 +903,9 @@ Run                    Checks
 ``test=alternating``   alternating order, prints ``FIGURE alternating_macs_per_cycle``
 ====================== =========================================================
 
-Both throughput figures must be at least 12.8. The reset run covers each reset
-in mid-traffic after one and after two pushes, a reset in each core cycle of a
-push, every overlap of the two resets from a random start state, and an access
+Both throughput figures must be at least 6.4 with two MACs and 12.8 with
+four. The reset run covers each reset in mid-traffic after one and after two
+pushes, a reset in each core cycle of a push, every overlap of the two resets from a random start state, and an access
 in the first cycle after each reset ends. The sign-off command is configured
 in ``signoff/ope_tile.toml`` and ``signoff/ope_cluster.toml``, which include the
 specification's limits.

@@ -17,8 +17,13 @@ ACCUM_SLOTS       = 4
 YOUNGER_SLOTS     = 2
 CYCLE_LIMIT       = 1_000_000
 
-# Issue of a block's last step (S0) to the block at the tile result port.
-# The block leaves its accumulator slot one cycle earlier, at readout.
+# Complex MACs per tile, as the MAC_COUNT parameter of ope_tile
+MAC_COUNTS        = (2, 4)
+MAC_COUNT         = 2
+
+# Issue of a block's last step (S0) to the block at the tile result port,
+# with four MACs. The block leaves its accumulator slot one cycle earlier, at
+# readout. Two MACs add one cycle for the second half of the step.
 LATENCY           = 7
 
 # Load beat accepted to word at the tile's bank write, per tile. The upper
@@ -88,8 +93,12 @@ PAIR_RULES = {
 # ==============================================================================
 
 class Tile:
-    def __init__(self, number, shapes, pair_rule, latency, early_release=False):
+    def __init__(self, number, shapes, pair_rule, latency, early_release=False, mac_count=MAC_COUNT):
+        if mac_count not in MAC_COUNTS:
+            raise ValueError(f"MAC count {mac_count} is not one of {MAC_COUNTS}")
         self.number = number
+        self.step_cycles = 4 // mac_count
+        self.hold = False
         self.products = [Product(index, *shape) for index, shape in enumerate(shapes)]
         self.pair_rule = pair_rule
         self.latency = latency
@@ -176,6 +185,14 @@ class Tile:
         return True
 
     def schedule(self, cycle):
+        # In the second cycle of a two-cycle step the scheduler issues nothing,
+        # and a waiting load word writes to whichever bank it needs, because the
+        # step's operands are already held in registers.
+        if self.hold:
+            self.hold = False
+            self.held_cycle(cycle)
+            return
+
         resident = list(self.resident(cycle))
         oldest = resident[0] if resident else None
         younger_held = 0
@@ -219,7 +236,22 @@ class Tile:
 
         if chosen is not None:
             self.issue(chosen, cycle)
+            self.hold = self.step_cycles == 2
         if load_writes:
+            self.write(head[0], cycle)
+
+    def held_cycle(self, cycle):
+        resident = list(self.resident(cycle))
+        oldest = resident[0] if resident else None
+        if oldest is not None and oldest.ready is not None and oldest.ready <= cycle:
+            self.oldest_wait += 1
+            self.stats["oldest_wait_max"] = max(self.stats["oldest_wait_max"], self.oldest_wait)
+        else:
+            self.oldest_wait = 0
+        self.stats["held"] += 1
+        head = self.head_word(cycle)
+        if head is not None:
+            self.stats["held_write"] += 1
             self.write(head[0], cycle)
 
     def issue(self, product, cycle):
@@ -231,7 +263,7 @@ class Tile:
         product.issued += 1
         if product.issued % product.depth == 0:
             block = product.issued // product.depth - 1
-            product.done[block] = cycle + self.latency - 1
+            product.done[block] = cycle + self.latency - 1 + self.step_cycles - 1
             if self.early_release and self.in_order(product, block):
                 self.credited.add((product.index, block))
                 self.freed_accum.append(product.open_slot)
@@ -268,7 +300,7 @@ class Tile:
 # Cluster
 # ==============================================================================
 
-def simulate(batches, pair_rule="balance", latency=LATENCY, early_release=False):
+def simulate(batches, pair_rule="balance", latency=LATENCY, early_release=False, mac_count=MAC_COUNT):
     """Cycle count and MACs per cycle of a list of (M, N, K, G) batches."""
     if latency < 2:
         raise ValueError("latency counts S0 and the readout stage, so it is at least 2")
@@ -276,7 +308,7 @@ def simulate(batches, pair_rule="balance", latency=LATENCY, early_release=False)
     for rows, columns, depth, groups in batches:
         shapes.extend([(rows, columns, depth)] * groups)
     rule = PAIR_RULES[pair_rule]
-    tiles = [Tile(number, shapes, rule, latency, early_release) for number in range(LANES)]
+    tiles = [Tile(number, shapes, rule, latency, early_release, mac_count) for number in range(LANES)]
 
     beats = []
     for index, (rows, columns, depth) in enumerate(shapes):
@@ -364,17 +396,21 @@ WORKLOADS = [
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="OPE cluster cycle model")
-    parser.add_argument("--latency", type=int, default=LATENCY, help="issue to result port, cycles")
+    parser.add_argument("--macs", type=int, choices=MAC_COUNTS, default=MAC_COUNT, help="complex MACs per tile")
+    parser.add_argument("--latency", type=int, default=LATENCY, help="issue to result port with four MACs, cycles")
     parser.add_argument("--rule", choices=sorted(PAIR_RULES), help="bank pair rule of the balance runs")
     parser.add_argument("--early-release", action="store_true",
                         help="free an in-order block's slot when its last step issues")
     parser.add_argument("--stats", action="store_true", help="print scheduler event counts")
     args = parser.parse_args(argv)
 
+    # Figures of the default MAC count keep their plain names
+    suffix = "" if args.macs == MAC_COUNT else f"_mac{args.macs}"
     for name, batches, rule in WORKLOADS:
         if args.rule is not None and rule == "balance":
             rule = args.rule
-        cycles, figure, stats = simulate(batches, rule, args.latency, args.early_release)
+        cycles, figure, stats = simulate(batches, rule, args.latency, args.early_release, args.macs)
+        name = name + suffix
         print(f"FIGURE {name} {figure:.3f}")
         if args.stats:
             counts = " ".join(f"{key}={stats[key]}" for key in sorted(stats))

@@ -10,7 +10,8 @@ MODEL_DIR ?= model
 # Keep bytecode out of the source tree
 model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest discover -s $(MODEL_DIR) -p 'test_*.py'
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(MODEL_DIR)/cycle_model.py
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(MODEL_DIR)/cycle_model.py --macs 2
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(MODEL_DIR)/cycle_model.py --macs 4
 
 model-code:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(MODEL_DIR)/ope_model.py --code

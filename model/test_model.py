@@ -313,24 +313,50 @@ class CycleModelTest(unittest.TestCase):
     def setUpClass(cls):
         cls.figures = {}
         cls.cycles = {}
-        for name, batches, rule in cycle_model.WORKLOADS:
-            cycles, figure, _ = cycle_model.simulate(batches, rule)
-            cls.figures[name] = figure
-            cls.cycles[name] = cycles
+        for macs in cycle_model.MAC_COUNTS:
+            for name, batches, rule in cycle_model.WORKLOADS:
+                cycles, figure, _ = cycle_model.simulate(batches, rule, mac_count=macs)
+                cls.figures[name, macs] = figure
+                cls.cycles[name, macs] = cycles
+
+    @staticmethod
+    def peak(macs):
+        return cycle_model.LANES * macs
 
     def test_required_throughput(self):
-        self.assertGreaterEqual(self.figures["macs_per_cycle"], 12.8)
-        self.assertGreaterEqual(self.figures["alternating_macs_per_cycle"], 12.8)
+        # The target of 12.8 for four MACs scales with the MAC count
+        for macs in cycle_model.MAC_COUNTS:
+            target = 0.8 * self.peak(macs)
+            self.assertGreaterEqual(self.figures["macs_per_cycle", macs], target, macs)
+            self.assertGreaterEqual(self.figures["alternating_macs_per_cycle", macs], target, macs)
 
     def test_peak_bounds(self):
-        for name, figure in self.figures.items():
-            self.assertLessEqual(figure, 16.0, name)
-        self.assertLessEqual(self.figures["k1_macs_per_cycle"], 8.0)
-        self.assertGreaterEqual(self.figures["large_only_macs_per_cycle"], 15.0)
+        for (name, macs), figure in self.figures.items():
+            self.assertLessEqual(figure, self.peak(macs), f"{name} macs {macs}")
+        for macs in cycle_model.MAC_COUNTS:
+            self.assertLessEqual(self.figures["k1_macs_per_cycle", macs], 8.0)
+            self.assertGreaterEqual(self.figures["large_only_macs_per_cycle", macs], 0.9375 * self.peak(macs))
 
     def test_fixed_pair_rule(self):
-        self.assertAlmostEqual(self.figures["fixed_pair_macs_per_cycle"], self.figures["macs_per_cycle"], delta=0.5)
-        self.assertLess(self.figures["fixed_pair_alternating_macs_per_cycle"], 12.8)
+        for macs in cycle_model.MAC_COUNTS:
+            self.assertAlmostEqual(self.figures["fixed_pair_macs_per_cycle", macs],
+                                   self.figures["macs_per_cycle", macs], delta=0.5)
+        self.assertLess(self.figures["fixed_pair_alternating_macs_per_cycle", 4], 12.8)
+
+        # With two MACs a load writes in the second cycle of every step, so the
+        # fixed pair no longer loses the alternating order.
+        self.assertAlmostEqual(self.figures["fixed_pair_alternating_macs_per_cycle", 2],
+                               self.figures["alternating_macs_per_cycle", 2], delta=0.1)
+
+    def test_four_mac_figures(self):
+        expected = {
+            "macs_per_cycle":                        14.976,
+            "alternating_macs_per_cycle":            15.538,
+            "fixed_pair_alternating_macs_per_cycle": 11.944,
+            "k1_macs_per_cycle":                     7.802,
+        }
+        for name, figure in expected.items():
+            self.assertAlmostEqual(self.figures[name, 4], figure, places=3, msg=name)
 
     def test_workload_sizes(self):
         for name, batches, _ in cycle_model.WORKLOADS:
@@ -340,20 +366,33 @@ class CycleModelTest(unittest.TestCase):
         self.assertEqual(bench[:2], [(4, 4, 4, 4), (8, 8, 8, 4)])
 
     def test_early_release(self):
-        for name, batches, rule in cycle_model.WORKLOADS:
-            for latency in (7, 12):
-                _, held, _ = cycle_model.simulate(batches, rule, latency)
-                _, early, _ = cycle_model.simulate(batches, rule, latency, early_release=True)
-                self.assertGreaterEqual(early, held - 0.05, f"{name} latency {latency}")
+        for macs in cycle_model.MAC_COUNTS:
+            for name, batches, rule in cycle_model.WORKLOADS:
+                for latency in (7, 12):
+                    _, held, _ = cycle_model.simulate(batches, rule, latency, mac_count=macs)
+                    _, early, _ = cycle_model.simulate(batches, rule, latency, early_release=True, mac_count=macs)
+                    self.assertGreaterEqual(early, held - 0.05, f"{name} latency {latency} macs {macs}")
 
     def test_single_product_latency(self):
-        base, _, _ = cycle_model.simulate([(2, 2, 1, 1)], latency=7)
-        for latency in (2, 4, 12):
-            cycles, _, _ = cycle_model.simulate([(2, 2, 1, 1)], latency=latency)
-            self.assertEqual(cycles - base, latency - 7)
         words = 2
         upper_load = cycle_model.LOAD_LATENCY[-1]
-        self.assertEqual(base, upper_load + words + 7 + cycle_model.MERGE_LATENCY + 2)
+        for macs in cycle_model.MAC_COUNTS:
+            base, _, _ = cycle_model.simulate([(2, 2, 1, 1)], latency=7, mac_count=macs)
+            for latency in (2, 4, 12):
+                cycles, _, _ = cycle_model.simulate([(2, 2, 1, 1)], latency=latency, mac_count=macs)
+                self.assertEqual(cycles - base, latency - 7)
+            second_half = 4 // macs - 1
+            self.assertEqual(base, upper_load + words + 7 + second_half + cycle_model.MERGE_LATENCY + 2)
+
+    def test_step_cycles(self):
+        # One 8x8x8 product per tile: 128 steps of one or two cycles each
+        for macs in cycle_model.MAC_COUNTS:
+            cycles, _, stats = cycle_model.simulate([(8, 8, 8, 1)], mac_count=macs)
+            self.assertEqual(stats["steps"], cycle_model.LANES * 128)
+            self.assertEqual(stats["held"], cycle_model.LANES * 128 * (4 // macs - 1))
+            self.assertGreaterEqual(cycles, 64 + 128 * 4 // macs)
+        with self.assertRaises(ValueError):
+            cycle_model.simulate([(2, 2, 1, 1)], mac_count=3)
 
     def test_pair_selection(self):
         shapes = [(4, 4, 4), (8, 8, 8), (4, 4, 4), (8, 8, 8), (4, 4, 4)]
@@ -368,20 +407,22 @@ class CycleModelTest(unittest.TestCase):
         self.assertEqual([product.pair for product in tile.products], [0, 1, 0, 1])
 
     def test_random_workloads(self):
-        # Younger products can run at most two blocks of eight steps ahead of
-        # the oldest, and a slot held by an older block frees within the latency.
-        wait_bound = 2 * ope.DEPTH_MAX + cycle_model.LATENCY
         generator = random.Random(3)
         for _ in range(12):
             batches = []
             for _ in range(generator.randrange(2, 8)):
                 shape = (generator.choice((2, 4, 6, 8)), generator.choice((2, 4, 6, 8)), generator.randrange(1, 9))
                 batches.append(shape + (generator.randrange(1, 5),))
-            for rule, early in itertools.product(("balance", "fixed"), (False, True)):
-                cycles, figure, stats = cycle_model.simulate(batches, rule, early_release=early)
+            for macs, rule, early in itertools.product(cycle_model.MAC_COUNTS, ("balance", "fixed"), (False, True)):
+                # Younger products can run at most two blocks of eight steps
+                # ahead of the oldest, and a slot held by an older block frees
+                # within the latency.
+                step_cycles = 4 // macs
+                wait_bound = 2 * ope.DEPTH_MAX * step_cycles + cycle_model.LATENCY + step_cycles - 1
+                cycles, figure, stats = cycle_model.simulate(batches, rule, early_release=early, mac_count=macs)
                 steps = cycle_model.LANES * sum(r * c * k // 4 * g for r, c, k, g in batches)
                 self.assertEqual(stats["steps"], steps)
-                self.assertLessEqual(figure, 16.0)
+                self.assertLessEqual(figure, self.peak(macs))
                 self.assertLessEqual(stats["oldest_wait_max"], wait_bound)
 
 
