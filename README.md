@@ -24,18 +24,18 @@ slack is an estimate before the clock tree.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV | +6.3 ps setup after placement | tile-r3, this commit |
-| Core clock, top | 1.0 GHz at SS, 5% OCV | +7.2 ps setup after global-route estimate | cluster-r3, this commit |
-| Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload |
-| Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating |
-| Tile size | about 28,000 cells | 29,652 cells at synthesis | tile-r3 |
+| Core clock, tile | 1.0 GHz at SS, 5% OCV | +6.3 ps setup after placement | tile-r3, 04a3260 |
+| Core clock, top | 1.0 GHz at SS, 5% OCV | +7.2 ps setup after global-route estimate | cluster-r3, 04a3260 |
+| Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
+| Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
+| Tile size | about 28,000 cells | 29,652 cells at synthesis | tile-r3, 04a3260 |
 | Spine size | about 14,000 cells | 20,648 cells at synthesis | cluster-r3 |
 | Tile utilization | 54% at RTL freeze | 54.2% placed | tile-r3 |
 | Channel between tile rows | at most 10 um | 8 um | cluster-r3 |
 | SLVT share | at most 35% of cells | 0% in the tile | tile-r3 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | 100% lines, 99.2% branches (cluster) | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | passes at both levels | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 27 of 30 and 18 of 20; tile 29 of 30 and 20 of 20 | `signoff --only mutants`, 04a3260 |
 | Setup and hold with parasitics | no negative slack in any mode | not run | |
 | Static IR drop | 0.5% tile, 2.5% top | not run | |
 | DRC, LVS | clean | not run | |
@@ -79,7 +79,9 @@ Icarus Verilog, KLayout and Python 3.
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. `make signoff` runs the whole sign-off command at both levels.
+planted faults. On this machine it took 9 minutes 19 seconds from a clean
+clone (6 flow threads, 4 sign-off cores). `make signoff` runs the whole
+sign-off command at both levels.
 
 ## Layout
 
