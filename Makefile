@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS     ?= 6
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all model bench mutants early check-floorplan check-floorplan-faults ci ci-verify ci-flow signoff clean
+.PHONY: all model bench mutants early check-floorplan check-floorplan-cluster check-floorplan-faults ci ci-verify ci-flow signoff clean
 
 all: tile-place cluster-place
 
@@ -47,6 +47,9 @@ check-floorplan: tile-place
 	$(FLOORPLAN_CHECK) --level ope_tile --stage floorplan --db build/ope_tile/2_floorplan.odb
 	$(FLOORPLAN_CHECK) --level ope_tile --db build/ope_tile/3_3_place.odb --flow flow/tile/place.tcl
 
+check-floorplan-cluster: cluster-place
+	$(FLOORPLAN_CHECK) --level ope_cluster --db build/ope_cluster/3_place.odb --flow flow/cluster/place.tcl
+
 # Each planted fault must make the check fail with its own message
 FLOORPLAN_FAULTS = bank_orient:"is R0, expected MY" \
                    pin_north:"on the north edge" \
@@ -76,7 +79,7 @@ ci-verify:
 ci-flow:
 	$(MAKE) -j1 early check-floorplan check-floorplan-faults
 
-signoff:
+signoff: check-floorplan check-floorplan-cluster
 	$(SIGNOFF_RUN) signoff/ope_tile.toml
 	$(SIGNOFF_RUN) signoff/ope_cluster.toml
 

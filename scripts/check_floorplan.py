@@ -30,7 +30,6 @@ CLUSTER = {
     "row_gap_max_um": 10.0,
     "south_layers": {"M5", "M7"},
     "top_layer": 7,
-    "chains": 20,
 }
 
 failures = []
@@ -170,7 +169,7 @@ def clock_root_net(block, driver, depth):
     return None
 
 
-def check_chains(block, count, stitched):
+def check_chains(block, domains, stitched):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().getType() == "CORE" and
              any(t.getMTerm().getName() in ("CLK",) for t in inst.getITerms()) and
@@ -178,19 +177,19 @@ def check_chains(block, count, stitched):
     plain = [inst for inst in flops if not is_scan_flop(inst)]
     if plain:
         fail(f"{len(plain)} flip-flops are not scan flip-flops (first: {plain[0].getName()})")
-    lengths = []
+    lengths = {}
     chained = set()
-    for index in range(count):
+    for index, domain in domains.items():
         end, chain = trace_chain(block, f"scan_in[{index}]")
-        lengths.append(len(chain))
         if not stitched:
             continue
         if end != f"scan_out[{index}]":
             fail(f"chain {index} does not end at scan_out[{index}] (ends at {end}, {len(chain)} flops)")
             continue
+        lengths.setdefault(domain, []).append(len(chain))
         roots = {clock_root(block, inst) for inst in chain}
-        if len(roots) > 1:
-            fail(f"chain {index} crosses clock domains {sorted(str(r) for r in roots)}")
+        if roots != {domain}:
+            fail(f"chain {index} is clocked by {sorted(str(r) for r in roots)}, expected {domain}")
         chained.update(inst.getId() for inst in chain)
     if not stitched:
         note("chains not stitched yet, only scan flip-flop swap judged")
@@ -199,8 +198,44 @@ def check_chains(block, count, stitched):
     missing = [inst for inst in flops if is_scan_flop(inst) and inst.getId() not in chained]
     if missing:
         fail(f"{len(missing)} scan flip-flops are on no chain (first: {missing[0].getName()})")
-    if lengths and max(lengths) - min(lengths) > max(2, max(lengths) // 20):
-        fail(f"chains unbalanced: {lengths}")
+    for domain, group in lengths.items():
+        if max(group) - min(group) > max(2, max(group) // 20):
+            fail(f"{domain} chains unbalanced: {group}")
+
+
+def sinks_through_buffers(net, depth=0):
+    found = []
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(bterm.getName())
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().isBlock():
+            found.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            continue
+        output = single_input_cell(inst)
+        if output is not None and output.getNet() is not None and depth < 20:
+            found.extend(sinks_through_buffers(output.getNet(), depth + 1))
+    return found
+
+
+def check_tile_chains(block):
+    for tile in range(4):
+        inst = block.findInst(f"u_tile{tile}")
+        if inst is None:
+            fail(f"u_tile{tile} not found for its scan chains")
+            continue
+        for chain in range(4):
+            port = block.findBTerm(f"scan_in[{4 * tile + chain}]")
+            pin = f"u_tile{tile}/scan_in[{chain}]"
+            if port is None or port.getNet() is None or pin not in sinks_through_buffers(port.getNet()):
+                fail(f"scan_in[{4 * tile + chain}] does not reach {pin}")
+            iterm = inst.findITerm(f"scan_out[{chain}]")
+            out = f"scan_out[{4 * tile + chain}]"
+            if iterm is None or iterm.getNet() is None or out not in sinks_through_buffers(iterm.getNet()):
+                fail(f"u_tile{tile}/scan_out[{chain}] does not reach {out}")
 
 
 # ------------------------------------------------------------------------------
@@ -322,7 +357,7 @@ def check_tile(block, args):
     if mismatched:
         fail(f"{mismatched} feedthrough bits have input and output pins at different heights")
 
-    check_chains(block, TILE["chains"], args.stage == "placed")
+    check_chains(block, {index: "core_clk" for index in range(TILE["chains"])}, args.stage == "placed")
 
 
 # ------------------------------------------------------------------------------
@@ -375,6 +410,11 @@ def check_cluster(block, args):
                 fail(f"south pin {name} on {layer}, expected M5 or M7")
             if layer_number(layer) > CLUSTER["top_layer"]:
                 fail(f"pin {name} on {layer}, above the top's signal layers")
+
+    spine = {16: "core_clk", 17: "core_clk", 18: "core_clk", 19: "axi_clk"}
+    check_chains(block, spine, args.stage == "placed")
+    if args.stage == "placed":
+        check_tile_chains(block)
 
 
 # ------------------------------------------------------------------------------
