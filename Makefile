@@ -22,6 +22,11 @@ include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 
 # ------------------------------------------------------------------------------
+# Own checks: four-state reset and scan flush
+# ------------------------------------------------------------------------------
+include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
 # Testbench through the sign-off command
 # ------------------------------------------------------------------------------
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
@@ -74,12 +79,12 @@ ci:
 	$(MAKE) -j2 ci-verify ci-flow
 
 ci-verify:
-	$(MAKE) -j1 model bench mutants
+	$(MAKE) -j1 model check-reset bench mutants
 
 ci-flow:
-	$(MAKE) -j1 early check-floorplan check-floorplan-faults
+	$(MAKE) -j1 early check-floorplan check-floorplan-faults check-scan-tile check-scan-fault
 
-signoff: check-floorplan check-floorplan-cluster
+signoff: check-floorplan check-floorplan-cluster check-reset check-scan
 	$(SIGNOFF_RUN) signoff/ope_tile.toml
 	$(SIGNOFF_RUN) signoff/ope_cluster.toml
 

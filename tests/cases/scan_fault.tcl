@@ -1,0 +1,35 @@
+# ==============================================================================
+# scan_fault.tcl : deliberate test bug, chain 1 skips one flop
+# ==============================================================================
+# The second flop of chain 1 takes its SI from scan_in[1] as the first flop
+# does, so the chain is one flop short and inverts its data.
+
+proc scan_load {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            return [scan_load [[$inst findITerm Y] getNet]]
+        }
+    }
+    error "scan fault: no scan flop on net [$net getName]"
+}
+
+read_db $::env(SCAN_FAULT_IN)
+set block [ord::get_db_block]
+
+set input_net [[$block findBTerm "scan_in\[1\]"] getNet]
+set first     [scan_load $input_net]
+set second    [scan_load [[[$first getInst] findITerm QN] getNet]]
+
+$second disconnect
+$second connect $input_net
+puts "scan fault: [[$second getInst] getName] SI moved to scan_in\[1\], bypassing [[$first getInst] getName]"
+
+write_db $::env(SCAN_FAULT_OUT)
