@@ -30,6 +30,10 @@ module ope_cluster_tb;
   localparam logic [31:0] SHAPE_MASK      = 32'h0000_0F7F;
   localparam logic [31:0] BATCH_MASK      = 32'h0000_FFFF;
 
+  // The specification requires 80% of the peak, 6.4 MACs per cycle with the
+  // default MAC_COUNT of 2. Four MACs need 12.8, so the bound is then weak.
+  localparam real REQUIRED_MACS_PER_CYCLE = 6.4;
+
   localparam int STATUS_FULL    = 8;
   localparam int STATUS_RESET   = 9;
   localparam int STATUS_BUSY    = 12;
@@ -875,17 +879,31 @@ module ope_cluster_tb;
   int     result_ready_percent = 100;
   int     result_stall_percent = 0;
   int     result_stall_left    = 0;
+  bit     result_hold          = 1'b0;
   int     idle_cycles          = 0;
   bit     result_flush_done    = 1'b0;
 
   initial begin : result_checker
     result_beat_t expected;
+    bit           offered;
+    logic [255:0] offered_data;
+    logic         offered_last;
+    offered = 1'b0;
     forever begin
       @(negedge core_clk);
       #(drive_offset_ns);
 
+      // a beat offered and not taken stays, unchanged, until taken
+      if (checking && offered && (result_valid !== 1'b1 || result_data !== offered_data ||
+                                  result_last !== offered_last)) begin
+        fail($sformatf("result beat withdrawn or changed before it was taken: valid %b last %b data 0x%064h",
+                       result_valid, result_last, result_data));
+      end
+
       // ready for the coming edge
-      if (result_stall_left > 0) begin
+      if (result_hold) begin
+        result_ready = 1'b0;
+      end else if (result_stall_left > 0) begin
         result_stall_left--;
         result_ready = 1'b0;
       end else if (chance(result_stall_percent)) begin
@@ -935,6 +953,11 @@ module ope_cluster_tb;
       end else if (checking && result_valid !== 1'b0 && result_valid !== 1'b1) begin
         fail("result_valid is unknown");
       end
+
+      // A core reset may withdraw the beat at the edge that samples it.
+      offered      = result_valid === 1'b1 && !result_ready && core_rst_n === 1'b1;
+      offered_data = result_data;
+      offered_last = result_last;
 
       // progress watchdog
       if (load_fire) begin
@@ -1278,6 +1301,9 @@ module ope_cluster_tb;
   // ==========================================================================
 
   task automatic test_backpressure();
+    longint results_before;
+    int     stopped;
+    int     waited;
     for (int phase = 0; phase < 6; phase++) begin
       load_gap_percent     = random_range(0, 70);
       result_ready_percent = random_range(20, 90);
@@ -1290,6 +1316,36 @@ module ope_cluster_tb;
     load_gap_percent     = 0;
     result_ready_percent = 100;
     result_stall_percent = 0;
+    check_idle();
+
+    // The result stream is held until the load port stops, which happens only
+    // once every tile's result FIFO is full and its slots have filled behind it.
+    result_hold    = 1'b1;
+    progress_hold  = 1'b1;
+    results_before = results_seen;
+    for (int i = 0; i < 4; i++) begin
+      queue_spec(new_spec(2 * random_range(2, 4), 2 * random_range(2, 4), random_range(1, 3),
+                          random_range(0, 15), 4, random_range(0, 2)));
+    end
+    wait_pusher_idle();
+    stopped = 0;
+    waited  = 0;
+    while (stopped < 300) begin
+      core_step();
+      waited++;
+      stopped = (load_fire || load_queue.size() == 0) ? 0 : stopped + 1;
+      if (waited > 20000) begin
+        fail("the load port kept taking beats while results were held");
+        break;
+      end
+    end
+    if (results_seen != results_before) begin
+      fail("result beats were taken while result_ready was held at 0");
+    end
+    core_steps(200);
+    result_hold   = 1'b0;
+    progress_hold = 1'b0;
+    wait_drained(200000);
     check_idle();
   endtask
 
@@ -1331,16 +1387,21 @@ module ope_cluster_tb;
     submit(spec);
     core_steps(30);
 
+    // Injections at one word in several tiles share one wait.
     released = 0;
     foreach (injections[i]) begin
-      release_beats(injections[i].word - released);
-      released = injections[i].word;
-      wait_loads_taken();
-      core_steps(40);
+      if (i == 0 || injections[i].word != injections[i - 1].word) begin
+        release_beats(injections[i].word - released);
+        released = injections[i].word;
+        wait_loads_taken();
+        core_steps(40);
+      end
       inject_shadow = inject_value(injections[i].tile, injections[i].pos0, injections[i].pos1,
                                    injections[i].double_flip);
       reg_write(ADDR_INJECT, inject_shadow);
-      core_steps(20);
+      if (i == injections.size() - 1 || injections[i + 1].word != injections[i].word) begin
+        core_steps(20);
+      end
     end
 
     axi_align();
@@ -1505,6 +1566,38 @@ module ope_cluster_tb;
     check_error_counters();
     if (clears_inside == 0) begin
       fail("no ERR_CLEAR of the sweep fell among the events of its product");
+    end
+
+    // Every stored bit, check bits included, is inverted once in a column word
+    // and once in a row word of every tile, so both decoders of every tile
+    // see all 55 single-error syndromes. Each word of an 8x8x8 product is read
+    // four times.
+    clear_errors(4'hF);
+    for (int round = 0; round < 2; round++) begin
+      spec = new_spec(8, 8, 8, random_range(0, 15), 1, random_range(0, 2));
+      injections.delete();
+      for (int word = 0; word < 32; word++) begin
+        for (int tile = 0; tile < 4; tile++) begin
+          item.tile        = tile;
+          item.double_flip = 1'b0;
+          item.pos1        = 0;
+          item.word        = word;
+          item.pos0        = (32 * round + word + 7 * tile) % 55;
+          injections.push_back(item);
+          item.word        = 32 + word;
+          item.pos0        = (32 * round + word + 7 * tile + 20) % 55;
+          injections.push_back(item);
+        end
+      end
+      run_injected(spec, injections, round);
+      check_error_counters();
+      check_irq($sformatf("single-error sweep, round %0d", round));
+    end
+    for (int tile = 0; tile < 4; tile++) begin
+      if (expect_corrected[tile] != 2 * 64 * 4 || expect_uncorrected[tile] != 0) begin
+        fail($sformatf("single-error sweep of tile %0d predicted %0d corrected and %0d uncorrectable events",
+                       tile, expect_corrected[tile], expect_uncorrected[tile]));
+      end
     end
 
     // a multi-group batch, injected in its first group only
@@ -2017,6 +2110,9 @@ module ope_cluster_tb;
   // ==========================================================================
 
   task automatic test_interleave();
+    batch_spec_t list[$];
+    real         macs_per_cycle;
+    longint      cycles;
     progress_limit = 1500;
     for (int i = 0; i < 36; i++) begin
       if (chance(50)) begin
@@ -2040,28 +2136,54 @@ module ope_cluster_tb;
     wait_drained(200000);
     result_ready_percent = 100;
     check_idle();
+
+    // A 2x2 product loads a word for every compute cycle, so the next
+    // product's load must go to the other bank pair. Placed in the same pair
+    // it writes only in the idle half of each step, which the cycle model puts
+    // near 5.3 MACs per cycle. Mixed depths and six groups make the pair sums
+    // of slots 4 to 7 differ from those of slots 0 to 3.
+    list.delete();
+    for (int i = 0; i < 16; i++) begin
+      list.push_back(new_spec(2, 2, random_range(2, 8), random_range(0, 15), 6, random_range(0, 2)));
+    end
+    measure_stream(list, 8, macs_per_cycle, cycles);
+    $display("pair stream: %0.3f MACs per cycle", macs_per_cycle);
+    check_rate("2x2 products", macs_per_cycle, REQUIRED_MACS_PER_CYCLE);
+
+    // An 8x8x1 block holds its accumulator slot for several cycles after its
+    // one step, so the stream needs all four slots in turn. The bounds table
+    // of the specification allows the peak for this shape.
+    list.delete();
+    for (int i = 0; i < 6; i++) begin
+      list.push_back(new_spec(8, 8, 1, random_range(0, 15), 8, random_range(0, 2)));
+    end
+    measure_stream(list, 4, macs_per_cycle, cycles);
+    $display("short blocks: %0.3f MACs per cycle", macs_per_cycle);
+    check_rate("8x8x1 products", macs_per_cycle, REQUIRED_MACS_PER_CYCLE);
+    check_idle();
   endtask
 
   // ==========================================================================
   // Test: workload and alternating
   // ==========================================================================
 
-  task automatic measure(string figure, int batches, int groups);
-    real    macs_per_cycle;
-    longint cycles;
-    for (int i = 0; i < batches; i++) begin
-      if (i % 2 == 0) begin
-        queue_spec(new_spec(4, 4, 4, random_range(4, 10), groups, 0));
-      end else begin
-        queue_spec(new_spec(8, 8, 8, random_range(4, 10), groups, 0));
-      end
-    end
-
-    // Two descriptors are pushed ahead of the stream to start the count at
-    // real work.
+  // Runs a list of batches at full speed and returns MACs per cycle, from the
+  // first accepted load beat to the last result beat. Loads start once the
+  // first descriptors are queued, to start the count at real work.
+  task automatic measure_stream(input batch_spec_t list[$], input int lead,
+                                output real macs_per_cycle, output longint cycles);
+    longint macs_before;
+    longint products_before;
+    int     ticket;
+    macs_before     = total_macs;
+    products_before = total_products;
     load_enable   = 1'b0;
     progress_hold = 1'b1;
-    while (specs_handled < specs_posted - batches + 2) begin
+    foreach (list[i]) begin
+      queue_spec(list[i]);
+    end
+    ticket = specs_posted - list.size() + lead;
+    while (specs_handled < ticket) begin
       core_step();
     end
     first_load_cycle = -1;
@@ -2070,12 +2192,34 @@ module ope_cluster_tb;
     wait_drained(200000);
 
     cycles = last_result_cycle - first_load_cycle + 1;
-    macs_per_cycle = real'(total_macs) / real'(cycles);
-    $display("%0d products, %0d complex MACs in %0d cycles", total_products, total_macs, cycles);
+    macs_per_cycle = real'(total_macs - macs_before) / real'(cycles);
+    $display("%0d products, %0d complex MACs in %0d cycles", total_products - products_before,
+             total_macs - macs_before, cycles);
+  endtask
+
+  task automatic check_rate(string name, real macs_per_cycle, real floor);
+    if (macs_per_cycle < floor) begin
+      fail($sformatf("%s: %0.3f MACs per cycle, below %0.1f", name, macs_per_cycle, floor));
+    end
+  endtask
+
+  task automatic measure(string figure, int batches, int groups);
+    batch_spec_t list[$];
+    real         macs_per_cycle;
+    longint      cycles;
+    for (int i = 0; i < batches; i++) begin
+      if (i % 2 == 0) begin
+        list.push_back(new_spec(4, 4, 4, random_range(4, 10), groups, 0));
+      end else begin
+        list.push_back(new_spec(8, 8, 8, random_range(4, 10), groups, 0));
+      end
+    end
+    measure_stream(list, 2, macs_per_cycle, cycles);
     $display("FIGURE %s %0.3f", figure, macs_per_cycle);
     if (figure == "macs_per_cycle") begin
       $display("FIGURE cycles %0d", cycles);
     end
+    check_rate(figure, macs_per_cycle, REQUIRED_MACS_PER_CYCLE);
     check_idle();
   endtask
 
