@@ -112,17 +112,20 @@ of the default and 12.8 for four.
 
 The sign-off runs below were made beside the bench runs.
 
-======================= =============== ================================================
+======================= =============== ==========================================================
 Run                     Level           Result
-======================= =============== ================================================
+======================= =============== ==========================================================
 coverage                ``ope_cluster`` pass, line 100%, branch 99.3%
-mutants                 ``ope_cluster`` pass, 28 of 30 caught, 18 of 20 more in control
+coverage                ``ope_tile``    pass, line 100%, branch 100%
+mutants                 ``ope_cluster`` pass, 29 of 30 caught, 20 of 20 more in control
+mutants                 ``ope_tile``    pass, 30 of 30 caught, 20 of 20 more in control
 ``signoff run --early`` ``ope_tile``    pass, on the placed database
 ``signoff run --early`` ``ope_cluster`` pass, on the synthesized netlist
-======================= =============== ================================================
+======================= =============== ==========================================================
 
-Coverage and mutants were run with four MACs, and their rerun with two MACs is
-pending.
+Coverage and mutants were run with two MACs. The one survivor at the top
+forces the full flag of a tile's result FIFO. The readout never offers a block
+while that FIFO is full, so no port can show the change.
 
 ====================
 2  Remaining limits

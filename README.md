@@ -35,7 +35,7 @@ slack is an estimate before the clock tree.
 | SLVT share | at most 35% of cells | 0% in the tile | tile-r3 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
-| Mutants | 85% of 30, 70% of 20 in control | cluster 27 of 30 and 18 of 20; tile 29 of 30 and 20 of 20 | `signoff --only mutants`, 04a3260 |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
 | Setup and hold with parasitics | no negative slack in any mode | not run | |
 | Static IR drop | 0.5% tile, 2.5% top | not run | |
 | DRC, LVS | clean | not run | |
