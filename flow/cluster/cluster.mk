@@ -24,6 +24,29 @@ CLUSTER_RTL      = $(wildcard rtl/*.sv)
 # The tile's views step writes its Liberty files together with the LEF.
 CLUSTER_VIEWS    = $(TILE_VIEWS)/ope_tile.lef
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and not on a touched file.
+define cluster_stamp
+	@mkdir -p $(@D)
+	@cat $(1) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: cluster-stamps-force
+cluster-stamps-force:
+
+$(CLUSTER_BUILD)/stamps/synth: cluster-stamps-force
+	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk $(CLUSTER_VIEWS))
+
+$(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
+	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl)
+
+$(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
+	$(call cluster_stamp,flow/cluster/place.tcl flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS))
+
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-clean
 
 cluster-synth:     $(CLUSTER_BUILD)/1_synth.odb
@@ -34,8 +57,7 @@ cluster-place:     $(CLUSTER_BUILD)/3_place.odb
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_RTL) constraints/ope_cluster_func.sdc \
-                              flow/cluster/config.mk $(CLUSTER_VIEWS)
+$(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_BUILD)/stamps/synth $(CLUSTER_VIEWS)
 	mkdir -p $(CLUSTER_BUILD)/synth $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/logs
 	rm -rf $(CLUSTER_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -50,9 +72,7 @@ $(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_RTL) constraints/ope_cluster_func.sdc \
 # Floorplan, pins and power grid
 # ----------------------------------------------------------------------------
 
-$(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/1_synth.odb flow/cluster/floorplan.tcl \
-                                  flow/cluster/pins.tcl flow/cluster/pdn.tcl \
-                                  flow/common/scan_insert.tcl
+$(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/1_synth.odb $(CLUSTER_BUILD)/stamps/floorplan
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_1_floorplan.log flow/cluster/floorplan.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_2_pins.log flow/cluster/pins.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_3_pdn.log flow/cluster/pdn.tcl
@@ -61,9 +81,7 @@ $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/1_synth.odb flow/cluster/floo
 # Placement
 # ----------------------------------------------------------------------------
 
-$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_floorplan.odb flow/cluster/place.tcl \
-                              flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc \
-                              $(CLUSTER_VIEWS)
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_floorplan.odb $(CLUSTER_BUILD)/stamps/place
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/3_place.log flow/cluster/place.tcl
 
 cluster-clean:
