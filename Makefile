@@ -58,7 +58,8 @@ check-floorplan-cluster: cluster-place
 # Each planted fault must make the check fail with its own message
 FLOORPLAN_FAULTS = bank_orient:"is R0, expected MY" \
                    pin_north:"on the north edge" \
-                   chain_cut:"does not end at scan_out"
+                   chain_cut:"does not end at scan_out" \
+                   slvt_share:"SLVT share"
 
 check-floorplan-faults: tile-place
 	openroad -python -no_init -exit tests/cases/floorplan_faults.py build/ope_tile/3_3_place.odb build/tests/floorplan

@@ -420,6 +420,17 @@ def check_cluster(block, args):
 # ------------------------------------------------------------------------------
 # Flow settings
 # ------------------------------------------------------------------------------
+def check_slvt_share(block, limit=0.35):
+    cells = [inst for inst in block.getInsts()
+             if inst.getMaster().getType() == "CORE" and
+             inst.getMaster().getName().endswith(("_L", "_R", "_SL"))]
+    slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_SL")]
+    share = len(slvt) / max(1, len(cells))
+    note(f"SLVT {len(slvt)} of {len(cells)} cells, {share * 100:.1f}%")
+    if share > limit:
+        fail(f"SLVT share {share * 100:.1f}% above {limit * 100:.0f}%")
+
+
 def check_routing_layers(script, top_layer):
     try:
         text = open(script).read()
@@ -456,6 +467,7 @@ if args.level == "ope_tile":
 else:
     check_cluster(block, args)
     top_layer = CLUSTER["top_layer"]
+check_slvt_share(block)
 if args.flow:
     check_routing_layers(args.flow, top_layer)
 

@@ -59,3 +59,17 @@ for inst in block.getInsts():
             scan_input.disconnect()
             break
 odb.write_db(database, os.path.join(out_dir, "chain_cut.odb"))
+
+# ------------------------------------------------------------------------------
+# Two cells in five swapped to SLVT
+# ------------------------------------------------------------------------------
+database, block = load()
+swapped = 0
+for index, inst in enumerate(block.getInsts()):
+    name = inst.getMaster().getName()
+    if index % 5 < 2 and name.endswith(("_R", "_L")):
+        slvt = database.findMaster(name.rsplit("_", 1)[0] + "_SL")
+        if slvt is not None:
+            inst.swapMaster(slvt)
+            swapped += 1
+odb.write_db(database, os.path.join(out_dir, "slvt_share.odb"))
