@@ -9,8 +9,9 @@ Implementation runs
 Each run below is recorded in its own file of this folder. Slacks are at the
 SS corner with ideal clocks, 5% derates, 10% on the banks and 30 ps of setup
 uncertainty; hold is at FF before any hold repair. Areas are standard-cell
-counts after placement. No run has reached clock tree synthesis, so the DRC
-column is empty.
+counts after placement. Runs tile-r4 and cluster-r4 have a clock tree, and
+their slack is with propagated clocks (tile-r4 with extracted parasitics).
+The DRC column is the router's marker count.
 
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 Run          Level         Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -21,8 +22,10 @@ tile-r3      ope_tile      placement, trial route      +6.3      0         -12.5
 cluster-r1   ope_cluster   placement, trial route      -349.5    -23,504   not read  not read  none   29,870 spine cells at synthesis
 cluster-r2   ope_cluster   placement, trial route      +9.4      0         +5.2      0         none   31,377 cells, die 195.6 x 363.7
 cluster-r3   ope_cluster   placement, trial route      +7.2      0         +5.2      0         none   30,925 cells, die 186.4 x 344.8
+tile-r4      ope_tile      detailed route, fill        -2.1      -2.1      +2.2      0         9      32,936 cells, 2,229 hold buffers
+cluster-r4   ope_cluster   global route, DRT stopped   -759.7    -102932   -178.7    0         131    trial views, not a result
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
-Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and tile-r3 and
-cluster-r3 MAC_COUNT 2, the current default. For the top, the figures after a
+Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
+MAC_COUNT 2, the current default. For the top, the figures after a
 trial route are the estimate after global routing.

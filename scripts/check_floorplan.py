@@ -93,6 +93,32 @@ def single_input_cell(inst):
     return None
 
 
+def next_scan_sink(net, seen, depth=0):
+    # Buffers and inverters that repair adds on the scan path are followed,
+    # so the search looks for an SI pin or an output port behind them.
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            return bterm.getName()
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and is_scan_flop(inst) and \
+                iterm.getMTerm().getName() == "SI" and inst.getId() not in seen:
+            return inst
+    if depth >= 8:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal() or is_scan_flop(inst) or inst.getId() in seen:
+            continue
+        output = single_input_cell(inst)
+        if output is None or output.getNet() is None:
+            continue
+        found = next_scan_sink(output.getNet(), seen, depth + 1)
+        if found is not None:
+            return found
+    return None
+
+
 def trace_chain(block, start_port, limit=100000):
     bterm = block.findBTerm(start_port)
     if bterm is None or bterm.getNet() is None:
@@ -101,29 +127,17 @@ def trace_chain(block, start_port, limit=100000):
     flops = []
     seen = set()
     while len(flops) < limit:
-        next_net = None
-        for bterm_out in net.getBTerms():
-            if bterm_out.getIoType() == "OUTPUT":
-                return bterm_out.getName(), flops
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if inst.getId() in seen or not iterm.isInputSignal():
-                continue
-            pin = iterm.getMTerm().getName()
-            if is_scan_flop(inst) and pin == "SI":
-                seen.add(inst.getId())
-                flops.append(inst)
-                output = [t for t in inst.getITerms() if t.isOutputSignal()][0]
-                next_net = output.getNet()
-                break
-            output = single_input_cell(inst)
-            if output is not None and not is_scan_flop(inst):
-                seen.add(inst.getId())
-                next_net = output.getNet()
-                break
-        if next_net is None:
+        found = next_scan_sink(net, seen)
+        if found is None:
             return None, flops
-        net = next_net
+        if isinstance(found, str):
+            return found, flops
+        seen.add(found.getId())
+        flops.append(found)
+        output = [t for t in found.getITerms() if t.isOutputSignal()][0]
+        net = output.getNet()
+        if net is None:
+            return None, flops
     return None, flops
 
 

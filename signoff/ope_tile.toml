@@ -51,6 +51,14 @@ name      = ["outer_out_*"]
 output_ns = [0.0, 0.55]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["load_data[48]", "load_data[49]", "load_data[50]", "load_data[51]", "load_data[52]", "load_data[53]", "load_data[54]", "load_data[55]", "load_data[56]", "load_data[57]", "load_data[58]", "load_data[59]", "load_data[60]", "load_data[61]", "load_data[62]", "load_data[63]"]
+reason = "a load lane carries the 48 data bits in 47:0 and bits 63:48 are ignored"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -1,11 +1,16 @@
 # ============================================================================
-# cluster.mk : cluster top through detailed placement
+# cluster.mk : cluster top from synthesis to GDS
 # ============================================================================
 
 FLOW_HOME       ?= /opt/orfs/flow
 CLUSTER_BUILD   ?= build/ope_cluster
 TILE_VIEWS      ?= build/ope_tile/views
 CLUSTER_THREADS ?= 4
+# Empty reads the tile's insertion from its views. Views of a tile placed
+# without a tree need 0 here.
+CLUSTER_TILE_INSERTION ?=
+# 0 skips the repair at global route, for a trial top whose slack is not met.
+CLUSTER_GRT_REPAIR     ?= 1
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin and would block the scan swap.
@@ -17,12 +22,31 @@ CLUSTER_ENV      = CLUSTER_BUILD=$(abspath $(CLUSTER_BUILD)) \
                    TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                    CLUSTER_SDC=$(abspath constraints/ope_cluster_func.sdc) \
+                   CLUSTER_TILE_INSERTION=$(CLUSTER_TILE_INSERTION) \
+                   CLUSTER_GRT_REPAIR=$(CLUSTER_GRT_REPAIR) \
                    QT_QPA_PLATFORM=offscreen
-CLUSTER_OPENROAD = $(CLUSTER_ENV) openroad -exit -no_init -no_splash -threads $(CLUSTER_THREADS)
+CLUSTER_CPUS    ?=
+CLUSTER_OPENROAD = $(CLUSTER_ENV) $(if $(CLUSTER_CPUS),taskset -c $(CLUSTER_CPUS)) \
+                   openroad -exit -no_init -no_splash -threads $(CLUSTER_THREADS)
 
 CLUSTER_RTL      = $(wildcard rtl/*.sv)
 # The tile's views step writes its Liberty files together with the LEF.
 CLUSTER_VIEWS    = $(TILE_VIEWS)/ope_tile.lef
+CLUSTER_TILE_LIBS = $(wildcard $(TILE_VIEWS)/ope_tile_*.lib)
+
+# Layouts merged into the GDS. The tile's is taken once its run has written
+# it, and the platform ships no layout for the fakeram banks.
+CLUSTER_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CLUSTER_LEFS     = $(CLUSTER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(CLUSTER_PLATFORM)/lef/fakeram_256x64.lef \
+                   $(abspath $(TILE_VIEWS))/ope_tile.lef
+TILE_GDS        ?= build/ope_tile/final.gds
+CLUSTER_GDS      = $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+                   $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(wildcard $(CLUSTER_PLATFORM)/gds/fakeram*.gds) \
+                   $(wildcard $(TILE_GDS))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -47,11 +71,28 @@ $(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
 $(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/place.tcl flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS))
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-clean
+# The tree balances against the tile's Liberty insertion, so the views count.
+$(CLUSTER_BUILD)/stamps/cts: cluster-stamps-force
+	@mkdir -p $(@D)
+	@echo "$(CLUSTER_TILE_INSERTION)" > $@.insertion
+	$(call cluster_stamp,flow/cluster/cts.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS) $(CLUSTER_TILE_LIBS) $@.insertion)
+
+$(CLUSTER_BUILD)/stamps/route: cluster-stamps-force
+	$(call cluster_stamp,flow/cluster/route.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))
+
+$(CLUSTER_BUILD)/stamps/final: cluster-stamps-force
+	$(call cluster_stamp,flow/cluster/finish.tcl flow/cluster/stream.py $(CLUSTER_LEFS) $(CLUSTER_GDS))
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
+        cluster-route cluster-final cluster-clean
 
 cluster-synth:     $(CLUSTER_BUILD)/1_synth.odb
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
 cluster-place:     $(CLUSTER_BUILD)/3_place.odb
+cluster-cts:       $(CLUSTER_BUILD)/4_cts.odb
+cluster-grt:       $(CLUSTER_BUILD)/5_1_grt.odb
+cluster-route:     $(CLUSTER_BUILD)/5_2_route.odb
+cluster-final:     $(CLUSTER_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -83,6 +124,38 @@ $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/1_synth.odb $(CLUSTER_BUILD)/
 
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_floorplan.odb $(CLUSTER_BUILD)/stamps/place
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/3_place.log flow/cluster/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_BUILD)/stamps/cts
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/4_cts.log flow/cluster/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/4_cts.odb $(CLUSTER_BUILD)/stamps/route
+	CLUSTER_ROUTE=global $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_1_grt.log flow/cluster/route.tcl
+
+$(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_1_grt.odb
+	CLUSTER_ROUTE=detailed $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_2_route.log flow/cluster/route.tcl
+
+# ----------------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------------
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/stamps/final
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/6_final.log flow/cluster/finish.tcl
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb
+	klayout -zz -r flow/cluster/stream.py \
+	    -rd tech_file=$(CLUSTER_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(CLUSTER_LEFS)" -rd gds_files="$(CLUSTER_GDS)" \
+	    -rd in_def=$(CLUSTER_BUILD)/final.def -rd out_file=$@ \
+	    -rd report=$(CLUSTER_BUILD)/reports/final_gds.txt > $(CLUSTER_BUILD)/logs/6_stream.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/6_stream.log; exit 1; }
 
 cluster-clean:
 	rm -rf $(CLUSTER_BUILD)

@@ -117,3 +117,89 @@ $(TILE_OUT)/views/ope_tile.lef: $(TILE_OUT)/3_3_place.odb $(TILE_OUT)/stamps/vie
 	    echo "openroad flow/tile/views.tcl ($$corner) > $(TILE_OUT)/logs/views_$$corner.log"; \
 	    TILE_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_OUT)/logs/views_$$corner.log flow/tile/views.tcl || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+.PHONY: tile-cts tile-grt tile-route tile-final tile-views-routed
+
+TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+            $(TILE_PLATFORM)/lef/fakeram_256x64.lef
+TILE_GDS  = $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+# Timing of a stage is reported in one session per corner and mode, as the
+# sign-off command times it. The four sessions run side by side on one
+# thread each.
+define tile_timing
+	@for corner in SS FF; do for mode in func shift; do \
+	    echo "openroad flow/tile/report.tcl ($(1) $$mode $$corner) > $(TILE_OUT)/logs/report_$(1)_$${mode}_$$corner.log"; \
+	    $(TILE_ENV) TILE_STAGE=$(1) TILE_DB=$(2) TILE_MODE=$$mode TILE_CORNER=$$corner \
+	        TILE_THREADS=1 openroad -no_init -exit -threads 1 \
+	        -log $(TILE_OUT)/logs/report_$(1)_$${mode}_$$corner.log flow/tile/report.tcl > /dev/null & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+endef
+
+$(TILE_OUT)/stamps/cts: tile-stamps-force
+	$(call tile_stamp,flow/tile/cts.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+
+$(TILE_OUT)/stamps/route: tile-stamps-force
+	$(call tile_stamp,flow/tile/route.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+
+$(TILE_OUT)/stamps/final: tile-stamps-force
+	$(call tile_stamp,flow/tile/finish.tcl flow/tile/stream.py flow/tile/report.tcl $(TILE_SDC),$(TILE_VT) $(TILE_LEFS) $(TILE_GDS))
+
+$(TILE_OUT)/stamps/views_routed: tile-stamps-force
+	$(call tile_stamp,flow/tile/views_routed.tcl constraints/ope_tile_func.sdc,$(TILE_VT))
+
+tile-cts: $(TILE_OUT)/4_cts.odb
+
+$(TILE_OUT)/4_cts.odb: $(TILE_OUT)/3_3_place.odb $(TILE_OUT)/stamps/cts
+	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/reports
+	@echo "openroad flow/tile/cts.tcl > $(TILE_OUT)/logs/4_cts.log"
+	@$(TILE_OPENROAD) -log $(TILE_OUT)/logs/4_cts.log flow/tile/cts.tcl
+	$(call tile_timing,cts,4_cts.odb)
+
+tile-grt: $(TILE_OUT)/5_1_grt.odb
+
+$(TILE_OUT)/5_1_grt.odb: $(TILE_OUT)/4_cts.odb $(TILE_OUT)/stamps/route
+	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/reports
+	@echo "openroad flow/tile/route.tcl (global) > $(TILE_OUT)/logs/5_1_grt.log"
+	@TILE_ROUTE=global $(TILE_OPENROAD) -log $(TILE_OUT)/logs/5_1_grt.log flow/tile/route.tcl
+	@grep -h -A11 'GRT-0096' $(TILE_OUT)/logs/5_1_grt.log > $(TILE_OUT)/reports/grt_usage.txt
+	@grep -h 'GRT-0018\|GRT-0102' $(TILE_OUT)/logs/5_1_grt.log >> $(TILE_OUT)/reports/grt_usage.txt
+	$(call tile_timing,grt,5_1_grt.odb)
+
+tile-route: $(TILE_OUT)/5_2_route.odb
+
+$(TILE_OUT)/5_2_route.odb: $(TILE_OUT)/5_1_grt.odb
+	@echo "openroad flow/tile/route.tcl (detailed) > $(TILE_OUT)/logs/5_2_route.log"
+	@TILE_ROUTE=detailed $(TILE_OPENROAD) -log $(TILE_OUT)/logs/5_2_route.log flow/tile/route.tcl
+	$(call tile_timing,route,5_2_route.odb)
+
+tile-final: $(TILE_OUT)/final.gds
+
+$(TILE_OUT)/final.odb: $(TILE_OUT)/5_2_route.odb $(TILE_OUT)/stamps/final
+	@echo "openroad flow/tile/finish.tcl > $(TILE_OUT)/logs/6_final.log"
+	@$(TILE_OPENROAD) -log $(TILE_OUT)/logs/6_final.log flow/tile/finish.tcl
+	$(call tile_timing,final,final.odb)
+
+$(TILE_OUT)/final.gds: $(TILE_OUT)/final.odb
+	@echo "klayout flow/tile/stream.py > $(TILE_OUT)/logs/6_stream.log"
+	@klayout -zz -r flow/tile/stream.py \
+	    -rd tech_file=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(TILE_LEFS)" -rd gds_files="$(TILE_GDS)" \
+	    -rd in_def=$(TILE_OUT)/final.def -rd out_file=$(TILE_OUT)/final.gds \
+	    -rd report=$(TILE_OUT)/reports/final_gds.txt > $(TILE_OUT)/logs/6_stream.log 2>&1 \
+	    || { tail -20 $(TILE_OUT)/logs/6_stream.log; exit 1; }
+	@cat $(TILE_OUT)/reports/final_gds.txt
+
+tile-views-routed: $(TILE_OUT)/views_routed/ope_tile.lef
+
+$(TILE_OUT)/views_routed/ope_tile.lef: $(TILE_OUT)/final.odb $(TILE_OUT)/stamps/views_routed
+	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/views_routed
+	@for corner in SS FF TT; do \
+	    echo "openroad flow/tile/views_routed.tcl ($$corner) > $(TILE_OUT)/logs/views_routed_$$corner.log"; \
+	    TILE_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_OUT)/logs/views_routed_$$corner.log flow/tile/views_routed.tcl || exit 1; \
+	done

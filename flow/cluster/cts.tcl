@@ -1,0 +1,484 @@
+# ============================================================================
+# cts.tcl : cluster clock trunk, tap trees and post-tree repair
+# ============================================================================
+
+set build   $::env(CLUSTER_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Libraries and constraints
+# ----------------------------------------------------------------------------
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[0-2\]*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $::env(TILE_VIEWS)/ope_tile_$corner.lib
+}
+
+read_db $build/3_place.odb
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's clock wire is 51 ohm/um. The trunk and the tap trees are
+# routed on M5 and above, at about 19.
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start_cells [llength [$block getInsts]]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ----------------------------------------------------------------------------
+# Tile insertion delay
+# ----------------------------------------------------------------------------
+
+# The tile views carry their register tree as max_clock_tree_path arcs on
+# core_clk. The rising late figure of the SS view is the tile's insertion.
+proc clock_tree_path {lib_file pin_name} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin_name)" $text]
+  }
+  if {$start < 0} {
+    error "cts: pin $pin_name not found in $lib_file"
+  }
+  set body [string range $text $start [expr {$start + 4000}]]
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
+          $body -> delay]} {
+    error "cts: no max_clock_tree_path arc on $pin_name in $lib_file"
+  }
+  return $delay
+}
+
+set tile_insertion [clock_tree_path $::env(TILE_VIEWS)/ope_tile_SS.lib core_clk]
+set tile_insertion_fast [clock_tree_path $::env(TILE_VIEWS)/ope_tile_FF.lib core_clk]
+puts [format "cts: tile insertion %.1f ps at SS, %.1f ps at FF, from the views" \
+  $tile_insertion $tile_insertion_fast]
+
+# Views written from a placed tile time its registers on an ideal clock, and
+# their clock tree arcs are only the delay of the unbuffered pin net. For
+# those the insertion is given here, as 0.
+if {[info exists ::env(CLUSTER_TILE_INSERTION)] && $::env(CLUSTER_TILE_INSERTION) ne ""} {
+  set tile_insertion      $::env(CLUSTER_TILE_INSERTION)
+  set tile_insertion_fast $::env(CLUSTER_TILE_INSERTION)
+  puts [format "cts: tile insertion set to %.1f ps for views without a tree" $tile_insertion]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+set core_net [[$block findBTerm core_clk] getNet]
+set axi_net  [[$block findBTerm axi_clk] getNet]
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tiles $inst
+  }
+}
+
+set west_edge 0
+set east_edge [[$block getDieArea] xMax]
+set lower_top [[$block getDieArea] yMax]
+set upper_bottom 0
+foreach tile $tiles {
+  set box [$tile getBBox]
+  if {[$box xMin] < [[$block getDieArea] xMax] / 2} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+  set lower_top    [expr {min($lower_top, [$box yMax])}]
+  set upper_bottom [expr {max($upper_bottom, [$box yMin])}]
+}
+set spine_x [expr {($west_edge + $east_edge) / 2}]
+set split_y [expr {($lower_top + $upper_bottom) / 2}]
+
+proc row_of {y} {
+  return [expr {$y < $::split_y ? 0 : 1}]
+}
+
+# Sinks are sorted by row: the tiles' clock pins, the clock gates of the
+# link stages with the registers behind them, and the other registers.
+set sinks [dict create]
+foreach row {0 1} {
+  foreach group {tile gate spine} {
+    dict set sinks "$row $group" {}
+  }
+}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set row [row_of $y]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend sinks "$row tile" $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend sinks "$row gate" $iterm
+  } else {
+    dict lappend sinks "$row spine" $iterm
+  }
+}
+foreach row {0 1} {
+  puts [format "cts: row %d has %d tile pins, %d clock gates, %d registers" $row \
+    [llength [dict get $sinks "$row tile"]] [llength [dict get $sinks "$row gate"]] \
+    [llength [dict get $sinks "$row spine"]]]
+  if {[llength [dict get $sinks "$row tile"]] != 2} {
+    error "cts: row $row does not have two tile clock pins"
+  }
+}
+
+foreach iterm [$core_net getITerms] {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net   [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set half [expr {[[$inst getMaster] getWidth] / 2}]
+  $inst setLocation [expr {round($x) - $half}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set trunk_master BUFx16f_ASAP7_75t_R
+set tap_master   BUFx12f_ASAP7_75t_R
+set root_master  BUFx12f_ASAP7_75t_R
+set pad_master   BUFx4_ASAP7_75t_R
+set station      60.0
+
+# The trunk climbs the spine centre from the clock pin to the row gap, then
+# splits into two equal branches that end at the tile clock pin heights.
+# Both taps therefore see the same trunk delay.
+set port_box [[$block findBTerm core_clk] getBBox]
+set trunk_y [expr {[$port_box yMax] + round(2.0 * $dbu)}]
+set net [clock_buffer clk_trunk_0 $trunk_master $spine_x $trunk_y $core_net]
+set steps [expr {int(ceil([microns [expr {$split_y - $trunk_y}]] / $station))}]
+for {set step 1} {$step <= $steps} {incr step} {
+  set y [expr {$trunk_y + ($split_y - $trunk_y) * $step / $steps}]
+  set net [clock_buffer clk_trunk_$step $trunk_master $spine_x $y $net]
+}
+set split_net $net
+
+set tap_nets {}
+foreach row {0 1} {
+  set tap_y 0
+  foreach iterm [dict get $sinks "$row tile"] {
+    lassign [$iterm getAvgXY] found x y
+    set tap_y [expr {$tap_y + $y / 2.0}]
+  }
+  set middle_y [expr {($split_y + $tap_y) / 2}]
+  set net [clock_buffer clk_branch_$row $trunk_master $spine_x $middle_y $split_net]
+  dict set tap_nets $row [clock_buffer clk_tap_$row $tap_master $spine_x $tap_y $net]
+  dict set tap_heights $row $tap_y
+}
+
+# ----------------------------------------------------------------------------
+# Tap roots
+# ----------------------------------------------------------------------------
+
+# Each tap feeds three roots: the two tile clock pins, the link clock gates
+# and the row's registers. Delay is padded later in front of each root.
+set roots [dict create]
+set gated_nets {}
+foreach row {0 1} {
+  set tap_y [dict get $tap_heights $row]
+  foreach group {tile gate spine} offset {0.0 2.0 -2.0} {
+    set name clk_${group}_$row
+    set net  [clock_buffer $name $root_master [expr {$spine_x + round($offset * $dbu)}] $tap_y \
+                [dict get $tap_nets $row]]
+    dict set roots $row $group [$block findInst $name]
+    if {$group eq "tile"} continue
+    foreach iterm [dict get $sinks "$row $group"] {
+      $iterm connect $net
+    }
+  }
+
+  # Each tile clock pin gets a driver of its own beside it, at the inner edge.
+  set tile_net [[[dict get $roots $row tile] findITerm Y] getNet]
+  foreach iterm [dict get $sinks "$row tile"] {
+    lassign [$iterm getAvgXY] found x y
+    set tile [$iterm getInst]
+    set side [expr {$x < $spine_x ? 1 : -1}]
+    set net [clock_buffer clk_pin_[$tile getName] $trunk_master [expr {$x + $side * round(2.0 * $dbu)}] $y $tile_net]
+    $iterm connect $net
+  }
+  foreach iterm [dict get $sinks "$row gate"] {
+    lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+
+# axi_clk gets a root of its own beside its pin.
+set axi_box [[$block findBTerm axi_clk] getBBox]
+set axi_sinks [$axi_net getITerms]
+foreach iterm $axi_sinks {
+  $iterm disconnect
+}
+set axi_root_net [clock_buffer clk_axi_root $root_master [$axi_box xCenter] $trunk_y $axi_net]
+foreach iterm $axi_sinks {
+  $iterm connect $axi_root_net
+}
+
+# ----------------------------------------------------------------------------
+# Tap trees
+# ----------------------------------------------------------------------------
+
+# Only the roots' nets are built, so the trunk and the tile nets keep their
+# own buffers. Nets behind the clock gates must be listed to get a tree.
+set tree_nets [list [$axi_root_net getName]]
+foreach row {0 1} {
+  lappend tree_nets [[[[dict get $roots $row spine] findITerm Y] getNet] getName]
+}
+foreach net $gated_nets {
+  lappend tree_nets [$net getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $root_master \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Arrivals are the late rising edge at SS. A tile pin counts with the tile's
+# own insertion added, so it is compared with the registers inside the tile.
+proc group_pins {root} {
+  set net [[$root findITerm Y] getNet]
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc group_arrival {root extra {property arrival_max_rise}} {
+  set pins [group_pins $root]
+  set total 0.0
+  set low  1e9
+  set high -1e9
+  foreach iterm $pins {
+    set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set time [expr {[get_property $pin $property] + $extra}]
+    set total [expr {$total + $time}]
+    set low  [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  return [list [expr {$total / [llength $pins]}] $low $high [llength $pins]]
+}
+
+proc group_extra {group} {
+  return [expr {$group eq "tile" ? $::tile_insertion : 0.0}]
+}
+
+# A chain of pad buffers goes in front of the root, beside it.
+set pad_count 0
+proc pad_root {root count} {
+  set input [[$root findITerm A] getNet]
+  [$root findITerm A] disconnect
+  lassign [$root getLocation] x y
+  set net $input
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_pad_$::pad_count
+    incr ::pad_count
+    set net [clock_buffer $name $::pad_master $x [expr {$y + ($index % 2 ? 270 : -270)}] $net]
+  }
+  [$root findITerm A] connect $net
+}
+
+proc balance_targets {} {
+  set arrivals [dict create]
+  set target -1e9
+  foreach row {0 1} {
+    foreach group {tile gate spine} {
+      lassign [group_arrival [dict get $::roots $row $group] [group_extra $group]] mean
+      dict set arrivals "$row $group" $mean
+      set target [expr {max($target, $mean)}]
+    }
+  }
+  lassign [group_arrival [$::block findInst clk_axi_root] 0.0] mean
+  dict set arrivals "axi" $mean
+  return [list $target $arrivals]
+}
+
+# The first pass pads by a pessimistic 40 ps a buffer, so no group passes the
+# latest one. Later passes use the delay that the first one measured.
+set pad_delay 40.0
+foreach pass {1 2 3} {
+  lassign [balance_targets] target arrivals
+  set added {}
+  dict for {key mean} $arrivals {
+    set gap [expr {$target - $mean}]
+    set count [expr {$pass == 1 ? int(floor($gap / $pad_delay)) : int(floor($gap / $pad_delay + 0.5))}]
+    if {$count <= 0} continue
+    set root [expr {$key eq "axi" ? [$block findInst clk_axi_root] : [dict get $roots {*}$key]}]
+    pad_root $root $count
+    dict set added $key $count
+    puts [format "cts: pass %d, %-8s %7.1f ps behind, %3d pad buffers" $pass $key $gap $count]
+  }
+  if {![dict size $added]} break
+  estimate_parasitics -placement
+  if {$pass == 1} {
+    lassign [balance_targets] new_target new_arrivals
+    set gained 0.0
+    set count 0
+    dict for {key number} $added {
+      set gained [expr {$gained + [dict get $new_arrivals $key] - [dict get $arrivals $key]}]
+      incr count $number
+    }
+    set pad_delay [expr {$gained / $count}]
+    puts [format "cts: pad buffer measured at %.1f ps" $pad_delay]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+
+# The FF columns are the early rising edge, with the FF view's insertion.
+
+proc tree_lines {label} {
+  set lines [list "$label (rising edge, ps; SS late, FF early)" \
+    [format "%-8s %8s %8s %8s %6s   %8s %8s %8s %6s" group "SS mean" min max spread "FF mean" min max pins]]
+  set groups {}
+  foreach row {0 1} {
+    foreach group {tile gate spine} {
+      lappend groups "$group $row" [dict get $::roots $row $group] $group
+    }
+  }
+  lappend groups axi [$::block findInst clk_axi_root] axi
+  foreach {label root group} $groups {
+    lassign [group_arrival $root [group_extra $group]] mean low high count
+    set fast_extra [expr {$group eq "tile" ? $::tile_insertion_fast : 0.0}]
+    lassign [group_arrival $root $fast_extra arrival_min_rise] fast_mean fast_low fast_high
+    lappend lines [format "%-8s %8.1f %8.1f %8.1f %6.1f   %8.1f %8.1f %8.1f %6d" $label \
+      $mean $low $high [expr {$high - $low}] $fast_mean $fast_low $fast_high $count]
+  }
+  lappend lines [format "Tile rows include the tile insertion, %.1f ps at SS and %.1f ps at FF." \
+    $::tile_insertion $::tile_insertion_fast]
+  return $lines
+}
+
+set tree_report [tree_lines "Tree before repair"]
+foreach line $tree_report {
+  puts "cts: $line"
+}
+write_db $build/4_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free, as in placement, so that the shift paths through the
+# scan inputs get hold repair. Its own net only changes between modes.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc slack_line {label} {
+  set line [format "%-22s" $label]
+  foreach corner {SS FF} {
+    append line [format "  %s setup %7.1f tns %9.1f hold %7.1f tns %9.1f" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  puts "cts: $line"
+  return $line
+}
+
+set lines [list [slack_line "tree"]]
+repair_design
+repair_timing -setup -repair_tns 100
+lappend lines [slack_line "after setup repair"]
+# A hold repair that runs out of buffers (RSZ-0060) keeps what it inserted,
+# so the stage goes on and the remaining misses stand in the report.
+set before_hold [llength [$block getInsts]]
+if {[catch {repair_timing -hold -hold_margin 10} message]} {
+  puts "cts: hold repair stopped: $message"
+  lappend lines "hold repair stopped: $message"
+}
+set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+lappend lines [slack_line "after hold repair"]
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+lappend lines [slack_line "legalized"]
+
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clk* [$inst getName]] || [string match clkbuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+lappend lines [format "%-22s %d" "clock buffers" $clock_buffers]
+lappend lines [format "%-22s %d" "pad buffers" $pad_count]
+lappend lines [format "%-22s %d" "hold buffers" $hold_buffers]
+lappend lines [format "%-22s %d" "cells added" [expr {[llength [$block getInsts]] - $start_cells}]]
+
+set file [open $reports/cts_tree.txt w]
+foreach line [concat $tree_report [list ""] [tree_lines "Tree after repair and legalization"]] {
+  puts $file $line
+}
+close $file
+set file [open $reports/cts_slack.txt w]
+puts $file "Both corners in one session, func SDC with scan_en free, placement parasitics (ps)."
+foreach line $lines {
+  puts $file $line
+}
+close $file
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+
+write_db $build/4_cts.odb

@@ -14,7 +14,10 @@ and back in exactly three cycles.
 ![Placed cluster, run cluster-r3](runs/img/cluster_r3_placed.png)
 
 The design is **not signed off**. Both levels are placed at 1 GHz from the
-RTL; clock trees, routing, GDS and the sign-off runs are still to come.
+RTL. The tile has a first clock tree and route (run tile-r4, 2.1 ps short of
+setup, 9 router markers, a GDS without bank layouts); the top has a first
+clock tree and global route on trial views only (run cluster-r4). No whole
+sign-off run has finished.
 
 ## Targets and results
 
@@ -36,9 +39,10 @@ slack is an estimate before the clock tree.
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
-| Setup and hold with parasitics | no negative slack in any mode | not run | |
+| Setup and hold with parasitics, tile | no negative slack in any mode | setup -2.1 ps on one endpoint at SS, hold +2.2 ps at FF | tile-r4 |
+| Port registers off the mean arrival, tile | 5% of the period | 28.7 ps | tile-r4 |
 | Static IR drop | 0.5% tile, 2.5% top | not run | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | 9 router markers on the tile (M6 pin spacing); decks not run | tile-r4 |
 
 ## Status
 
@@ -50,6 +54,10 @@ Closed:
   levels, with coverage and mutants at both levels.
 - Constraints for `func` and `shift` at both levels, and both flows through
   detailed placement with scan flops swapped in and stitched.
+- The project's own checks: floorplan, pins, scan chains, SLVT share and
+  routing layers on the placed databases, a four-state reset check in Icarus,
+  and a scan flush through every chain of both levels, each shown to fail on
+  a planted fault.
 
 Open:
 - The tile defaults to MAC_COUNT 2, which comes nearest the planned 28,000
@@ -60,9 +68,11 @@ Open:
   `ope_cluster` 28,000, where the statement of work plans 28,000 a tile and
   14,000 for the spine. The size checks pass either way; the misstatement is
   noted here and not worked round.
-- No clock tree, routing, GDS, abstract from a routed tile, full sign-off
-  run, IR drop, flat timing, scan flush simulation or four-state reset check
-  has been run yet.
+- The tile's pin script leaves feedthrough pins one track from the M6
+  straps, which gives 9 spacing markers; its GDS has empty bank cells,
+  because no bank layout is merged. The top has not been routed on views of
+  the routed tile. No abstract of the routed tile, whole sign-off run, IR
+  drop or flat timing exists yet.
 - The top is placed from a trial abstract of the placed tile, so its figures
   are estimates.
 
