@@ -155,7 +155,7 @@ proc slack_line {label} {
 
 set lines [list [slack_line "tree, before repair"]]
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 10
 lappend lines [slack_line "after setup repair"]
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10

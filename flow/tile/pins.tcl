@@ -11,8 +11,9 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # ------------------------------------------------------------------------------
 # Tracks
 # ------------------------------------------------------------------------------
-# Free pin tracks of a horizontal layer, as indices into its track list. Tracks
-# next to the M6 supply straps are left out.
+# Free pin tracks of a horizontal layer, as indices into its track list. Two
+# tracks on each side of an M6 supply strap are left out, because a pin one
+# track from a 0.288 um strap is closer than the 0.072 um that wide M6 needs.
 proc free_tracks {layer_name} {
     global block tech dbu
     set layer  [$tech findLayer $layer_name]
@@ -23,7 +24,7 @@ proc free_tracks {layer_name} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {[$box getTechLayer] eq $layer} {
-                    lappend blocked [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+                    lappend blocked [list [expr {[$box yMin] - 2 * $pitch}] [expr {[$box yMax] + 2 * $pitch}]]
                 }
             }
         }

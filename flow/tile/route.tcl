@@ -62,12 +62,13 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set lines [list [slack_line "global route"]]
 
-    # Repair only where the routed estimate shows a miss, so the tree and
-    # the placement stay as built when both checks pass.
-    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    # Repair only where the routed estimate is within 10 ps of a miss, so the
+    # tree and the placement stay as built when both checks pass. Extraction
+    # took 0.6 ps more from the estimate in run tile-r4.
+    if {[sta::worst_slack_cmd max] < 10e-12 || [sta::worst_slack_cmd min] < 10e-12} {
         global_route -start_incremental
         repair_design
-        repair_timing -setup -repair_tns 100
+        repair_timing -setup -repair_tns 100 -setup_margin 10
         repair_timing -hold -hold_margin 10
         detailed_placement
         global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

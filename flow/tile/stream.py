@@ -19,6 +19,9 @@ tech.load(tech_file)  # noqa: F821
 options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()  # noqa: F821
 options.lefdef_config.read_lef_with_def = False
+# The banks' LEF names a FOREIGN cell that the kit has no layout for, so
+# their pins are taken from the LEF rather than left as an empty cell.
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(in_def, options)  # noqa: F821
@@ -40,6 +43,18 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds_files.split():  # noqa: F821
     layout.read(path)
+
+# A bank is drawn as its LEF pins, which the reader puts on pin purpose only.
+# The same shapes go on the drawn metal, so the wires that end on a pin and
+# the grid's vias onto the supply pins touch metal.
+for cell in layout.each_cell():
+    if not cell.name.startswith("fakeram"):
+        continue
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == 251:
+            drawn_layer = layout.layer(info.layer, 0)
+            cell.shapes(drawn_layer).insert(cell.shapes(index))
 
 final = pya.Layout()
 final.dbu = layout.dbu

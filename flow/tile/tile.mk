@@ -74,8 +74,14 @@ $(TILE_OUT)/stamps/floorplan: tile-stamps-force
 $(TILE_OUT)/stamps/place: tile-stamps-force
 	$(call tile_stamp,flow/tile/place.tcl flow/common/scan_insert.tcl $(TILE_SDC),$(TILE_VT))
 
+# The top reads the tile from views/. CI writes them from the placed tile
+# and make signoff from the routed one (TILE_VIEWS_SOURCE = route).
+TILE_VIEWS_SOURCE ?= place
+TILE_VIEWS_DB     := $(if $(filter route,$(TILE_VIEWS_SOURCE)),final.odb,3_3_place.odb)
+TILE_VIEWS_SCRIPT := $(if $(filter route,$(TILE_VIEWS_SOURCE)),flow/tile/views_routed.tcl,flow/tile/views.tcl)
+
 $(TILE_OUT)/stamps/views: tile-stamps-force
-	$(call tile_stamp,flow/tile/views.tcl constraints/ope_tile_func.sdc,$(TILE_VT))
+	$(call tile_stamp,$(TILE_VIEWS_SCRIPT) constraints/ope_tile_func.sdc,$(TILE_VT) $(TILE_VIEWS_SOURCE))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -111,17 +117,17 @@ $(TILE_OUT)/3_3_place.odb: $(TILE_OUT)/2_floorplan.odb $(TILE_OUT)/stamps/place
 
 tile-views: $(TILE_OUT)/views/ope_tile.lef
 
-$(TILE_OUT)/views/ope_tile.lef: $(TILE_OUT)/3_3_place.odb $(TILE_OUT)/stamps/views
+$(TILE_OUT)/views/ope_tile.lef: $(TILE_OUT)/$(TILE_VIEWS_DB) $(TILE_OUT)/stamps/views
 	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/views
 	@for corner in SS FF TT; do \
-	    echo "openroad flow/tile/views.tcl ($$corner) > $(TILE_OUT)/logs/views_$$corner.log"; \
-	    TILE_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_OUT)/logs/views_$$corner.log flow/tile/views.tcl || exit 1; \
+	    echo "openroad $(TILE_VIEWS_SCRIPT) ($$corner) > $(TILE_OUT)/logs/views_$$corner.log"; \
+	    TILE_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_OUT)/logs/views_$$corner.log $(TILE_VIEWS_SCRIPT) || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
-.PHONY: tile-cts tile-grt tile-route tile-final tile-views-routed
+.PHONY: tile-cts tile-grt tile-route tile-final
 
 TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
@@ -149,9 +155,6 @@ $(TILE_OUT)/stamps/route: tile-stamps-force
 
 $(TILE_OUT)/stamps/final: tile-stamps-force
 	$(call tile_stamp,flow/tile/finish.tcl flow/tile/stream.py flow/tile/report.tcl $(TILE_SDC),$(TILE_VT) $(TILE_LEFS) $(TILE_GDS))
-
-$(TILE_OUT)/stamps/views_routed: tile-stamps-force
-	$(call tile_stamp,flow/tile/views_routed.tcl constraints/ope_tile_func.sdc,$(TILE_VT))
 
 tile-cts: $(TILE_OUT)/4_cts.odb
 
@@ -194,12 +197,3 @@ $(TILE_OUT)/final.gds: $(TILE_OUT)/final.odb
 	    -rd report=$(TILE_OUT)/reports/final_gds.txt > $(TILE_OUT)/logs/6_stream.log 2>&1 \
 	    || { tail -20 $(TILE_OUT)/logs/6_stream.log; exit 1; }
 	@cat $(TILE_OUT)/reports/final_gds.txt
-
-tile-views-routed: $(TILE_OUT)/views_routed/ope_tile.lef
-
-$(TILE_OUT)/views_routed/ope_tile.lef: $(TILE_OUT)/final.odb $(TILE_OUT)/stamps/views_routed
-	@mkdir -p $(TILE_OUT)/logs $(TILE_OUT)/views_routed
-	@for corner in SS FF TT; do \
-	    echo "openroad flow/tile/views_routed.tcl ($$corner) > $(TILE_OUT)/logs/views_routed_$$corner.log"; \
-	    TILE_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_OUT)/logs/views_routed_$$corner.log flow/tile/views_routed.tcl || exit 1; \
-	done

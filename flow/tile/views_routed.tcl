@@ -7,7 +7,7 @@ set out      $::env(TILE_OUT)
 set root     $::env(TILE_ROOT)
 set platform $::env(TILE_PLATFORM)
 set corner   $::env(TILE_CORNER)
-set views    $out/views_routed
+set views    $out/views
 file mkdir $views
 set_thread_count $::env(TILE_THREADS)
 
