@@ -6,7 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS     ?= 6
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all model bench mutants early check-floorplan check-floorplan-cluster check-floorplan-faults ci ci-verify ci-flow signoff clean
+.PHONY: all model bench mutants early check-floorplan check-floorplan-cluster check-floorplan-faults \
+        check-floorplan-final check-scan-final ci ci-verify ci-flow signoff signoff-tile signoff-cluster clean
 
 all: tile-place cluster-place
 
@@ -25,6 +26,7 @@ include flow/cluster/cluster.mk
 # Own checks: four-state reset and scan flush
 # ------------------------------------------------------------------------------
 include scripts/checks.mk
+include flow/cluster/ir.mk
 
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command
@@ -85,9 +87,47 @@ ci-verify:
 ci-flow:
 	$(MAKE) -j1 early check-floorplan check-floorplan-faults check-scan-tile check-scan-fault
 
-signoff: check-floorplan check-floorplan-cluster check-reset check-scan
-	$(SIGNOFF_RUN) signoff/ope_tile.toml
-	$(SIGNOFF_RUN) signoff/ope_cluster.toml
+# make signoff builds both levels to GDS, the top on views of the routed
+# tile, then runs every own check and the sign-off command at both levels.
+# Each step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_STEPS = tile-final \
+                tile-views \
+                cluster-final \
+                check-reset \
+                check-floorplan \
+                check-floorplan-cluster \
+                check-floorplan-final \
+                check-scan \
+                check-scan-final \
+                check-ir-sources \
+                flat-timing \
+                flat-timing-fault \
+                signoff-tile \
+                signoff-cluster
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step TILE_VIEWS_SOURCE=route || failed="$$failed $$step"; \
+	    echo "signoff step $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi
+
+check-floorplan-final:
+	$(FLOORPLAN_CHECK) --level ope_tile --db build/ope_tile/final.odb
+	$(FLOORPLAN_CHECK) --level ope_cluster --db build/ope_cluster/final.odb
+
+check-scan-final:
+	$(SCAN_CHECK) --level ope_tile --odb build/ope_tile/final.odb --out $(CHECKS_OUT)/scan_tile_final
+	$(SCAN_CHECK) --level ope_cluster --odb build/ope_cluster/final.odb --tile-odb build/ope_tile/final.odb --out $(CHECKS_OUT)/scan_cluster_final
+
+signoff-tile:
+	$(SIGNOFF_RUN) signoff/ope_tile.toml --out build/signoff/ope_tile
+
+signoff-cluster:
+	$(SIGNOFF_RUN) signoff/ope_cluster.toml --out build/signoff/ope_cluster
 
 clean:
 	rm -rf build/*

@@ -62,11 +62,13 @@ endef
 .PHONY: cluster-stamps-force
 cluster-stamps-force:
 
+# Synthesis reads the tile as a black box, so only the floorplan and later
+# stages follow the content of its views.
 $(CLUSTER_BUILD)/stamps/synth: cluster-stamps-force
-	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk $(CLUSTER_VIEWS))
+	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk)
 
 $(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
-	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl)
+	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/place.tcl flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS))
@@ -98,7 +100,7 @@ cluster-final:     $(CLUSTER_BUILD)/final.gds
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_BUILD)/stamps/synth $(CLUSTER_VIEWS)
+$(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_BUILD)/stamps/synth | $(CLUSTER_VIEWS)
 	mkdir -p $(CLUSTER_BUILD)/synth $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/logs
 	rm -rf $(CLUSTER_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile \
