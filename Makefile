@@ -27,6 +27,7 @@ include flow/cluster/cluster.mk
 # ------------------------------------------------------------------------------
 include scripts/checks.mk
 include flow/cluster/ir.mk
+include scripts/flat_timing/flat.mk
 
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command
