@@ -723,7 +723,24 @@ South pins spread over about 100 um centred on the spine, on M5 and M7. The top
 routes signals on M1 to M7, reaches the tiles' M6 pins with M7 straps, and uses
 M8 and M9 for power only.
 
-8.3  Clock distribution
+8.3  Proposed frozen outline
+----------------------------
+
+The outlines below are proposed for RTL freeze. From then on the tile
+floorplan stage takes the fixed outline instead of deriving it from the
+netlist, and the locked limits gain a goal on ``die_area_um2`` for each
+level. The tile figure was measured by the project's floorplan check on the
+placed tile of run tile-r5 (``cells 3971 um2, macros 2809 um2, utilization
+54.1%``).
+
+===============  ========================  =============  =================================
+Level            Outline                   Area           Basis
+===============  ========================  =============  =================================
+``ope_tile``     79.164 um x 159.300 um    12,610.8 um2   54.1% utilization, placed
+``ope_cluster``  186.354 um x 344.790 um   64,253.0 um2   section 8.2, from the tile outline
+===============  ========================  =============  =================================
+
+8.4  Clock distribution
 -----------------------
 
 The top's ``core_clk`` tree is a trunk up the spine with a tap for each tile

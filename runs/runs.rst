@@ -9,8 +9,9 @@ Implementation runs
 Each run below is recorded in its own file of this folder. Slacks are at the
 SS corner with ideal clocks, 5% derates, 10% on the banks and 30 ps of setup
 uncertainty; hold is at FF before any hold repair. Areas are standard-cell
-counts after placement. Runs tile-r4 and cluster-r4 have a clock tree, and
-their slack is with propagated clocks (tile-r4 with extracted parasitics).
+counts after placement. Runs from tile-r4 and cluster-r4 on have a clock tree, and
+their slack is with propagated clocks; the routed tile runs give extracted
+parasitics and hold at FF after repair.
 The DRC column is the router's marker count.
 
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
@@ -24,6 +25,9 @@ cluster-r2   ope_cluster   placement, trial route      +9.4      0         +5.2 
 cluster-r3   ope_cluster   placement, trial route      +7.2      0         +5.2      0         none   30,925 cells, die 186.4 x 344.8
 tile-r4      ope_tile      detailed route, fill        -2.1      -2.1      +2.2      0         9      32,936 cells, 2,229 hold buffers
 cluster-r4   ope_cluster   global route, DRT stopped   -759.7    -102932   -178.7    0         131    trial views, not a result
+tile-r5      ope_tile      detailed route, fill, GDS   +4.0      0         -7.1      0         0      pins two tracks from M6 straps
+cluster-r5   ope_cluster   clock tree, stopped         -71.6     -889.4    +8.2      not read  none   views of tile-r5, 2,636 hold buffers
+tile-r6      ope_tile      detailed route, fill, GDS   +9.6      0         -7.3      0         1      M5 straps at 2.7 um, 32,746 cells
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -11,38 +11,41 @@ operand stream into the four tiles and merges their results onto a 256-bit
 result stream. Two 257-bit links pass through the cluster from west to east
 and back in exactly three cycles.
 
-![Placed cluster, run cluster-r3](runs/img/cluster_r3_placed.png)
+![Routed tile, run tile-r6](runs/img/tile_r6_routed.png)
 
-The design is **not signed off**. Both levels are placed at 1 GHz from the
-RTL. The tile has a first clock tree and route (run tile-r4, 2.1 ps short of
-setup, 9 router markers, a GDS without bank layouts); the top has a first
-clock tree and global route on trial views only (run cluster-r4). No whole
-sign-off run has finished.
+The design is **not signed off**. The tile is routed to GDS from the RTL
+with a clean global route, setup met at SS with extracted parasitics and hold
+missed at FF by up to 7.3 ps (run tile-r6). The top has a clock tree on views
+of the routed tile, with setup 71.6 ps short on result-port paths (run
+cluster-r5), and has not been detail-routed. No whole sign-off run has
+finished at either level.
 
 ## Targets and results
 
-The figures below come from the runs named beside them, on the RTL of the
-commit named. Timing is at SS with ideal clocks after placement, so every
-slack is an estimate before the clock tree.
+The figures below come from the runs named beside them. Slack is at SS (setup)
+and FF (hold) with 5% OCV and the specification's uncertainty. Figures of the
+top rest on abstract views of the tile and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 5% OCV | +6.3 ps setup after placement | tile-r3, 04a3260 |
-| Core clock, top | 1.0 GHz at SS, 5% OCV | +7.2 ps setup after global-route estimate | cluster-r3, 04a3260 |
+| Setup, tile | no negative slack, 1.0 GHz | +9.6 ps, extracted | tile-r6, 79ebdfd |
+| Hold, tile | no negative slack | -6.5 ps on 23 endpoints in func, -7.3 ps on 5 in shift, FF extracted | tile-r6, 79ebdfd |
+| Setup, top | no negative slack, 1.0 GHz | -71.6 ps after the clock tree, placement estimate | cluster-r5 on views of tile-r5 |
 | Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
 | Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
-| Tile size | about 28,000 cells | 29,652 cells at synthesis | tile-r3, 04a3260 |
-| Spine size | about 14,000 cells | 20,648 cells at synthesis | cluster-r3 |
-| Tile utilization | 54% at RTL freeze | 54.2% placed | tile-r3 |
-| Channel between tile rows | at most 10 um | 8 um | cluster-r3 |
-| SLVT share | at most 35% of cells | 0% in the tile | tile-r3 |
+| Tile size | about 28,000 cells | 29,652 at synthesis, 32,746 routed | tile-r6 |
+| Spine size | about 14,000 cells | 20,648 cells at synthesis | cluster-r5 |
+| Tile utilization | 54% at RTL freeze | 54.1% placed | tile-r5, floorplan check |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r5 |
+| SLVT share | at most 35% of cells | 0% placed | tile-r5, floorplan check |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
-| Setup and hold with parasitics, tile | no negative slack in any mode | setup -2.1 ps on one endpoint at SS, hold +2.2 ps at FF | tile-r4 |
-| Port registers off the mean arrival, tile | 5% of the period | 28.7 ps | tile-r4 |
-| Static IR drop | 0.5% tile, 2.5% top | not run | |
-| DRC, LVS | clean | 9 router markers on the tile (M6 pin spacing); decks not run | tile-r4 |
+| Port registers off the mean arrival, tile | 5% of the period | 25.7 ps | tile-r6 |
+| Static IR drop, tile | 0.5% | VDD 0.431%, VSS 0.543% (grid of tile-r4; the denser grid of tile-r6 not measured) | tile-r4 database, `signoff --only ir` |
+| Static IR drop, top | 2.5% | not run | |
+| Router markers | none | tile 0 (tile-r5), 1 short at the outer edge (tile-r6) | tile-r5, tile-r6 |
+| DRC, LVS | clean | tile-r6: LVS one short, the rest of LVS passed; DRC not finished | stopped sign-off run on tile-r6 |
 
 ## Status
 
@@ -51,15 +54,32 @@ Closed:
   the reference model and its cycle model (model/).
 - Full-size RTL of every unit of the plan, and a self-checking cluster
   testbench written from the specification, passing all twelve runs at both
-  levels, with coverage and mutants at both levels.
-- Constraints for `func` and `shift` at both levels, and both flows through
-  detailed placement with scan flops swapped in and stitched.
+  levels, with coverage and mutants at both levels in CI.
+- Constraints for `func` and `shift` at both levels. The tile's flow runs
+  from synthesis to GDS (floorplan, pins, grid, scan swap and stitch,
+  placement, clock tree with the banks on the register tree, global and
+  detailed route, fill, KLayout stream with the banks drawn as their LEF
+  pins) and writes its LEF, Liberty and SPEF one corner a session.
 - The project's own checks: floorplan, pins, scan chains, SLVT share and
   routing layers on the placed databases, a four-state reset check in Icarus,
-  and a scan flush through every chain of both levels, each shown to fail on
-  a planted fault.
+  a scan flush through every chain of both levels, the bump feed points of
+  the top, and flat timing with the port register skew over both levels,
+  each shown to fail on a planted fault.
+- A proposed frozen outline (doc/spec.rst, section 8.3): tile
+  79.164 um x 159.300 um at 54.1% placed, cluster 186.354 um x 344.790 um.
 
 Open:
+- The tile misses hold at FF by up to 7.3 ps. The flow repairs hold on the
+  global-route estimate, which reads up to 9 ps better than extraction at FF.
+  A repair on the extracted routed database is the next step; a first script
+  for it stopped at its incremental global route and was taken out.
+- The top's setup misses by 71.6 ps after its clock tree on paths from
+  `result_ready` through the merge's pop logic to counters and FIFO
+  pointers. The port is budgeted at 450 ps and the tree places the port
+  reference 40 ps after the mean spine arrival. A registered ready stage in
+  the result merge is the planned fix.
+- The top has not been detail-routed on views of the routed tile, so it has
+  no GDS, IR drop, flat timing or sign-off run yet.
 - The tile defaults to MAC_COUNT 2, which comes nearest the planned 28,000
   cells (29,652 against 35,904 for four). The statement of work scales the
   throughput target with the MAC count, but the specification's locked goal
@@ -68,13 +88,9 @@ Open:
   `ope_cluster` 28,000, where the statement of work plans 28,000 a tile and
   14,000 for the spine. The size checks pass either way; the misstatement is
   noted here and not worked round.
-- The tile's pin script leaves feedthrough pins one track from the M6
-  straps, which gives 9 spacing markers; its GDS has empty bank cells,
-  because no bank layout is merged. The top has not been routed on views of
-  the routed tile. No abstract of the routed tile, whole sign-off run, IR
-  drop or flat timing exists yet.
-- The top is placed from a trial abstract of the placed tile, so its figures
-  are estimates.
+- The bump grid of the IR analysis falls between the top's M9 strap pairs, so
+  every bump is moved to the nearest strap of its rail, and VDD gets 28 bumps
+  to 21 for VSS.
 
 ## Tools
 
@@ -90,8 +106,13 @@ tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
 planted faults. On this machine it took 9 minutes 19 seconds from a clean
-clone (6 flow threads, 4 sign-off cores). `make signoff` runs the whole
-sign-off command at both levels.
+clone (6 flow threads, 4 sign-off cores). `make signoff` builds the tile to
+GDS, writes its routed views, builds the top on them to GDS, runs every own
+check (reset, floorplan on the placed and final databases, scan flush, bump
+feed points, flat timing and its planted fault) and the sign-off command at
+both levels, and fails at the end if any step failed. It prints the time of
+each step. It has not yet been run from a clean checkout, so its duration is
+not known; the tile's stages took 19 minutes to GDS on 8 threads (tile-r5).
 
 ## Layout
 
