@@ -19,7 +19,9 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0     -foll
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins
 # M5 straps every 2.7 um, because at 5.4 um the M1 and M2 rails carried the
 # clock root buffers' current 4 um to the next strap and VSS dropped 0.54%.
-add_pdn_stripe -grid tile -layer M5 -width 0.120 -pitch 2.70 -offset 0.300 -spacing 0.072
+# The first pair starts 1.35 um in, because a via stack at 0.3 um shorted to
+# an M4 pin on the outer edge.
+add_pdn_stripe -grid tile -layer M5 -width 0.120 -pitch 2.70 -offset 1.350 -spacing 0.072
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -pitch 5.40 -offset 0.513 -spacing 0.096 -extend_to_boundary
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
