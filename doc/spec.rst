@@ -423,6 +423,13 @@ batches leave in order, and ``result_last`` is 1 on the last beat of each
 batch. The merge waits for the block of every tile in the fixed order, and a
 stalled tile stalls the stream without loss.
 
+The output register has one skid entry behind it, so the merge pops a pair
+whenever the skid entry is free, and ``result_ready`` drives only the output
+stage. The stream runs at one beat a cycle while ``result_ready`` is 1. DONE
+counts a batch in the second core cycle after its last beat is accepted. The
+skid entry was added after run cluster-r5, in which the pop logic behind
+``result_ready`` missed its 450 ps budget by 71.6 ps.
+
 5.4  Link pass-through
 ----------------------
 

@@ -127,19 +127,17 @@ module ope_result_merge #(
   // popped only when both of its tiles have the block at their FIFO head.
   // The head record is not checked, because the dispatch pushes a batch's
   // record before it issues the batch's first command.
-  logic        result_valid_q;
-  logic        result_last_q;
-  logic [7:0]  result_tag;
   logic        upper_pair;
   logic [12:0] beat_index;
-  logic        output_free;
   logic        pair_available;
   logic        load_beat;
   logic        last_beat;
+  logic        skid_valid;
 
-  assign output_free    = !result_valid_q || result_ready;
+  // A pop waits only for a free skid entry, never for result_ready, so the
+  // port drives the output stage alone and not the pop logic behind it.
   assign pair_available = upper_pair ? (fifo_valid[2] && fifo_valid[3]) : (fifo_valid[0] && fifo_valid[1]);
-  assign load_beat      = output_free && pair_available;
+  assign load_beat      = pair_available && !skid_valid;
   assign last_beat      = (beat_index == head_last_beat);
 
   assign fifo_ready[0] = load_beat && !upper_pair;
@@ -159,34 +157,63 @@ module ope_result_merge #(
   end
 
   // ---------------------------------------------------------------------------
-  // Output register
+  // Output register and skid entry
   // ---------------------------------------------------------------------------
 
+  logic [255:0] beat_data;
+  logic [255:0] skid_data;
+  logic [7:0]   skid_tag;
+  logic         skid_last;
+  logic         result_valid_q;
+  logic         result_last_q;
+  logic [7:0]   result_tag;
+  logic         output_free;
+
+  assign beat_data   = upper_pair ? {fifo_data[3], fifo_data[2]} : {fifo_data[1], fifo_data[0]};
+  assign output_free = !result_valid_q || result_ready;
+
   always_ff @(posedge clk) begin
-    if (load_beat) begin
-      result_data <= upper_pair ? {fifo_data[3], fifo_data[2]} : {fifo_data[1], fifo_data[0]};
-      result_tag  <= head_tag;
+    if (load_beat && !output_free) begin
+      skid_data <= beat_data;
+      skid_tag  <= head_tag;
+      skid_last <= last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      if (skid_valid) begin
+        result_data <= skid_data;
+        result_tag  <= skid_tag;
+      end else if (load_beat) begin
+        result_data <= beat_data;
+        result_tag  <= head_tag;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_last_q <= 1'b0;
-    end else if (load_beat) begin
+    end else if (output_free && skid_valid) begin
+      result_last_q <= skid_last;
+    end else if (output_free && load_beat) begin
       result_last_q <= last_beat;
     end
   end
 
-  // Cleared from the reset pin, one cycle ahead of rst_n, so that
-  // result_valid is low in every cycle in which the registered reset is
-  // asserted.
+  // Both valid bits are cleared from the reset pin, one cycle ahead of
+  // rst_n, so that result_valid is low in every cycle in which the
+  // registered reset is asserted.
   always_ff @(posedge clk) begin
     if (!rst_n_pin) begin
       result_valid_q <= 1'b0;
+      skid_valid     <= 1'b0;
+    end else if (output_free) begin
+      result_valid_q <= skid_valid || load_beat;
+      skid_valid     <= 1'b0;
     end else if (load_beat) begin
-      result_valid_q <= 1'b1;
-    end else if (result_ready) begin
-      result_valid_q <= 1'b0;
+      skid_valid     <= 1'b1;
     end
   end
 
@@ -197,16 +224,35 @@ module ope_result_merge #(
   // Completion
   // ---------------------------------------------------------------------------
 
+  // The last beat is counted one cycle after it leaves, so result_ready
+  // reaches one register here and not the counter's carry chain.
+  logic       done_event;
+  logic [7:0] done_event_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= result_valid_q && result_ready && result_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid_q && result_last_q) begin
+      done_event_tag <= result_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_tag   <= '0;
       done_count <= '0;
-    end else if (result_valid_q && result_ready && result_last_q) begin
-      done_tag   <= result_tag;
+    end else if (done_event) begin
+      done_tag   <= done_event_tag;
       done_count <= done_count + 1'b1;
     end
   end
 
-  assign busy = head_valid || result_valid_q;
+  assign busy = head_valid || result_valid_q || skid_valid || done_event;
 
 endmodule
