@@ -11,14 +11,14 @@ operand stream into the four tiles and merges their results onto a 256-bit
 result stream. Two 257-bit links pass through the cluster from west to east
 and back in exactly three cycles.
 
-![Routed tile, run tile-r6](runs/img/tile_r6_routed.png)
+![Routed tile, run tile-r7](runs/img/tile_r7_routed.png)
 
 The design is **not signed off**. The tile is routed to GDS from the RTL
-with a clean global route, setup met at SS with extracted parasitics and hold
-missed at FF by up to 7.3 ps (run tile-r6). The top has a clock tree on views
-of the routed tile, with setup 71.6 ps short on result-port paths (run
-cluster-r5), and has not been detail-routed. No whole sign-off run has
-finished at either level.
+without a router marker, with setup 3.2 ps short at SS and hold 11.9 ps short
+at FF with extracted parasitics (run tile-r7). The top has a clock tree on
+views of the routed tile, with setup 71.6 ps short on result-port paths (run
+cluster-r5, before the skid entry that the RTL now has), and has not been
+detail-routed. No whole sign-off run has finished at either level.
 
 ## Targets and results
 
@@ -28,23 +28,23 @@ top rest on abstract views of the tile and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +9.6 ps, extracted | tile-r6, 79ebdfd |
-| Hold, tile | no negative slack | -6.5 ps on 23 endpoints in func, -7.3 ps on 5 in shift, FF extracted | tile-r6, 79ebdfd |
+| Setup, tile | no negative slack, 1.0 GHz | -3.2 ps on 2 endpoints, extracted (+9.6 ps in tile-r6) | tile-r7, 895afd0 |
+| Hold, tile | no negative slack | -11.9 ps on 55 endpoints in func, -7.8 ps on 17 in shift, FF extracted | tile-r7, 895afd0 |
 | Setup, top | no negative slack, 1.0 GHz | -71.6 ps after the clock tree, placement estimate | cluster-r5 on views of tile-r5 |
 | Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
 | Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
-| Tile size | about 28,000 cells | 29,652 at synthesis, 32,746 routed | tile-r6 |
-| Spine size | about 14,000 cells | 20,648 cells at synthesis | cluster-r5 |
+| Tile size | about 28,000 cells | 29,652 at synthesis, 32,736 routed | tile-r7 |
+| Spine size | about 14,000 cells | 22,154 cells at synthesis with the skid entry (20,648 before) | synthesis at f7a83d5 |
 | Tile utilization | 54% at RTL freeze | 54.1% placed | tile-r5, floorplan check |
 | Channel between tile rows | at most 10 um | 8.1 um | cluster-r5 |
 | SLVT share | at most 35% of cells | 0% placed | tile-r5, floorplan check |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
-| Port registers off the mean arrival, tile | 5% of the period | 25.7 ps | tile-r6 |
+| Port registers off the mean arrival, tile | 5% of the period | 29.2 ps | tile-r7 |
 | Static IR drop, tile | 0.5% | VDD 0.431%, VSS 0.543% (grid of tile-r4; the denser grid of tile-r6 not measured) | tile-r4 database, `signoff --only ir` |
 | Static IR drop, top | 2.5% | not run | |
-| Router markers | none | tile 0 (tile-r5), 1 short at the outer edge (tile-r6) | tile-r5, tile-r6 |
+| Router markers | none | tile 0 | tile-r7 |
 | DRC, LVS | clean | tile-r6: LVS one short, the rest of LVS passed; DRC not finished | stopped sign-off run on tile-r6 |
 
 ## Status
@@ -69,15 +69,17 @@ Closed:
   79.164 um x 159.300 um at 54.1% placed, cluster 186.354 um x 344.790 um.
 
 Open:
-- The tile misses hold at FF by up to 7.3 ps. The flow repairs hold on the
-  global-route estimate, which reads up to 9 ps better than extraction at FF.
+- The tile misses setup by 3.2 ps and hold at FF by up to 11.9 ps. The flow
+  repairs on the global-route estimate, which reads up to 12 ps better than
+  extraction at FF, and runs of one netlist differ by about 10 ps.
   A repair on the extracted routed database is the next step; a first script
   for it stopped at its incremental global route and was taken out.
 - The top's setup misses by 71.6 ps after its clock tree on paths from
   `result_ready` through the merge's pop logic to counters and FIFO
   pointers. The port is budgeted at 450 ps and the tree places the port
-  reference 40 ps after the mean spine arrival. A registered ready stage in
-  the result merge is the planned fix.
+  reference 40 ps after the mean spine arrival. The result merge now has a
+  skid entry, so the port drives only the output stage; its effect on the
+  top's timing is not yet measured.
 - The top has not been detail-routed on views of the routed tile, so it has
   no GDS, IR drop, flat timing or sign-off run yet.
 - The tile defaults to MAC_COUNT 2, which comes nearest the planned 28,000
