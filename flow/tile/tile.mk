@@ -74,9 +74,10 @@ $(TILE_OUT)/stamps/floorplan: tile-stamps-force
 $(TILE_OUT)/stamps/place: tile-stamps-force
 	$(call tile_stamp,flow/tile/place.tcl flow/common/scan_insert.tcl $(TILE_SDC),$(TILE_VT))
 
-# The top reads the tile from views/. CI writes them from the placed tile
-# and make signoff from the routed one (TILE_VIEWS_SOURCE = route).
-TILE_VIEWS_SOURCE ?= place
+# The top reads the tile from views/. They are written from the routed tile
+# once it exists, and from the placed tile before (CI). A target of the top
+# would otherwise replace the routed views with trial ones.
+TILE_VIEWS_SOURCE ?= $(if $(wildcard $(TILE_OUT)/final.odb),route,place)
 TILE_VIEWS_DB     := $(if $(filter route,$(TILE_VIEWS_SOURCE)),final.odb,3_3_place.odb)
 TILE_VIEWS_SCRIPT := $(if $(filter route,$(TILE_VIEWS_SOURCE)),flow/tile/views_routed.tcl,flow/tile/views.tcl)
 
