@@ -14,11 +14,14 @@ and back in exactly three cycles.
 ![Routed tile, run tile-r7](runs/img/tile_r7_routed.png)
 
 The design is **not signed off**. The tile is routed to GDS from the RTL
-without a router marker, with setup 3.2 ps short at SS and hold 11.9 ps short
-at FF with extracted parasitics (run tile-r7). The top has a clock tree on
-views of the routed tile, with setup 71.6 ps short on result-port paths (run
-cluster-r5, before the skid entry that the RTL now has), and has not been
-detail-routed. No whole sign-off run has finished at either level.
+without a router marker, and a whole sign-off run on it (run tile-r7) passed
+24 groups and failed four: slack (setup 3.2 ps short at SS, hold 6.2 ps
+short at FF), electrical (slew 2 ps over on a few pins, two scan ports
+without a buffer), DRC (32 M4 markers at the bank pins) and record (no
+recorded run). The top has a clock tree on views of the routed tile, with
+setup 71.6 ps short on result-port paths (run cluster-r5, before the skid
+entry that the RTL now has). It has not been detail-routed, and no sign-off
+run beyond `--early` and the bench groups has been made on it.
 
 ## Targets and results
 
@@ -28,8 +31,8 @@ top rest on abstract views of the tile and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | -3.2 ps on 2 endpoints, extracted (+9.6 ps in tile-r6) | tile-r7, 895afd0 |
-| Hold, tile | no negative slack | -11.9 ps on 55 endpoints in func, -7.8 ps on 17 in shift, FF extracted | tile-r7, 895afd0 |
+| Setup, tile | no negative slack, 1.0 GHz | -3.2 ps on 2 endpoints (+9.6 ps in tile-r6) | sign-off run on tile-r7, 895afd0 |
+| Hold, tile | no negative slack | -6.2 ps on 14 endpoints at FF, -0.7 ps on 2 at TT, in both modes (the flow's own report: -11.9 ps) | sign-off run on tile-r7, 895afd0 |
 | Setup, top | no negative slack, 1.0 GHz | -71.6 ps after the clock tree, placement estimate | cluster-r5 on views of tile-r5 |
 | Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
 | Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
@@ -42,10 +45,10 @@ top rest on abstract views of the tile and are estimates.
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
 | Port registers off the mean arrival, tile | 5% of the period | 29.2 ps | tile-r7 |
-| Static IR drop, tile | 0.5% | VDD 0.431%, VSS 0.543% (grid of tile-r4; the denser grid of tile-r6 not measured) | tile-r4 database, `signoff --only ir` |
+| Static IR drop, tile | 0.5% | 0.308% (2.15 mV) at 47.2 mW with 5 mW added per bank; 0.543% on the grid of tile-r4 | sign-off run on tile-r7 |
 | Static IR drop, top | 2.5% | not run | |
 | Router markers | none | tile 0 | tile-r7 |
-| DRC, LVS | clean | tile-r6: LVS one short, the rest of LVS passed; DRC not finished | stopped sign-off run on tile-r6 |
+| DRC, LVS | clean | tile: LVS passes; DRC 32 M4 width and spacing markers where routed wires end on the west banks' pins (19,368 markers of rules that stock blocks break are not counted) | sign-off run on tile-r7 |
 
 ## Status
 
