@@ -18,10 +18,11 @@ without a router marker, and a whole sign-off run on it (run tile-r7) passed
 24 groups and failed four: slack (setup 3.2 ps short at SS, hold 6.2 ps
 short at FF), electrical (slew 2 ps over on a few pins, two scan ports
 without a buffer), DRC (32 M4 markers at the bank pins) and record (no
-recorded run). The top has a clock tree on views of the routed tile, with
-setup 71.6 ps short on result-port paths (run cluster-r5, before the skid
-entry that the RTL now has). It has not been detail-routed, and no sign-off
-run beyond `--early` and the bench groups has been made on it.
+recorded run). The top is placed, clock-tree built and globally routed
+without overflow on views of the routed tile (run cluster-r6). Its setup is
+met after the tree and misses by 298.8 ps at SS after global route on a few
+endpoints, with hold 8.9 ps short at FF. It has not been detail-routed, and
+no sign-off run beyond `--early` and the bench groups has been made on it.
 
 ## Targets and results
 
@@ -33,13 +34,13 @@ top rest on abstract views of the tile and are estimates.
 |---|---|---|---|
 | Setup, tile | no negative slack, 1.0 GHz | -3.2 ps on 2 endpoints (+9.6 ps in tile-r6) | sign-off run on tile-r7, 895afd0 |
 | Hold, tile | no negative slack | -6.2 ps on 14 endpoints at FF, -0.7 ps on 2 at TT, in both modes (the flow's own report: -11.9 ps) | sign-off run on tile-r7, 895afd0 |
-| Setup, top | no negative slack, 1.0 GHz | -71.6 ps after the clock tree, placement estimate | cluster-r5 on views of tile-r5 |
+| Setup, top | no negative slack, 1.0 GHz | 0.0 ps after the tree (-71.6 ps before the skid entry, cluster-r5); -298.8 ps on a few endpoints after global route | cluster-r6, estimate |
 | Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
 | Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
 | Tile size | about 28,000 cells | 29,652 at synthesis, 32,736 routed | tile-r7 |
 | Spine size | about 14,000 cells | 22,154 cells at synthesis with the skid entry (20,648 before) | synthesis at f7a83d5 |
 | Tile utilization | 54% at RTL freeze | 54.1% placed | tile-r5, floorplan check |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r5 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r6 |
 | SLVT share | at most 35% of cells | 0% placed | tile-r5, floorplan check |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
@@ -77,12 +78,11 @@ Open:
   extraction at FF, and runs of one netlist differ by about 10 ps.
   A repair on the extracted routed database is the next step; a first script
   for it stopped at its incremental global route and was taken out.
-- The top's setup misses by 71.6 ps after its clock tree on paths from
-  `result_ready` through the merge's pop logic to counters and FIFO
-  pointers. The port is budgeted at 450 ps and the tree places the port
-  reference 40 ps after the mean spine arrival. The result merge now has a
-  skid entry, so the port drives only the output stage; its effect on the
-  top's timing is not yet measured.
+- The top's setup misses by 298.8 ps after global route on a few
+  endpoints, although the same database reads -9.3 ps on the placement
+  estimate; the routed nets behind it were not read. The earlier miss on
+  `result_ready` (cluster-r5) is gone with the skid entry in the result
+  merge.
 - The top has not been detail-routed on views of the routed tile, so it has
   no GDS, IR drop, flat timing or sign-off run yet.
 - The tile defaults to MAC_COUNT 2, which comes nearest the planned 28,000
