@@ -73,11 +73,15 @@ Closed:
   79.164 um x 159.300 um at 54.1% placed, cluster 186.354 um x 344.790 um.
 
 Open:
-- The tile misses setup by 3.2 ps and hold at FF by up to 11.9 ps. The flow
-  repairs on the global-route estimate, which reads up to 12 ps better than
-  extraction at FF, and runs of one netlist differ by about 10 ps.
-  A repair on the extracted routed database is the next step; a first script
+- The tile's sign-off run misses setup by 3.2 ps, hold by 6.2 ps at FF,
+  slew by up to 28 ps on 17 pins, and has two scan ports without a buffer
+  and 32 M4 markers at the west banks' pins (all in signoff/pending). The
+  flow repairs on the global-route estimate, which reads up to 12 ps better
+  than extraction at FF, and runs of one netlist differ by about 10 ps. A
+  repair on the extracted routed database is the next step; a first script
   for it stopped at its incremental global route and was taken out.
+- No whole sign-off run has been recorded (runs/signoff.csv), so `record`
+  fails.
 - The top's setup misses by 298.8 ps after global route on a few
   endpoints, although the same database reads -9.3 ps on the placement
   estimate; the routed nets behind it were not read. The earlier miss on
