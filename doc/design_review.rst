@@ -57,10 +57,10 @@ of the default and 12.8 for four.
 |      | and so do CI and the sign-off item       |          | cluster.                                 |                                    | Whole run not run yet.           |
 |      | ``constrained``.                         |          |                                          |                                    |                                  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
-| 5    | The sixteen SRAMs draw 80 mW on about    | high     | The limit is shared as 0.5% in the tile  | ``signoff`` ir at the tile and at  | Not run yet.                     |
-|      | 0.06 mm2. With one feed point per bump   |          | and 2.5% at the top. Each bump is        | the top on the first routed grid,  |                                  |
-|      | at a 50 um pitch the top alone was       |          | modelled as points spread over a 16 um   | with 5 mW per SRAM.                |                                  |
-|      | estimated at about 3.4% drop, over the   |          | pad on the M9 straps.                    |                                    |                                  |
+| 5    | The sixteen SRAMs draw 80 mW on about    | high     | The limit is shared as 0.5% in the tile  | ``signoff`` ir at the tile and at  | Tile 0.308% in the sign-off      |
+|      | 0.06 mm2. With one feed point per bump   |          | and 2.5% at the top. Each bump is        | the top on the first routed grid,  | run on tile-r7 (0.543% on the    |
+|      | at a 50 um pitch the top alone was       |          | modelled as points spread over a 16 um   | with 5 mW per SRAM.                | sparser grid of tile-r4). The    |
+|      | estimated at about 3.4% drop, over the   |          | pad on the M9 straps.                    |                                    | top is not routed, not run.      |
 |      | whole 3% limit, while the tile's drop is |          |                                          |                                    |                                  |
 |      | near 0.2%.                               |          |                                          |                                    |                                  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
