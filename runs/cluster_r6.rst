@@ -53,6 +53,12 @@ routed wire on a few nets, and its cause is open.
 3  Not done
 ===========
 
-Detailed routing was started after this record and had not finished when
-the session ended, so the top has no GDS, IR drop, flat timing or sign-off
-run.
+Detailed routing was started with the -298.8 ps miss left in, to see the
+router's load on the top. Its first pass took 8 minutes on 8 threads and
+left 12,543 markers, and it was stopped in the second pass to free the
+machine for the recorded sign-off run of the tile. The top therefore has no
+GDS, IR drop, flat timing or sign-off run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12543.
