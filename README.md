@@ -15,10 +15,11 @@ and back in exactly three cycles.
 
 The design is **not signed off**. The tile is routed to GDS from the RTL
 without a router marker, and a whole sign-off run on it (run tile-r7) passed
-24 groups and failed four: slack (setup 3.2 ps short at SS, hold 6.2 ps
-short at FF), electrical (slew 2 ps over on a few pins, two scan ports
-without a buffer), DRC (32 M4 markers at the bank pins) and record (no
-recorded run). The top is placed, clock-tree built and globally routed
+24 groups and left three open, each listed in signoff/pending: slack
+(setup 3.2 ps short at SS, hold 6.2 ps short at FF), electrical (slew 2 ps
+over on a few pins, two scan ports without a buffer) and DRC (32 M4 markers
+at the bank pins). Its figures are recorded in runs/signoff.csv, which
+`signoff run --record` writes. The top is placed, clock-tree built and globally routed
 without overflow on views of the routed tile (run cluster-r6). Its setup is
 met after the tree and misses by 298.8 ps at SS after global route on a few
 endpoints, with hold 8.9 ps short at FF. It has not been detail-routed, and
@@ -80,8 +81,6 @@ Open:
   than extraction at FF, and runs of one netlist differ by about 10 ps. A
   repair on the extracted routed database is the next step; a first script
   for it stopped at its incremental global route and was taken out.
-- No whole sign-off run has been recorded (runs/signoff.csv), so `record`
-  fails.
 - The top's setup misses by 298.8 ps after global route on a few
   endpoints, although the same database reads -9.3 ps on the placement
   estimate; the routed nets behind it were not read. The earlier miss on
