@@ -707,21 +707,27 @@ Region                 Size         Contents
 ====================== ============ ===============================================
 west and east strips   4.0 um wide  link port buffers and taps
 west tile column       79.164 um    ``u_tile0`` and ``u_tile2``, R0
-spine column           20.0 um      link registers, buses to the upper tiles
+spine column           30.0 um      link registers, buses to the upper tiles
 east tile column       79.164 um    ``u_tile1`` and ``u_tile3``, MY
 south band             16.0 um      port buffers, load, result and AXI logic
 row gap                8.0 um       plain channel between lower and upper tiles
 north strip            2.0 um       no pins, rounding to the row grid
 ====================== ============ ===============================================
 
-The width is 4.0 + 79.164 + 20.0 + 79.164 + 4.0 = 186.328 um, rounded up to
-3,451 sites, or 186.354 um. The height is 16.0 + 159.3 + 8.0 + 159.3 + 2.0 =
+The width is 4.0 + 79.164 + 30.0 + 79.164 + 4.0 = 196.328 um, rounded up to
+3,636 sites, or 196.344 um. The height is 16.0 + 159.3 + 8.0 + 159.3 + 2.0 =
 344.6 um, rounded up to 1,277 rows of 0.27 um, or 344.79 um. The die is
-therefore 186.354 um x 344.790 um (0.0643 mm2), with a core margin of 0.54 um.
-The floorplan stage of the cluster flow printed the same die
-(``die 186.354 x 344.790 um, tile 79.164 x 159.300 um``) and placed the upper
-tiles 8.12 um above the lower ones, within the limit of 10 um on plain
-channels. Each tile's outer edge is 4.0 um from its die edge.
+therefore 196.344 um x 344.790 um (0.0677 mm2), with a core margin of 0.54 um.
+Each tile's outer edge is 4.0 um from its die edge, and the upper tiles sit
+8.12 um above the lower ones, within the limit of 10 um on plain channels.
+
+The spine was first 20 um wide, as the plan gives. In run cluster-r6 about 940
+nets crossed it upright beside the lower tiles' spine ports, against about
+880 tracks on M3, M5 and M7 once the router's 25% adjustment and the straps
+are taken off, and the global router sent the rest round the row gap and the
+edge strips on M2 and M3, with up to 480 ps of wire on one net. The spine
+holds 22,154 cells at synthesis against the 14,000 planned, so it was widened
+to 30 um.
 
 Link registers of the spine sit at each row's link pin heights. The upper
 tiles' load, command and result buses run north through the spine on M3, M5
@@ -744,7 +750,7 @@ placed tile of run tile-r5 (``cells 3971 um2, macros 2809 um2, utilization
 Level            Outline                   Area           Basis
 ===============  ========================  =============  =================================
 ``ope_tile``     79.164 um x 159.300 um    12,610.8 um2   54.1% utilization, placed
-``ope_cluster``  186.354 um x 344.790 um   64,253.0 um2   section 8.2, from the tile outline
+``ope_cluster``  196.344 um x 344.790 um   67,697.4 um2   section 8.2, from the tile outline
 ===============  ========================  =============  =================================
 
 8.4  Clock distribution

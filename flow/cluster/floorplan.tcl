@@ -35,10 +35,14 @@ set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 
 # Die sizes follow from the tile outline. The side strips and the spine hold
 # the link registers and port buffers, the south band the stream and AXI logic.
+# The spine is 30 um wide: at 20 um (run cluster-r6) about 940 nets crossed it
+# upright beside the lower tiles' ports against about 880 tracks on M3, M5 and
+# M7, and the global router sent the rest round the row gap and the edge
+# strips on M2 and M3, up to 480 ps of wire on one net.
 set site_width  0.054
 set row_height  0.270
 set edge_strip  4.0
-set spine_width 20.0
+set spine_width 30.0
 set south_band  16.0
 set row_gap     8.0
 set north_strip 2.0

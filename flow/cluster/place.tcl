@@ -42,7 +42,11 @@ set_false_path -setup -from [get_ports scan_en]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M8 stays in the router's range at no capacity, so that M7 over the tiles
+# counts (see route.tcl); no signal is routed above M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -34,9 +34,15 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# M8 and M9 carry only the grid, so M7 is the top signal layer.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M8 and M9 carry only the grid, so M7 is the top signal layer. The global
+# router leaves no M7 capacity over the tiles when M7 is its top layer (run
+# cluster-r6: 315,129 M7 resources, 1,546,669 with the tiles removed), which
+# pushed the upper tiles' buses into the spine and round the edge strips on
+# M2 and M3. With M8 in its range at no capacity, M7 over the tiles is open
+# (839,437) and no net gets an M8 guide; the detailed router stops at M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 
 set block [ord::get_db_block]
 
@@ -120,14 +126,16 @@ if {$step eq "global"} {
   # Detailed route
   # --------------------------------------------------------------------------
 
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
     -droute_end_iter 64 -verbose 1
 
   set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
   if {$antenna_nets} {
     repair_antennas -iterations 5 -ratio_margin 30
     global_connect
-    detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
       -droute_end_iter 64 -verbose 1
     set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
   }

@@ -150,13 +150,21 @@ proc scan::serpentine {insts} {
 # domains is a list of {clock_port {chain indices}}. Flops of each clock port
 # are cut into balanced chains from in_base[i] to out_base[i], so no chain
 # crosses a clock domain. A chain of odd length gets an inverter ahead of its
-# output, so every chain passes its input to its output unchanged.
+# output, so every chain passes its input to its output unchanged; one of even
+# length gets two. Each scan input meets a buffer of its own ahead of the
+# first flop, so that no scan port drives or is driven by logic directly (the
+# ports' buffers are placed before the chains exist).
 proc scan::stitch {domains {in_base scan_in} {out_base scan_out} {inverter INVx2_ASAP7_75t_L} {report ""}} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set inverter_master [$db findMaster $inverter]
     if {$inverter_master eq "NULL"} {
         error "scan: master $inverter is not loaded"
+    }
+    set buffer_name [string map {INVx2 BUFx2} $inverter]
+    set buffer_master [$db findMaster $buffer_name]
+    if {$buffer_master eq "NULL" || $buffer_name eq $inverter} {
+        error "scan: no buffer master to match $inverter"
     }
 
     set by_clock {}
@@ -193,6 +201,16 @@ proc scan::stitch {domains {in_base scan_in} {out_base scan_out} {inverter INVx2
             set position 0
             foreach inst $members {
                 [$inst findITerm SI] connect $net
+                if {$position == 0} {
+                    # The resizer places the input's buffer, so that the
+                    # timing graph learns of it.
+                    set dbu [$block getDbUnitsPerMicron]
+                    lassign [$inst getLocation] x y
+                    insert_buffer -buffer_cell $buffer_name -net [$net getName] \
+                        -load_pins [list "[$inst getName]/SI"] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name "scan_in_buffer_$chain" -net_name "scan_in_chain_$chain"
+                }
                 set output [$inst findITerm QN]
                 set net [$output getNet]
                 if {$net eq "NULL"} {
@@ -202,16 +220,22 @@ proc scan::stitch {domains {in_base scan_in} {out_base scan_out} {inverter INVx2
                 incr position
             }
 
+            # One inverter ends a chain of odd length and two end one of even
+            # length. A buffer made here by odb stopped the next repair_design
+            # with ORD-2018, where the inverters did not.
             set last [lindex $members end]
-            if {[llength $members] % 2} {
-                set name "scan_out_inverter_$chain"
-                set buffer [odb::dbInst_create $block $inverter_master $name]
-                lassign [$last getLocation] x y
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                [$buffer findITerm A] connect $net
-                set net [odb::dbNet_create $block "scan_out_chain_$chain"]
-                [$buffer findITerm Y] connect $net
+            set names [list "scan_out_inverter_$chain"]
+            if {[llength $members] % 2 == 0} {
+                lappend names "scan_out_inverter_${chain}_b"
+            }
+            lassign [$last getLocation] x y
+            foreach name $names {
+                set inverter_inst [odb::dbInst_create $block $inverter_master $name]
+                $inverter_inst setLocation $x $y
+                $inverter_inst setPlacementStatus PLACED
+                [$inverter_inst findITerm A] connect $net
+                set net [odb::dbNet_create $block "${name}_out"]
+                [$inverter_inst findITerm Y] connect $net
             }
 
             set out_port [$block findBTerm "$out_base\[$chain\]"]

@@ -160,7 +160,6 @@ puts [format "place: cells %.1f um2 in %.1f um2 of rows (%.1f%%), target density
     $cell_area $free_area [expr {100 * $cell_area / $free_area}] $density]
 
 global_placement -timing_driven -routability_driven -density $density
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Scan chains

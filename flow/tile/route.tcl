@@ -62,14 +62,17 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set lines [list [slack_line "global route"]]
 
-    # Repair only where the routed estimate is within 10 ps of a miss, so the
-    # tree and the placement stay as built when both checks pass. Extraction
-    # took 0.6 ps more from the estimate in run tile-r4.
-    if {[sta::worst_slack_cmd max] < 10e-12 || [sta::worst_slack_cmd min] < 10e-12} {
+    # Repair only where the routed estimate is within 20 ps of a miss, so the
+    # tree and the placement stay as built when both checks pass. In run
+    # tile-r7 the sign-off extraction read 10 ps less setup slack at SS, 13 ps
+    # less hold slack at FF and up to 9% more slew than this estimate after
+    # repair at margins of 10 ps, and flat timing over both levels reads hold
+    # inside a tile a few ps worse again; hence 20 ps and a 20% slew margin.
+    if {[sta::worst_slack_cmd max] < 20e-12 || [sta::worst_slack_cmd min] < 20e-12} {
         global_route -start_incremental
-        repair_design
-        repair_timing -setup -repair_tns 100 -setup_margin 10
-        repair_timing -hold -hold_margin 10
+        repair_design -slew_margin 20 -cap_margin 10
+        repair_timing -setup -repair_tns 100 -setup_margin 20
+        repair_timing -hold -hold_margin 20
         detailed_placement
         global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
         global_connect
