@@ -126,16 +126,17 @@ if {$step eq "global"} {
   # Detailed route
   # --------------------------------------------------------------------------
 
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
+  # The detailed router takes its layers from here: signals stop at M7.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
     -droute_end_iter 64 -verbose 1
 
   set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
   if {$antenna_nets} {
     repair_antennas -iterations 5 -ratio_margin 30
     global_connect
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
+    detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_2_maze.log \
       -droute_end_iter 64 -verbose 1
     set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
   }
