@@ -6,7 +6,7 @@
 Outer-Product Engine Cluster Integration Notes
 ==============================================
 
-The cluster ``ope_cluster`` is one hard block of 186.354 um x 344.790 um in
+The cluster ``ope_cluster`` is one hard block of 196.344 um x 344.790 um in
 ASAP7, with four copies of the hardened tile ``ope_tile`` and a spine of flat
 logic. It sits beside a DSP core, with the front end on its west edge, the
 vector core on its east edge and a neighbour on its north edge, which carries

@@ -822,7 +822,7 @@ active SRAM. Because the drops of the two levels add, the limit is shared as
 mV.
 
 The sixteen SRAMs alone draw 80 mW, or 127 mA at 0.63 V, on a die of
-0.0643 mm2, and the top carries all of it from the bumps down through M9 to M7.
+0.0677 mm2, and the top carries all of it from the bumps down through M9 to M7.
 The tile grid is short and dense, and each tile's four SRAMs draw 20 mW, so the
 tile gets the small share. Bumps are modelled as feed points on the M9 straps
 at a pitch of 50 um per rail. Each bump is a set of points spread over a 16 um

@@ -30,6 +30,7 @@ cluster-r5   ope_cluster   clock tree, stopped         -71.6     -889.4    +8.2 
 tile-r6      ope_tile      detailed route, fill, GDS   +9.6      0         -7.3      0         1      M5 straps at 2.7 um, 32,746 cells
 tile-r7      ope_tile      detailed route, fill, GDS   -3.2      -3.3      -11.9     0         0      M5 pairs off the edge, 32,736 cells
 cluster-r6   ope_cluster   detailed route, stopped     -298.8    -636.2    -8.9      0         12543  skid entry, views of tile-r7
+tile-r8      ope_tile      detailed route, fill, GDS   +10.5     0         +2.9      0         0      repair margins 20 ps, 34,870 cells
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
