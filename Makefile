@@ -62,7 +62,8 @@ check-floorplan-cluster: cluster-place
 FLOORPLAN_FAULTS = bank_orient:"is R0, expected MY" \
                    pin_north:"on the north edge" \
                    chain_cut:"does not end at scan_out" \
-                   slvt_share:"SLVT share"
+                   slvt_share:"SLVT share" \
+                   wire_above:"above the top signal layer"
 
 check-floorplan-faults: tile-place
 	openroad -python -no_init -exit tests/cases/floorplan_faults.py build/ope_tile/3_3_place.odb build/tests/floorplan
@@ -74,6 +75,14 @@ check-floorplan-faults: tile-place
 	    grep -q "$$expected" build/tests/floorplan/$$name.log || { echo "planted fault $$name failed for another reason"; exit 1; }; \
 	    echo "planted fault $$name caught"; \
 	done
+	@sed '/set_global_routing_layer_adjustment M8 1.0/d' flow/cluster/place.tcl > build/tests/floorplan/place_m8_open.tcl
+	@if $(FLOORPLAN_CHECK) --level ope_cluster --stage floorplan --db build/tests/floorplan/slvt_share.odb \
+	        --flow build/tests/floorplan/place_m8_open.tcl > build/tests/floorplan/place_m8_open.log 2>&1; then \
+	    echo "planted fault place_m8_open passed the floorplan check"; exit 1; \
+	fi
+	@grep -q "routes signals up to M8, expected M7" build/tests/floorplan/place_m8_open.log || \
+	    { echo "planted fault place_m8_open failed for another reason"; exit 1; }
+	@echo "planted fault place_m8_open caught"
 
 # ------------------------------------------------------------------------------
 # Continuous integration and full sign-off

@@ -455,10 +455,48 @@ def check_routing_layers(script, top_layer):
     if not settings:
         fail(f"{script} sets no signal routing layers")
         return
+    # A layer above the top one may stand in the global router's range only
+    # at no capacity (adjustment 1.0), so that no net gets a guide on it.
+    closed = {int(layer) for layer in
+              re.findall(r"set_global_routing_layer_adjustment\s+M(\d+)\s+1(?:\.0*)?\s*$", text, re.M)}
     for low, high in settings:
         note(f"{script}: signal layers M{low} to M{high}")
-        if int(high) != top_layer:
-            fail(f"{script} routes signals up to M{high}, expected M{top_layer}")
+        open_top = int(high)
+        while open_top > top_layer and open_top in closed:
+            open_top -= 1
+        if open_top != int(high):
+            note(f"{script}: M{open_top + 1} to M{high} at no global routing capacity")
+        if open_top != top_layer:
+            fail(f"{script} routes signals up to M{open_top}, expected M{top_layer}")
+
+
+def check_signal_wires(block, top_layer):
+    """Routed signal and clock wires must stay at or below the top layer."""
+    counts = {}
+    routed = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        # Each wire point is counted on the layer that the decoder is on.
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            op = decoder.next()
+            if op == odb.dbWireDecoder.END_DECODE:
+                break
+            if op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                name = decoder.getLayer().getName()
+                counts[name] = counts.get(name, 0) + 1
+    if not routed:
+        return
+    note("routed wire points by layer: " + ", ".join(f"{k} {counts[k]}" for k in sorted(counts)))
+    above = {k: v for k, v in counts.items() if k.startswith("M") and layer_number(k) > top_layer}
+    for name, count in sorted(above.items()):
+        fail(f"{count} signal wire points on {name}, above the top signal layer M{top_layer}")
 
 
 # ------------------------------------------------------------------------------
@@ -482,6 +520,7 @@ else:
     check_cluster(block, args)
     top_layer = CLUSTER["top_layer"]
 check_slvt_share(block)
+check_signal_wires(block, top_layer)
 if args.flow:
     check_routing_layers(args.flow, top_layer)
 

@@ -73,3 +73,22 @@ for index, inst in enumerate(block.getInsts()):
             inst.swapMaster(slvt)
             swapped += 1
 odb.write_db(database, os.path.join(out_dir, "slvt_share.odb"))
+
+# ------------------------------------------------------------------------------
+# A signal wire one layer above the tile's top signal layer
+# ------------------------------------------------------------------------------
+database, block = load()
+tech = database.getTech()
+layer = tech.findLayer("M7")
+net = next(net for net in block.getNets()
+           if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getITermCount() > 1)
+wire = odb.dbWire_create(net)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(layer, "ROUTED")
+box = block.getCoreArea()
+x, y = box.xMin() + 10000, box.yMin() + 10000
+encoder.addPoint(x, y)
+encoder.addPoint(x + 4000, y)
+encoder.end()
+odb.write_db(database, os.path.join(out_dir, "wire_above.odb"))
