@@ -140,6 +140,9 @@ if {$step eq "global"} {
       -droute_end_iter 64 -verbose 1
     set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
   }
+  # Saved before any report, so that a failed report costs no routing; the
+  # router's log gives the wire on each layer.
+  write_db $build/5_2_route.odb
 
   # Markers in the router's report, by type and layer
   set counts {}
@@ -163,32 +166,17 @@ if {$step eq "global"} {
   }
   lappend lines [format "%-32s %6d" "antenna nets" $antenna_nets]
 
-  # Wire on each layer, signal and clock nets
-  set tech [ord::get_db_tech]
-  set dbu  [$block getDbUnitsPerMicron]
-  set lengths {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      set length [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
-      dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) + $length}]
-    }
-  }
-  foreach layer [lsort [dict keys $lengths]] {
-    lappend lines [format "%-32s %9.1f um" "wire on $layer" [dict get $lengths $layer]]
-  }
-  write_lines $reports/route_drc.txt "Detailed route markers, antennas and wire." $lines
+  write_lines $reports/route_drc.txt "Detailed route markers and antennas." $lines
   foreach line $lines {
     puts "route: $line"
   }
-  write_db $build/5_2_route.odb
 
   # Routed parasitics are estimated here, before extraction at sign-off.
-  estimate_parasitics -global_routing
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    set slack_lines [list "no estimate: $message"]
+  } else {
+    set slack_lines [list [slack_line "detailed route"]]
+  }
   write_lines $reports/route_slack.txt "Both corners in one session, func SDC, global route estimate on the routed database (ps)." \
-    [list [slack_line "detailed route"]]
+    $slack_lines
 }
