@@ -15,8 +15,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to the routed wires. Both flavours in use need their own fillers.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
@@ -59,7 +59,5 @@ close $file
 
 set die  [$block getDieArea]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-gui::show "gui::set_display_controls Nets/Power visible false
-  gui::set_display_controls Nets/Ground visible false
-  gui::set_display_controls Instances/Physical/Fill_cell visible false
-  save_image -area {$area} -width 1000 $reports/cluster_routed.png" false
+save_image -area $area -width 1000 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $reports/cluster_routed.png
