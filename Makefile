@@ -99,6 +99,8 @@ ci-flow:
 
 # make signoff builds both levels to GDS, the top on views of the routed
 # tile, then runs every own check and the sign-off command at both levels.
+# Flat timing comes last, as it compares its figures with each level's
+# sign-off report.
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_STEPS = tile-final \
@@ -111,10 +113,10 @@ SIGNOFF_STEPS = tile-final \
                 check-scan \
                 check-scan-final \
                 check-ir-sources \
-                flat-timing \
-                flat-timing-fault \
                 signoff-tile \
-                signoff-cluster
+                signoff-cluster \
+                flat-timing \
+                flat-timing-fault
 
 signoff:
 	@failed=""; \
