@@ -42,11 +42,11 @@ CLUSTER_LEFS     = $(CLUSTER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                    $(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(CLUSTER_PLATFORM)/lef/fakeram_256x64.lef \
                    $(abspath $(TILE_VIEWS))/ope_tile.lef
-TILE_GDS        ?= build/ope_tile/final.gds
+CLUSTER_TILE_GDS ?= build/ope_tile/final.gds
 CLUSTER_GDS      = $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
                    $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(wildcard $(CLUSTER_PLATFORM)/gds/fakeram*.gds) \
-                   $(wildcard $(TILE_GDS))
+                   $(wildcard $(CLUSTER_TILE_GDS))
 
 # ----------------------------------------------------------------------------
 # Content stamps
