@@ -62,10 +62,11 @@ endef
 .PHONY: cluster-stamps-force
 cluster-stamps-force:
 
-# Synthesis reads the tile as a black box, so only the floorplan and later
-# stages follow the content of its views.
+# Synthesis reads the tile as a black box, but its database keeps the tile's
+# master from the LEF of that moment, so it follows the views too (cluster-r7
+# kept the obstructions of tile-r7's LEF on the views of tile-r8).
 $(CLUSTER_BUILD)/stamps/synth: cluster-stamps-force
-	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk)
+	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl $(CLUSTER_VIEWS))
