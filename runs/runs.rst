@@ -31,6 +31,7 @@ tile-r6      ope_tile      detailed route, fill, GDS   +9.6      0         -7.3 
 tile-r7      ope_tile      detailed route, fill, GDS   -3.2      -3.3      -11.9     0         0      M5 pairs off the edge, 32,736 cells
 cluster-r6   ope_cluster   detailed route, stopped     -298.8    -636.2    -8.9      0         12543  skid entry, views of tile-r7
 tile-r8      ope_tile      detailed route, fill, GDS   +10.5     0         +2.9      0         0      repair margins 20 ps, 34,870 cells
+cluster-r7   ope_cluster   detailed route, fill, GDS   -1.9      -4.0      +2.0      0         11     30 um spine, views of tile-r8
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -11,19 +11,22 @@ operand stream into the four tiles and merges their results onto a 256-bit
 result stream. Two 257-bit links pass through the cluster from west to east
 and back in exactly three cycles.
 
-![Routed tile, run tile-r7](runs/img/tile_r7_routed.png)
+![Routed tile, run tile-r8](runs/img/tile_r8_routed.png)
 
-The design is **not signed off**. The tile is routed to GDS from the RTL
-without a router marker, and a whole sign-off run on it (run tile-r7) passed
-24 groups and left three open, each listed in signoff/pending: slack
-(setup 3.2 ps short at SS, hold 6.2 ps short at FF), electrical (slew 2 ps
-over on a few pins, two scan ports without a buffer) and DRC (32 M4 markers
-at the bank pins). Its figures are recorded in runs/signoff.csv, which
-`signoff run --record` writes. The top is placed, clock-tree built and globally routed
-without overflow on views of the routed tile (run cluster-r6). Its setup is
-met after the tree and misses by 298.8 ps at SS after global route on a few
-endpoints, with hold 8.9 ps short at FF. It has not been detail-routed, and
-no sign-off run beyond `--early` and the bench groups has been made on it.
+The design is **not signed off**. Both levels are routed to GDS from the RTL.
+The tile's sign-off run (tile-r8) ends SIGNOFF OPEN: 26 groups pass, among
+them slack, electrical, lvs, ir and power, and only drc stays open (32 M4
+markers at the banks' signal pins, which the bank's LEF puts 24 nm from its
+own supply pins). The top (cluster-r7, on a 30 um spine and views of
+tile-r8) ends SIGNOFF FAIL in its first whole run: 20 groups pass, among them
+ir with the bump model, power, equiv, gatesim, bench, coverage and mutants;
+setup misses by 1.9 ps, 43 pins by slew, and M6 shorts, n-wells without a
+tap and the banks' markers remain. Every miss is listed in signoff/pending
+with its figure. Flat timing over both levels misses setup by 5.6 ps and
+hold by 0.8 ps. The figures of both levels are recorded in runs/signoff.csv,
+which `signoff run --record` writes.
+
+![Routed top, run cluster-r7](runs/img/cluster_r7_routed.png)
 
 ## Targets and results
 
@@ -33,24 +36,27 @@ top rest on abstract views of the tile and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | -3.2 ps on 2 endpoints (+9.6 ps in tile-r6) | sign-off run on tile-r7, 895afd0 |
-| Hold, tile | no negative slack | -6.2 ps on 14 endpoints at FF, -0.7 ps on 2 at TT, in both modes (the flow's own report: -11.9 ps) | sign-off run on tile-r7, 895afd0 |
-| Setup, top | no negative slack, 1.0 GHz | 0.0 ps after the tree (-71.6 ps before the skid entry, cluster-r5); -298.8 ps on a few endpoints after global route | cluster-r6, estimate |
+| Setup, tile | no negative slack, 1.0 GHz | +10.5 ps at SS (-3.2 ps on tile-r7) | sign-off run on tile-r8, flow at 5cedfe9 |
+| Hold, tile | no negative slack | +2.9 ps at FF, both modes (the flow's own two-corner report: -2.6 ps) | sign-off run on tile-r8, flow at 5cedfe9 |
+| Setup, top | no negative slack, 1.0 GHz | -1.9 ps on 4 endpoints (-298.8 ps after global route on the 20 um spine, cluster-r6) | sign-off run on cluster-r7 |
+| Hold, top | no negative slack | +2.0 ps at FF | sign-off run on cluster-r7 |
+| Flat timing, both levels | no negative slack | setup -5.6 ps (3 endpoints, SS), hold -0.8 ps (9, FF), func mode; shift passes | make flat-timing on cluster-r7 and tile-r8 |
 | Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
 | Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
-| Tile size | about 28,000 cells | 29,652 at synthesis, 32,736 routed | tile-r7 |
+| Tile size | about 28,000 cells | 29,648 at synthesis, 34,870 routed | tile-r8 |
 | Spine size | about 14,000 cells | 22,154 cells at synthesis with the skid entry (20,648 before) | synthesis at f7a83d5 |
-| Tile utilization | 54% at RTL freeze | 54.1% placed | tile-r5, floorplan check |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r6 |
+| Tile utilization | 54% at RTL freeze | 54.1% placed (tile-r5); 57.6% after fill (tile-r8) | floorplan check |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r7 |
 | SLVT share | at most 35% of cells | 0% placed | tile-r5, floorplan check |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
 | Port registers off the mean arrival, tile | 5% of the period | 29.2 ps | tile-r7 |
-| Static IR drop, tile | 0.5% | 0.308% (2.15 mV) at 47.2 mW with 5 mW added per bank; 0.543% on the grid of tile-r4 | sign-off run on tile-r7 |
-| Static IR drop, top | 2.5% | not run | |
-| Router markers | none | tile 0 | tile-r7 |
-| DRC, LVS | clean | tile: LVS passes; DRC 32 M4 width and spacing markers where routed wires end on the west banks' pins (19,368 markers of rules that stock blocks break are not counted) | sign-off run on tile-r7 |
+| Port register skew across the levels | 50 ps | 62.8 ps at SS, 37.3 ps at FF | make flat-timing on cluster-r7 |
+| Static IR drop, tile | 0.5% | passes at 47.4 mW with 5 mW added per bank (0.308%, 2.15 mV, on tile-r7) | sign-off runs on tile-r8 and tile-r7 |
+| Static IR drop, top | 2.5% | passes, 224 feed points a rail | sign-off run on cluster-r7 |
+| Router markers | none | tile 0; top 11 M6 shorts at the lower tiles' inner edge | tile-r8, cluster-r7 |
+| DRC, LVS | clean | tile: LVS passes; DRC 32 M4 width and spacing markers at the west banks' signal pins, which the bank's LEF puts 24 nm from its own M4 supply pins (19,318 markers of rules that stock blocks break are not counted) | sign-off run on tile-r8 |
 
 ## Status
 
@@ -64,30 +70,43 @@ Closed:
   from synthesis to GDS (floorplan, pins, grid, scan swap and stitch,
   placement, clock tree with the banks on the register tree, global and
   detailed route, fill, KLayout stream with the banks drawn as their LEF
-  pins) and writes its LEF, Liberty and SPEF one corner a session.
+  pins) and writes its LEF, Liberty and SPEF one corner a session. The
+  top's flow runs on those views from synthesis to GDS (30 um spine, trunk
+  clock tree balanced to the tile's Liberty insertion, M7 over the tiles,
+  fill, the tile merged from its own GDS).
+- Whole sign-off runs at both levels in both modes (tile-r8: OPEN, drc
+  only; cluster-r7: FAIL, misses listed), flat timing over both levels with
+  extracted parasitics, and the project's checks on the final databases.
 - The project's own checks: floorplan, pins, scan chains, SLVT share and
   routing layers on the placed databases, a four-state reset check in Icarus,
   a scan flush through every chain of both levels, the bump feed points of
   the top, and flat timing with the port register skew over both levels,
   each shown to fail on a planted fault.
 - A proposed frozen outline (doc/spec.rst, section 8.3): tile
-  79.164 um x 159.300 um at 54.1% placed, cluster 186.354 um x 344.790 um.
+  79.164 um x 159.300 um at 54.1% placed, cluster 196.344 um x 344.790 um.
 
 Open:
-- The tile's sign-off run misses setup by 3.2 ps, hold by 6.2 ps at FF,
-  slew by up to 28 ps on 17 pins, and has two scan ports without a buffer
-  and 32 M4 markers at the west banks' pins (all in signoff/pending). The
-  flow repairs on the global-route estimate, which reads up to 12 ps better
-  than extraction at FF, and runs of one netlist differ by about 10 ps. A
-  repair on the extracted routed database is the next step; a first script
-  for it stopped at its incremental global route and was taken out.
-- The top's setup misses by 298.8 ps after global route on a few
-  endpoints, although the same database reads -9.3 ps on the placement
-  estimate; the routed nets behind it were not read. The earlier miss on
-  `result_ready` (cluster-r5) is gone with the skid entry in the result
-  merge.
-- The top has not been detail-routed on views of the routed tile, so it has
-  no GDS, IR drop, flat timing or sign-off run yet.
+- Tile: DRC keeps 32 M4 markers at the west banks' signal pins. The bank's
+  LEF (fakeram_256x64) puts its signal pins 24 nm from the ends of its own M4
+  supply pins and draws them as 24 nm squares, under the deck's 40 nm
+  spacing and 44 nm width (runs/tile_r8.rst).
+- Top (cluster-r7, all in signoff/pending): setup -1.9 ps on 4 endpoints
+  from `load_valid`; 43 pins over the slew limit (the top's repair at global
+  route has no slew margin, unlike the tile's); 11 router markers left as M6
+  shorts with VSS and the tile where wires meet the lower tiles' inner edge;
+  1,856 n-wells inside a tile that the top's LVS finds without a tap while
+  the tile's own run passes (cause not found); the tile master in the top's
+  database comes from the LEF of tile-r7 (synthesis now follows the views).
+- Flat timing over both levels fails in func mode: setup -5.6 ps on 3
+  endpoints at SS and hold -0.8 ps on 9 at FF, on paths across the tile
+  boundary, and the port registers of the two levels sit 62.8 ps apart at SS
+  against the 50 ps limit. The tile's hold margin of 2.9 ps is thinner than
+  the 4 to 6 ps that flat timing can take from it.
+- `make signoff` has not run to its end from a clean checkout. A run at
+  commit dfd8fa2 took 2,378 s for the tile to GDS (synthesis included) and
+  104 s for its views on a loaded machine, and was stopped in the top's
+  detailed route once that stage was seen to fail on a report after routing
+  (fixed at cb7feb3). Its whole duration is therefore not known.
 - The tile defaults to MAC_COUNT 2, which comes nearest the planned 28,000
   cells (29,652 against 35,904 for four). The statement of work scales the
   throughput target with the MAC count, but the specification's locked goal
@@ -96,10 +115,6 @@ Open:
   `ope_cluster` 28,000, where the statement of work plans 28,000 a tile and
   14,000 for the spine. The size checks pass either way; the misstatement is
   noted here and not worked round.
-- The bump grid of the IR analysis falls between the top's M9 strap pairs, so
-  every bump is moved to the nearest strap of its rail, and VDD gets 28 bumps
-  to 21 for VSS.
-
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off tool; only
@@ -119,8 +134,9 @@ GDS, writes its routed views, builds the top on them to GDS, runs every own
 check (reset, floorplan on the placed and final databases, scan flush, bump
 feed points, flat timing and its planted fault) and the sign-off command at
 both levels, and fails at the end if any step failed. It prints the time of
-each step. It has not yet been run from a clean checkout, so its duration is
-not known; the tile's stages took 19 minutes to GDS on 8 threads (tile-r5).
+each step. It has not yet run to its end from a clean checkout (see Open above); the
+tile's stages took 40 minutes to GDS with synthesis on 6 threads of a loaded
+machine, and the top's detailed route 60 minutes on 14 threads (cluster-r7).
 
 ## Layout
 
