@@ -54,20 +54,20 @@ of the default and 12.8 for four.
 |      | register, so in ``func`` it is an        |          | modes. ``scan_en`` is held by case       | placement run after stitching.     | at both levels, the tile on its  |
 |      | endpoint without an output delay.        |          | analysis at 0 in ``func`` and 1 in       | ``signoff`` constrained in every   | placed database and the cluster  |
 |      | ``check_setup`` fails at both levels,    |          | ``shift``, at the tile and at the        | mode at both levels.               | on its synthesized netlist.      |
-|      | and so do CI and the sign-off item       |          | cluster.                                 |                                    | Whole run not run yet.           |
-|      | ``constrained``.                         |          |                                          |                                    |                                  |
+|      | and so do CI and the sign-off item       |          | cluster.                                 |                                    | Whole runs pass it (tile-r8,     |
+|      | ``constrained``.                         |          |                                          |                                    | cluster-r7).                     |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
 | 5    | The sixteen SRAMs draw 80 mW on about    | high     | The limit is shared as 0.5% in the tile  | ``signoff`` ir at the tile and at  | Tile 0.308% in the sign-off      |
 |      | 0.06 mm2. With one feed point per bump   |          | and 2.5% at the top. Each bump is        | the top on the first routed grid,  | run on tile-r7 (0.543% on the    |
 |      | at a 50 um pitch the top alone was       |          | modelled as points spread over a 16 um   | with 5 mW per SRAM.                | sparser grid of tile-r4). The    |
-|      | estimated at about 3.4% drop, over the   |          | pad on the M9 straps.                    |                                    | top is not routed, not run.      |
-|      | whole 3% limit, while the tile's drop is |          |                                          |                                    |                                  |
+|      | estimated at about 3.4% drop, over the   |          | pad on the M9 straps.                    |                                    | top passes ir in its sign-off    |
+|      | whole 3% limit, while the tile's drop is |          |                                          |                                    | run on cluster-r7.               |
 |      | near 0.2%.                               |          |                                          |                                    |                                  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
 | 6    | A core-domain register launching ``irq`` | high     | Counters and sticky bits stay on         | ``signoff`` port budgets on        | ``test=errors`` passes at both   |
 |      | at 1 ns, captured on ``axi_clk`` at 2 ns |          | ``core_clk``, and ``irq`` is driven by   | ``irq``. ``test=errors``, a        | levels. Port budget on ``irq``   |
-|      | with a 900 ps output delay, leaves 70    |          | an ``axi_clk`` register.                 | double-bit error on an odd core    | not run yet.                     |
-|      | ps, less than the clock-to-output of a   |          |                                          | cycle with the count and ``irq``   |                                  |
+|      | with a 900 ps output delay, leaves 70    |          | an ``axi_clk`` register.                 | double-bit error on an odd core    | met in the sign-off run on       |
+|      | ps, less than the clock-to-output of a   |          |                                          | cycle with the count and ``irq``   | cluster-r7.                      |
 |      | scan flip-flop at SS.                    |          |                                          | checked.                           |                                  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+----------------------------------+
 | 7    | The throughput estimate assumed tiles    | medium   | Throughput is derived for the bench's    | ``python3 model/cycle_model.py``.  | Model run, 7.975 with two MACs   |
