@@ -128,8 +128,8 @@ Icarus Verilog, KLayout and Python 3.
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 9 minutes 19 seconds from a clean
-clone (6 flow threads, 4 sign-off cores). `make signoff` builds the tile to
+planted faults. On this machine it took 9 minutes 52 seconds from a clean
+clone of 8bab67d (4 flow threads, 3 sign-off cores). `make signoff` builds the tile to
 GDS, writes its routed views, builds the top on them to GDS, runs every own
 check (reset, floorplan on the placed and final databases, scan flush, bump
 feed points, flat timing and its planted fault) and the sign-off command at
