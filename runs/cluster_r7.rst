@@ -72,6 +72,12 @@ and the constant responses were listed.
    OPEN  levels       the tile's run is OPEN; goals as listed
    SIGNOFF FAIL ope_cluster (not signed off)
 
+A second whole run with ``--record``, after the ``[[allow]]`` entries and
+the pending rows were committed, ended ``SIGNOFF OPEN ope_cluster (not signed
+off): 21 passed; open: macros, routing, drc, lvs, slack, electrical, levels,
+goals`` with setup_slack_ns=-0.001855, hold_slack_ns=0.001983 and
+power_mw=204.58, and wrote the top's row of ``runs/signoff.csv``.
+
 The project's own checks on the final databases: the floorplan check passes
 at both levels (routed wire only up to M7 at the top, M6 in the tile; tile
 utilization 57.6% after fill), the scan flush passes through all twenty

@@ -18,8 +18,10 @@ The tile's sign-off run (tile-r8) ends SIGNOFF OPEN: 26 groups pass, among
 them slack, electrical, lvs, ir and power, and only drc stays open (32 M4
 markers at the banks' signal pins, which the bank's LEF puts 24 nm from its
 own supply pins). The top (cluster-r7, on a 30 um spine and views of
-tile-r8) ends SIGNOFF FAIL in its first whole run: 20 groups pass, among them
-ir with the bump model, power, equiv, gatesim, bench, coverage and mutants;
+tile-r8) ends SIGNOFF OPEN in its second whole run, made with --record once
+the unused AXI ports were allowed and the first run's misses listed: 21 groups
+pass, among them ir with the bump model, power (204.6 mW), equiv, gatesim,
+bench, coverage and mutants;
 setup misses by 1.9 ps, 43 pins by slew, and M6 shorts, n-wells without a
 tap and the banks' markers remain. Every miss is listed in signoff/pending
 with its figure. Flat timing over both levels misses setup by 5.6 ps and
