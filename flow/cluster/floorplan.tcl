@@ -123,6 +123,21 @@ dict for {index inst} $tiles {
     [expr {double([$box xMax]) / $dbu + $halo_x}] [expr {double([$box yMax]) / $dbu + $halo_y}]]
 }
 
+# M7 is kept out of a band just inside each tile's side edges. Without it the
+# global router counts M7 over the tile in the gcell that straddles the edge,
+# and the detailed router drops from an M7 track there onto M6 inside the
+# tile's obstruction (run cluster-r7: 11 M6 shorts at x 82.87 to 83.16 um).
+set edge_band 0.600
+set m7 [[ord::get_db_tech] findLayer M7]
+dict for {index inst} $tiles {
+  set box [$inst getBBox]
+  set band [expr {round($edge_band * $dbu)}]
+  foreach {x1 x2} [list [$box xMin] [expr {[$box xMin] + $band}] \
+                        [expr {[$box xMax] - $band}] [$box xMax]] {
+    odb::dbObstruction_create $block $m7 $x1 [$box yMin] $x2 [$box yMax]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------

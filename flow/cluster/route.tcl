@@ -72,6 +72,8 @@ if {$step eq "global"} {
   # Global route
   # --------------------------------------------------------------------------
 
+  # The router writes its congestion report only where it finds overflow.
+  file delete -force $reports/grt_congestion.rpt $reports/grt_congestion_repair.rpt
   utl::teeStringBegin
   global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
   set route_log [utl::teeStringEnd]
@@ -88,19 +90,25 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   set lines [list [slack_line "global route"]]
 
-  # Repair runs only where the routed estimate shows a miss, so the tree and
-  # the placement stay as built when both corners pass. CLUSTER_GRT_REPAIR=0
-  # routes a trial top as it was placed, where repair would not converge.
+  # Repair runs only where the routed estimate is inside its margins, so the
+  # tree and the placement stay as built when both corners pass. On
+  # cluster-r7 the sign-off extraction read 12 ps less setup slack at SS than
+  # this estimate, 43 pins over the slew limit (up to 0.502 ns) where the
+  # repair had no slew margin, and flat timing read hold into the tiles 3 ps
+  # worse than the tile views; hence 20 ps of setup, 15 ps of hold and 20%
+  # of slew. CLUSTER_GRT_REPAIR=0 routes a trial top as it was placed.
   set repair [expr {![info exists ::env(CLUSTER_GRT_REPAIR)] || $::env(CLUSTER_GRT_REPAIR) ne "0"}]
-  if {$repair && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
+  if {$repair} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -repair_tns 100
-    set before_hold [llength [$block getInsts]]
-    if {[catch {repair_timing -hold -hold_margin 5} message]} {
-      lappend lines "hold repair stopped: $message"
+    repair_design -slew_margin 20 -cap_margin 10
+    if {[sta::worst_slack -max] < 20 || [sta::worst_slack -min] < 15} {
+      repair_timing -setup -repair_tns 100 -setup_margin 20
+      set before_hold [llength [$block getInsts]]
+      if {[catch {repair_timing -hold -hold_margin 15} message]} {
+        lappend lines "hold repair stopped: $message"
+      }
+      lappend lines [format "%-22s %d" "hold buffers" [expr {[llength [$block getInsts]] - $before_hold}]]
     }
-    lappend lines [format "%-22s %d" "hold buffers" [expr {[llength [$block getInsts]] - $before_hold}]]
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
     global_connect
@@ -153,7 +161,7 @@ if {$step eq "global"} {
     while {[gets $channel line] >= 0} {
       if {[regexp {violation type:\s*(.*)$} $line -> type]} {
         incr markers
-      } elseif {[regexp {layer\s*:\s*(\S+)} $line -> layer] && $type ne ""} {
+      } elseif {[regexp {on Layer (\S+)} $line -> layer] && $type ne ""} {
         dict incr counts "$type on $layer"
         set type ""
       }
