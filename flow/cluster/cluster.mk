@@ -5,7 +5,7 @@
 FLOW_HOME       ?= /opt/orfs/flow
 CLUSTER_BUILD   ?= build/ope_cluster
 TILE_VIEWS      ?= build/ope_tile/views
-CLUSTER_THREADS ?= 4
+CLUSTER_THREADS ?= $(if $(THREADS),$(THREADS),4)
 # Empty reads the tile's insertion from its views. Views of a tile placed
 # without a tree need 0 here.
 CLUSTER_TILE_INSERTION ?=
