@@ -36,11 +36,16 @@ for path in gds_files.split():  # noqa: F821
     for cell in library.each_cell():
         drawn[cell.name].append(path)
 
+# The tile's GDS carries its own copies of the kit's cells. Read by default,
+# each copy is appended to the cell already read, so its shapes are drawn
+# twice; a later copy therefore replaces the earlier one.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name in drawn:
         cell.clear()
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in gds_files.split():  # noqa: F821
-    layout.read(path)
+    layout.read(path, gds_options)
 
 final = pya.Layout()
 final.dbu = layout.dbu
