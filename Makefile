@@ -113,6 +113,7 @@ SIGNOFF_STEPS = tile-final \
                 check-scan \
                 check-scan-final \
                 check-ir-sources \
+                check-wells \
                 signoff-tile \
                 signoff-cluster \
                 flat-timing \

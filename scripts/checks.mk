@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : four-state reset check and scan flush
+# checks.mk : reset check, scan flush and n-well taps
 # ==============================================================================
 SHELL        := /bin/bash
 CHECKS_OUT   := $(CURDIR)/build/checks
@@ -57,3 +57,45 @@ check-scan-fault: $(filter tile-place,$(SCAN_NEEDS))
 	@grep -E "chain  1  expected length [0-9]+ unchanged, found length [0-9]+ inverted" $(CHECKS_OUT)/scan_fault/check.log || \
 	    { cat $(CHECKS_OUT)/scan_fault/check.log; echo "planted scan fault failed for another reason"; exit 1; }
 	@echo "planted scan fault caught"
+
+# ------------------------------------------------------------------------------
+# N-well taps
+# ------------------------------------------------------------------------------
+WELL_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+WELL_CHECK       := $(WELL_PYTHON) scripts/well_check/check_wells.py
+WELL_TILE_GDS    ?= build/ope_tile/final.gds
+WELL_CLUSTER_GDS ?= build/ope_cluster/final.gds
+WELL_FAULT_OUT   := $(CHECKS_OUT)/wells_fault
+
+# Layouts that the well check reads. Leave this empty to check the GDS files
+# already streamed without running the flows first.
+WELL_NEEDS       ?= tile-final cluster-final
+
+.PHONY: check-wells check-wells-tile check-wells-cluster check-wells-fault
+
+check-wells: check-wells-tile check-wells-cluster check-wells-fault
+
+check-wells-tile: $(filter tile-final,$(WELL_NEEDS))
+	$(WELL_CHECK) $(WELL_TILE_GDS) --top ope_tile --report $(CHECKS_OUT)/wells_tile/report.txt
+
+check-wells-cluster: $(WELL_NEEDS)
+	$(WELL_CHECK) $(WELL_CLUSTER_GDS) --top ope_cluster --report $(CHECKS_OUT)/wells_cluster/report.txt
+
+# The lowest n-well of the tile must be the only one reported
+check-wells-fault: $(filter tile-final,$(WELL_NEEDS))
+	@rm -rf $(WELL_FAULT_OUT)
+	@mkdir -p $(WELL_FAULT_OUT)
+	$(WELL_PYTHON) tests/cases/wells_fault.py $(WELL_TILE_GDS) $(WELL_FAULT_OUT) > $(WELL_FAULT_OUT)/fault.log 2>&1 || \
+	    { cat $(WELL_FAULT_OUT)/fault.log; exit 1; }
+	@grep "wells fault:" $(WELL_FAULT_OUT)/fault.log
+	@if $(WELL_CHECK) $(WELL_FAULT_OUT)/ope_tile_fault.gds --top ope_tile \
+	        --report $(WELL_FAULT_OUT)/report.txt > $(WELL_FAULT_OUT)/check.log 2>&1; then \
+	    cat $(WELL_FAULT_OUT)/check.log; \
+	    echo "planted wells fault passed the well check"; exit 1; \
+	fi
+	@while IFS= read -r line; do \
+	    grep -qsxF -- "$$line" $(WELL_FAULT_OUT)/report.txt || \
+	        { cat $(WELL_FAULT_OUT)/check.log; echo "planted wells fault failed for another reason"; exit 1; }; \
+	done < $(WELL_FAULT_OUT)/expected.txt
+	@grep "wells: no tap" $(WELL_FAULT_OUT)/report.txt
+	@echo "planted wells fault caught"

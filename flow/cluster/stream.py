@@ -57,7 +57,9 @@ final.write(out_file)  # noqa: F821
 # Check
 # ----------------------------------------------------------------------------
 placed = collections.Counter(instance.cell.name for instance in final_top.each_inst())
-empty = sorted(cell.name for cell in final.each_cell() if cell.is_empty())
+# The banks are black boxes, left empty in the tile's GDS.
+empty = sorted(cell.name for cell in final.each_cell()
+               if cell.is_empty() and not cell.name.startswith("fakeram"))
 orphans = sorted(cell.name for cell in final.each_cell()
                  if cell.cell_index() != final_top.cell_index() and cell.parent_cells() == 0)
 abstract = sorted(name for name in placed if name not in drawn and "via" not in name.lower())

@@ -20,7 +20,7 @@ options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()  # noqa: F821
 options.lefdef_config.read_lef_with_def = False
 # The banks' LEF names a FOREIGN cell that the kit has no layout for, so
-# their pins are taken from the LEF rather than left as an empty cell.
+# the reader builds each from its LEF and the cell is emptied below.
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
@@ -30,8 +30,7 @@ top = layout.top_cell()
 # ------------------------------------------------------------------------------
 # Cell layouts
 # ------------------------------------------------------------------------------
-# Each cell that the kit draws is emptied and read again from its GDS. The
-# banks have no GDS, so they keep the pins and obstructions of their LEF.
+# Each cell that the kit draws is emptied and read again from its GDS.
 drawn = set()
 for path in gds_files.split():  # noqa: F821
     library = pya.Layout()
@@ -44,17 +43,12 @@ for cell in layout.each_cell():
 for path in gds_files.split():  # noqa: F821
     layout.read(path)
 
-# A bank is drawn as its LEF pins, which the reader puts on pin purpose only.
-# The same shapes go on the drawn metal, so the wires that end on a pin and
-# the grid's vias onto the supply pins touch metal.
+# A bank stays an empty cell, the black box that sign-off takes as its LEF
+# pins. Drawn from the LEF, its 24 nm pin squares 24 nm from its own M4 supply
+# pins broke M4.S.2 and M4.W.5 (run tile-r8: 32 markers at the west banks).
 for cell in layout.each_cell():
-    if not cell.name.startswith("fakeram"):
-        continue
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.datatype == 251:
-            drawn_layer = layout.layer(info.layer, 0)
-            cell.shapes(drawn_layer).insert(cell.shapes(index))
+    if cell.name.startswith("fakeram"):
+        cell.clear()
 
 final = pya.Layout()
 final.dbu = layout.dbu
@@ -69,7 +63,8 @@ errors = []
 placed = collections.Counter()
 for instance in final_top.each_inst():
     placed[instance.cell.name] += 1
-empty = sorted(cell.name for cell in final.each_cell() if cell.is_empty())
+empty = sorted(cell.name for cell in final.each_cell()
+               if cell.is_empty() and not cell.name.startswith("fakeram"))
 orphans = sorted(cell.name for cell in final.each_cell()
                  if cell.cell_index() != final_top.cell_index() and cell.parent_cells() == 0)
 banks = [cell for cell in final.each_cell() if cell.name.startswith("fakeram")]
@@ -77,8 +72,10 @@ if empty:
     errors.append(f"{len(empty)} empty cells, first {empty[0]}")
 if orphans:
     errors.append(f"{len(orphans)} orphan cells, first {orphans[0]}")
-if not banks or any(cell.is_empty() for cell in banks):
-    errors.append("the bank cell has no shapes")
+if not banks or not any(placed[cell.name] for cell in banks):
+    errors.append("no bank is placed")
+if any(not cell.is_empty() for cell in banks):
+    errors.append("a bank cell has shapes")
 
 shapes = collections.Counter()
 for index in final.layer_indexes():
