@@ -83,11 +83,14 @@ $(CLUSTER_BUILD)/stamps/cts: cluster-stamps-force
 $(CLUSTER_BUILD)/stamps/route: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/route.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))
 
+$(CLUSTER_BUILD)/stamps/eco: cluster-stamps-force
+	$(call cluster_stamp,flow/cluster/eco.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))
+
 $(CLUSTER_BUILD)/stamps/final: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/finish.tcl flow/cluster/stream.py $(CLUSTER_LEFS) $(CLUSTER_GDS))
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-final cluster-clean
+        cluster-route cluster-eco cluster-final cluster-clean
 
 cluster-synth:     $(CLUSTER_BUILD)/1_synth.odb
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
@@ -95,6 +98,7 @@ cluster-place:     $(CLUSTER_BUILD)/3_place.odb
 cluster-cts:       $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt:       $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route:     $(CLUSTER_BUILD)/5_2_route.odb
+cluster-eco:       $(CLUSTER_BUILD)/5_3_eco.odb
 cluster-final:     $(CLUSTER_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -146,10 +150,17 @@ $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_1_grt.odb
 	CLUSTER_ROUTE=detailed $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_2_route.log flow/cluster/route.tcl
 
 # ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+$(CLUSTER_BUILD)/5_3_eco.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/stamps/eco
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_3_eco.log flow/cluster/eco.tcl
+
+# ----------------------------------------------------------------------------
 # Fill and GDS
 # ----------------------------------------------------------------------------
 
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/stamps/final
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/5_3_eco.odb $(CLUSTER_BUILD)/stamps/final
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/6_final.log flow/cluster/finish.tcl
 
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb

@@ -6,7 +6,7 @@ set build   $::env(CLUSTER_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
