@@ -32,6 +32,11 @@ tile-r7      ope_tile      detailed route, fill, GDS   -3.2      -3.3      -11.9
 cluster-r6   ope_cluster   detailed route, stopped     -298.8    -636.2    -8.9      0         12543  skid entry, views of tile-r7
 tile-r8      ope_tile      detailed route, fill, GDS   +10.5     0         +2.9      0         0      repair margins 20 ps, 34,870 cells
 cluster-r7   ope_cluster   detailed route, fill, GDS   -1.9      -4.0      +2.0      0         11     30 um spine, views of tile-r8
+tile-r9      ope_tile      tile-r8 streamed again      +10.5     0         +2.9      0         0      banks as black boxes, SIGNOFF PASS
+cluster-r8   ope_cluster   detailed route, fill, GDS   -12.7     -33.7     -0.3      0         0      M7 band at tile edges, margins
+cluster-r9   ope_cluster   repair after route, GDS     -8.8      -16.7     +13.4     0         0      cluster-r8 repaired on extraction
+tile-r10     ope_tile      make signoff, clean clone   +3.2      0         +0.1      0         0      187086a, SIGNOFF PASS
+cluster-r10  ope_cluster   make signoff, clean clone   +16.2     0         +7.3      0         0      187086a, no repair after route
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -2,18 +2,18 @@ name,figure,value
 ope_cluster,bench_alternating_macs_per_cycle,7.727
 ope_cluster,bench_cycles,9368
 ope_cluster,bench_macs_per_cycle,7.87
-ope_cluster,cell_area_um2,3989.63
+ope_cluster,cell_area_um2,4271.05
 ope_cluster,core_area_um2,67114.2
 ope_cluster,die_area_um2,67697.4
 ope_cluster,excepted_endpoints,0
 ope_cluster,exceptions,2
-ope_cluster,hold_slack_ns,0.001983
+ope_cluster,hold_slack_ns,0.013445
 ope_cluster,period_ns,1
-ope_cluster,power_mw,204.582
-ope_cluster,setup_slack_ns,-0.001855
+ope_cluster,power_mw,205.526
+ope_cluster,setup_slack_ns,-0.008762
 ope_cluster,synth_cells,22150
 ope_cluster,timed_endpoints,28434
-ope_cluster,wire_length_um,286726
+ope_cluster,wire_length_um,293174
 ope_tile,bench_alternating_macs_per_cycle,7.727
 ope_tile,bench_cycles,9368
 ope_tile,bench_macs_per_cycle,7.87
