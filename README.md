@@ -17,7 +17,7 @@ The design is **not signed off**. The tile is: its sign-off run ends
 SIGNOFF PASS on tile-r9 (the routed tile-r8 streamed with its banks as black
 boxes) and again on tile-r10, built by `make signoff` from a clean checkout.
 The top (cluster-r9, on views of tile-r8, repaired on extracted parasitics
-after routing) passes 25 groups, among them routing, drc, clocks,
+after routing) ends SIGNOFF OPEN with 26 groups passed, among them routing, drc, clocks,
 electrical, hold, ir, power, equiv, gatesim, bench, coverage and mutants.
 It misses setup by 8.8 ps on six paths from the input `load_valid`, its lvs
 `wells` item fails on a fault of the sign-off command (a row starting with
@@ -135,8 +135,8 @@ Icarus Verilog, KLayout and Python 3.
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 9 minutes 52 seconds from a clean
-clone of 8bab67d (4 flow threads, 3 sign-off cores). `make signoff` builds the tile to
+planted faults. On this machine it took 9 minutes 6 seconds from a clean
+clone of e32c7fe (4 flow threads, 3 sign-off cores). `make signoff` builds the tile to
 GDS, writes its routed views, builds the top on them to GDS, runs every own
 check (reset, floorplan on the placed and final databases, scan flush, bump
 feed points, n-well taps, flat timing and its planted fault) and the
