@@ -3,7 +3,9 @@
 # ==============================================================================
 SHELL       := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-THREADS     ?= 6
+# Every flow step runs on this many threads, on any machine, because the
+# placer, the router and repair give other results on another count.
+override THREADS := 8
 SIGNOFF_JOBS ?= 6
 
 .PHONY: all model bench mutants early check-floorplan check-floorplan-cluster check-floorplan-faults \
@@ -21,6 +23,7 @@ include model/model.mk
 # ------------------------------------------------------------------------------
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
+include flow/tile_eco/tile_eco.mk
 
 # ------------------------------------------------------------------------------
 # Own checks: four-state reset and scan flush
@@ -28,6 +31,7 @@ include flow/cluster/cluster.mk
 include scripts/checks.mk
 include flow/cluster/ir.mk
 include scripts/flat_timing/flat.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command

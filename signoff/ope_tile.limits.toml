@@ -23,3 +23,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Frozen outline: 79.164 um x 159.300 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12611.0

@@ -5,7 +5,7 @@
 FLOW_HOME       ?= /opt/orfs/flow
 CLUSTER_BUILD   ?= build/ope_cluster
 TILE_VIEWS      ?= build/ope_tile/views
-CLUSTER_THREADS ?= $(if $(THREADS),$(THREADS),4)
+CLUSTER_THREADS := $(THREADS)
 # Empty reads the tile's insertion from its views. Views of a tile placed
 # without a tree need 0 here.
 CLUSTER_TILE_INSERTION ?=
@@ -19,6 +19,7 @@ CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CLUSTER_ORFS     = $(abspath $(CLUSTER_BUILD))/orfs
 CLUSTER_RESULTS  = $(CLUSTER_ORFS)/results/asap7/ope_cluster/base
 CLUSTER_ENV      = CLUSTER_BUILD=$(abspath $(CLUSTER_BUILD)) \
+                   CLUSTER_ROOT=$(CURDIR) \
                    TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                    CLUSTER_SDC=$(abspath constraints/ope_cluster_func.sdc) \
@@ -33,6 +34,7 @@ CLUSTER_RTL      = $(wildcard rtl/*.sv)
 # The tile's views step writes its Liberty files together with the LEF.
 CLUSTER_VIEWS    = $(TILE_VIEWS)/ope_tile.lef
 CLUSTER_TILE_LIBS = $(wildcard $(TILE_VIEWS)/ope_tile_*.lib)
+CLUSTER_TILE_CLOCK = $(wildcard $(TILE_VIEWS)/ope_tile_clock_*.txt)
 
 # Layouts merged into the GDS. The tile's is taken once its run has written
 # it, and the platform ships no layout for the fakeram banks.
@@ -74,11 +76,12 @@ $(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
 $(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/place.tcl flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS))
 
-# The tree balances against the tile's Liberty insertion, so the views count.
+# The tree balances against the tile's port register arrival, so the views
+# count.
 $(CLUSTER_BUILD)/stamps/cts: cluster-stamps-force
 	@mkdir -p $(@D)
 	@echo "$(CLUSTER_TILE_INSERTION)" > $@.insertion
-	$(call cluster_stamp,flow/cluster/cts.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS) $(CLUSTER_TILE_LIBS) $@.insertion)
+	$(call cluster_stamp,flow/cluster/cts.tcl flow/common/clock_trim.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS) $(CLUSTER_TILE_LIBS) $(CLUSTER_TILE_CLOCK) $@.insertion)
 
 $(CLUSTER_BUILD)/stamps/route: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/route.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))

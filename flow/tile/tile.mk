@@ -2,7 +2,7 @@
 # tile.mk : implementation targets of ope_tile
 # ==============================================================================
 FLOW_HOME        ?= /opt/orfs/flow
-TILE_THREADS     ?= $(if $(THREADS),$(THREADS),6)
+TILE_THREADS     := $(THREADS)
 TILE_CONFIG      := flow/tile/config.mk
 TILE_OUT         := build/ope_tile
 TILE_ORFS        := $(TILE_OUT)/orfs
@@ -82,7 +82,7 @@ TILE_VIEWS_DB     := $(if $(filter route,$(TILE_VIEWS_SOURCE)),final.odb,3_3_pla
 TILE_VIEWS_SCRIPT := $(if $(filter route,$(TILE_VIEWS_SOURCE)),flow/tile/views_routed.tcl,flow/tile/views.tcl)
 
 $(TILE_OUT)/stamps/views: tile-stamps-force
-	$(call tile_stamp,$(TILE_VIEWS_SCRIPT) constraints/ope_tile_func.sdc,$(TILE_VT) $(TILE_VIEWS_SOURCE))
+	$(call tile_stamp,$(TILE_VIEWS_SCRIPT) flow/common/clock_trim.tcl constraints/ope_tile_func.sdc,$(TILE_VT) $(TILE_VIEWS_SOURCE))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -149,7 +149,7 @@ define tile_timing
 endef
 
 $(TILE_OUT)/stamps/cts: tile-stamps-force
-	$(call tile_stamp,flow/tile/cts.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+	$(call tile_stamp,flow/tile/cts.tcl flow/common/clock_trim.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
 
 $(TILE_OUT)/stamps/route: tile-stamps-force
 	$(call tile_stamp,flow/tile/route.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
