@@ -18,7 +18,8 @@ module ope_load_split #(
 
   localparam int LevelWidth = $clog2(LANE_DEPTH + 1);
 
-  localparam logic [LevelWidth-1:0] LevelLimit = LevelWidth'(LANE_DEPTH);
+  localparam logic [LevelWidth-1:0] StallLimit = LevelWidth'(LANE_DEPTH);
+  localparam logic [LevelWidth-1:0] ReadyLimit = LevelWidth'(LANE_DEPTH - 1);
 
   logic                       load_ready_q;
   logic                       accept;
@@ -40,8 +41,10 @@ module ope_load_split #(
   // Input register
   // ---------------------------------------------------------------------------
 
-  // The data register loads every cycle. A beat in it always moves into the
-  // lane FIFOs at the next edge, so only the valid bit needs the handshake.
+  // The pins reach these two registers and nothing else, because the 450 ps
+  // input budget leaves no time for the lane levels. The data register loads
+  // every cycle, since a beat in it always moves into the lane FIFOs at the
+  // next edge.
   always_ff @(posedge clk) begin
     input_data <= load_data;
   end
@@ -58,11 +61,11 @@ module ope_load_split #(
   // Lane FIFOs
   // ---------------------------------------------------------------------------
 
-  // A lane level counts the beats accepted at the port and not yet popped
-  // from its FIFO, the input register included. With every level at most
-  // LANE_DEPTH the FIFO always has room for the input register, so its
-  // in_ready is not needed. Three entries keep one beat per cycle flowing
-  // across the two-cycle loop from load_ready to the lane pop.
+  // A lane level counts the beats in its FIFO. The ready register keeps the
+  // FIFO able to take the input register on every edge, so its in_ready is
+  // not needed. Three entries carry one beat a cycle, because with lane_ready
+  // high a lane holds one beat after each edge, and the other two are kept
+  // for the beat that may be taken now and for the one after it.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ope_fifo #(
       .WIDTH (64),
@@ -79,8 +82,8 @@ module ope_load_split #(
     );
 
     assign fifo_pop[lane]       = fifo_valid[lane] && fifo_ready[lane];
-    assign level_next[lane]     = level[lane] + LevelWidth'(accept) - LevelWidth'(fifo_pop[lane]);
-    assign lane_has_space[lane] = (level_next[lane] < LevelLimit);
+    assign level_next[lane]     = level[lane] + LevelWidth'(input_valid) - LevelWidth'(fifo_pop[lane]);
+    assign lane_has_space[lane] = load_ready_q ? (level_next[lane] < ReadyLimit) : (level_next[lane] < StallLimit);
   end
 
   always_ff @(posedge clk) begin
@@ -95,8 +98,11 @@ module ope_load_split #(
   // Ready register
   // ---------------------------------------------------------------------------
 
-  // Cleared from the reset pin, one cycle ahead of rst_n, so that load_ready
-  // is low in every cycle in which the registered reset is asserted.
+  // The register cannot see whether the beat at the port is taken, so while
+  // it is high it keeps an entry for that beat as well as for the next one.
+  // It is cleared from the reset pin, one cycle ahead of rst_n, so that
+  // load_ready is low in every cycle in which the registered reset is
+  // asserted.
   always_ff @(posedge clk) begin
     if (!rst_n_pin) begin
       load_ready_q <= 1'b0;
@@ -118,6 +124,9 @@ module ope_load_split #(
   // Stages to the upper lanes
   // ---------------------------------------------------------------------------
 
+  // Two entries carry one beat a cycle, because a FIFO's in_ready follows its
+  // count alone. The long lane_ready wires from the upper tiles then end in
+  // this stage and not in the lane levels.
   for (genvar lane = 2; lane < 4; lane++) begin : g_upper
     ope_fifo #(
       .WIDTH (64),
