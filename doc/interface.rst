@@ -102,6 +102,11 @@ Name             Dir   Width Clock        Edge   Budget
 Lane t of ``load_data`` (bits 64t+63 to 64t) carries the words of
 ``u_tile<t>``. A beat is taken whole, and ``load_ready`` is 1 only while all
 four lane FIFOs have space and the spine's registered core reset is released.
+``load_ready`` does not depend on ``load_valid``, and every cycle in which it
+is 1 is counted as a taken beat. While a tile stalls, ``load_ready`` can
+therefore fall after a cycle in which no beat was offered. While every tile
+takes its lane words, ``load_ready`` stays 1 and the port takes one beat a
+cycle.
 The result stream carries for each group, for each block b in row-major order,
 beat 2b as {tile 1 block, tile 0 block} with tile 0 in bits 127:0 and beat 2b+1
 as {tile 3 block, tile 2 block}. ``result_last`` is 1 on the last beat of each
@@ -328,6 +333,13 @@ DESC_SHAPE  11:8    shift    readout shift s
 DESC_BATCH  7:0     tag      returned in DONE
 DESC_BATCH  15:8    groups   G = groups + 1
 =========== ======= ======== ==============================
+
+Every result component of a batch is its 28-bit sum divided by 2^s, with s
+from DESC_SHAPE, rounded and then saturated to 16 bits. The frozen design
+rounds half up and the design after the ECO rounds half to even. The two
+differ only at a tie whose lower neighbour is even, which the ECO design keeps
+and the frozen design rounds up. Section 2.4 of the specification gives both
+rules and the cases to verify.
 
 DONE and the error counters have the fields below.
 

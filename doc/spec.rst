@@ -38,8 +38,11 @@ The design has two sign-off levels, listed below.
 Level           Kind                      Instances                    Planned cells  Macros
 =============== ========================= ============================ ============== ======================
 ``ope_tile``    hardened partition        ``u_tile0`` to ``u_tile3``   28,000         4 x ``fakeram_256x64``
-``ope_cluster`` top, spine as flat logic  1                            14,000 own     4 x ``ope_tile``
+``ope_cluster`` top, spine as flat logic  1                            22,150 own     4 x ``ope_tile``
 =============== ========================= ============================ ============== ======================
+
+The spine's figure is its cell count after synthesis at RTL freeze, which
+replaces the 14,000 planned, and section 5.5 gives it by unit.
 
 Tile numbering is fixed by position, as the next table shows. Load lane t and
 result source t belong to ``u_tile<t>``.
@@ -171,30 +174,78 @@ row-major order (bi outer, bj inner). A 128-bit block (bi, bj) is
 2.4  Readout
 ------------
 
-Each 28-bit component x of a finished block is shifted by the product's shift
-s (0 to 15), rounded half up and saturated:
+Each 28-bit component x of a finished block is divided by 2^s, where s is the
+product's shift (0 to 15), rounded to an integer and then saturated to the
+range -32768 to 32767. For s = 0 the value is x. For s > 0 let h = 2^(s-1),
+q = floor(x / 2^s) and r = x - q 2^s, so that r lies from 0 to 2^s - 1. The
+two designs round as follows.
 
-- for s = 0 the value is x,
-- for s > 0 the value is floor((x + 2^(s-1)) / 2^s), with ties toward plus
-  infinity,
-- the value is then saturated to the range -32768 to 32767.
+- The frozen design rounds half up. The value is q + 1 when r >= h and q
+  otherwise, which is floor((x + h) / 2^s), so a tie goes toward plus
+  infinity.
+- The design after the ECO rounds half to even. The value is q + 1 when
+  r > h, or when r = h and q is odd, and q otherwise, so a tie goes to the
+  even neighbour for either sign.
 
-The following examples show the rounding of ties and negative values.
+The two rules differ only at a tie (r = h) with q even, where half up gives
+q + 1 and half to even gives q. Rounding comes before saturation, so a tie at
+32767.5 becomes 32768 and then saturates to 32767 under both rules. The ECO is
+made on the routed tile with the outline, pins and budgets unchanged. It
+changes nothing else, so the rest of this document holds for both designs.
 
-========== ===== ========
-x          s     Result
-========== ===== ========
-5          1     3
--5         1     -2
--6         2     -1
--7         2     -2
-2^26       4     32767
--2^26      4     -32768
-========== ===== ========
+The table below gives the cases that verification needs, each at every shift
+of its range, with the results of the frozen design and of the design after the
+ECO. In it 3h stands for three times h, and a tie is an odd multiple of h.
 
-A later ECO on the routed tile changes ties to round half to even, with the
-outline, pins and budgets unchanged. This document describes the design before
-that ECO.
+====================== ======== ============= ================ ======== ========
+Case                   s        x             x / 2^s          Frozen   ECO
+====================== ======== ============= ================ ======== ========
+tie, q even            1 to 15  h             0.5              1        0
+tie, q odd             1 to 15  3h            1.5              2        2
+tie, q even            1 to 15  5h            2.5              3        2
+tie, q odd             1 to 15  -h            -0.5             0        0
+tie, q even            1 to 15  -3h           -1.5             -1       -2
+tie, q odd             1 to 15  -5h           -2.5             -2       -2
+tie, q even            1 to 15  253h          126.5            127      126
+tie, q odd             1 to 15  255h          127.5            128      128
+tie, q odd             1 to 15  -253h         -126.5           -126     -126
+tie, q even            1 to 15  -255h         -127.5           -127     -128
+not a tie              1 to 15  h - 1         0.5 - 2^-s       0        0
+not a tie              1 to 15  h + 1         0.5 + 2^-s       1        1
+not a tie              1 to 15  -h + 1        -0.5 + 2^-s      0        0
+not a tie              1 to 15  -h - 1        -0.5 - 2^-s      -1       -1
+not a tie              1 to 15  5h + 1        2.5 + 2^-s       3        3
+not a tie              1 to 15  -5h - 1       -2.5 - 2^-s      -3       -3
+exact                  1 to 15  6h            3                3        3
+exact                  1 to 15  -6h           -3               -3       -3
+tie, q even            1 to 10  65533h        32766.5          32767    32766
+not a tie              1 to 10  65533h + 1    32766.5 + 2^-s   32767    32767
+exact                  1 to 10  65534h        32767            32767    32767
+not a tie              1 to 10  65535h - 1    32767.5 - 2^-s   32767    32767
+tie, q odd, saturated  1 to 10  65535h        32767.5          32767    32767
+exact, saturated       1 to 10  65536h        32768            32767    32767
+not a tie              1 to 10  -65535h + 1   -32767.5 + 2^-s  -32767   -32767
+tie, q even            1 to 10  -65535h       -32767.5         -32767   -32768
+exact                  1 to 10  -65536h       -32768           -32768   -32768
+tie, q odd             1 to 10  -65537h       -32768.5         -32768   -32768
+not a tie, saturated   1 to 10  -65537h - 1   -32768.5 - 2^-s  -32768   -32768
+no shift               0        1             1                1        1
+no shift               0        -1            -1               -1       -1
+no shift               0        3             3                3        3
+no shift               0        12345         12345            12345    12345
+no shift               0        -12345        -12345           -12345   -12345
+no shift               0        32767         32767            32767    32767
+no shift, saturated    0        32768         32768            32767    32767
+no shift               0        -32768        -32768           -32768   -32768
+no shift, saturated    0        -32769        -32769           -32768   -32768
+no shift, saturated    0        2^24          2^24             32767    32767
+no shift, saturated    0        -2^24         -2^24            -32768   -32768
+====================== ======== ============= ================ ======== ========
+
+The rows near the limits are given for s up to 10. Section 2.1 bounds the
+magnitude of x by 2^26, which is 32768 at s = 11, so a product reaches the
+limits at s = 11 only at the very top of that range and never at a larger
+shift.
 
 ====================
 3  Tile operation
@@ -414,6 +465,23 @@ A beat is accepted only as a whole, when all four lane FIFOs have space.
 ``load_ready`` comes from a register. The load stream must carry exactly the
 beats of the queued descriptors, in their order.
 
+The load pins drive only the input register, with the handshake gate ahead of
+its valid bit, so the 450 ps input budget meets one register beside the pins.
+``load_ready`` is computed from the lane levels, the pops toward the tiles, the
+input register and its own value, never from ``load_valid``. It cannot see
+whether the beat offered in a cycle is taken, so a cycle with ``load_ready`` at
+1 is counted as a taken beat, and ``load_ready`` is 1 in the next cycle only if
+every lane FIFO then has room for that beat and one more.
+
+Each lane FIFO holds three beats. While every tile takes its lane words, a
+lane holds one beat after each edge, and the other two entries are kept for
+the beat that may be taken in the current cycle and the one after it, so the
+port takes one beat a cycle. The upper lanes pass through a further stage of
+two entries, which also carries one beat a cycle because its ready follows its
+count alone, and which ends the long ready wires from the upper tiles. A beat
+taken at edge t is offered to the lower tiles after edge t+1 and to the upper
+tiles after edge t+2.
+
 5.3  Result stream
 ------------------
 
@@ -458,6 +526,33 @@ data only when the input valid is 1, through a clock gate. With valid 0 the
 data output holds the last valid word. Link registers have no reset. They run
 through every reset and flush from their inputs within three cycles. A word
 sent in the first cycle after a reset is never lost.
+
+5.5  Spine size
+---------------
+
+The spine's cells by unit are given below from a synthesis with the flow's
+settings and every spine module kept, which counts 23,093 cells where the flat
+synthesis at RTL freeze counts 22,150, because no logic is shared or merged
+across module boundaries.
+
+===================================== ====================== ====== ==========
+Unit                                  Main storage           Cells  Flip-flops
+===================================== ====================== ====== ==========
+link stages, row 0 (two directions)   2 x 257 bits           1,030  514
+link stages, row 1 (two directions)   2 x 257 bits           1,030  514
+load split, input register and levels 256 bits               593    266
+load split, lane FIFOs                4 x 3 x 64 bits        4,080  808
+load split, stages to the upper tiles 2 x 2 x 64 bits        1,324  270
+result merge, tile FIFOs              4 x 2 x 128 bits       5,124  1,052
+result merge, pairing and output      2 x 128 + 2 x 256 bits 4,265  837
+result merge, batch record FIFO       4 x 21 bits            490    95
+descriptor queue                      16 x 27 bits           2,369  450
+AXI registers and error counters      8 x 16-bit counters    1,902  338
+dispatch, batch state and record                             582    44
+dispatch, stages to the upper tiles   2 x 2 x 11 bits        294    58
+reset registers and top glue                                 10     2
+total                                                        23,093 5,248
+===================================== ====================== ====== ==========
 
 =============================
 6  Clocks, modes and scan

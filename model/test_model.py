@@ -6,8 +6,10 @@
 import io
 import itertools
 import random
+import re
 import unittest
 from fractions import Fraction
+from pathlib import Path
 
 import cycle_model
 import ope_model as ope
@@ -123,6 +125,183 @@ class CodeTest(unittest.TestCase):
 # Readout
 # ==============================================================================
 
+# Cases of the readout table in the specification, section 2.4. For s > 0
+# the input is multiple * 2^(s-1) + offset.
+TABLE_SHIFTED = [
+    # multiple  offset  half up  half even
+    (1,         0,      1,       0),
+    (3,         0,      2,       2),
+    (5,         0,      3,       2),
+    (-1,        0,      0,       0),
+    (-3,        0,      -1,      -2),
+    (-5,        0,      -2,      -2),
+    (253,       0,      127,     126),
+    (255,       0,      128,     128),
+    (-253,      0,      -126,    -126),
+    (-255,      0,      -127,    -128),
+    (1,         -1,     0,       0),
+    (1,         1,      1,       1),
+    (-1,        1,      0,       0),
+    (-1,        -1,     -1,      -1),
+    (5,         1,      3,       3),
+    (-5,        -1,     -3,      -3),
+    (6,         0,      3,       3),
+    (-6,        0,      -3,      -3),
+]
+
+TABLE_SATURATION = [
+    # multiple  offset  half up  half even
+    (65533,     0,      32767,   32766),
+    (65533,     1,      32767,   32767),
+    (65534,     0,      32767,   32767),
+    (65535,     -1,     32767,   32767),
+    (65535,     0,      32767,   32767),
+    (65536,     0,      32767,   32767),
+    (-65535,    1,      -32767,  -32767),
+    (-65535,    0,      -32767,  -32768),
+    (-65536,    0,      -32768,  -32768),
+    (-65537,    0,      -32768,  -32768),
+    (-65537,    -1,     -32768,  -32768),
+]
+
+TABLE_UNSHIFTED = [
+    # input     result in both modes
+    (1,         1),
+    (-1,        -1),
+    (3,         3),
+    (12345,     12345),
+    (-12345,    -12345),
+    (32767,     32767),
+    (32768,     32767),
+    (-32768,    -32768),
+    (-32769,    -32768),
+    (1 << 24,   32767),
+    (-(1 << 24), -32768),
+]
+
+TABLE_SHIFTS            = range(1, 16)
+TABLE_SATURATION_SHIFTS = range(1, 11)
+
+
+def table_cases():
+    """(input, shift, half up, half even) for every row at every shift of its range."""
+    cases = [(value, 0, result, result) for value, result in TABLE_UNSHIFTED]
+    for rows, shifts in ((TABLE_SHIFTED, TABLE_SHIFTS), (TABLE_SATURATION, TABLE_SATURATION_SHIFTS)):
+        for shift in shifts:
+            for multiple, offset, half_up, half_even in rows:
+                cases.append((multiple * (1 << (shift - 1)) + offset, shift, half_up, half_even))
+    return cases
+
+
+SPEC = Path(__file__).resolve().parent.parent / "doc" / "spec.rst"
+
+
+def spec_expression(text, shift):
+    """Value of a cell such as 65533h + 1 or -32767.5 + 2^-s."""
+    if not re.fullmatch(r"[-+ 0-9.h^s]+", text):
+        raise ValueError(f"unexpected cell {text!r}")
+    text = text.replace("2^-s", "F(1, 2 ** s)").replace("^", " ** ")
+    text = re.sub(r"(\d+)h", r"\1 * h", text)
+    text = re.sub(r"(\d+\.\d+)", r"F('\1')", text)
+    names = {"F": Fraction, "h": Fraction(1 << shift, 2), "s": shift, "__builtins__": {}}
+    return Fraction(eval(text, names))
+
+
+def spec_cases():
+    """(input, shift, half up, half even) of the readout table in the specification, section 2.4."""
+    section = SPEC.read_text().split("\n2.4  Readout\n", 1)[1].split("\n2.5 ", 1)[0].split("\n3  ", 1)[0]
+    rows = re.findall(r"^(\S[^\n]*?)\s{2,}(\d+(?: to \d+)?)\s{2,}(\S+(?: [-+] \S+)?)\s{2,}"
+                      r"(\S+(?: [-+] \S+)?)\s{2,}(-?\d+)\s{2,}(-?\d+)$", section, re.MULTILINE)
+    cases = []
+    for _, shifts, value, ratio, half_up, half_even in rows:
+        first, _, last = shifts.partition(" to ")
+        for shift in range(int(first), int(last or first) + 1):
+            number = spec_expression(value, shift)
+            if number.denominator != 1 or spec_expression(ratio, shift) != number / (1 << shift):
+                raise ValueError(f"row {value} at shift {shift} does not match its x / 2^s")
+            cases.append((int(number), shift, int(half_up), int(half_even)))
+    return cases
+
+
+def nearest_even(value, shift):
+    """Independent reference: Fraction rounds ties to even."""
+    return max(-32768, min(32767, round(Fraction(value, 1 << shift))))
+
+
+class ReadoutTableTest(unittest.TestCase):
+
+    def test_specification_table(self):
+        cases = spec_cases()
+        self.assertEqual(len(cases), len(table_cases()))
+        self.assertEqual(sorted(cases), sorted(table_cases()))
+
+    def test_half_even_rows(self):
+        for value, shift, _, expected in table_cases():
+            self.assertEqual(ope.readout(value, shift, "half_even"), expected, f"x {value} s {shift}")
+
+    def test_half_up_rows(self):
+        for value, shift, expected, _ in table_cases():
+            self.assertEqual(ope.readout(value, shift), expected, f"x {value} s {shift}")
+            self.assertEqual(ope.readout(value, shift, "half_up"), expected, f"x {value} s {shift}")
+
+    def test_rows_against_fraction(self):
+        for value, shift, _, expected in table_cases():
+            self.assertEqual(nearest_even(value, shift), expected, f"x {value} s {shift}")
+
+    def test_rows_reachable(self):
+        # Every row lies within the 28-bit input, and within the 2^26 that a product can reach
+        for value, shift, _, _ in table_cases():
+            self.assertLessEqual(abs(value), 1 << 26, f"x {value} s {shift}")
+
+    def test_rows_cover_ties(self):
+        # Each shift has ties of both signs with even and with odd quotient
+        for shift in TABLE_SHIFTS:
+            kinds = set()
+            for value, case_shift, _, _ in table_cases():
+                quotient, remainder = divmod(value, 1 << shift)
+                if case_shift == shift and remainder == 1 << (shift - 1):
+                    kinds.add((value > 0, quotient % 2))
+            self.assertEqual(len(kinds), 4, f"shift {shift}")
+
+    def test_modes_differ_only_at_even_ties(self):
+        generator = random.Random(17)
+        for _ in range(20000):
+            shift = generator.randrange(1, 16)
+            quotient = generator.randrange(-40000, 40000)
+            remainder = generator.choice((0, 1, (1 << (shift - 1)) - 1, 1 << (shift - 1),
+                                          (1 << (shift - 1)) + 1, (1 << shift) - 1))
+            value = (quotient << shift) + remainder
+            if not -(1 << 27) <= value < 1 << 27:
+                continue
+            up = ope.round_shift(value, shift, "half_up")
+            even = ope.round_shift(value, shift, "half_even")
+            tie_even = remainder == 1 << (shift - 1) and quotient % 2 == 0
+            self.assertEqual(up - even, 1 if tie_even else 0, f"x {value} s {shift}")
+
+    def test_half_even_against_fraction(self):
+        generator = random.Random(18)
+        for _ in range(4000):
+            shift = generator.randrange(16)
+            value = generator.randrange(-(1 << 27), 1 << 27)
+            if shift and generator.randrange(2):
+                value = (value >> shift << shift) + (1 << (shift - 1))
+            self.assertEqual(ope.readout(value, shift, "half_even"), nearest_even(value, shift))
+
+    def test_streams_in_either_mode(self):
+        # c00 is 3 - 3j, so shift 1 meets the ties 1.5 and -1.5
+        a_matrix = [[(1, -1)], [(3, 0)]]
+        b_matrix = [[(3, 0), (0, 0)]]
+        group = [(a_matrix, b_matrix)] * 4
+        results = {}
+        for rounding in ("half_up", "half_even"):
+            _, beats = ope.cluster_streams([(1, [group])], rounding)
+            field = beats[0][0] & ope.mask(32)
+            results[rounding] = ope.unpack_element(field, 16)
+        self.assertEqual(results["half_up"], (2, -1))
+        self.assertEqual(results["half_even"], (2, -2))
+        self.assertEqual(ope.cluster_streams([(1, [group])])[1], ope.cluster_streams([(1, [group])], "half_up")[1])
+
+
 class ReadoutTest(unittest.TestCase):
 
     def test_ties_positive(self):
@@ -183,14 +362,9 @@ class ReadoutTest(unittest.TestCase):
             expected = max(-32768, min(32767, expected))
             self.assertEqual(ope.readout(value, shift), expected)
 
-    def test_half_even(self):
-        self.assertEqual(ope.readout(1, 1, "half_even"), 0)
-        self.assertEqual(ope.readout(3, 1, "half_even"), 2)
-        self.assertEqual(ope.readout(-1, 1, "half_even"), 0)
-        self.assertEqual(ope.readout(-3, 1, "half_even"), -2)
-        self.assertEqual(ope.readout(5, 2, "half_even"), 1)
-        self.assertEqual(ope.readout(65535, 1, "half_even"), 32767)
-        self.assertEqual(ope.readout(7, 0, "half_even"), 7)
+    def test_unknown_rounding(self):
+        with self.assertRaises(ValueError):
+            ope.readout(3, 1, "half_down")
 
     def test_range_checked(self):
         with self.assertRaises(ValueError):
