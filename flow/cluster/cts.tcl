@@ -46,39 +46,31 @@ proc microns {value} {
 # Tile insertion delay
 # ----------------------------------------------------------------------------
 
-# The tile views carry their register tree as max_clock_tree_path arcs on
-# core_clk. The rising late figure of the SS view is the tile's insertion.
-proc clock_tree_path {lib_file pin_name} {
-  set channel [open $lib_file]
+# The tile's views stage writes the mean clock arrival of its port registers
+# at each corner, from the extracted tile. The Liberty view carries only the
+# earliest and latest register, and balancing to the latest left the spine's
+# port registers about 20 ps early against the tile's.
+proc port_register_mean {file_name} {
+  set channel [open $file_name]
   set text [read $channel]
   close $channel
-  set start [string first "pin(\"$pin_name\")" $text]
-  if {$start < 0} {
-    set start [string first "pin($pin_name)" $text]
-  }
-  if {$start < 0} {
-    error "cts: pin $pin_name not found in $lib_file"
-  }
-  set body [string range $text $start [expr {$start + 4000}]]
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
-          $body -> delay]} {
-    error "cts: no max_clock_tree_path arc on $pin_name in $lib_file"
+  if {![regexp -line {^port_register_mean\s+([-0-9.]+)} $text -> delay]} {
+    error "cts: no port_register_mean in $file_name"
   }
   return $delay
 }
 
-set tile_insertion [clock_tree_path $::env(TILE_VIEWS)/ope_tile_SS.lib core_clk]
-set tile_insertion_fast [clock_tree_path $::env(TILE_VIEWS)/ope_tile_FF.lib core_clk]
-puts [format "cts: tile insertion %.1f ps at SS, %.1f ps at FF, from the views" \
-  $tile_insertion $tile_insertion_fast]
-
-# Views written from a placed tile time its registers on an ideal clock, and
-# their clock tree arcs are only the delay of the unbuffered pin net. For
-# those the insertion is given here, as 0.
+# Views written from a placed tile time its registers on an ideal clock and
+# carry no such file. For those the insertion is given here, as 0.
 if {[info exists ::env(CLUSTER_TILE_INSERTION)] && $::env(CLUSTER_TILE_INSERTION) ne ""} {
   set tile_insertion      $::env(CLUSTER_TILE_INSERTION)
   set tile_insertion_fast $::env(CLUSTER_TILE_INSERTION)
   puts [format "cts: tile insertion set to %.1f ps for views without a tree" $tile_insertion]
+} else {
+  set tile_insertion      [port_register_mean $::env(TILE_VIEWS)/ope_tile_clock_SS.txt]
+  set tile_insertion_fast [port_register_mean $::env(TILE_VIEWS)/ope_tile_clock_FF.txt]
+  puts [format "cts: tile port registers at %.1f ps at SS, %.1f ps at FF, from the views" \
+    $tile_insertion $tile_insertion_fast]
 }
 
 # ----------------------------------------------------------------------------
@@ -373,6 +365,53 @@ foreach pass {1 2 3} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers of the spine
+# ----------------------------------------------------------------------------
+
+# The spine's registers on tile port paths (link stages, load lanes, result
+# inputs, command and configuration outputs) are brought into a window of
+# +-14 ps at SS around the tile's own port registers, which sit at the tile
+# clock pin plus the tile insertion. Registers are only ever delayed, so the
+# window lies under the row's latest port register or at the tile, whichever
+# is later, and the tile pins are padded up to it. The trim buffers are LVT,
+# because an RVT BUFx2 adds 37 ps, more than the window is wide.
+source $::env(CLUSTER_ROOT)/flow/common/clock_trim.tcl
+set trim_window 14.0
+set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trim_lines {}
+foreach row {0 1} {
+  set inputs  {}
+  set outputs {}
+  foreach iterm [dict get $sinks "$row tile"] {
+    set tile [[$iterm getInst] getName]
+    foreach pin [get_pins $tile/*] {
+      if {[get_property $pin lib_pin_name] in {core_clk scan_en}} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+  }
+  set port_registers [trim_block_registers $inputs $outputs]
+  lassign [group_arrival [dict get $roots $row tile] $tile_insertion] tile_arrival
+  lassign [trim_spread $port_registers] mean least most
+  set target [expr {max($most - $trim_window, $tile_arrival)}]
+  lappend trim_lines {*}[trim_clock_arrivals "row $row" $port_registers $target $trim_window $trim_master]
+  set count [expr {int(round(($target - $tile_arrival) / $pad_delay))}]
+  if {$count > 0} {
+    pad_root [dict get $roots $row tile] $count
+    estimate_parasitics -placement
+  }
+  lassign [group_arrival [dict get $roots $row tile] $tile_insertion] tile_arrival
+  lappend trim_lines [format "row %d tile pins padded by %d buffers, tile port registers at %.1f ps" \
+    $row [expr {max(0, $count)}] $tile_arrival]
+}
+foreach line $trim_lines {
+  puts "cts: $line"
+}
+
+# ----------------------------------------------------------------------------
 # Tree report
 # ----------------------------------------------------------------------------
 
@@ -395,7 +434,7 @@ proc tree_lines {label} {
     lappend lines [format "%-8s %8.1f %8.1f %8.1f %6.1f   %8.1f %8.1f %8.1f %6d" $label \
       $mean $low $high [expr {$high - $low}] $fast_mean $fast_low $fast_high $count]
   }
-  lappend lines [format "Tile rows include the tile insertion, %.1f ps at SS and %.1f ps at FF." \
+  lappend lines [format "Tile rows include the tile port registers' insertion, %.1f ps at SS and %.1f ps at FF." \
     $::tile_insertion $::tile_insertion_fast]
   return $lines
 }
@@ -473,7 +512,8 @@ lappend lines [format "%-22s %d" "hold buffers" $hold_buffers]
 lappend lines [format "%-22s %d" "cells added" [expr {[llength [$block getInsts]] - $start_cells}]]
 
 set file [open $reports/cts_tree.txt w]
-foreach line [concat $tree_report [list ""] [tree_lines "Tree after repair and legalization"]] {
+foreach line [concat $tree_report [list "" "Port register trim (late rising at SS, ps)"] $trim_lines [list ""] \
+                [tree_lines "Tree after repair and legalization"]] {
   puts $file $line
 }
 close $file

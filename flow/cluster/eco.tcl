@@ -29,11 +29,13 @@ set block [ord::get_db_block]
 
 # The estimate at global route read 27 ps more setup slack than sign-off's
 # extraction on cluster-r8, so this stage repairs on the extracted routing.
-# Sign-off still reads 15 ps less setup on the input ports there, because it
-# counts their budgets from another register near the mean arrival; hence
-# the setup margin of 20 ps.
-# The SPEF is read after the SDC, because a load set after the parasitics is
-# timed wrongly until they are read again.
+# The SPEF is read before the SDC, because the port budgets count from the
+# register nearest the mean clock arrival at the moment the SDC is read, and
+# extract_parasitics alone does not annotate the timer. Read after it, as on
+# cluster-r9, the register was picked on a tree without wires and arrived
+# 14 ps before sign-off's, which read -8.8 ps where this stage read +5.3 ps.
+# The SPEF is read again after the SDC, because a load set after the
+# parasitics is timed wrongly until they are read again.
 proc extract {name} {
   set spef $::build/$name.spef
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -42,6 +44,9 @@ proc extract {name} {
 }
 
 set spef [extract 5_3_eco_before]
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]

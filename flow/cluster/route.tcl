@@ -25,6 +25,9 @@ foreach corner {SS FF} {
 read_db $build/[expr {$step eq "global" ? "4_cts.odb" : "5_1_grt.odb"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read, so the clock wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]

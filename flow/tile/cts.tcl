@@ -49,6 +49,9 @@ puts "cts: [llength $bank_pins] bank clock pins held off the tree"
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# Clock pins must stay under 60 ps of slew at TT. The tree is built to 45 ps
+# at SS, which leaves that with margin.
+set_max_transition 45 -clock_path [all_clocks]
 set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $flavour}]
 clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \
     -sink_clustering_enable -repair_clock_nets
@@ -127,6 +130,30 @@ foreach iterm $bank_pins {
         [$bank getName] [$branch getName] $name [expr {$distance / double($dbu)}]]
 }
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# The registers on port paths are brought into one window, so that the top
+# can balance its own port registers to a single tile insertion. A trim
+# buffer adds about 30 ps at SS, so the window is +-14 ps, placed under the
+# latest port register because registers are only ever delayed.
+source $root/flow/common/clock_trim.tcl
+set port_inputs  [get_ports * -filter "direction == input"]
+set port_inputs  [lsearch -all -inline -not -regexp [lmap port $port_inputs {get_full_name $port}] {^(core_clk|scan_en)$}]
+set port_registers [trim_port_registers [get_ports $port_inputs] [get_ports * -filter "direction == output"]]
+set trim_window 14.0
+set trim_target [expr {[lindex [trim_spread $port_registers] 2] - $trim_window}]
+set trim_lines [trim_clock_arrivals "port registers" $port_registers $trim_target $trim_window \
+    [[ord::get_db] findMaster [format BUFx2_ASAP7_75t_%s $flavour]]]
+lappend trim_lines [format "mean over all registers %.1f ps" [trim_mean_arrival core_clk]]
+set file [open $reports/cts_trim.txt w]
+puts $file "Late rising arrival at SS, placement parasitics (ps)."
+foreach line $trim_lines {
+    puts $file $line
+}
+close $file
+
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
 write_db $out/4_1_tree.odb
 

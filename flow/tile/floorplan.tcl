@@ -47,17 +47,23 @@ if {[llength $banks] != 4 || [lsort -unique [lmap bank $banks {[$bank getMaster]
     error "floorplan: expected four fakeram_256x64 banks, found [llength $banks] block instances"
 }
 
+# The outline is frozen since RTL freeze at 79.164 um x 159.300 um, the
+# figure that this sizing gave then. The sizing is still printed, so that a
+# change of the cell count shows against it.
 set core_area [expr {($cell_area + $bank_area) / $utilization}]
-set width     [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set height    [expr {$row_height * round($core_area / $width / $row_height)}]
+set sized_width  [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
+set sized_height [expr {$row_height * round($core_area / $sized_width / $row_height)}]
 puts [format "floorplan: cells %.1f um2 (scan adds %.1f), banks %.1f um2" $cell_area $scan_area $bank_area]
+puts [format "floorplan: 54%% sizing gives a core of %.3f x %.3f um" $sized_width $sized_height]
 
 # Two empty rows above and below the core keep the outer supply rails and
 # their vias inside the die.
+set width      79.164
+set die_height 159.300
 set margin     [expr {2 * $row_height}]
-set die_height [expr {$height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, %.1f um2 at %.0f%%" \
-    $width $height [expr {$width * $height}] [expr {100 * $utilization}]]
+set height     [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: core %.3f x %.3f um, %.1f um2 at %.1f%%" \
+    $width $height [expr {$width * $height}] [expr {100 * ($cell_area + $bank_area) / ($width * $height)}]]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $width $die_height [expr {$die_height / $width}]]
 
 initialize_floorplan -site asap7sc7p5t \

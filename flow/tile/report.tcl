@@ -22,21 +22,26 @@ read_db $out/$::env(TILE_DB)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# A load set after the parasitics is timed wrongly until they are read
-# again, so the routed stages read their SPEF once more after the SDC.
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read, so parasitics come first, as in sign-off. A load set
+# after them is timed wrongly until they are read again, so they are read
+# once more after the SDC.
 set spef $::env(TILE_OUT)/reports/${stage}_$corner.spef
 switch $stage {
     cts {
         set source "placement estimate"
+        estimate_parasitics -placement
     }
     grt {
         set source "global route estimate"
+        estimate_parasitics -placement
     }
     default {
         set source "extracted"
         set rules $platform/rcx_patterns.rules
         extract_parasitics -ext_model_file $rules
         write_spef $spef
+        read_spef $spef
     }
 }
 set ::clock_tree_built 1

@@ -22,6 +22,9 @@ foreach lib $::env(TILE_LIBS_FF) {
 read_db $out/[expr {$step eq "global" ? "4_cts.odb" : "5_1_grt.odb"}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read, so the clock wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $root/constraints/ope_tile_flow.sdc
 set_propagated_clock [all_clocks]
@@ -62,23 +65,24 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set lines [list [slack_line "global route"]]
 
-    # Repair only where the routed estimate is within 20 ps of a miss, so the
-    # tree and the placement stay as built when both checks pass. In run
-    # tile-r7 the sign-off extraction read 10 ps less setup slack at SS, 13 ps
-    # less hold slack at FF and up to 9% more slew than this estimate after
-    # repair at margins of 10 ps, and flat timing over both levels reads hold
-    # inside a tile a few ps worse again; hence 20 ps and a 20% slew margin.
-    if {[sta::worst_slack_cmd max] < 20e-12 || [sta::worst_slack_cmd min] < 20e-12} {
-        global_route -start_incremental
-        repair_design -slew_margin 20 -cap_margin 10
-        repair_timing -setup -repair_tns 100 -setup_margin 20
-        repair_timing -hold -hold_margin 20
-        detailed_placement
-        global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-        global_connect
-        estimate_parasitics -global_routing
-        lappend lines [slack_line "after repair"]
-    }
+    # The tile has no repair after detailed routing, so this one keeps the
+    # margins for what comes later. In run tile-r7 the sign-off extraction
+    # read 10 ps less setup slack at SS, 13 ps less hold slack at FF and up to
+    # 9% more slew than this estimate after repair at margins of 10 ps. On
+    # tile-r10, repaired here at 20 ps, setup fell from 16.4 to 3.2 ps and
+    # hold from 17.7 to 0.06 ps between this estimate and sign-off. Flat
+    # timing reads hold inside a tile 4 to 6 ps worse again, and the ECO on
+    # the routed tile needs room of its own; hence 25 ps of setup, 30 ps of
+    # hold and a 20% slew margin, always applied.
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -setup_margin 25
+    repair_timing -hold -hold_margin 30
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    lappend lines [slack_line "after repair"]
 
     # --------------------------------------------------------------------------
     # Congestion by region

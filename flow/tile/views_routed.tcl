@@ -33,6 +33,24 @@ read_spef $spef
 write_timing_model -library_name ope_tile_$corner -cell_name ope_tile $views/ope_tile_$corner.lib
 puts "views: wrote $views/ope_tile_$corner.lib"
 
+# Port register arrival
+# The top balances its own port registers to the tile's clock pin plus this
+# mean, which the Liberty view does not carry.
+source $root/flow/common/clock_trim.tcl
+set port_inputs  [get_ports * -filter "direction == input"]
+set port_inputs  [lsearch -all -inline -not -regexp [lmap port $port_inputs {get_full_name $port}] {^(core_clk|scan_en)$}]
+set port_registers [trim_port_registers [get_ports $port_inputs] [get_ports * -filter "direction == output"]]
+lassign [trim_spread $port_registers] mean least most
+set file [open $views/ope_tile_clock_$corner.txt w]
+puts $file "# late rising arrival from core_clk, ps, extracted parasitics"
+puts $file [format "port_registers       %d" [llength $port_registers]]
+puts $file [format "port_register_mean   %.1f" $mean]
+puts $file [format "port_register_least  %.1f" $least]
+puts $file [format "port_register_most   %.1f" $most]
+puts $file [format "register_mean        %.1f" [trim_mean_arrival core_clk]]
+close $file
+puts "views: wrote $views/ope_tile_clock_$corner.txt"
+
 if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $views/ope_tile.lef
     puts "views: wrote $views/ope_tile.lef"
