@@ -22,7 +22,9 @@ Every stream uses a valid/ready handshake. A transfer takes place on a rising
 edge of its clock at which both valid and ready are 1. Once valid is 1 it stays
 1, with the data unchanged, until the transfer. Ready may change at any time
 and never depends combinationally on valid. Every output of ``ope_cluster``
-comes from a register, except the tied-off ``scan_out`` bits before stitching.
+comes from a register, except the tied-off ``scan_out`` bits before stitching
+and ``result_data`` and ``result_last``, which are selected between two
+registers by a registered pointer.
 
 Budgets are external delays at SS against the named clock, counted from the
 mean clock arrival at the level's clock pin. The minimum delay is 0 for every

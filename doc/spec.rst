@@ -491,12 +491,20 @@ batches leave in order, and ``result_last`` is 1 on the last beat of each
 batch. The merge waits for the block of every tile in the fixed order, and a
 stalled tile stalls the stream without loss.
 
-The output register has one skid entry behind it, so the merge pops a pair
-whenever the skid entry is free, and ``result_ready`` drives only the output
-stage. The stream runs at one beat a cycle while ``result_ready`` is 1. DONE
-counts a batch in the second core cycle after its last beat is accepted. The
-skid entry was added after run cluster-r5, in which the pop logic behind
-``result_ready`` missed its 450 ps budget by 71.6 ps.
+The output stage is a buffer of two entries, which load from the merge alone,
+so the merge pops a pair whenever an entry is free. ``result_ready`` reaches
+only the buffer's read pointer, its valid and full flags and the completion
+event, and ``result_data`` and ``result_last`` are selected from the two
+entries by the registered read pointer. The selection adds one or two gates
+after the entry registers, and the pointer reaches its 265 selects through a
+buffer tree. The 450 ps output budget leaves room for both, since
+``result_data`` had 148 ps of slack in run cluster-r9 straight from its
+register. The stream runs at one beat a cycle while ``result_ready`` is 1. DONE
+counts a batch in the second core cycle after its last beat is accepted. A skid
+entry was added after run cluster-r5, in which the pop logic behind
+``result_ready`` missed its 450 ps budget by 71.6 ps. The buffer replaced it
+after run cluster-r9, in which ``result_ready`` drove the load enables of all
+533 output and skid registers and missed the same budget by 4.7 ps.
 
 5.4  Link pass-through
 ----------------------
@@ -875,9 +883,11 @@ Cluster ports                    Input delay  Output delay
 ``s_axi_*``, ``irq``             900 ps       900 ps (``axi_clk``)
 ================================ ============ ============
 
-Every cluster output comes from a register, and load, result and AXI ports
-end in spine registers in the south band, so their budgets are met by the spine
-alone. The link ports go straight to the tiles. One tile design is placed at
+Every cluster output comes from a register, except ``result_data`` and
+``result_last``, which pass one 2:1 selection after their registers (section
+5.3). Load, result and AXI ports end in spine registers in the south band, so
+their budgets are met by the spine alone. The link ports go straight to the
+tiles. One tile design is placed at
 both the west and the east edge, so its outer ports take the tighter edge,
 which is the west with 500 ps, plus about 50 ps for the 4 um strip and its port
 buffers. The inner ports face spine registers a short wire away and get

@@ -132,12 +132,12 @@ module ope_result_merge #(
   logic        pair_available;
   logic        load_beat;
   logic        last_beat;
-  logic        skid_valid;
+  logic        buffer_full;
 
-  // A pop waits only for a free skid entry, never for result_ready, so the
-  // port drives the output stage alone and not the pop logic behind it.
+  // A pop waits only for a free entry of the output buffer, never for
+  // result_ready, so the port drives the output buffer's state alone.
   assign pair_available = upper_pair ? (fifo_valid[2] && fifo_valid[3]) : (fifo_valid[0] && fifo_valid[1]);
-  assign load_beat      = pair_available && !skid_valid;
+  assign load_beat      = pair_available && !buffer_full;
   assign last_beat      = (beat_index == head_last_beat);
 
   assign fifo_ready[0] = load_beat && !upper_pair;
@@ -157,68 +157,67 @@ module ope_result_merge #(
   end
 
   // ---------------------------------------------------------------------------
-  // Output register and skid entry
+  // Output buffer
   // ---------------------------------------------------------------------------
 
-  logic [255:0] beat_data;
-  logic [255:0] skid_data;
-  logic [7:0]   skid_tag;
-  logic         skid_last;
-  logic         result_valid_q;
-  logic         result_last_q;
-  logic [7:0]   result_tag;
-  logic         output_free;
+  // The two entries load from the pairing alone, so result_ready reaches only
+  // the pointer, valid and full registers and the completion event. The port
+  // takes result_data and result_last through a 2:1 selection by the
+  // registered read pointer, which the output budget leaves room for.
+  logic [1:0][255:0] entry_data;
+  logic [1:0][7:0]   entry_tag;
+  logic [1:0]        entry_last;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic              result_valid_q;
+  logic [255:0]      beat_data;
+  logic [7:0]        result_tag;
 
-  assign beat_data   = upper_pair ? {fifo_data[3], fifo_data[2]} : {fifo_data[1], fifo_data[0]};
-  assign output_free = !result_valid_q || result_ready;
-
-  always_ff @(posedge clk) begin
-    if (load_beat && !output_free) begin
-      skid_data <= beat_data;
-      skid_tag  <= head_tag;
-      skid_last <= last_beat;
-    end
-  end
+  assign beat_data = upper_pair ? {fifo_data[3], fifo_data[2]} : {fifo_data[1], fifo_data[0]};
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      if (skid_valid) begin
-        result_data <= skid_data;
-        result_tag  <= skid_tag;
-      end else if (load_beat) begin
-        result_data <= beat_data;
-        result_tag  <= head_tag;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (load_beat && write_pointer == 1'(entry)) begin
+        entry_data[entry] <= beat_data;
+        entry_tag[entry]  <= head_tag;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_last_q <= 1'b0;
-    end else if (output_free && skid_valid) begin
-      result_last_q <= skid_last;
-    end else if (output_free && load_beat) begin
-      result_last_q <= last_beat;
+      entry_last <= 2'b00;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (load_beat && write_pointer == 1'(entry)) begin
+          entry_last[entry] <= last_beat;
+        end
+      end
     end
   end
 
-  // Both valid bits are cleared from the reset pin, one cycle ahead of
-  // rst_n, so that result_valid is low in every cycle in which the
-  // registered reset is asserted.
+  // Pointers and flags are cleared from the reset pin, one cycle ahead of
+  // rst_n, so that result_valid is low in every cycle in which the registered
+  // reset is asserted. A second beat waits behind the presented one only while
+  // buffer_full is set.
   always_ff @(posedge clk) begin
     if (!rst_n_pin) begin
+      write_pointer  <= 1'b0;
+      read_pointer   <= 1'b0;
       result_valid_q <= 1'b0;
-      skid_valid     <= 1'b0;
-    end else if (output_free) begin
-      result_valid_q <= skid_valid || load_beat;
-      skid_valid     <= 1'b0;
-    end else if (load_beat) begin
-      skid_valid     <= 1'b1;
+      buffer_full    <= 1'b0;
+    end else begin
+      write_pointer  <= write_pointer ^ load_beat;
+      read_pointer   <= result_ready ? (read_pointer ^ result_valid_q) : read_pointer;
+      result_valid_q <= load_beat || buffer_full || (result_valid_q && !result_ready);
+      buffer_full    <= (buffer_full || (load_beat && result_valid_q)) && !result_ready;
     end
   end
 
   assign result_valid = result_valid_q;
-  assign result_last  = result_last_q;
+  assign result_data  = entry_data[read_pointer];
+  assign result_last  = entry_last[read_pointer];
+  assign result_tag   = entry_tag[read_pointer];
 
   // ---------------------------------------------------------------------------
   // Completion
@@ -233,12 +232,12 @@ module ope_result_merge #(
     if (!rst_n) begin
       done_event <= 1'b0;
     end else begin
-      done_event <= result_valid_q && result_ready && result_last_q;
+      done_event <= result_valid_q && result_ready && result_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid_q && result_last_q) begin
+    if (result_valid_q && result_last) begin
       done_event_tag <= result_tag;
     end
   end
@@ -253,6 +252,6 @@ module ope_result_merge #(
     end
   end
 
-  assign busy = head_valid || result_valid_q || skid_valid || done_event;
+  assign busy = head_valid || result_valid_q || done_event;
 
 endmodule
