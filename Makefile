@@ -9,7 +9,8 @@ override THREADS := 8
 SIGNOFF_JOBS ?= 6
 
 .PHONY: all model bench mutants early check-floorplan check-floorplan-cluster check-floorplan-faults \
-        check-floorplan-final check-scan-final ci ci-verify ci-flow signoff signoff-tile signoff-cluster clean
+        check-floorplan-final check-scan-final ci ci-verify ci-flow signoff signoff-tile signoff-cluster \
+        signoff-tile-eco signoff-cluster-eco clean
 
 all: tile-place cluster-place
 
@@ -24,6 +25,7 @@ include model/model.mk
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include flow/tile_eco/tile_eco.mk
+include flow/cluster_eco/cluster_eco.mk
 
 # ------------------------------------------------------------------------------
 # Own checks: four-state reset and scan flush
@@ -103,12 +105,15 @@ ci-flow:
 
 # make signoff builds both levels to GDS, the top on views of the routed
 # tile, then runs every own check and the sign-off command at both levels.
-# Flat timing comes last, as it compares its figures with each level's
-# sign-off report.
+# Flat timing comes after, as it compares its figures with each level's
+# sign-off report. The ECO follows on the frozen databases: the tile's
+# round on its routed database, the top's on the ECO tile's views, their
+# sign-off runs and flat timing again.
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_STEPS = tile-final \
                 tile-views \
+                @signoff-tile \
                 cluster-final \
                 check-reset \
                 check-floorplan \
@@ -118,19 +123,43 @@ SIGNOFF_STEPS = tile-final \
                 check-scan-final \
                 check-ir-sources \
                 check-wells \
-                signoff-tile \
-                signoff-cluster \
-                flat-timing \
+                wait \
+                @signoff-cluster \
+                tile-eco \
+                @signoff-tile-eco \
+                cluster-eco-round \
+                wait \
+                @flat-timing \
+                signoff-cluster-eco \
+                wait \
+                flat-timing-eco \
                 flat-timing-fault
 
+# A step written @name runs in the background beside the steps after it,
+# which build nothing that it reads; wait waits for every such step. Only
+# sign-off runs and flat timing, which call no flow target, run so. Each
+# step's output goes to build/signoff_steps/NAME.log.
+SIGNOFF_STEP_LOGS := build/signoff_steps
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@rm -rf $(SIGNOFF_STEP_LOGS); mkdir -p $(SIGNOFF_STEP_LOGS); \
+	run_step() { \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step TILE_VIEWS_SOURCE=route || failed="$$failed $$step"; \
-	    echo "signoff step $$step: $$(( $$(date +%s) - start )) s"; \
+	    if $(MAKE) --no-print-directory $$1 TILE_VIEWS_SOURCE=route > $(SIGNOFF_STEP_LOGS)/$$1.log 2>&1; \
+	    then result=pass; else result=fail; fi; \
+	    echo "signoff step $$1: $$result, $$(( $$(date +%s) - start )) s" | tee $(SIGNOFF_STEP_LOGS)/$$1.result; \
+	}; \
+	for step in $(SIGNOFF_STEPS); do \
+	    case $$step in \
+	        wait) wait ;; \
+	        @*) run_step $${step#@} & ;; \
+	        *) run_step $$step ;; \
+	    esac; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi
+	wait; \
+	failed=$$(grep -l ": fail," $(SIGNOFF_STEP_LOGS)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "make signoff failed in: $$failed"; exit 1; fi; \
+	echo "make signoff passed every step"
 
 check-floorplan-final:
 	$(FLOORPLAN_CHECK) --level ope_tile --db build/ope_tile/final.odb
@@ -145,6 +174,12 @@ signoff-tile:
 
 signoff-cluster:
 	$(SIGNOFF_RUN) signoff/ope_cluster.toml --out build/signoff/ope_cluster
+
+signoff-tile-eco: eco-src
+	$(SIGNOFF_RUN) signoff/ope_tile_eco.toml --out build/signoff/ope_tile_eco
+
+signoff-cluster-eco: eco-src
+	$(SIGNOFF_RUN) signoff/ope_cluster_eco.toml --out build/signoff/ope_cluster_eco
 
 clean:
 	rm -rf build/*

@@ -42,7 +42,7 @@ def number(text):
 # ------------------------------------------------------------------------------
 # A sign-off run gives its slack in ns. Without one, the flow's own report of
 # the final stage is read, which is in ps.
-def level_slack(root, level, mode, corner):
+def level_slack(root, level, mode, corner, build):
     result = {}
     report = root / "build" / "signoff" / level / "report.json"
     if report.exists():
@@ -51,7 +51,7 @@ def level_slack(root, level, mode, corner):
             value = figures.get(f"{check}_slack_{mode}_{corner}_ns")
             if value is not None:
                 result[check] = (float(value) * 1000.0, "signoff")
-    flow = root / "build" / level / "reports" / f"final_timing_{mode}_{corner}.txt"
+    flow = root / build / "reports" / f"final_timing_{mode}_{corner}.txt"
     if flow.exists():
         text = flow.read_text()
         for check in ("setup", "hold"):
@@ -78,6 +78,10 @@ def main():
     parser.add_argument("--flat", default="build/flat")
     parser.add_argument("--sessions", default="func:SS,func:FF,shift:SS,shift:FF")
     parser.add_argument("--out", default="build/flat/flat_timing.txt")
+    parser.add_argument("--tile-signoff", default="ope_tile")
+    parser.add_argument("--cluster-signoff", default="ope_cluster")
+    parser.add_argument("--tile-build", default="build/ope_tile")
+    parser.add_argument("--cluster-build", default="build/ope_cluster")
     args = parser.parse_args()
 
     root = Path(args.root)
@@ -135,8 +139,8 @@ def main():
             notes.append(f"{mode} {corner}: {figures.get('unannotated_loaded_drivers', 'unknown')} loaded drivers without parasitics")
 
         # Each level alone
-        tile = level_slack(root, "ope_tile", mode, corner)
-        cluster = level_slack(root, "ope_cluster", mode, corner)
+        tile = level_slack(root, args.tile_signoff, mode, corner, args.tile_build)
+        cluster = level_slack(root, args.cluster_signoff, mode, corner, args.cluster_build)
         for level, found in (("ope_tile", tile), ("ope_cluster", cluster)):
             for check in ("setup", "hold"):
                 if check not in found:

@@ -16,6 +16,9 @@ FLAT_SDC_DIR          ?= constraints
 # 1 writes placement estimates for a cluster database that is not routed.
 # Every figure of such a run is reported as estimated and fails the check.
 FLAT_ESTIMATE         ?= 0
+# Sign-off folders and builds whose level slack the table sets beside the
+# flat figures
+FLAT_COMPARE          ?=
 
 flat_tile_spef    = $(FLAT_TILE_SPEF_DIR)/ope_tile_$(1).spef
 flat_cluster_spef = $(FLAT_OUT)/ope_cluster_$(1).spef
@@ -36,7 +39,7 @@ FLAT_ENV = FLAT_ROOT=$(CURDIR) \
 
 FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing flat-timing-fault flat-inputs
+.PHONY: flat-timing flat-timing-fault flat-inputs flat-timing-eco
 
 # ------------------------------------------------------------------------------
 # Inputs and extraction
@@ -67,7 +70,7 @@ flat-timing: flat-inputs
 	        $(FLAT_STA) scripts/flat_timing/flat_timing.tcl > $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log 2>&1 || \
 	        { grep "^flat: missing\|^Error" $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log; status=1; }; \
 	done; done; \
-	python3 scripts/flat_timing/compare.py --flat $(FLAT_OUT) \
+	python3 scripts/flat_timing/compare.py --flat $(FLAT_OUT) $(FLAT_COMPARE) \
 	    --sessions "$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner)))" \
 	    --out $(FLAT_OUT)/flat_timing.txt || status=1; \
 	exit $$status
@@ -110,3 +113,14 @@ flat-timing-fault: flat-inputs
 	else \
 	    echo "planted fault caught: setup WNS $$fault_wns ps at 500 ps, no clean run to compare"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Flat timing after the ECO
+# ------------------------------------------------------------------------------
+# The ECO tile's netlist and extracted parasitics in all four places of the
+# ECO top.
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat_eco \
+	    FLAT_TILE_NETLIST=build/tile_eco/final.v FLAT_TILE_SPEF_DIR=build/tile_eco/views \
+	    FLAT_CLUSTER_NETLIST=build/cluster_eco/final.v FLAT_CLUSTER_DB=build/cluster_eco/final.odb \
+	    FLAT_COMPARE="--tile-signoff ope_tile_eco --cluster-signoff ope_cluster_eco --tile-build build/tile_eco --cluster-build build/cluster_eco"
