@@ -1,0 +1,125 @@
+# ==============================================================================
+# place.tcl : placement of the ECO cells in the routed tile
+# ==============================================================================
+set out     $::env(TILE_ECO_OUT)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(TILE_THREADS)
+
+read_db $out/eco_1_patch.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Fill comes back in the finish step.
+remove_fillers
+
+# ------------------------------------------------------------------------------
+# Start points
+# ------------------------------------------------------------------------------
+# Each new cell starts at the mean of the pins it connects to, and the new
+# cells among themselves are averaged again until they settle.
+set added {}
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+        lappend added $inst
+    }
+}
+if {![llength $added]} {
+    error "place: no eco_ cells in the patched database"
+}
+
+set die [$block getDieArea]
+set start_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set start_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst $added {
+    dict set position [$inst getName] [list $start_x $start_y]
+}
+
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $added {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                set name [$neighbour getName]
+                if {[dict exists $position $name]} {
+                    lassign [dict get $position $name] x y
+                } else {
+                    lassign [$other getAvgXY] found x y
+                    if {!$found} {
+                        lassign [$neighbour getLocation] x y
+                    }
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+        }
+    }
+}
+
+foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+# Every cell of the start database is locked, so the placer moves only the
+# new ones.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+set total 0.0
+set worst 0.0
+foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
+    set total [expr {$total + $moved}]
+    set worst [expr {max($worst, $moved)}]
+}
+set lines [list \
+    [format "%-28s %7d" "cells placed" [llength $added]] \
+    [format "%-28s %7.2f" "mean legalization move, um" [expr {$total / [llength $added]}]] \
+    [format "%-28s %7.2f" "largest legalization move, um" $worst]]
+set channel [open $reports/eco_place.txt w]
+puts $channel "Placement of the ECO cells."
+foreach line $lines {
+    puts "place: $line"
+    puts $channel $line
+}
+close $channel
+
+write_db $out/eco_2_place.odb
