@@ -102,8 +102,9 @@ foreach net [$block getNets] {
 # stage takes them up after it. The global router routes no net that still
 # has wires, so with the wires kept the repair stopped on the first net it
 # changed (RSZ-0074, a route to 1 of 29 pins); the guides stored after the
-# frozen repair stage also miss pins on 213 nets (EST-0026). The timer keeps
-# the extraction on every net that the repair leaves alone.
+# frozen repair stage also miss pins on 213 nets (EST-0026). Taking up the
+# wires drops the parasitics, so the extraction is read once more, and the
+# repair times every net it leaves alone on it.
 set wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -117,6 +118,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_report_file $reports/eco_congestion_start.rpt
 global_route -start_incremental
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+lappend lines [slack_line "wires taken up"]
 
 # The frozen top met its slew and load limits, so this round repairs only
 # what misses, with smaller margins than the frozen repair stage, to keep the

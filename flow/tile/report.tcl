@@ -25,8 +25,9 @@ set_wire_rc -clock -layer M5
 # The port budgets count from the register nearest the mean clock arrival
 # when the SDC is read, so parasitics come first, as in sign-off. A load set
 # after them is timed wrongly until they are read again, so they are read
-# once more after the SDC.
-set spef $::env(TILE_OUT)/reports/${stage}_$corner.spef
+# once more after the SDC. Each session writes a file of its own, because
+# the four run side by side.
+set spef $::env(TILE_OUT)/reports/${stage}_${mode}_$corner.spef
 switch $stage {
     cts {
         set source "placement estimate"
