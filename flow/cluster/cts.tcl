@@ -372,8 +372,8 @@ foreach pass {1 2 3} {
 # inputs, command and configuration outputs) are brought into a window of
 # +-14 ps at SS around the tile's own port registers, which sit at the tile
 # clock pin plus the tile insertion. Registers are only ever delayed, so the
-# window lies under the row's latest port register or at the tile, whichever
-# is later, and the tile pins are padded up to it. The trim buffers are LVT,
+# window is centred at the tile, which is padded up to the window's lower
+# edge under the row's latest port register if it comes earlier. The trim buffers are LVT,
 # because an RVT BUFx2 adds 37 ps, more than the window is wide.
 source $::env(CLUSTER_ROOT)/flow/common/clock_trim.tcl
 set trim_window 14.0
@@ -396,16 +396,20 @@ foreach row {0 1} {
   set port_registers [trim_block_registers $inputs $outputs]
   lassign [group_arrival [dict get $roots $row tile] $tile_insertion] tile_arrival
   lassign [trim_spread $port_registers] mean least most
-  set target [expr {max($most - $trim_window, $tile_arrival)}]
-  lappend trim_lines {*}[trim_clock_arrivals "row $row" $port_registers $target $trim_window $trim_master]
-  set count [expr {int(round(($target - $tile_arrival) / $pad_delay))}]
+  # The tile pins are padded first, to at least the window's lower edge
+  # under the latest spine register, and the spine is then trimmed to the
+  # tile. Padded afterwards by whole 34 ps buffers, the tile of cluster-r11's
+  # upper row landed 19 ps above the window's centre.
+  set count [expr {int(ceil(($most - $trim_window - $tile_arrival) / $pad_delay))}]
   if {$count > 0} {
     pad_root [dict get $roots $row tile] $count
     estimate_parasitics -placement
+    lassign [group_arrival [dict get $roots $row tile] $tile_insertion] tile_arrival
   }
-  lassign [group_arrival [dict get $roots $row tile] $tile_insertion] tile_arrival
   lappend trim_lines [format "row %d tile pins padded by %d buffers, tile port registers at %.1f ps" \
     $row [expr {max(0, $count)}] $tile_arrival]
+  set target [expr {max($most - $trim_window, $tile_arrival)}]
+  lappend trim_lines {*}[trim_clock_arrivals "row $row" $port_registers $target $trim_window $trim_master]
 }
 foreach line $trim_lines {
   puts "cts: $line"
