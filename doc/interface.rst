@@ -152,20 +152,21 @@ write writes all 32 bits. BRESP and RRESP are always OKAY (0).
 2.5  Scan
 ---------
 
-The scan ports are listed below. They are constrained in both modes, with the
-same delays against the 10 ns clocks of ``shift``.
+The scan ports are listed below. They are constrained in both modes, with
+100 ps in ``func`` and 400 ps against the 10 ns clocks of ``shift``.
 
-=================== ===== ===== ============ ====== =======================
-Name                Dir   Width Clock        Edge   Budget
-=================== ===== ===== ============ ====== =======================
-``scan_en``         in    1     ``core_clk`` south  400 ps input in ``shift``
-``scan_in[18:0]``   in    19    ``core_clk`` south  400 ps input
-``scan_in[19]``     in    1     ``axi_clk``  south  400 ps input
-``scan_out[18:0]``  out   19    ``core_clk`` south  200 ps output
-``scan_out[19]``    out   1     ``axi_clk``  south  200 ps output
-=================== ===== ===== ============ ====== =======================
+=================== ===== ===== ============ ====== ==============================
+Name                Dir   Width Clock        Edge   Budget, ``func`` / ``shift``
+=================== ===== ===== ============ ====== ==============================
+``scan_en``         in    1     none         south  held by case analysis
+``scan_in[18:0]``   in    19    ``core_clk`` south  100 ps / 400 ps input
+``scan_in[19]``     in    1     ``axi_clk``  south  100 ps / 400 ps input
+``scan_out[18:0]``  out   19    ``core_clk`` south  100 ps / 400 ps output
+``scan_out[19]``    out   1     ``axi_clk``  south  100 ps / 400 ps output
+=================== ===== ===== ============ ====== ==============================
 
-``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``.
+``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``,
+so it has no timed path in either mode.
 Bits 4t+3 to 4t belong to ``u_tile<t>``, bits 18 to 16 to the spine's
 ``core_clk`` chains and bit 19 to its ``axi_clk`` chain. ``scan_out`` is 0 in
 the RTL and is connected when the chains are stitched.
@@ -183,7 +184,7 @@ Name                         Dir   Width Edge   Budget
 ============================ ===== ===== ====== ============================
 ``core_clk``                 in    1     inner  clock, 1.000 ns period
 ``rst_n``                    in    1     inner  400 ps input
-``scan_en``                  in    1     inner  400 ps input in ``shift``
+``scan_en``                  in    1     inner  held by case analysis
 ``scan_in``                  in    4     inner  400 ps input
 ``scan_out``                 out   4     inner  400 ps output
 ``outer_in_valid``           in    1     outer  550 ps input

@@ -158,10 +158,13 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-set trunk_master BUFx16f_ASAP7_75t_R
-set tap_master   BUFx12f_ASAP7_75t_R
-set root_master  BUFx12f_ASAP7_75t_R
-set pad_master   BUFx4_ASAP7_75t_R
+# LVT, as in the tile's tree. With RVT the top's tree sped up from SS to FF
+# by less than the tile's, and the tiles, balanced at SS, arrived 35 ps after
+# the spine's port registers at FF (cluster-r11).
+set trunk_master BUFx16f_ASAP7_75t_L
+set tap_master   BUFx12f_ASAP7_75t_L
+set root_master  BUFx12f_ASAP7_75t_L
+set pad_master   BUFx4_ASAP7_75t_L
 set station      60.0
 
 # The trunk climbs the spine centre from the clock pin to the row gap, then
@@ -250,7 +253,7 @@ foreach net $gated_nets {
   lappend tree_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $root_master \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
