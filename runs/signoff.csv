@@ -17,15 +17,15 @@ ope_cluster,wire_length_um,293174
 ope_tile,bench_alternating_macs_per_cycle,7.727
 ope_tile,bench_cycles,9368
 ope_tile,bench_macs_per_cycle,7.87
-ope_tile,cell_area_um2,4405.17
+ope_tile,cell_area_um2,4681.2
 ope_tile,core_area_um2,12525.3
 ope_tile,die_area_um2,12610.8
 ope_tile,excepted_endpoints,0
 ope_tile,exceptions,2
-ope_tile,hold_slack_ns,0.00288
+ope_tile,hold_slack_ns,0.016459
 ope_tile,period_ns,1
-ope_tile,power_mw,47.3982
-ope_tile,setup_slack_ns,0.01053
+ope_tile,power_mw,47.9833
+ope_tile,setup_slack_ns,0.007986
 ope_tile,synth_cells,29648
 ope_tile,timed_endpoints,16574
-ope_tile,wire_length_um,188194
+ope_tile,wire_length_um,193375
