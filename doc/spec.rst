@@ -113,12 +113,22 @@ MAC_COUNT   Cells after      Over the 28,000  Peak of the  Required on the
 =========== ================ ================ ============ ==================
 
 ``MAC_COUNT`` is therefore 2, the default of ``ope_tile``. The required
-figure keeps the planned ratio of 80% of the peak. The specification's
-sign-off goals on the bench figures (``bench_macs_per_cycle`` and
-``bench_alternating_macs_per_cycle``) are locked at 12.8 and are not scaled,
-so with two MACs both stay open. With two MACs every compute step takes two
+figure keeps the planned ratio of 80% of the peak, and the sign-off goals on
+the bench figures (``bench_macs_per_cycle`` and
+``bench_alternating_macs_per_cycle``) are 6.4. With two MACs every compute step takes two
 cycles, as section 3.3 describes, and a product needs MNK/2 compute cycles
 instead of MNK/4.
+
+1.5  RTL freeze
+---------------
+
+The RTL is frozen from revision a9a4d53 of the repository on, and the tile
+and cluster outlines of section 8.3 with it. Two changes were made after the
+freeze, each for a setup miss that the sign-off report of run cluster-r9
+showed on an input port of the cluster: the load split's levels and ready
+register work from registered state (section 5.2), and the result merge's
+output stage takes ``result_ready`` into four registers only (section 5.3).
+The readout rounding of section 2.4 changes only by the ECO.
 
 ====================
 2  Data formats
@@ -584,6 +594,15 @@ between the two clocks are timed as synchronous, and the top's clock tree
 balances ``axi_clk`` to the insertion delay of ``core_clk`` at the spine. Every
 AXI port, and ``irq``, is timed against ``axi_clk``.
 
+Each level builds its own ``core_clk`` tree, as section 8.4 describes. In the
+tile the bank clock pins hang on the register tree, and the registers on port
+paths are trimmed into one window of +-14 ps. The top drives the tile clock
+pins and its own register trees from one trunk up the spine, and balances each
+tile pin with the tile's mean port register arrival added, so the tile's port
+registers meet the spine's. The spine's own port registers are trimmed into a
+window of +-14 ps around them, and ``axi_clk`` has a root of its own, padded
+to the ``core_clk`` registers at SS.
+
 Timing is closed at SS 0.63 V 100 C for setup and hold and at FF 0.77 V 0 C
 for hold, with 5% OCV on cells and nets, 30 ps of setup uncertainty and 8 ps of
 hold uncertainty. The SRAM has a typical view only, which is derated by 10%,
@@ -737,14 +756,17 @@ AXI minimum, so one reset pulse of 8 ns or more meets both.
 8.1  Tile outline
 -----------------
 
-The tile outline follows from the synthesized cell area and a utilization of
-54%, counted over cells and banks together. The floorplan stage of the tile
-flow (``flow/tile/floorplan.tcl``) reads the synthesized netlist, counts every
-flip-flop at the area of its scan flip-flop, because the scan cells are swapped
-in only after the outline is set, and sizes a 1:2 core on the ASAP7 grid of
-0.054 um sites and 0.27 um rows. Two empty rows above and below the core keep
-the outer supply rails and their vias inside the outline. For the
-``MAC_COUNT`` = 2 netlist of 29,652 cells the derivation is:
+The tile outline is frozen at 79.164 um x 159.300 um since RTL freeze, and
+the floorplan stage of the tile flow (``flow/tile/floorplan.tcl``) sets it as
+a fixed figure. The outline came from the synthesized cell area and a
+utilization of 54%, counted over cells and banks together. The stage still
+reads the synthesized netlist, counts every flip-flop at the area of its scan
+flip-flop, because the scan cells are swapped in only after the outline is
+set, and prints the 54% sizing of a 1:2 core on the ASAP7 grid of 0.054 um
+sites and 0.27 um rows beside the fixed outline, so that a change of the cell
+count shows against it. Two empty rows above and below the core keep the outer
+supply rails and their vias inside the outline. For the ``MAC_COUNT`` = 2
+netlist of 29,652 cells the derivation is:
 
 - standard cells, 3,688.1 um2 as synthesized plus 268.7 um2 for the scan
   swap, 3,956.8 um2 in all,
@@ -755,18 +777,20 @@ the outer supply rails and their vias inside the outline. For the
 - core 79.164 um x 158.220 um (12,525.3 um2, 54.0%),
 - outline with the two empty rows at each end, 79.164 um x 159.300 um.
 
-The floorplan stage of that run printed the following lines.
+The floorplan stage of run tile-r11 printed the following lines, with the
+sizing beside the fixed outline.
 
 .. code-block:: text
 
    floorplan: cells 3956.8 um2 (scan adds 268.7), banks 2809.0 um2
-   floorplan: core 79.164 x 158.220 um, 12525.3 um2 at 54%
+   floorplan: 54% sizing gives a core of 79.164 x 158.220 um
+   floorplan: core 79.164 x 158.220 um, 12525.3 um2 at 54.0%
    floorplan: die 79.164 x 159.300 um, aspect 2.01
    floorplan: banks 16.72 x 42.00 um, channel 15.03 um, block 35.62 to 123.70 um
 
 OpenROAD reports an effective utilization of 0.519 for the same core, because
 it counts the cells before the scan swap. The plan's estimate of 28,000 cells
-of 0.12 um2 gave 75.6 um x 151.2 um. The outline is frozen at RTL freeze.
+of 0.12 um2 gave 75.6 um x 151.2 um.
 
 In R0 the outer edge is west and the inner edge, which faces the spine, is
 east. The four banks form a 2x2 block flush with the outer edge and centred in
@@ -839,32 +863,125 @@ South pins spread over about 100 um centred on the spine, on M5 and M7. The top
 routes signals on M1 to M7, reaches the tiles' M6 pins with M7 straps, and uses
 M8 and M9 for power only.
 
-8.3  Proposed frozen outline
-----------------------------
+The spine units are placed by timing-driven global placement alone, and each
+unit settles between the ports that it serves. The table below gives the
+heights above the south die edge over which 90% of each group of registers
+lies in the placed top of run cluster-r9.
 
-The outlines below are proposed for RTL freeze. From then on the tile
-floorplan stage takes the fixed outline instead of deriving it from the
-netlist, and the locked limits gain a goal on ``die_area_um2`` for each
-level. The tile figure was measured by the project's floorplan check on the
+======================================= =============== ==========================================
+Registers                               Height (um)     Ports served, with their heights (um)
+======================================= =============== ==========================================
+load split input                        1 to 17         ``load_*`` pins (0)
+load split level and ready              70 to 74        ``load_ready`` pin (0)
+load split lane 0                       8 to 115        ``u_tile0`` ``load_*`` (100 to 109)
+load split lanes 1 to 3                 3 to 14         ``u_tile1`` ``load_*``, stages to row 1
+load split stages to the upper row      146 to 198      upper tiles' ``load_*`` (268 to 276)
+result merge output and skid            3 to 67         ``result_*`` pins (0)
+result merge FIFOs of the lower tiles   69 to 118       lower tiles' ``result_*`` (79 to 96)
+result merge stage and upper FIFOs      176 to 262      upper tiles' ``result_*`` (247 to 264)
+AXI channel registers                   2 to 33         ``s_axi_*`` pins (0)
+descriptor queue                        89 to 137       AXI registers and dispatch
+dispatch                                79 to 150       lower tiles' ``cmd_*`` (98 to 100)
+dispatch stages to the upper row        207 to 266      upper tiles' ``cmd_*`` (265 to 267)
+link stages of row 0                    25 to 166       link pins of the lower tiles (25 to 166)
+link stages of row 1                    192 to 333      link pins of the upper tiles (192 to 334)
+======================================= =============== ==========================================
+
+The load split's stages to the upper row sit at the row gap, about 165 um
+above their lane FIFOs and 95 um below the upper tiles' load ports, while the
+result and command stages of that row sit beside its spine ports. Above the
+upper tiles' spine ports the spine holds only the link stages of row 1, with
+about 4 um of routed wire per um2 there against 41 um per um2 beside the lower
+tiles' spine ports, so the dense spine routing at the north end of the routed
+picture is the row 1 link crossings and not placed logic. Two units sat away
+from their pins in cluster-r9, the load split's level and ready registers
+(70 um from ``load_ready``) and the result merge's output stage (up to 65 um
+from the ``result_*`` pins). After the RTL changes of sections 5.2 and 5.3 the
+load and result pins reach only their first registers through at most the
+handshake gate. In the placed top of run cluster-r11 the result merge's two
+entries and pointer lie within 17.3 um of the pins, and the load split's
+input registers spread from the pins toward the lane FIFOs (0.8 um to
+96.4 um), with only wire between them and the pins, and the worst setup
+slack at placement is +23.3 ps against +17.0 ps on cluster-r9. No placement
+guide is therefore used. Trials of one on the netlist of cluster-r9 are
+recorded in the run records: a region over the south band stops global
+placement, because the placer counts every fixed cell of the core against the
+region's free area, and holding all 877 port registers in the band gave 488
+overflows there at global routing. Holding only the load split's input, level
+and ready registers in the band raised the slack from ``load_valid`` at
+placement from +89.7 ps to +135.5 ps with no overflow, which the RTL change
+has made unnecessary.
+
+8.3  Frozen outline
+-------------------
+
+The outlines below are frozen since RTL freeze. The tile floorplan stage takes
+the fixed outline instead of deriving it from the netlist, and the cluster die
+follows from it as section 8.2 gives. The specification's locked limits carry
+a goal on ``die_area_um2`` for each level, at most 12,611 um2 for the tile and
+67,698 um2 for the cluster, so neither outline can grow without failing
+sign-off. The tile figure was measured by the project's floorplan check on the
 placed tile of run tile-r5 (``cells 3971 um2, macros 2809 um2, utilization
 54.1%``).
 
-===============  ========================  =============  =================================
-Level            Outline                   Area           Basis
-===============  ========================  =============  =================================
-``ope_tile``     79.164 um x 159.300 um    12,610.8 um2   54.1% utilization, placed
-``ope_cluster``  196.344 um x 344.790 um   67,697.4 um2   section 8.2, from the tile outline
-===============  ========================  =============  =================================
+===============  ========================  =============  ==============  =================================
+Level            Outline                   Area           Goal            Basis
+===============  ========================  =============  ==============  =================================
+``ope_tile``     79.164 um x 159.300 um    12,610.8 um2   12,611 um2      54.1% utilization, placed
+``ope_cluster``  196.344 um x 344.790 um   67,697.4 um2   67,698 um2      section 8.2, from the tile outline
+===============  ========================  =============  ==============  =================================
 
 8.4  Clock distribution
 -----------------------
 
-The top's ``core_clk`` tree is a trunk up the spine with a tap for each tile
-row. Tile clock pins are balanced against the spine's registers using the
-insertion delay in each tile's Liberty view. In the tile, SRAM clock pins join
-the register tree rather than a separate macro tree, and port registers sit
-near the mean clock arrival. ``axi_clk`` is balanced to ``core_clk`` at the
-spine.
+The tile's tree is built by ``flow/tile/cts.tcl``. The bank clock pins are
+held off the clock while the register tree is built to 45 ps of slew at SS,
+because the tree builder would give them a macro tree of their own that clocks
+the banks well before the registers. Each bank then gets a buffer of its own
+beside its pin, fed from the net above the nearest leaf buffer that no clock
+gate drives. The registers on port paths, those in the fanout of the inputs
+and the fanin of the outputs, are then trimmed by
+``flow/common/clock_trim.tcl`` into a window of +-14 ps under the latest of
+them, with ``BUFx2`` buffers in front of the early ones, so that the top can
+balance to one tile insertion. The tile's views carry that insertion in two
+forms. The Liberty view gives the earliest and latest register as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``, and
+``ope_tile_clock_{SS,TT,FF}.txt`` gives the mean, least and most arrival of
+the port registers and the mean of every register.
+
+The top's tree is built by ``flow/cluster/cts.tcl``. A trunk climbs the spine
+centre from the ``core_clk`` pin to the row gap and splits into two equal
+branches, each ending in a tap at its row's tile clock pin height. Each tap
+feeds three roots, one for the row's two tile clock pins, each of which gets a
+driver of its own beside it, one for the link clock gates and one for the
+other registers. ``axi_clk`` has a root of its own beside its pin. Trees are
+built below the register, gate and ``axi_clk`` roots only. Every group is then
+padded with buffers in front of its root up to the latest group mean at SS,
+where a tile pin counts with the tile's port register mean added. Last, the
+spine's registers on tile port paths are trimmed row by row into +-14 ps
+around the tile's port registers, and the tile pins are padded up to that
+window.
+
+The trees of runs tile-r11 and cluster-r11 give the figures below, late rising
+arrival at SS from the clock pin of each level. The tile's are on its routed
+database with extracted parasitics, and the top's after its tree on placement
+parasitics.
+
+================================================ =========== ================
+Figure                                           Run         SS
+================================================ =========== ================
+tile port registers, mean (1,331 registers)      tile-r11    223.9 ps
+tile port registers, least and most              tile-r11    199.1, 242.6 ps
+tile registers, mean                             tile-r11    212.0 ps
+tile Liberty, earliest and latest register       tile-r11    172.8, 231.1 ps
+top, tile port registers of rows 0 and 1         cluster-r11 573.1, 579.7 ps
+top, spine registers of rows 0 and 1, mean       cluster-r11 562.4, 551.6 ps
+top, ``axi_clk`` registers, mean                 cluster-r11 555.2 ps
+================================================ =========== ================
+
+The Liberty arcs are without the 5% late derate that the other figures
+include (242.6 ps / 1.05 = 231.0 ps). The Outer-Product Engine Cluster Integration Notes give every
+corner and the skew across the levels.
 
 =============================
 9  Port budgets
@@ -915,7 +1032,7 @@ The derivation is shown below.
 At the east edge the same ports need only 400 + 50 = 450 ps, which the 550 ps
 budget covers. Minimum delays are 0 for every port. Tile inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. ``scan_en`` is held by case
-analysis in ``func`` and budgeted as an input in ``shift``.
+analysis in both modes, at 0 in ``func`` and at 1 in ``shift``.
 
 =============================
 10  Power grid and IR drop
