@@ -37,6 +37,10 @@ cluster-r8   ope_cluster   detailed route, fill, GDS   -12.7     -33.7     -0.3 
 cluster-r9   ope_cluster   repair after route, GDS     -8.8      -16.7     +13.4     0         0      cluster-r8 repaired on extraction
 tile-r10     ope_tile      make signoff, clean clone   +3.2      0         +0.1      0         0      187086a, SIGNOFF PASS
 cluster-r10  ope_cluster   make signoff, clean clone   +16.2     0         +7.3      0         0      187086a, no repair after route
+tile-r11     ope_tile      sign-off, SIGNOFF PASS      +8.0      0         +16.5     0         0      8 threads, trim, margins 25/30
+cluster-r11  ope_cluster   global route (DRT killed)   +47.3     0         +8.7      0         none   LVT tree trials, no result
+tile-r12     ope_tile      make signoff, clean clone   +8.0      0         +16.5     0         0      09c5eea, equals tile-r11
+cluster-r12  ope_cluster   make signoff, clean clone   +26.8     0         +18.2     0         0      09c5eea, IR VDD 2.52%
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

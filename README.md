@@ -6,128 +6,181 @@ times precoder) for MIMO detection in a base-station vector DSP, in ASAP7 at
 mirrored pairs beside a spine of standard cells at the top level,
 `ope_cluster`. Each tile keeps its operands in four SEC-DED protected
 256x64 SRAM banks and accumulates 2x2 blocks of the product in an outer-product
-array. The spine takes batch descriptors over AXI4-Lite, splits a 256-bit
-operand stream into the four tiles and merges their results onto a 256-bit
-result stream. Two 257-bit links pass through the cluster from west to east
-and back in exactly three cycles.
+array of two complex MACs. The spine takes batch descriptors over AXI4-Lite,
+splits a 256-bit operand stream into the four tiles and merges their results
+onto a 256-bit result stream. Two 257-bit links pass through the cluster from
+west to east and back in exactly three cycles. A late change, readout rounding
+half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed tile, run tile-r8](runs/img/tile_r8_routed.png)
+![Routed top, run cluster-r12](runs/img/cluster_r12_routed.png)
 
-The design is **not signed off**. The tile is: its sign-off run ends
-SIGNOFF PASS on tile-r9 (the routed tile-r8 streamed with its banks as black
-boxes) and again on tile-r10, built by `make signoff` from a clean checkout.
-The top (cluster-r9, on views of tile-r8, repaired on extracted parasitics
-after routing) ends SIGNOFF OPEN with 26 groups passed, among them routing, drc, clocks,
-electrical, hold, ir, power, equiv, gatesim, bench, coverage and mutants.
-It misses setup by 8.8 ps on six paths from the input `load_valid`, its lvs
-`wells` item fails on a fault of the sign-off command (a row starting with
-`tool:`, with the project's own n-well check standing in), and the two
-throughput goals stay open as locked. Every miss is listed in
-signoff/pending with its figure, and the figures of both levels are
-recorded in runs/signoff.csv by `signoff run --record`.
+RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
+the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
+196.344 um x 344.790 um. The two RTL changes since (the load split's and the
+result merge's port registers) give their reason in their commit messages
+and in runs/port_survey_r9.rst.
 
-![Routed top, run cluster-r9](runs/img/cluster_r9_routed.png)
+The design is **not signed off**. The clean `make signoff` run at 09c5eea
+(tile-r12, cluster-r12, ECO) is recorded in runs/signoff_r12.rst. The tile
+signs off (SIGNOFF PASS, 28 groups, on tile-r11, which tile-r12 repeats to
+the last figure). The top (cluster-r12, from the same run) passes 24 groups, setup
+(+26.8 ps) and hold (+18.2 ps) among them, and misses the static IR drop on
+VDD by 0.02 points (2.5213% against 2.5%); its slack and levels groups
+failed only on a stale pending row and on the tile's stale recorded
+figures, both corrected since; its own record group stays listed, and lvs
+`wells` is the listed `tool:` row. Flat timing
+over both levels meets setup and hold and misses the port register skew
+(52.1 ps at FF against 50). The ECO's RTL, tests and stages are written, but
+no ECO run reached sign-off. Every miss stands in signoff/pending with
+its figure.
 
 ## Targets and results
 
 The figures below come from the runs named beside them. Slack is at SS (setup)
 and FF (hold) with 5% OCV and the specification's uncertainty. Figures of the
-top rest on abstract views of the tile and are estimates.
+top rest on abstract views of the tile and on the SRAM's typical-only model
+derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +10.5 ps at SS; +3.2 ps on tile-r10 (7 threads) | sign-off runs on tile-r9 (flow at 187086a on tile-r8's routing) and tile-r10 (make signoff at 187086a) |
-| Hold, tile | no negative slack | +2.9 ps at FF, both modes; +0.06 ps on tile-r10 | sign-off runs on tile-r9 and tile-r10 |
-| Setup, top | no negative slack, 1.0 GHz | -8.8 ps on 6 endpoints from `load_valid` (+16.2 ps on cluster-r10, without the repair after routing) | sign-off run on cluster-r9, flow at e32c7fe |
-| Hold, top | no negative slack | +13.4 ps at FF (+7.3 ps on cluster-r10) | sign-off run on cluster-r9 |
-| Flat timing, both levels | no negative slack | setup +3.1 ps (SS), hold +13.4 ps (FF), both modes | make flat-timing on cluster-r9 and tile-r8 (+3.2 and +7.3 ps on cluster-r10 and tile-r10) |
-| Throughput, even mix (bench order) | 12.8 MACs a cycle at MAC_COUNT 4, scaled to 6.4 at MAC_COUNT 2 | 7.87 (MAC_COUNT 2); 14.39 at MAC_COUNT 4 | bench test=workload, 04a3260 |
-| Throughput, alternating shapes | the same | 7.73 (MAC_COUNT 2); 14.85 at MAC_COUNT 4 | bench test=alternating, 04a3260 |
-| Tile size | about 28,000 cells | 29,648 at synthesis, 34,870 routed | tile-r8 |
-| Spine size | about 14,000 cells | 22,154 cells at synthesis with the skid entry (20,648 before) | synthesis at f7a83d5 |
-| Tile utilization | 54% at RTL freeze | 54.1% placed (tile-r5); 57.6% after fill (tile-r8) | floorplan check |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r9 |
-| SLVT share | at most 35% of cells | 0% placed | tile-r5, floorplan check |
+| Setup, tile | no negative slack, 1.0 GHz | +8.0 ps at SS | sign-off on tile-r11 (6f5cdae), equal on tile-r12 (09c5eea) |
+| Hold, tile | no negative slack | +16.5 ps at FF, both modes | same runs |
+| Setup, top | no negative slack, 1.0 GHz | +26.8 ps at SS, every port group met | sign-off run of cluster-r12, 09c5eea |
+| Hold, top | no negative slack | +18.2 ps at FF | cluster-r12 |
+| Flat timing, both levels | no negative slack | setup +8.0 ps (SS), hold +14.2 ps (SS), +16.5 ps (FF) | make flat-timing on cluster-r12 and tile-r12 |
+| Port register skew across the levels | 50 ps (aim 40) | 52.1 ps at FF, 50.1 ps at SS (lower row 42.3, upper row 52.1) | flat timing on cluster-r12 |
+| Port registers off the mean, per level | 5% of the period | tile 27.4 ps, top 26.8 ps | sign-off clocks group, tile-r11 and cluster-r12 |
+| Clock-pin slew at TT | 60 ps | tile 38.0 ps, top 55.8 ps | sign-off clocks group, same runs |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels (9 on cluster-r10) | same runs |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, cluster-r12 sign-off |
+| Throughput, alternating shapes | 6.4 | 7.727 | same |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 54.0% at floorplan, 60.4% placed | tile-r11 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r12 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r12 floorplan |
+| SLVT share | at most 35% of cells | 0% at both levels | floorplan check, cluster-r12 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | `signoff --only coverage`, 04a3260 |
-| Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff --only mutants`, ad89eae |
-| Port registers off the mean arrival, tile | 5% of the period | 29.2 ps | tile-r7 |
-| Port register skew across the levels | 50 ps | 51.1 ps at FF, 47.6 ps at SS | make flat-timing on cluster-r9 (51.7 ps on cluster-r10) |
-| Static IR drop, tile | 0.5% | passes at 47.4 mW with 5 mW added per bank (0.308%, 2.15 mV, on tile-r7) | sign-off runs on tile-r8 and tile-r7 |
-| Static IR drop, top | 2.5% | passes, 224 feed points a rail | sign-off run on cluster-r9 |
-| Router markers | none | 0 at both levels | tile-r8, cluster-r9, tile-r10, cluster-r10 |
-| DRC, LVS | clean | tile: both pass with the banks as black boxes (19,292 markers of rules that stock blocks break are not counted); top: drc passes, lvs fails only on the `wells` item of the `tool:` row, and the own n-well check passes on both levels | sign-off runs on tile-r9 and cluster-r9 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r12 and cluster-r12 |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
+| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r12 |
+| Static IR drop, top | 2.5% | VDD 2.521% (miss), VSS 2.158% | cluster-r12 |
+| Power | none | tile 48.0 mW, cluster 207.6 mW at TT | tile-r12, cluster-r12 |
+| Router markers, DRC | none, clean | 0 markers; drc passes at both levels | tile-r12, cluster-r12 |
+| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r12, cluster-r12 |
 
 ## Status
 
 Closed:
-- Specification, interface, review table and integration notes (doc/), with
-  the reference model and its cycle model (model/).
+- Specification with RTL freeze (section 1.5), interface, review table and
+  integration notes (doc/), with the reference model and its cycle model
+  (model/).
 - Full-size RTL of every unit of the plan, and a self-checking cluster
   testbench written from the specification, passing all twelve runs at both
-  levels, with coverage and mutants at both levels in CI.
-- Constraints for `func` and `shift` at both levels. The tile's flow runs
-  from synthesis to GDS (floorplan, pins, grid, scan swap and stitch,
-  placement, clock tree with the banks on the register tree, global and
-  detailed route, fill, KLayout stream with the banks as black boxes) and
-  writes its LEF, Liberty and SPEF one corner a session. The top's flow
-  runs on those views from synthesis to GDS (30 um spine, trunk clock tree
-  balanced to the tile's Liberty insertion, M7 over the tiles and kept out
-  of a band at their side edges, repair on extracted parasitics after
-  routing, fill, the tile merged from its own GDS).
-- Sign-off of the tile: SIGNOFF PASS (tile-r9, and tile-r10 from a clean
-  checkout). Whole sign-off runs of the top in both modes with every miss
-  listed (cluster-r7 to cluster-r10), flat timing over both levels with
-  extracted parasitics, and the project's checks on the final databases.
-- `make signoff` ran to its end from a clean checkout of 187086a in
-  9,614 s (runs/cluster_r10.rst).
+  levels, with coverage and mutants at both levels in CI. After RTL freeze
+  the load split and the result merge were changed, each for a setup miss on
+  an input port that sign-off reported (runs/port_survey_r9.rst): the load
+  pins now reach only their input registers, and `result_ready` four
+  registers instead of 533.
+- The readout ECO (round half to even): section 2.4 with the table of cases,
+  the model in both modes, eco/rtl_round_half_even.patch and
+  eco/tb_round_half_even.patch, which `make eco-src` applies to a copy, and
+  a directed bench run that checks every case; the frozen bench still passes
+  on the frozen RTL.
+- Constraints for `func` and `shift` at both levels, with the port budgets
+  counted from the register at the mean clock arrival in every flow session
+  as in sign-off (the repair after routing had picked one 14 ps early).
+- The tile's flow from synthesis to GDS and its views one corner a session,
+  with the mean arrival of its port registers per corner; the top's flow on
+  those views from synthesis to GDS, its tree balanced to the tile's port
+  registers and the spine's port registers trimmed to them, with a repair
+  on extracted parasitics after routing.
 - The project's own checks: floorplan, pins, scan chains, SLVT share and
-  routing layers on the placed databases, a four-state reset check in Icarus,
-  a scan flush through every chain of both levels, the bump feed points of
-  the top, n-well taps on the GDS of both levels, and flat timing with the
+  routing layers on the placed and final databases, a four-state reset
+  check, a scan flush through every chain of both levels, the bump feed
+  points, n-well taps on the GDS of both levels, and flat timing with the
   port register skew over both levels, each shown to fail on a planted
   fault.
-- A proposed frozen outline (doc/spec.rst, section 8.3): tile
-  79.164 um x 159.300 um at 54.1% placed, cluster 196.344 um x 344.790 um.
 
 Open:
-- Top setup misses by 8.8 ps on six paths from the input `load_valid`
-  (cluster-r9). The repair after routing reads +5.3 ps on its own
-  extraction of the same routing; sign-off counts the input budgets from a
-  register about 15 ps later than the flow's session takes, and why the two
-  pick different registers was not found (runs/cluster_r9.rst).
-- The sign-off command's lvs `wells` item counts the n-wells inside the four
-  tiles (1,856, exactly 4 x 464) without their taps, while it notes the tile
-  as traced to its pins and not checked inside, and it still does with the
-  tile signed off. It is listed as a `tool:` row. `make check-wells` stands
-  in: it finds a tap in every n-well of both levels from the layout alone
-  and fails on a planted tile row without taps.
-- Port register skew across the levels is over its 50 ps limit in flat
-  timing: 51.1 ps at FF on cluster-r9 and tile-r8, at `u_tile0/load_valid`. The top balances its register groups to the tile
-  view's latest register (224.9 ps at SS, earliest 172.3 ps), its spine
-  tree spreads by up to 80 ps, and the tile's inner port registers arrive
-  about 30 ps before its outer ones, so no single shift of the top meets
-  the limit; a per-port adjustment is not built.
-- Repeatability across thread counts: the tile built with 7 threads
-  (tile-r10) reads +3.2 ps of setup and +0.06 ps of hold at sign-off,
-  against +10.5 and +2.9 ps with 6 threads (tile-r8), and the tops built on
-  each differ accordingly (cluster-r10 +16.2 ps setup without the repair
-  after routing, cluster-r8 -12.7 ps).
-- The tile defaults to MAC_COUNT 2, which comes nearest the planned 28,000
-  cells (29,652 against 35,904 for four). The statement of work scales the
-  throughput target with the MAC count, but the specification's locked goal
-  `bench_macs_per_cycle` stays at 12.8, so it is listed in signoff/pending.
-- The locked limits give `ope_tile` a planned size of 56,000 cells and
-  `ope_cluster` 28,000, where the statement of work plans 28,000 a tile and
-  14,000 for the spine. The size checks pass either way; the misstatement is
-  noted here and not worked round.
+- Static IR drop on VDD at the top: 2.5213% of 0.70 V (17.6 mV at
+  `u_tile3`) against the top's 2.5% share on cluster-r12 (2.496% on
+  cluster-r9). The tile's 30 ps hold margin added 3,720 hold buffers a tile
+  and raised its power to 48.0 mW; the top's grid is unchanged. Taken
+  against the SS corner's 0.63 V instead of the nominal 0.70 V, the top's
+  VDD drop would read 2.80% and the sum of both levels 3.11%, over the
+  statement of work's 3%.
+- Port register skew across the levels: 52.1 ps at FF and 50.1 ps at SS on
+  cluster-r12 against 50 ps (the lower row fell from 51.1 to 42.3 ps). The
+  upper row's tile pins were padded after the spine's trim, and the top's
+  RVT tree lets the tiles fall 35 to 45 ps behind the spine at FF. The flow
+  now pads the tile pins first and builds the top's tree on LVT
+  (runs/cluster_r11.rst: -7 ps at SS, +22 to +25 ps at FF at the tree
+  stage), but that tree was not routed: its detailed route was stopped three
+  times by the out-of-memory killer while the clean run routed beside it.
+  The tile's own port registers spread 43.5 ps after routing, since the
+  trim at placement does not survive routing.
+- The ECO: the RTL and bench patches, the directed rounding run, the tile's
+  ECO stage (cone copy of the eight changed `round_bit` registers, 303 cells
+  added and 158 removed in trials on the frozen tile), the top's round, the
+  ECO sign-off configurations and `make handoff` are written, but the clean
+  run's tile ECO step was still routing when the session ended, so no ECO
+  database has been signed off, flat timing after the ECO has not run, and
+  the hand-off views and `signoff run --release` have not been built or run.
+  Release 1.0 is not declared.
+- Hold buffers: 7,900 in the tile (4,180 on tile-r9), from the 30 ps hold
+  margin at global route; 3,765 at the top (5,808 on cluster-r9). The
+  cluster places 185,041 standard cells without taps and fill (130,722 of
+  them logic), 47% over the statement of work's 126,000.
+- The sign-off command's lvs `wells` item counts the 1,856 n-wells inside
+  the four tiles (4 x 464) without their taps, while it notes the tile as
+  traced to its pins; it is listed as a `tool:` row, and `make check-wells`
+  stands in. The top's GDS holds `ope_tile` as one cell placed four times
+  (two R0, two MY), not flattened.
+- The flow at the final commit (tile pins padded first, LVT tree at the
+  top) differs from the clean run's 09c5eea in the top's tree only, and has
+  not run from a clean checkout.
+
+## Size
+
+The table below counts placed instances by kind on the final databases of
+tile-r12 and cluster-r12 (flow/common/cell_kinds.py), against the statement of work's
+126,000 cells and 16 SRAMs.
+
+| Kind | ope_tile | top's own | 4 x tile + top |
+|---|---|---|---|
+| logic | 27,446 | 20,938 | 130,722 |
+| clock tree (with clock gates and trim buffers) | 891 | 1,370 | 4,934 |
+| port and scan port buffers | 1,251 | 2,698 | 7,702 |
+| repair buffers | 1,174 | 1,622 | 6,318 |
+| hold buffers | 7,900 | 3,765 | 35,365 |
+| standard cells, taps and fill apart | 38,662 | 30,393 | 185,041 |
+| taps | 2,399 | 8,210 | 17,806 |
+| macros | 4 SRAMs | 4 tiles | 16 SRAMs |
+
+The spine's 22,512 cells at synthesis are given by unit in section 5.5 of the
+specification. The locked `cells` limits (56,000 a tile, 28,000 for the top)
+are ceilings at twice each level's estimate, not planned sizes.
+
+## Static IR drop
+
+Sign-off analyses each rail at 0.70 V, the nominal supply, with 5 mW for each
+active SRAM, and gives its percentages of that voltage.
+
+| Level | Rail | Drop | Share | Run |
+|---|---|---|---|---|
+| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r12 |
+| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r12 |
+| top | VDD | 17.6 mV, 2.521% | 2.5% | cluster-r12 |
+| top | VSS | 15.1 mV, 2.158% | 2.5% | cluster-r12 |
+| sum | VDD | 2.80% | 3% | |
+| sum | VSS | 2.46% | 3% | |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off tool; only
 SIGNOFF PASS is signed off), OpenROAD with its flow scripts (ORFS) and the
 ASAP7 platform with its fakeram macros, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout and Python 3.
+Icarus Verilog, KLayout and Python 3 ($PYTHON_EXE with the klayout module for
+the n-well check).
 
 ## Test command
 
@@ -135,28 +188,37 @@ Icarus Verilog, KLayout and Python 3.
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 9 minutes 6 seconds from a clean
-clone of e32c7fe (4 flow threads, 3 sign-off cores). `make signoff` builds the tile to
-GDS, writes its routed views, builds the top on them to GDS, runs every own
-check (reset, floorplan on the placed and final databases, scan flush, bump
-feed points, n-well taps, flat timing and its planted fault) and the
-sign-off command at both levels, and fails at the end if any step failed.
-It prints the time of each step. From a clean clone of 187086a, with
-THREADS=7 and SIGNOFF_JOBS=4, it took 9,614 s (2 h 40 min): 2,021 s for the
-tile to GDS, 2,609 s for the top, 2,139 s for the top's sign-off run and
-968 s for flat timing. The repair stage after routing added since takes
-about 31 minutes more (cluster-r9). The n-well check runs on $PYTHON_EXE,
-which must have the klayout module.
+planted faults. On this machine it took 754 s from a clean clone of 67a6088, with the
+machine shared by other runs.
+
+Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
+CI and every other target on any machine, because placement, routing and
+repair give other results on another count. `SIGNOFF_JOBS` sets the sign-off
+command's own parallel jobs and does not change a result.
+
+`make signoff` builds the tile to GDS, writes its routed views, builds the
+top on them to GDS, runs every own check and the sign-off command at both
+levels and flat timing, and then the ECO: the tile's round on its routed
+database, the top's round on the ECO tile's views, their sign-off runs and
+flat timing again. Sign-off runs and flat timing run beside the next flow
+steps. Each step logs to build/signoff_steps/, and the target fails at the
+end if any step failed. From a clean clone of 09c5eea, with SIGNOFF_JOBS=4 on a shared machine,
+the tile took 3,000 s to GDS, the top 4,750 s, the tile's sign-off run
+1,364 s and the top's 1,816 s beside the ECO step (runs/signoff_r12.rst);
+the ECO steps did not finish. `make handoff` collects the hand-off
+views of the ECO tile and the ECO cluster (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF per corner, SDC per mode) into build/handoff/ with a manifest.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | rtl/ | RTL, one module per file |
-| tb/ | cluster testbench, tb/pending |
+| tb/ | cluster testbench |
 | model/ | Python reference and cycle model |
 | constraints/ | SDC by level and mode |
-| flow/ | synthesis, floorplan, pins, grid, placement and scan scripts |
+| flow/ | synthesis, floorplan, pins, grid, placement, clock tree, routing, ECO and hand-off scripts |
+| eco/ | the ECO's RTL and bench patches and the make fragment that applies them |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | scripts/ | the project's own checks |
 | tests/cases/ | planted faults for those checks |
