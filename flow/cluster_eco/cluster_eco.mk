@@ -53,7 +53,7 @@ $(CLUSTER_ECO_OUT)/stamps/check: cluster-eco-force $(CLUSTER_ECO_TILE_TARGET)
 	    $(CLUSTER_ECO_FROZEN)/final.odb,$(abspath $(CLUSTER_ECO_TILE)))
 
 $(CLUSTER_ECO_OUT)/stamps/eco: cluster-eco-force $(CLUSTER_ECO_TILE_TARGET)
-	$(call cluster_eco_stamp,flow/cluster_eco/eco.tcl flow/cluster/finish.tcl constraints/ope_cluster_func.sdc \
+	$(call cluster_eco_stamp,flow/cluster_eco/eco.tcl flow/cluster_eco/slew.tcl flow/cluster/finish.tcl constraints/ope_cluster_func.sdc \
 	    $(CLUSTER_ECO_TILE_LIBS) $(CLUSTER_ECO_FROZEN)/5_3_eco.odb,)
 
 $(CLUSTER_ECO_OUT)/stamps/stream: cluster-eco-force $(CLUSTER_ECO_TILE_TARGET)
@@ -96,9 +96,10 @@ $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt: $(CLUSTER_ECO_OUT)/stamps/check
 # ----------------------------------------------------------------------------
 # A top that meets timing on the ECO tile's views is copied unchanged.
 # Otherwise the round repairs the frozen top's routed database before fill,
-# and the frozen finish script fills it in this folder.
+# upsizes drivers that miss the slew limit once routed, and the frozen
+# finish script fills it in this folder.
 $(CLUSTER_ECO_OUT)/final.odb: $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt $(CLUSTER_ECO_OUT)/stamps/eco
-	@rm -f $(CLUSTER_ECO_OUT)/5_3_eco.odb $(CLUSTER_ECO_OUT)/reports/eco_slack.txt
+	@rm -f $(CLUSTER_ECO_OUT)/5_3_eco.odb $(CLUSTER_ECO_OUT)/reports/eco_slack.txt $(CLUSTER_ECO_OUT)/reports/eco_slew.txt
 	@if grep -q "^timing *missed" $<; then \
 	    echo "openroad flow/cluster_eco/eco.tcl > $(CLUSTER_ECO_OUT)/logs/5_3_eco.log"; \
 	    CLUSTER_ECO_START=$(abspath $(CLUSTER_ECO_FROZEN))/5_3_eco.odb \
@@ -106,6 +107,11 @@ $(CLUSTER_ECO_OUT)/final.odb: $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt $(CLU
 	        $(CLUSTER_ECO_OPENROAD) -threads $(CLUSTER_ECO_THREADS) \
 	        -log $(CLUSTER_ECO_OUT)/logs/5_3_eco.log flow/cluster_eco/eco.tcl > /dev/null || exit 1; \
 	    cat $(CLUSTER_ECO_OUT)/reports/eco_slack.txt; \
+	    echo "openroad flow/cluster_eco/slew.tcl > $(CLUSTER_ECO_OUT)/logs/5_4_slew.log"; \
+	    CLUSTER_ECO_SDC=$(abspath constraints/ope_cluster_func.sdc) \
+	        $(CLUSTER_ECO_OPENROAD) -threads $(CLUSTER_ECO_THREADS) \
+	        -log $(CLUSTER_ECO_OUT)/logs/5_4_slew.log flow/cluster_eco/slew.tcl > /dev/null || exit 1; \
+	    cat $(CLUSTER_ECO_OUT)/reports/eco_slew.txt; \
 	    echo "openroad flow/cluster/finish.tcl > $(CLUSTER_ECO_OUT)/logs/6_final.log"; \
 	    CLUSTER_BUILD=$(abspath $(CLUSTER_ECO_OUT)) $(CLUSTER_ECO_OPENROAD) -threads $(CLUSTER_ECO_THREADS) \
 	        -log $(CLUSTER_ECO_OUT)/logs/6_final.log flow/cluster/finish.tcl > /dev/null || exit 1; \

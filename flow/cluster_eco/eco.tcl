@@ -123,11 +123,14 @@ foreach corner {SS FF} {
 }
 lappend lines [slack_line "wires taken up"]
 
-# The frozen top met its slew and load limits, so this round repairs only
-# what misses, with smaller margins than the frozen repair stage, to keep the
-# change small. The new routing moved hold by about 10 ps at FF in that
-# stage's trials, hence the hold margin.
-repair_design
+# Slew and load keep the frozen repair stage's margins, because the new
+# routing lengthens some nets (lane_data[44] went from 283 to 372 ps of slew
+# against 320 in a trial without them). Drivers still over the limit once
+# routed are upsized by the next step. Setup and hold take smaller margins
+# than that stage, to keep the change small. The new
+# routing moved hold by about 10 ps at FF in that stage's trials, hence the
+# hold margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
 set before_hold [llength [$block getInsts]]
 if {[catch {repair_timing -hold -hold_margin 10} message]} {

@@ -66,9 +66,12 @@ frozen_nets, final_nets = nets(frozen), nets(final)
 added = sorted(name for name in final_cells if name not in frozen_cells)
 removed = sorted(name for name in frozen_cells if name not in final_cells)
 kept = [name for name in final_cells if name in frozen_cells]
-resized = sorted(name for name in kept if final_cells[name][0] != frozen_cells[name][0])
+resized = sorted(name for name in kept
+                 if final_cells[name][0] != frozen_cells[name][0] and not final_cells[name][3])
 moved = sorted(name for name in kept
                if final_cells[name][1:3] != frozen_cells[name][1:3])
+fill_changed = [name for name in kept
+                if final_cells[name][3] and final_cells[name][0] != frozen_cells[name][0]]
 
 logic_added = [name for name in added if not final_cells[name][3]]
 logic_removed = [name for name in removed if not frozen_cells[name][3]]
@@ -130,6 +133,7 @@ lines = [
     f"cells moved        {len(logic_moved):>7}",
     f"fillers added      {len(fill_added):>7}",
     f"fillers removed    {len(fill_removed):>7}",
+    f"fillers resized    {len(fill_changed):>7}",
     f"nets added         {len(nets_added):>7}",
     f"nets removed       {len(nets_removed):>7}",
     f"nets reconnected   {len(reconnected):>7}",
@@ -137,7 +141,7 @@ lines = [
 ]
 if masters:
     lines.append("added by master    " + ", ".join(f"{name} {count}" for name, count in masters.most_common()))
-for label, names in (("resized", resized), ("added", logic_added)):
+for label, names in (("resized", resized), ("moved", logic_moved), ("added", logic_added)):
     if names:
         lines.append(f"first {label:<12} " + " ".join(names[:8]))
 lines += [

@@ -91,7 +91,11 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# One free site on each side of a new cell leaves the router room for its
+# pins among the routed cells around it.
+set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

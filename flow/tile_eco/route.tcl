@@ -1,6 +1,11 @@
 # ==============================================================================
 # route.tcl : routing and repair of the ECO nets in the tile
 # ==============================================================================
+# TILE_ECO_STEP is patch, repair or fix. A fix takes up the nets of the last
+# markers and antennas again. Each runs in a session of its own, because a
+# second global_route in one session gave guides that the detailed router
+# refused (DRT-0218) for nets that were held in the first.
+set step     $::env(TILE_ECO_STEP)
 set out      $::env(TILE_ECO_OUT)
 set root     $::env(TILE_ROOT)
 set platform $::env(TILE_PLATFORM)
@@ -18,7 +23,7 @@ foreach lib $::env(TILE_LIBS_SS) {
 foreach lib $::env(TILE_LIBS_FF) {
     read_liberty -corner fast $lib
 }
-read_db $out/eco_2_place.odb
+read_db $out/$::env(TILE_ECO_IN)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -90,194 +95,406 @@ proc markers {file} {
     return $count
 }
 
-# The detailed router can stop on a pin of an untouched net that has no
-# access point (DRT-1231). That net then gives up its wire too, and the
-# router starts again.
-set access_nets {}
-proc route_detail {label} {
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {tee -variable output {detailed_route -output_drc $::reports/eco_drc_$label.rpt \
-            -output_maze $::out/logs/eco_maze_$label.log -droute_end_iter 12 -verbose 1}} message]
-        if {!$failed} break
-        if {$message ne "DRT-1231" || $attempt == 8 ||
-            ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin]} {
-            error $message
-        }
-        set net [[[$::block findInst $inst_name] findITerm $pin] getNet]
-        lappend ::access_nets [$net getName]
-        take_up [list [$net getName]]
-        puts "route: $inst_name/$pin has no access point, [$net getName] gives up its wire"
-    }
-    set antenna_nets [check_antennas -report_file $::reports/eco_antennas_$label.txt]
-    if {$antenna_nets} {
-        repair_antennas -iterations 5 -ratio_margin 30
-        global_connect
-        detailed_route -output_drc $::reports/eco_drc_$label.rpt -output_maze $::out/logs/eco_maze_$label.log \
-            -droute_end_iter 12 -verbose 1
-        set antenna_nets [check_antennas -report_file $::reports/eco_antennas_$label.txt]
-    }
-    return [list [markers $::reports/eco_drc_$label.rpt] $antenna_nets]
-}
-
-# Guides of the nets that keep their wires are put back after each global
-# route. With the new guides, the detailed router stopped on pins of such
-# nets far from the patch (DRT-1231, no access point).
-proc keep_guides {changed} {
+# ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+# The detailed router reroutes every regular net it is given, so each net
+# that keeps its routing is held as a special net while the others are
+# routed. Its wire is detached and its shapes are copied as special wires,
+# with the patches read from a DEF, because the path iterator leaves them
+# out. Afterwards the copies are removed and the wire is attached again
+# unchanged. Its guides are kept aside too, because the router reads them,
+# and its pins are disconnected meanwhile: the router's last step stopped on
+# the access points of pins on special nets (DRT-0300, or a crash).
+proc hold_wires {routed} {
     set skip [dict create]
-    foreach name $changed {
+    foreach name $routed {
         dict set skip $name 1
     }
-    set ::kept_guides [dict create]
+    set def $::out/eco_hold.def
+    write_def $def
+    set patches [dict create]
+    set channel [open $def]
+    set in_nets 0
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} continue
+        if {[regexp {(?:NEW|ROUTED)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                $line -> layer x y x0 y0 x1 y1]} {
+            dict lappend patches $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+    }
+    close $channel
+    file delete $def
+
+    set tech [[ord::get_db] getTech]
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set ::held {}
     foreach net [$::block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set box [$via getBBox]
+                    odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                        [expr {[$shape yMin] - [$box yMin]}] NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch layer x0 y0 x1 y1
+                odb::dbSBox_create $special [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+            }
+        }
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
                 [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
         }
-        dict set ::kept_guides [$net getName] $guides
-    }
-}
-
-proc restore_guides {} {
-    set rect [odb::Rect]
-    dict for {name guides} $::kept_guides {
-        set net [$::block findNet $name]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins $iterm
+            $iterm disconnect
+        }
         $net clearGuides
-        foreach entry $guides {
-            lassign $entry layer via x0 y0 x1 y1 congested jumper term
+        $wire detach
+        $net setSpecial
+        lappend ::held [list $net $wire $special $guides $pins]
+    }
+    puts "route: [llength $::held] nets held, [llength $routed] free to route"
+}
+
+proc release_wires {} {
+    set rect [odb::Rect]
+    foreach entry $::held {
+        lassign $entry net wire special guides pins
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+        $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1 congested jumper term
             $rect init $x0 $y0 $x1 $y1
-            set guide [odb::dbGuide_create $net $layer $via $rect $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $term
+            set object [odb::dbGuide_create $net $layer $via $rect $congested]
+            $object setIsJumper $jumper
+            $object setIsConnectedToTerm $term
         }
     }
+    set ::held {}
 }
 
-set channel [open $reports/eco_nets.txt]
-set touched [lsort -unique [split [string trim [read $channel]] \n]]
-close $channel
-
-# ------------------------------------------------------------------------------
-# Patch nets
-# ------------------------------------------------------------------------------
-# A session that starts from a routed database has no global routes, so
-# incremental routing would see free tracks everywhere. Every net is routed
-# globally once instead, which gives the new nets guides against the real
-# demand, and only the nets with new or lost pins give up their wires.
-keep_guides $touched
-global_route -congestion_report_file $reports/eco_congestion.rpt
-restore_guides
-set wires [take_up $touched]
-puts "route: [llength $touched] nets with new or lost pins, $wires wires taken up"
-lassign [route_detail patch] patch_markers patch_antennas
-
-extract eco_patch
-set lines [list [slack_line "patch routed, extracted"]]
-lappend lines [format "%-28s %7d" "patch nets" [llength $touched]]
-lappend lines [format "%-28s %7d" "nets without pin access" [llength $access_nets]]
-lappend lines [format "%-28s %7d" "router violations" $patch_markers]
-lappend lines [format "%-28s %7d" "antenna nets" $patch_antennas]
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-# The margins are small, because every path that the patch did not touch
-# kept its routing and its sign-off slack, and a wider margin would repair
-# the whole tile again.
-set setup_margin 5
-set hold_margin  3
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getPlacementStatus]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before_nets [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Cells that the repair left alone are locked, so that legalization moves
-# only new and resized ones.
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name]} continue
-    lassign [dict get $before_cells $name] master location status
-    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend kept $inst
-    }
-}
-detailed_placement
-foreach inst $kept {
-    $inst setPlacementStatus PLACED
-}
-global_connect
-
-set added   0
-set resized 0
-set repaired {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name]} {
-        incr added
-    } else {
-        lassign [dict get $before_cells $name] master location
-        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
-        incr resized
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend repaired [$net getName]
+# Signal nets whose wires pass within a micron of a pin of the new or moved
+# cells are left free as well, clock nets aside. With every other wire held, the router went
+# on for twelve passes over several hundred markers around the readout
+# (spacing and end-of-line rules on M2 and M3), where the new cells sit
+# among routed ones.
+set neighbour_um 1.0
+proc cell_points {placed} {
+    set points {}
+    foreach name $placed {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend points [list $x $y]
+            }
         }
     }
+    return $points
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-        lappend repaired $name
-    }
-}
-set repaired [lsort -unique $repaired]
-lappend lines [format "%-28s %7d" "repair cells added" $added]
-lappend lines [format "%-28s %7d" "repair cells changed" $resized]
-lappend lines [format "%-28s %7d" "repair nets" [llength $repaired]]
 
-if {[llength $repaired]} {
-    set wires [take_up $repaired]
-    keep_guides $repaired
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
-    restore_guides
-    puts "route: [llength $repaired] nets changed by repair, $wires wires taken up"
-    lassign [route_detail repair] repair_markers repair_antennas
-    extract eco_repair
-    lappend lines [slack_line "repair routed, extracted"]
-    lappend lines [format "%-28s %7d" "router violations" $repair_markers]
-    lappend lines [format "%-28s %7d" "antenna nets" $repair_antennas]
-} else {
-    global_route -end_incremental
+proc neighbours {routed points} {
+    set dbu  [$::block getDbUnitsPerMicron]
+    set grid $dbu
+    set reach [expr {int(ceil($::neighbour_um))}]
+    set cells [dict create]
+    foreach point $points {
+        lassign $point x y
+        set cx [expr {$x / $grid}]
+        set cy [expr {$y / $grid}]
+        for {set dx -$reach} {$dx <= $reach} {incr dx} {
+            for {set dy -$reach} {$dy <= $reach} {incr dy} {
+                dict set cells [expr {$cx + $dx}],[expr {$cy + $dy}] 1
+            }
+        }
+    }
+    set skip [dict create]
+    foreach name $routed {
+        dict set skip $name 1
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set near {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $skip [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set hit 0
+        $iterator begin $wire
+        while {!$hit && [$iterator getNextPath $path]} {
+            while {!$hit && [$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                for {set gx [expr {[$shape xMin] / $grid}]} {$gx <= [$shape xMax] / $grid && !$hit} {incr gx} {
+                    for {set gy [expr {[$shape yMin] / $grid}]} {$gy <= [$shape yMax] / $grid && !$hit} {incr gy} {
+                        set hit [dict exists $cells $gx,$gy]
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend near [$net getName]
+        }
+    }
+    return $near
+}
+
+proc route_held {free label} {
+    hold_wires $free
+    global_route -congestion_report_file $::reports/eco_congestion_$label.rpt
+    detailed_route -output_drc $::reports/eco_drc_$label.rpt -output_maze $::out/logs/eco_maze_$label.log \
+        -droute_end_iter 12 -verbose 1
+    release_wires
+}
+
+# Markers left between a routed net and a held one are taken up again with
+# the nets around them free, up to three times.
+proc marker_points {file} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set nets {}
+    set points {}
+    if {![file exists $file]} {
+        return [list $nets $points]
+    }
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                    lappend nets $name
+                }
+            }
+        } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            lappend points [list [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]]
+        }
+    }
+    close $channel
+    return [list [lsort -unique $nets] $points]
+}
+
+proc antenna_nets {file} {
+    set nets {}
+    if {[file exists $file]} {
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
+                lappend nets $name
+            }
+        }
+        close $channel
+    }
+    return [lsort -unique $nets]
+}
+
+proc append_lines {file lines} {
+    set channel [open $file a]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+}
+
+proc route_nets {names points label} {
+    set names [lsort -unique $names]
+    take_up $names
+    set free [lsort -unique [concat $names [neighbours $names $points]]]
+    append_lines $::reports/eco_route_nets.txt $names
+    append_lines $::reports/eco_route_free.txt $free
+    hold_wires $free
+    global_route -congestion_report_file $::reports/eco_congestion_$label.rpt
+    if {$::step eq "fix" && [llength $::antenna_fix]} {
+        repair_antennas -iterations 5 -ratio_margin 30
+        global_connect
+    }
+    detailed_route -output_drc $::reports/eco_drc.rpt -output_maze $::out/logs/eco_maze_$label.log \
+        -droute_end_iter 12 -verbose 1
+    release_wires
+    set antennas [check_antennas -report_file $::reports/eco_antennas.txt]
+    set markers [markers $::reports/eco_drc.rpt]
+    set channel [open $::reports/eco_route_status.txt w]
+    puts $channel "$markers $antennas"
+    close $channel
+    return [list [llength $names] [llength $free] $markers $antennas]
+}
+
+proc route_line {label figures} {
+    lassign $figures names free markers antennas
+    return [format "%-28s nets %5d  free %5d  markers %4d  antenna nets %3d" $label $names $free $markers $antennas]
+}
+
+set lines {}
+set antenna_fix {}
+switch $step {
+    patch {
+
+        # ----------------------------------------------------------------------
+        # Patch nets
+        # ----------------------------------------------------------------------
+        foreach file {eco_route_nets.txt eco_route_free.txt eco_route.txt} {
+            file delete $reports/$file
+        }
+        set channel [open $reports/eco_nets.txt]
+        set touched [split [string trim [read $channel]] \n]
+        close $channel
+        set eco_cells {}
+        foreach inst [$block getInsts] {
+            if {[string match eco_* [$inst getName]]} {
+                lappend eco_cells [$inst getName]
+            }
+        }
+        lappend lines [route_line "patch routed" [route_nets $touched [cell_points $eco_cells] patch]]
+    }
+    fix {
+
+        # ----------------------------------------------------------------------
+        # Markers and antennas left
+        # ----------------------------------------------------------------------
+        # The nets of each marker and the nets around it are routed again,
+        # and antenna nets get the router's diodes.
+        lassign [marker_points $reports/eco_drc.rpt] marker_nets points
+        set antenna_fix [antenna_nets $reports/eco_antennas.txt]
+        lassign [split [string trim [exec cat $reports/eco_route_status.txt]]] markers antennas
+        if {$antennas && ![llength $antenna_fix]} {
+            error "route: $antennas antenna nets, but none named in $reports/eco_antennas.txt"
+        }
+        set again [concat $marker_nets $antenna_fix]
+        foreach net $antenna_fix {
+            foreach iterm [[$block findNet $net] getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {$found} {
+                    lappend points [list $x $y]
+                }
+            }
+        }
+        lappend lines [route_line "markers routed again" [route_nets $again $points fix]]
+    }
+    repair {
+
+        # ----------------------------------------------------------------------
+        # Repair on extracted parasitics
+        # ----------------------------------------------------------------------
+        # The margins are small, because every path that the patch did not
+        # touch kept its routing and its sign-off slack, and a wider margin
+        # would repair the whole tile again.
+        extract eco_before_repair
+        lappend lines [slack_line "patch routed, extracted"]
+        set setup_margin 5
+        set hold_margin  3
+        set before_cells [dict create]
+        foreach inst [$block getInsts] {
+            dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+                [$inst getPlacementStatus]]
+        }
+        set before_nets [dict create]
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            dict set before_nets [$net getName] [net_pins $net]
+        }
+
+        repair_design -slew_margin 20 -cap_margin 10
+        repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+
+        # Cells that the repair left alone are locked, so that legalization
+        # moves only new and resized ones.
+        set kept {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before_cells $name]} continue
+            lassign [dict get $before_cells $name] master location status
+            if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend kept $inst
+            }
+        }
+        detailed_placement
+        foreach inst $kept {
+            $inst setPlacementStatus PLACED
+        }
+        global_connect
+
+        set added   0
+        set resized 0
+        set repaired {}
+        set repair_cells {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before_cells $name]} {
+                incr added
+            } else {
+                lassign [dict get $before_cells $name] master location
+                if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+                incr resized
+            }
+            lappend repair_cells $name
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend repaired [$net getName]
+                }
+            }
+        }
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set name [$net getName]
+            if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+                lappend repaired $name
+            }
+        }
+        lappend lines [format "%-28s %7d" "repair cells added" $added]
+        lappend lines [format "%-28s %7d" "repair cells changed" $resized]
+        if {[llength $repaired]} {
+            lappend lines [route_line "repair routed" [route_nets $repaired [cell_points $repair_cells] repair]]
+            extract eco_after_repair
+            lappend lines [slack_line "repair routed, extracted"]
+        } else {
+            set channel [open $reports/eco_route_status.txt w]
+            puts $channel "0 0"
+            close $channel
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
 # Outputs
 # ------------------------------------------------------------------------------
-set channel [open $reports/eco_route_nets.txt w]
-puts $channel [join [lsort -unique [concat $touched $repaired $access_nets]] \n]
-close $channel
-set channel [open $reports/eco_route.txt w]
-puts $channel "Routing and repair of the ECO, both corners in one session, flow SDC (ps)."
 foreach line $lines {
-    puts $channel $line
+    puts "route: $line"
 }
-close $channel
-write_db $out/5_2_route.odb
+append_lines $reports/eco_route.txt $lines
+write_db $out/$::env(TILE_ECO_DB)

@@ -1,0 +1,124 @@
+# ============================================================================
+# handoff.mk : hand-off views of the ECO tile and the ECO cluster
+# ============================================================================
+
+HANDOFF_OUT      ?= build/handoff
+HANDOFF_WORK      = $(HANDOFF_OUT)/work
+HANDOFF_THREADS  ?= $(CLUSTER_ECO_THREADS)
+HANDOFF_TILE     ?= $(CLUSTER_ECO_TILE)
+HANDOFF_CLUSTER  ?= $(CLUSTER_ECO_OUT)
+HANDOFF_CORNERS   = SS TT FF
+HANDOFF_MODES     = func shift
+
+# The ECO stages' outputs, so that make handoff builds them first. A frozen
+# tile standing in (CLUSTER_ECO_TILE_TARGET left empty) is taken as it is,
+# because its files belong to the frozen flow's rules.
+HANDOFF_TILE_DEPENDS    ?= $(if $(CLUSTER_ECO_TILE_TARGET),$(HANDOFF_TILE)/final.gds $(HANDOFF_TILE)/views/ope_tile.lef)
+HANDOFF_CLUSTER_DEPENDS ?= $(HANDOFF_CLUSTER)/final.gds $(HANDOFF_CLUSTER)/reports/eco_summary.txt
+
+# Copies as destination=source
+HANDOFF_TILE_COPIES = ope_tile.gds=$(HANDOFF_TILE)/final.gds \
+                      ope_tile.lef=$(HANDOFF_TILE)/views/ope_tile.lef \
+                      ope_tile.v=$(HANDOFF_TILE)/final.v \
+                      $(foreach corner,$(HANDOFF_CORNERS),ope_tile_$(corner).lib=$(HANDOFF_TILE)/views/ope_tile_$(corner).lib) \
+                      $(foreach corner,$(HANDOFF_CORNERS),ope_tile_$(corner).spef=$(HANDOFF_TILE)/views/ope_tile_$(corner).spef) \
+                      $(foreach mode,$(HANDOFF_MODES),ope_tile_$(mode).sdc=constraints/ope_tile_$(mode).sdc)
+HANDOFF_CLUSTER_COPIES = ope_cluster.gds=$(HANDOFF_CLUSTER)/final.gds \
+                         ope_cluster.v=$(HANDOFF_CLUSTER)/final.v \
+                         $(foreach mode,$(HANDOFF_MODES),ope_cluster_$(mode).sdc=constraints/ope_cluster_$(mode).sdc)
+
+HANDOFF_ENV = CLUSTER_ROOT=$(CURDIR) \
+              PLATFORM_DIR=$(CLUSTER_PLATFORM) \
+              HANDOFF_DB=$(abspath $(HANDOFF_CLUSTER))/final.odb \
+              HANDOFF_TILE_VIEWS=$(abspath $(HANDOFF_TILE))/views \
+              HANDOFF_VIEWS=$(abspath $(HANDOFF_OUT))/ope_cluster \
+              HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/ope_cluster_func_model.sdc \
+              HANDOFF_THREADS=$(HANDOFF_THREADS) \
+              QT_QPA_PLATFORM=offscreen
+
+# Copies each destination=source pair into a level's folder and notes where
+# it came from.
+define handoff_copy
+	@mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)
+	@rm -f $@.new
+	@for pair in $(2); do \
+	    cp $${pair#*=} $(HANDOFF_OUT)/$(1)/$${pair%%=*} || exit 1; \
+	    echo "$(1)/$${pair%%=*} $${pair#*=}" >> $@.new; \
+	done
+endef
+
+.PHONY: handoff handoff-force handoff-clean
+handoff-force:
+
+handoff: $(HANDOFF_OUT)/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_OUT)/stamps/tile: handoff-force $(HANDOFF_TILE_DEPENDS)
+	$(call cluster_eco_stamp,$(foreach pair,$(HANDOFF_TILE_COPIES),$(lastword $(subst =, ,$(pair)))),$(HANDOFF_TILE_COPIES))
+
+$(HANDOFF_OUT)/stamps/cluster: handoff-force $(HANDOFF_CLUSTER_DEPENDS) $(HANDOFF_TILE_DEPENDS)
+	$(call cluster_eco_stamp,$(foreach pair,$(HANDOFF_CLUSTER_COPIES),$(lastword $(subst =, ,$(pair)))) \
+	    $(HANDOFF_CLUSTER)/final.odb flow/cluster_eco/views.tcl \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/views/ope_tile_$(corner).lib),$(HANDOFF_CLUSTER_COPIES))
+
+# ----------------------------------------------------------------------------
+# Tile: copies of the ECO tile's layout, netlist and views
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_WORK)/tile.txt: $(HANDOFF_OUT)/stamps/tile
+	@rm -rf $(HANDOFF_OUT)/ope_tile
+	$(call handoff_copy,ope_tile,$(HANDOFF_TILE_COPIES))
+	@mv -f $@.new $@
+	@echo "handoff: ope_tile from $(HANDOFF_TILE)"
+
+# ----------------------------------------------------------------------------
+# Cluster: layout and netlist copied, views written from the ECO top
+# ----------------------------------------------------------------------------
+# The timing models are written from a copy of the functional SDC without
+# set_driving_cell, because write_timing_model counts the driver into every
+# arc (25 ps on ASAP7). One corner a session.
+$(HANDOFF_WORK)/cluster.txt: $(HANDOFF_OUT)/stamps/cluster
+	@rm -rf $(HANDOFF_OUT)/ope_cluster
+	$(call handoff_copy,ope_cluster,$(HANDOFF_CLUSTER_COPIES))
+	@sed '/^ *set_driving_cell/d' constraints/ope_cluster_func.sdc > $(HANDOFF_WORK)/ope_cluster_func_model.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "openroad flow/cluster_eco/views.tcl ($$corner) > $(HANDOFF_WORK)/views_$$corner.log"; \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) \
+	        -log $(HANDOFF_WORK)/views_$$corner.log flow/cluster_eco/views.tcl > /dev/null || exit 1; \
+	    for file in ope_cluster_$$corner.lib ope_cluster_$$corner.spef; do \
+	        echo "ope_cluster/$$file flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new; \
+	    done; \
+	done
+	@echo "ope_cluster/ope_cluster.lef flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new
+	@mv -f $@.new $@
+	@echo "handoff: ope_cluster from $(HANDOFF_CLUSTER)"
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+# One row a file: size, SHA-1, level, corner, mode and the file or script
+# that made it.
+$(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/cluster.txt
+	@{ echo "Hand-off views of ope_tile and ope_cluster after the ECO"; \
+	   echo "commit     $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	   echo "written    $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	   echo "tile       $(HANDOFF_TILE)$(if $(CLUSTER_ECO_TILE_TARGET),, (frozen tile standing in for the ECO tile))"; \
+	   echo "cluster    $(HANDOFF_CLUSTER), $$(cat $(HANDOFF_CLUSTER)/reports/round.txt) round"; \
+	   echo; \
+	   printf '%-34s %10s  %-40s  %-11s %-6s %-6s %s\n' file bytes sha1 level corner mode "made by"; \
+	   cat $^ | while read file source; do \
+	       base=$$(basename $$file); \
+	       corner=$$(echo $$base | sed -n 's/.*_\(SS\|TT\|FF\)\..*/\1/p'); \
+	       mode=$$(echo $$base | sed -n 's/.*_\(func\|shift\)\..*/\1/p'); \
+	       printf '%-34s %10d  %-40s  %-11s %-6s %-6s %s\n' $$file \
+	           $$(stat -c %s $(HANDOFF_OUT)/$$file) $$(sha1sum $(HANDOFF_OUT)/$$file | cut -d' ' -f1) \
+	           $${file%%/*} $${corner:--} $${mode:--} $$source; \
+	   done; } > $@.new
+	@mv -f $@.new $@
+	@cat $@
+
+handoff-clean:
+	rm -rf $(HANDOFF_OUT)
