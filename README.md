@@ -120,8 +120,9 @@ Open:
   trim at placement does not survive routing.
 - The ECO: the RTL and bench patches, the directed rounding run, the tile's
   ECO stage (cone copy of the eight changed `round_bit` registers, 303 cells
-  added and 158 removed in trials on the frozen tile), the top's round, the
-  ECO sign-off configurations and `make handoff` are written, but the clean
+  added and 158 removed, also in the clean run), the top's round, the ECO
+  sign-off configurations (the top's with its `[frozen]` table and goals,
+  the tile's without them yet) and `make handoff` are written, but the clean
   run's tile ECO step was still routing when the session ended, so no ECO
   database has been signed off, flat timing after the ECO has not run, and
   the hand-off views and `signoff run --release` have not been built or run.
