@@ -189,8 +189,7 @@ the n-well check).
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 754 s from a clean clone of 67a6088, with the
-machine shared by other runs.
+planted faults. On this machine it took 480 s from a clean clone of a811f3c.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
