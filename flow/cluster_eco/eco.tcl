@@ -126,10 +126,9 @@ lappend lines [slack_line "wires taken up"]
 # Slew and load keep the frozen repair stage's margins, because the new
 # routing lengthens some nets (lane_data[44] went from 283 to 372 ps of slew
 # against 320 in a trial without them). Drivers still over the limit once
-# routed are upsized by the next step. Setup and hold take smaller margins
-# than that stage, to keep the change small. The new
-# routing moved hold by about 10 ps at FF in that stage's trials, hence the
-# hold margin.
+# routed take their LVT twin in the next step. Setup and hold take smaller
+# margins than that stage, to keep the change small. The new routing moved
+# hold by about 10 ps at FF in that stage's trials, hence the hold margin.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
 set before_hold [llength [$block getInsts]]

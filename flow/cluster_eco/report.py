@@ -39,11 +39,33 @@ def net_pins(net):
     return tuple(sorted(pins))
 
 
+# A wire is compared by its length and its vias by name, because extraction
+# orders a net's wire again, which changes its encoding but not its shapes.
 def wire_shape(net):
     wire = net.getWire()
     if wire is None:
         return None
-    return tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.length()))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    length = 0
+    vias = collections.Counter()
+    last = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            if last is not None:
+                length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+        elif opcode == odb.dbWireDecoder.VIA:
+            vias[decoder.getVia().getName()] += 1
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            vias[decoder.getTechVia().getName()] += 1
+        opcode = decoder.next()
+    return length, tuple(sorted(vias.items()))
 
 
 def nets(block):
