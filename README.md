@@ -122,7 +122,10 @@ Open:
   ECO stage (cone copy of the eight changed `round_bit` registers, 303 cells
   added and 158 removed, also in the clean run), the top's round, the ECO
   sign-off configurations (the top's with its `[frozen]` table and goals,
-  the tile's without them yet) and `make handoff` are written, but the clean
+  the tile's without them yet) and `make handoff` are written. With the
+  frozen tile standing in for the ECO tile, the top's round took setup from
+  -8.8 to +5.6 ps (8 buffers, 30,934 nets rerouted) and `make handoff` wrote
+  every view with its manifest, but the clean
   run's tile ECO step was still routing when the session ended, so no ECO
   database has been signed off, flat timing after the ECO has not run, and
   the hand-off views and `signoff run --release` have not been built or run.
