@@ -8,11 +8,52 @@ patience = 4
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
-# [frozen] and files follow the ECO stage
+# The synthesised netlist is the patched RTL's, from the ECO stage
 [files]
-synth = "build/ope_tile/synth/ope_tile.v"
-odb   = "build/ope_tile/final.odb"
-gds   = "build/ope_tile/final.gds"
+synth = "build/tile_eco/synth/ope_tile.v"
+odb   = "build/tile_eco/final.odb"
+gds   = "build/tile_eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen design
+# ------------------------------------------------------------------------------
+# The ECO copies the new cone of the eight round_bit registers into the
+# routed tile and removes the old one, so outline, ports, pins and every
+# other cell and the clock tree stay as routed. The cells below are the old
+# cone, removed as dead by the ECO stage (build/tile_eco/reports/eco_cells.txt).
+[frozen]
+start  = "build/ope_tile/final.odb"
+keep   = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
+except = [
+           "u_readout/_6940_", "u_readout/_6941_", "u_readout/_6942_", "u_readout/_6943_", "u_readout/_6944_", "u_readout/_6945_",
+           "u_readout/_6946_", "u_readout/_6947_", "u_readout/_6948_", "u_readout/_6949_", "u_readout/_6950_", "u_readout/_6951_",
+           "u_readout/_6953_", "u_readout/_6954_", "u_readout/_6955_", "u_readout/_6956_", "u_readout/_6957_", "u_readout/_6959_",
+           "u_readout/_6960_", "u_readout/_6961_", "u_readout/_6962_", "u_readout/_6963_", "u_readout/_6964_", "u_readout/_6969_",
+           "u_readout/_6970_", "u_readout/_6971_", "u_readout/_6973_", "u_readout/_6974_", "u_readout/_6975_", "u_readout/_6976_",
+           "u_readout/_6977_", "u_readout/_6978_", "u_readout/_6979_", "u_readout/_6980_", "u_readout/_6981_", "u_readout/_6983_",
+           "u_readout/_6986_", "u_readout/_6988_", "u_readout/_6989_", "u_readout/_6990_", "u_readout/_6991_", "u_readout/_6992_",
+           "u_readout/_6993_", "u_readout/_6994_", "u_readout/_6997_", "u_readout/_6999_", "u_readout/_7000_", "u_readout/_7001_",
+           "u_readout/_7002_", "u_readout/_7005_", "u_readout/_7008_", "u_readout/_7009_", "u_readout/_7010_", "u_readout/_7012_",
+           "u_readout/_7013_", "u_readout/_7014_", "u_readout/_7015_", "u_readout/_7016_", "u_readout/_7017_", "u_readout/_7018_",
+           "u_readout/_7022_", "u_readout/_7024_", "u_readout/_7025_", "u_readout/_7026_", "u_readout/_7027_", "u_readout/_7028_",
+           "u_readout/_7029_", "u_readout/_7030_", "u_readout/_7031_", "u_readout/_7032_", "u_readout/_7033_", "u_readout/_7034_",
+           "u_readout/_7035_", "u_readout/_7036_", "u_readout/_7037_", "u_readout/_7038_", "u_readout/_7039_", "u_readout/_7040_",
+           "u_readout/_7043_", "u_readout/_7044_", "u_readout/_7045_", "u_readout/_7046_", "u_readout/_7047_", "u_readout/_7048_",
+           "u_readout/_7049_", "u_readout/_7050_", "u_readout/_7051_", "u_readout/_7052_", "u_readout/_7053_", "u_readout/_7054_",
+           "u_readout/_7055_", "u_readout/_7056_", "u_readout/_7057_", "u_readout/_7058_", "u_readout/_7059_", "u_readout/_7060_",
+           "u_readout/_7061_", "u_readout/_7064_", "u_readout/_7065_", "u_readout/_7066_", "u_readout/_7067_", "u_readout/_7068_",
+           "u_readout/_7069_", "u_readout/_7070_", "u_readout/_7071_", "u_readout/_7072_", "u_readout/_7073_", "u_readout/_7074_",
+           "u_readout/_7075_", "u_readout/_7076_", "u_readout/_7077_", "u_readout/_7078_", "u_readout/_7079_", "u_readout/_7080_",
+           "u_readout/_7081_", "u_readout/_7084_", "u_readout/_7085_", "u_readout/_7086_", "u_readout/_7087_", "u_readout/_7088_",
+           "u_readout/_7089_", "u_readout/_7090_", "u_readout/_7091_", "u_readout/_7092_", "u_readout/_7093_", "u_readout/_7094_",
+           "u_readout/_7095_", "u_readout/_7096_", "u_readout/_7097_", "u_readout/_7098_", "u_readout/_7099_", "u_readout/_7100_",
+           "u_readout/_7101_", "u_readout/_7102_", "u_readout/_7103_", "u_readout/_7104_", "u_readout/_7107_", "u_readout/_7108_",
+           "u_readout/_7111_", "u_readout/_7112_", "u_readout/_7113_", "u_readout/_7114_", "u_readout/_7115_", "u_readout/_7116_",
+           "u_readout/_7117_", "u_readout/_7118_", "u_readout/_7119_", "u_readout/_7120_", "u_readout/_7121_", "u_readout/_7122_",
+           "u_readout/_7123_", "u_readout/_7124_", "u_readout/_7125_", "u_readout/_7126_", "u_readout/_7127_", "u_readout/place4355",
+           "u_readout/place4356", "u_readout/place4373",
+]
+reason = "the old round_bit cone of the readout, dead after the new cone took its registers, and swept by the ECO stage"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -67,3 +108,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Size of the ECO
+# ------------------------------------------------------------------------------
+# Measured on the ECO of the frozen tile: 303 cells added (the new cone, 158
+# old cells removed) and 860 nets rerouted, the patch nets with the nets the
+# router moved around them. The bounds leave about 5% for a rebuild.
+[[goal]]
+figure = "cells_added"
+max    = 320
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 900

@@ -6,7 +6,20 @@ set reports $out/reports
 file mkdir $reports
 set_thread_count $::env(TILE_THREADS)
 
+define_corners slow fast
+foreach lib $::env(TILE_LIBS_SS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(TILE_LIBS_FF) {
+    read_liberty -corner fast $lib
+}
 read_db $out/eco_1_patch.odb
+source $::env(TILE_PLATFORM)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(TILE_ROOT)/constraints/ope_tile_flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -85,7 +98,9 @@ foreach inst $added {
 # Every cell of the start database is locked, so the placer moves only the
 # new ones.
 set locked {}
+set kept_names [dict create]
 foreach inst [$block getInsts] {
+    dict set kept_names [$inst getName] 1
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -99,8 +114,70 @@ set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# ------------------------------------------------------------------------------
+# Repair of the new cone
+# ------------------------------------------------------------------------------
+# The copied gates come at the sizes that synthesis chose without wires, and
+# the routed cone missed setup by 208 ps at SS. Only the new cells are sized
+# here, on placement estimates, with every other cell held. Buffering is
+# left out, because a buffer before a held load stops the resizer
+# (RSZ-3006).
+set channel [open $reports/eco_nets.txt]
+set touched [split [string trim [read $channel]] \n]
+close $channel
+set free [dict create]
+foreach name $touched {
+    dict set free $name 1
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+
+# Buffers of the repair take the eco_ prefix of the patch.
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED" &&
+        ![dict exists $kept_names [$inst getName]]} {
+        incr count
+        $inst rename eco_repair_$count
+        lappend added $inst
+    }
+}
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 check_placement -verbose
+
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set free [$net getName] 1
+        }
+    }
+}
+set channel [open $reports/eco_nets.txt w]
+puts $channel [join [lsort [dict keys $free]] \n]
+close $channel
 
 # ------------------------------------------------------------------------------
 # Report
@@ -108,6 +185,7 @@ check_placement -verbose
 set total 0.0
 set worst 0.0
 foreach inst $added {
+    if {![dict exists $position [$inst getName]]} continue
     lassign [dict get $position [$inst getName]] x y
     lassign [$inst getLocation] placed_x placed_y
     set moved [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
@@ -116,6 +194,7 @@ foreach inst $added {
 }
 set lines [list \
     [format "%-28s %7d" "cells placed" [llength $added]] \
+    [format "%-28s %7d" "buffers of the repair" $count] \
     [format "%-28s %7.2f" "mean legalization move, um" [expr {$total / [llength $added]}]] \
     [format "%-28s %7.2f" "largest legalization move, um" $worst]]
 set channel [open $reports/eco_place.txt w]

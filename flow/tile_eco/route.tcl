@@ -1,8 +1,8 @@
 # ==============================================================================
 # route.tcl : routing and repair of the ECO nets in the tile
 # ==============================================================================
-# TILE_ECO_STEP is patch, repair or fix. A fix takes up the nets of the last
-# markers and antennas again. Each runs in a session of its own, because a
+# TILE_ECO_STEP is patch, fix or repair. A fix takes up the nets of the last
+# markers and antennas again, and the repair swaps Vt only. Each runs in a session of its own, because a
 # second global_route in one session gave guides that the detailed router
 # refused (DRT-0218) for nets that were held in the first.
 set step     $::env(TILE_ECO_STEP)
@@ -56,17 +56,6 @@ proc extract {name} {
         read_spef -corner $corner $spef
     }
     file delete $spef
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
 }
 
 proc take_up {names} {
@@ -336,7 +325,7 @@ proc route_nets {names points label} {
     append_lines $::reports/eco_route_nets.txt $names
     append_lines $::reports/eco_route_free.txt $free
     hold_wires $free
-    global_route -congestion_report_file $::reports/eco_congestion_$label.rpt
+    global_route -allow_congestion -congestion_report_file $::reports/eco_congestion_$label.rpt
     if {$::step eq "fix" && [llength $::antenna_fix]} {
         repair_antennas -iterations 5 -ratio_margin 30
         global_connect
@@ -386,6 +375,9 @@ switch $step {
         # ----------------------------------------------------------------------
         # The nets of each marker and the nets around it are routed again,
         # and antenna nets get the router's diodes.
+        # A wider reach than for the patch, because a marker's own nets
+        # alone could not move far enough among held wires.
+        set neighbour_um 3.0
         lassign [marker_points $reports/eco_drc.rpt] marker_nets points
         set antenna_fix [antenna_nets $reports/eco_antennas.txt]
         lassign [split [string trim [exec cat $reports/eco_route_status.txt]]] markers antennas
@@ -406,87 +398,32 @@ switch $step {
     repair {
 
         # ----------------------------------------------------------------------
-        # Repair on extracted parasitics
+        # Vt swaps on extracted parasitics
         # ----------------------------------------------------------------------
-        # The margins are small, because every path that the patch did not
-        # touch kept its routing and its sign-off slack, and a wider margin
-        # would repair the whole tile again.
+        # Only cells of the same footprint are swapped, so no wire changes.
+        # The cone was sized on placement estimates before routing, and a
+        # repair that moves or adds cells here would route again among held
+        # wires, which gave the router over 200,000 markers after a repair.
         extract eco_before_repair
-        lappend lines [slack_line "patch routed, extracted"]
-        set setup_margin 5
-        set hold_margin  3
-        set before_cells [dict create]
+        lappend lines [slack_line "routed, extracted"]
+        set masters [dict create]
         foreach inst [$block getInsts] {
-            dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-                [$inst getPlacementStatus]]
+            dict set masters [$inst getName] [[$inst getMaster] getName]
         }
-        set before_nets [dict create]
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            dict set before_nets [$net getName] [net_pins $net]
-        }
-
-        repair_design -slew_margin 20 -cap_margin 10
-        repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
-
-        # Cells that the repair left alone are locked, so that legalization
-        # moves only new and resized ones.
-        set kept {}
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap" \
+            -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+        set swapped 0
         foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before_cells $name]} continue
-            lassign [dict get $before_cells $name] master location status
-            if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend kept $inst
+            if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+                incr swapped
             }
         }
-        detailed_placement
-        foreach inst $kept {
-            $inst setPlacementStatus PLACED
-        }
-        global_connect
-
-        set added   0
-        set resized 0
-        set repaired {}
-        set repair_cells {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before_cells $name]} {
-                incr added
-            } else {
-                lassign [dict get $before_cells $name] master location
-                if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
-                incr resized
-            }
-            lappend repair_cells $name
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    lappend repaired [$net getName]
-                }
-            }
-        }
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set name [$net getName]
-            if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-                lappend repaired $name
-            }
-        }
-        lappend lines [format "%-28s %7d" "repair cells added" $added]
-        lappend lines [format "%-28s %7d" "repair cells changed" $resized]
-        if {[llength $repaired]} {
-            lappend lines [route_line "repair routed" [route_nets $repaired [cell_points $repair_cells] repair]]
-            extract eco_after_repair
-            lappend lines [slack_line "repair routed, extracted"]
-        } else {
-            set channel [open $reports/eco_route_status.txt w]
-            puts $channel "0 0"
-            close $channel
-        }
+        lappend lines [format "%-28s %7d" "cells swapped to another Vt" $swapped]
+        extract eco_after_repair
+        lappend lines [slack_line "after swaps, extracted"]
+        set channel [open $reports/eco_route_status.txt w]
+        puts $channel "0 0"
+        close $channel
     }
 }
 
