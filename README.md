@@ -121,8 +121,12 @@ Open:
 - The ECO: the RTL and bench patches, the directed rounding run, the tile's
   ECO stage (cone copy of the eight changed `round_bit` registers, 303 cells
   added and 158 removed, also in the clean run), the top's round, the ECO
-  sign-off configurations (the top's with its `[frozen]` table and goals,
-  the tile's without them yet) and `make handoff` are written. With the
+  sign-off configurations with their `[frozen]` tables and goals, and
+  `make handoff` are written. The tile's stage ran end to end on tile-r9's
+  routed database (runs/tile_eco_r1.rst): equiv and frozen pass (303 cells
+  added, 158 removed, 860 nets rerouted), but setup misses by 108 ps on 73
+  endpoints, because the patch tapped a 105-pin net, and the repair after
+  routing crashes in `repair_timing`. With the
   frozen tile standing in for the ECO tile, the top's round took setup from
   -8.8 to +5.6 ps (8 buffers, 30,934 nets rerouted) and `make handoff` wrote
   every view with its manifest, but the clean
