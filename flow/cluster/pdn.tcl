@@ -26,7 +26,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch  0.54 -offset 0     -foll
 add_pdn_stripe -grid top -layer M5 -width 0.120 -pitch  2.16 -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch  5.40 -offset 0.513 -spacing 0.096
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.80 -offset 2.000 -spacing 0.544
-add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 25.00 -offset 5.000 -spacing 1.600
+# M8 at half the M9 pitch: with each layer's resistance halved in turn on
+# cluster-r12's routed grid, the worst VDD drop went from 2.52% to 2.00% for
+# M8, 2.28% for M9, 2.30% for M7, 2.50% for V6 and 2.47% for V7 and V8
+# together (signoff's own IR script, one run each), so M8 spreads the
+# bumps' current least well at 25 um.
+add_pdn_stripe -grid top -layer M8 -width 1.600 -pitch 12.50 -offset 5.000 -spacing 1.600
 add_pdn_stripe -grid top -layer M9 -width 1.600 -pitch 25.00 -offset 5.000 -spacing 1.600
 
 add_pdn_connect -grid top -layers {M1 M2}
