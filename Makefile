@@ -169,17 +169,21 @@ check-scan-final:
 	$(SCAN_CHECK) --level ope_tile --odb build/ope_tile/final.odb --out $(CHECKS_OUT)/scan_tile_final
 	$(SCAN_CHECK) --level ope_cluster --odb build/ope_cluster/final.odb --tile-odb build/ope_tile/final.odb --out $(CHECKS_OUT)/scan_cluster_final
 
+# make signoff SIGNOFF_RECORD=1 renews each level's rows of runs/signoff.csv
+# from its sign-off run, to be committed after a change that moves them.
+SIGNOFF_RECORD_FLAG = $(if $(SIGNOFF_RECORD),--record)
+
 signoff-tile:
-	$(SIGNOFF_RUN) signoff/ope_tile.toml --out build/signoff/ope_tile
+	$(SIGNOFF_RUN) signoff/ope_tile.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_tile
 
 signoff-cluster:
-	$(SIGNOFF_RUN) signoff/ope_cluster.toml --out build/signoff/ope_cluster
+	$(SIGNOFF_RUN) signoff/ope_cluster.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_cluster
 
 signoff-tile-eco: eco-src
-	$(SIGNOFF_RUN) signoff/ope_tile_eco.toml --out build/signoff/ope_tile_eco
+	$(SIGNOFF_RUN) signoff/ope_tile_eco.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_tile_eco
 
 signoff-cluster-eco: eco-src
-	$(SIGNOFF_RUN) signoff/ope_cluster_eco.toml --out build/signoff/ope_cluster_eco
+	$(SIGNOFF_RUN) signoff/ope_cluster_eco.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_cluster_eco
 
 clean:
 	rm -rf build/*
