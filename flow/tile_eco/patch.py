@@ -340,6 +340,27 @@ def distance(net):
     return abs(x - centre_x) + abs(y - centre_y)
 
 
+# A tapped net gains a pin and is routed again among held wires. On
+# tile-eco-r1 the patch tapped a buffer output with 105 pins, whose new
+# route slowed the next gate to 261 ps and missed setup by 108 ps. So a net
+# of more than LIGHT_SINKS sinks is tapped only where no lighter net of the
+# same function exists and the gate cannot be copied instead: a register
+# output or a port.
+LIGHT_SINKS = 16
+
+
+def sinks(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + \
+        sum(1 for bterm in net.getBTerms() if bterm.getIoType() in ("OUTPUT", "INOUT"))
+
+
+def choose(candidates):
+    return min(candidates, key=lambda net: (sinks(net) > LIGHT_SINKS, distance(net)))
+
+
+taps = []
+
+
 # ------------------------------------------------------------------------------
 # Cone copy
 # ------------------------------------------------------------------------------
@@ -377,15 +398,25 @@ def realise(net):
     driver = driver_of(net)
     if driver is None:
         sys.exit(f"patch: {net.getName()} of the new netlist has no driver")
-    if isinstance(driver, odb.dbBTerm) or not is_logic(driver.getInst().getMaster()):
-        mapped[key] = routed_leaf(driver)
-        return mapped[key]
     support = new.support(net)
     candidates = [candidate for candidate in existing.get(digest(new.word(net)), [])
                   if routed.support(candidate) == support]
-    if candidates:
-        mapped[key] = min(candidates, key=distance)
+    leaf = isinstance(driver, odb.dbBTerm) or not is_logic(driver.getInst().getMaster())
+    if leaf:
+        # A register output or port: the net itself, or a buffered copy of it
+        # with fewer sinks.
+        own = routed_leaf(driver)
+        if own not in candidates:
+            candidates.append(own)
+        mapped[key] = min(candidates, key=lambda net: (sinks(net) > LIGHT_SINKS, sinks(net) if sinks(net) > LIGHT_SINKS else 0, distance(net)))
+        taps.append(mapped[key])
         return mapped[key]
+    if candidates:
+        best = choose(candidates)
+        if sinks(best) <= LIGHT_SINKS:
+            mapped[key] = best
+            taps.append(best)
+            return mapped[key]
 
     inst = driver.getInst()
     master = routed_db.findMaster(inst.getMaster().getName())
@@ -405,6 +436,7 @@ def realise(net):
     return mapped[key]
 
 
+original_nets = {net.getName() for net in routed_block.getNets()}
 old_nets = []
 for new_net, sink in changed:
     source = realise(new_net)
@@ -458,6 +490,40 @@ while work:
 lost -= destroyed
 
 # ------------------------------------------------------------------------------
+# Tap buffers
+# ------------------------------------------------------------------------------
+# A net of the routed tile that feeds pins of the new cone feeds them
+# through one new buffer, which the placement puts at the net's driver, so
+# the net gains a single input pin and a short stub. Without it the taps
+# loaded the shift decode of u_cmd_queue and u_readout (up to 22 loads and
+# 265 ps of slew at placement), and 193 shifted registers, which the patch
+# does not change, missed setup on placement estimates (tile-eco-r2). With
+# buffers only where two or more pins were tapped, single taps on x1 gates
+# of the accumulator read path (block_real) still cost 7 to 15 shifted
+# registers up to 119 ps (tile-eco-r3, tile-eco-r4).
+TAP_BUFFER = routed_db.findMaster("BUFx2_ASAP7_75t_L")
+if TAP_BUFFER is None:
+    sys.exit("patch: no BUFx2_ASAP7_75t_L in the routed database")
+tap_buffers = 0
+for net in list(routed_block.getNets()):
+    if net.getName() not in original_nets or not is_signal(net):
+        continue
+    eco_pins = [iterm for iterm in net.getITerms()
+                if iterm.isInputSignal() and iterm.getInst().getName().startswith("eco_")]
+    if not eco_pins:
+        continue
+    tap_buffers += 1
+    counter += 1
+    buffer = odb.dbInst_create(routed_block, TAP_BUFFER, f"eco_tap_{counter}")
+    added.append((buffer.getName(), TAP_BUFFER.getName(), "tap of " + net.getName()))
+    output = odb.dbNet_create(routed_block, f"eco_net_{counter}_Y")
+    buffer.findITerm("Y").connect(output)
+    buffer.findITerm("A").connect(net)
+    for iterm in eco_pins:
+        iterm.disconnect()
+        iterm.connect(output)
+
+# ------------------------------------------------------------------------------
 # Outputs
 # ------------------------------------------------------------------------------
 new_nets = sorted(net.getName() for net in routed_block.getNets() if net.getName().startswith("eco_net_"))
@@ -474,6 +540,9 @@ lines = [
     f"{'nets created':<28s} {len(new_nets):7d}",
     f"{'nets removed':<28s} {len(destroyed):7d}",
     f"{'nets with new pins':<28s} {len(touched):7d}",
+    f"{'nets tapped':<28s} {len(set(n.getName() for n in taps)):7d}",
+    f"{'tap buffers':<28s} {tap_buffers:7d}",
+    f"{'most sinks on a tapped net':<28s} {max([sinks(n) for n in taps] or [0]):7d}",
     "",
     "Changed sinks:",
 ]
@@ -484,7 +553,7 @@ lines += ["", "Cells removed (name, master):"]
 lines += [f"  {name:<40s} {master}" for name, master in removed]
 with open(os.path.join(reports, "eco_patch.txt"), "w") as channel:
     channel.write("\n".join(lines) + "\n")
-for line in lines[:8]:
+for line in lines[:11]:
     print("patch: " + line)
 
 odb.write_db(routed_db, os.path.join(out, "eco_1_patch.odb"))

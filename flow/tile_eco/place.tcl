@@ -48,8 +48,27 @@ foreach inst $added {
     dict set position [$inst getName] [list $start_x $start_y]
 }
 
+# A tap buffer stands at the driver of the routed net that it taps, so that
+# net gains only a short stub and the buffer's own net carries the wire to
+# the cone. Placed at the mean of their pins instead, taps lengthened nets
+# of x1 gates by up to 10 fF, and 7 shifted registers that the patch does
+# not change missed setup by up to 84 ps on placement estimates.
+set taps [dict create]
+foreach inst $added {
+    if {![string match eco_tap_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    dict set position [$inst getName] [list $x $y]
+    dict set taps [$inst getName] 1
+}
+
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $added {
+        if {[dict exists $taps [$inst getName]]} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0
