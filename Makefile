@@ -107,13 +107,14 @@ ci-flow:
 # tile, then runs every own check and the sign-off command at both levels.
 # Flat timing comes after, as it compares its figures with each level's
 # sign-off report. The ECO follows on the frozen databases: the tile's
-# round on its routed database, the top's on the ECO tile's views, their
-# sign-off runs and flat timing again.
+# round on its routed database, which runs beside the top's flow, the top's
+# round on the ECO tile's views, their sign-off runs and flat timing again.
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_STEPS = tile-final \
                 tile-views \
                 @signoff-tile \
+                @tile-eco \
                 cluster-final \
                 check-reset \
                 check-floorplan \
@@ -125,7 +126,6 @@ SIGNOFF_STEPS = tile-final \
                 check-wells \
                 wait \
                 @signoff-cluster \
-                tile-eco \
                 @signoff-tile-eco \
                 cluster-eco-round \
                 wait \
@@ -136,9 +136,10 @@ SIGNOFF_STEPS = tile-final \
                 flat-timing-fault
 
 # A step written @name runs in the background beside the steps after it,
-# which build nothing that it reads; wait waits for every such step. Only
-# sign-off runs and flat timing, which call no flow target, run so. Each
-# step's output goes to build/signoff_steps/NAME.log.
+# which build nothing that it reads; wait waits for every such step. Sign-off
+# runs and flat timing call no flow target; the tile's ECO builds only
+# build/tile_eco and reads only the routed tile, which cluster-final leaves
+# as it is. Each step's output goes to build/signoff_steps/NAME.log.
 SIGNOFF_STEP_LOGS := build/signoff_steps
 
 signoff:

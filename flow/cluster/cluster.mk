@@ -55,10 +55,12 @@ CLUSTER_GDS      = $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 # ----------------------------------------------------------------------------
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and not on a touched file.
+# The temporary file is named by the shell's process, so two makes that
+# check one stamp side by side in make signoff don't meet.
 define cluster_stamp
 	@mkdir -p $(@D)
-	@cat $(1) | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@cat $(1) | sha1sum > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 .PHONY: cluster-stamps-force

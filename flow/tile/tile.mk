@@ -56,10 +56,12 @@ TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ------------------------------------------------------------------------------
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and not on a touched file.
+# The temporary file is named by the shell's process, so two makes that
+# check one stamp side by side in make signoff don't meet.
 define tile_stamp
 	@mkdir -p $(@D)
-	@{ cat $(1); echo '$(2)'; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ cat $(1); echo '$(2)'; } | sha1sum > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 .PHONY: tile-stamps-force
