@@ -104,6 +104,92 @@ for {set round 0} {$round < 40} {incr round} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Fanout of the new nets
+# ------------------------------------------------------------------------------
+# A new net with more than max_sinks sinks reaches them through buffers, one
+# for each group of at most max_sinks sinks, split in halves across the
+# longer side until each group fits, each buffer at its group's centre. On
+# tile-eco-r5 one tap buffer fed 36 gates of the new cone across the
+# readout, the last of them 95 ps behind it, and 7 round_bit registers
+# missed setup by up to 51 ps after routing, because the repair here only
+# sizes cells.
+set max_sinks 8
+set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc sink_point {iterm} {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $::position $name]} {
+        return [dict get $::position $name]
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+proc split_sinks {sinks} {
+    if {[llength $sinks] <= $::max_sinks} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [sink_point $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set keyed {}
+    foreach sink $sinks {
+        lappend keyed [list [lindex [sink_point $sink] $axis] $sink]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set first [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
+    set second [lmap item [lrange $keyed $half end] {lindex $item 1}]
+    return [concat [split_sinks $first] [split_sinks $second]]
+}
+set group_buffers 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend sinks $other
+            }
+        }
+        if {[llength $sinks] <= $max_sinks} continue
+        foreach group [split_sinks $sinks] {
+            incr group_buffers
+            set buffer [odb::dbInst_create $block $group_master eco_fan_$group_buffers]
+            set output [odb::dbNet_create $block eco_net_fan_$group_buffers]
+            [$buffer findITerm Y] connect $output
+            [$buffer findITerm A] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                lassign [sink_point $sink] x y
+                incr sum_x $x
+                incr sum_y $y
+                $sink disconnect
+                $sink connect $output
+            }
+            dict set position eco_fan_$group_buffers \
+                [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            lappend fan_buffers $buffer
+        }
+    }
+}
+if {$group_buffers} {
+    set added [concat $added $fan_buffers]
+}
+puts "place: $group_buffers fanout buffers"
+
 foreach inst $added {
     lassign [dict get $position [$inst getName]] x y
     $inst setOrient R0
@@ -156,8 +242,12 @@ foreach inst [$block getInsts] {
         lappend held_cells $inst
     }
 }
+# The margin is 80 ps, because routing among held wires costs the new nets
+# more than the estimate shows: tile-eco-r6 read +21 ps here at a margin of
+# 20 ps and -26.5 ps once routed and extracted, with RVT gates left on the
+# new cone's worst path.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin 80 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
 foreach inst $held_cells {
     $inst setDoNotTouch 0
@@ -213,6 +303,7 @@ foreach inst $added {
 }
 set lines [list \
     [format "%-28s %7d" "cells placed" [llength $added]] \
+    [format "%-28s %7d" "fanout buffers" $group_buffers] \
     [format "%-28s %7d" "buffers of the repair" $count] \
     [format "%-28s %7.2f" "mean legalization move, um" [expr {$total / [llength $added]}]] \
     [format "%-28s %7.2f" "largest legalization move, um" $worst]]

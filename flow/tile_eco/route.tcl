@@ -1,8 +1,9 @@
 # ==============================================================================
 # route.tcl : routing and repair of the ECO nets in the tile
 # ==============================================================================
-# TILE_ECO_STEP is patch, fix or repair. A fix takes up the nets of the last
-# markers and antennas again, and the repair swaps Vt only. Each runs in a session of its own, because a
+# TILE_ECO_STEP is patch, fix or check. A fix takes up the nets of the last
+# markers and antennas again, and the check times the routed patch on
+# extracted parasitics and changes nothing. Each runs in a session of its own, because a
 # second global_route in one session gave guides that the detailed router
 # refused (DRT-0218) for nets that were held in the first.
 set step     $::env(TILE_ECO_STEP)
@@ -395,35 +396,19 @@ switch $step {
         }
         lappend lines [route_line "markers routed again" [route_nets $again $points fix]]
     }
-    repair {
+    check {
 
         # ----------------------------------------------------------------------
-        # Vt swaps on extracted parasitics
+        # Timing of the routed patch on extracted parasitics
         # ----------------------------------------------------------------------
-        # Only cells of the same footprint are swapped, so no wire changes.
-        # The cone was sized on placement estimates before routing, and a
-        # repair that moves or adds cells here would route again among held
-        # wires, which gave the router over 200,000 markers after a repair.
-        extract eco_before_repair
+        # Nothing is changed here. A Vt-swap repair stood here until
+        # tile-eco-r7: it stopped with signal 11 in repair_timing on every
+        # database that had a violation (tile-eco-r1, -r5, -r6), and where it
+        # ran through with nothing to swap (tile-eco-r7) the database it wrote
+        # had new wires on every one of its 39,537 signal nets. The new cone
+        # is sized with margin before routing instead (place.tcl).
+        extract eco_check
         lappend lines [slack_line "routed, extracted"]
-        set masters [dict create]
-        foreach inst [$block getInsts] {
-            dict set masters [$inst getName] [[$inst getMaster] getName]
-        }
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap" \
-            -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-        set swapped 0
-        foreach inst [$block getInsts] {
-            if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-                incr swapped
-            }
-        }
-        lappend lines [format "%-28s %7d" "cells swapped to another Vt" $swapped]
-        extract eco_after_repair
-        lappend lines [slack_line "after swaps, extracted"]
-        set channel [open $reports/eco_route_status.txt w]
-        puts $channel "0 0"
-        close $channel
     }
 }
 
@@ -434,4 +419,6 @@ foreach line $lines {
     puts "route: $line"
 }
 append_lines $reports/eco_route.txt $lines
-write_db $out/$::env(TILE_ECO_DB)
+if {$step ne "check"} {
+    write_db $out/$::env(TILE_ECO_DB)
+}

@@ -63,10 +63,8 @@ $(TILE_ECO_OUT)/eco_2_place.odb: $(TILE_ECO_OUT)/eco_1_patch.odb flow/tile_eco/p
 	@$(TILE_ECO_OPENROAD) -log $(TILE_ECO_OUT)/logs/eco_2_place.log flow/tile_eco/place.tcl > /dev/null
 
 # Each step is a session of its own: the patch with up to three fixes of
-# the markers and antennas left, then the Vt swaps on extracted parasitics.
-# The swap step stops with a crash of repair_timing on this database (signal
-# 11, with -match_cell_footprint and with -sequence vt_swap alike), so its
-# failure is printed and the routed patch is taken as it is.
+# the markers and antennas left, then a check of the routed patch's timing
+# on extracted parasitics, which changes nothing.
 define tile_eco_route
 	@echo "openroad flow/tile_eco/route.tcl ($(1)) > $(TILE_ECO_OUT)/logs/eco_route_$(4).log"
 	@TILE_ECO_STEP=$(1) TILE_ECO_IN=$(2) TILE_ECO_DB=$(3) $(TILE_ECO_OPENROAD) \
@@ -86,14 +84,8 @@ endef
 $(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
 	$(call tile_eco_route,patch,eco_2_place.odb,eco_3_route.odb,patch)
 	$(call tile_eco_fix,eco_3_route.odb,patch)
-	@echo "openroad flow/tile_eco/route.tcl (repair) > $(TILE_ECO_OUT)/logs/eco_route_repair.log"
-	@if TILE_ECO_STEP=repair TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=eco_4_repair.odb $(TILE_ECO_OPENROAD) \
-	        -log $(TILE_ECO_OUT)/logs/eco_route_repair.log flow/tile_eco/route.tcl > /dev/null; then \
-	    cp $(TILE_ECO_OUT)/eco_4_repair.odb $@; \
-	else \
-	    echo "tile-eco: the Vt swap step failed, the routed patch goes on without it"; \
-	    cp $(TILE_ECO_OUT)/eco_3_route.odb $@; \
-	fi
+	$(call tile_eco_route,check,eco_3_route.odb,none,check)
+	cp $(TILE_ECO_OUT)/eco_3_route.odb $@
 	@cat $(TILE_ECO_OUT)/reports/eco_route.txt
 
 # ------------------------------------------------------------------------------
