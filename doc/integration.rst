@@ -547,8 +547,12 @@ strips to the M6 straps.
 The top's grid is built by ``flow/cluster/pdn.tcl``. The spine and the edge
 strips have rails of their own and M5 and M6 straps at 2.16 um and 5.4 um,
 which stop at the tile halos. Over the whole die run M7 straps of 0.544 um
-every 10.8 um, M8 straps of 1.6 um every 25 um and M9 straps of 1.6 um every
-25 um, the M9 straps being the block's supply pins. The top reaches each
+every 10.8 um, M8 straps of 1.6 um every 12.5 um and M9 straps of 1.6 um
+every 25 um, the M9 straps being the block's supply pins. The M8 straps are
+at half the M9 pitch because M8 spread the bumps' current least well: with
+each layer's resistance halved in turn on cluster-r12's grid, the worst VDD
+drop fell from 2.52% to 2.00% for M8 and only to 2.28% and 2.30% for M9 and
+M7. The top reaches each
 tile's M6 straps from M7. The V6 and V8 cuts are set to a pitch of 0.078 um
 and 0.114 um, because the grid generator otherwise packs them closer than the
 kit's spacing rules allow.

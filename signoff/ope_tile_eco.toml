@@ -112,13 +112,16 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 # ------------------------------------------------------------------------------
 # Size of the ECO
 # ------------------------------------------------------------------------------
-# Measured on the ECO of the frozen tile: 303 cells added (the new cone, 158
-# old cells removed) and 860 nets rerouted, the patch nets with the nets the
-# router moved around them. The bounds leave about 5% for a rebuild.
+# Measured on tile-eco-r7, the ECO stage on the routed tile of tile-r11:
+# 570 cells added (330 gates of the new cone, 188 buffers where it taps
+# routed nets, 52 fanout buffers; 158 old cells removed) and about 1,320 nets
+# rerouted (592 routed nets of the tile, 570 new and 158 removed), the patch
+# nets with the nets the router moved around them. The bounds leave about 5%
+# for a rebuild.
 [[goal]]
 figure = "cells_added"
-max    = 320
+max    = 600
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 900
+max    = 1400
