@@ -414,6 +414,86 @@ foreach row {0 1} {
   set target [expr {max($most - $trim_window, $tile_arrival)}]
   lappend trim_lines {*}[trim_clock_arrivals "row $row" $port_registers $target $trim_window $trim_master]
 }
+
+# A trim chain serves the registers of one leaf net that need the same
+# delay, wherever they sit, from their centre. On cluster-r13 one BUFx2
+# (clk_trim_25) drove five link registers spread over 68 um, and five clock
+# pins read up to 84.4 ps of slew at TT against 60. A chain whose registers
+# span more than trim_span_um is copied from its input for each group of
+# them, split in halves across the longer side, and each copy stands at its
+# group's centre.
+set trim_span_um 20.0
+proc trim_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
+    [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]]
+}
+proc trim_groups {iterms} {
+  lassign [trim_span $iterms] dx dy
+  if {[llength $iterms] < 2 || max($dx, $dy) <= $::trim_span_um} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  return [concat [trim_groups [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]] \
+    [trim_groups [lmap item [lrange $keyed $half end] {lindex $item 1}]]]
+}
+set split_chains 0
+set split_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clk_trim_* [$inst getName]]} continue
+  set out_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set chain_end 1
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    if {[string match clk_trim_* [[$iterm getInst] getName]]} {
+      set chain_end 0
+    }
+  }
+  if {!$chain_end} continue
+  set groups [trim_groups $sinks]
+  if {[llength $groups] < 2} continue
+  # The chain, from its first buffer to this one.
+  set chain [list $inst]
+  while {1} {
+    set in_net [[[lindex $chain 0] findITerm A] getNet]
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_trim_* [[$driver getInst] getName]]} break
+    if {[llength [$in_net getITerms]] != 2} break
+    set chain [linsert $chain 0 [$driver getInst]]
+  }
+  set head [[[lindex $chain 0] findITerm A] getNet]
+  incr split_chains
+  lassign [trim_centre [lindex $groups 0]] x y
+  foreach buffer $chain {
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  foreach group [lrange $groups 1 end] {
+    lassign [trim_centre $group] x y
+    set net $head
+    foreach buffer $chain {
+      set net [trim_new_buffer [$buffer getMaster] $x $y $net]
+      incr split_buffers
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+estimate_parasitics -placement
+lappend trim_lines [format "trim chains split by place: %d, buffers added %d (span over %.0f um)" \
+  $split_chains $split_buffers $trim_span_um]
 foreach line $trim_lines {
   puts "cts: $line"
 }
