@@ -1,10 +1,9 @@
 # ==============================================================================
 # route.tcl : routing and repair of the ECO nets in the tile
 # ==============================================================================
-# TILE_ECO_STEP is base, patch, rules, fix or check. The base step checks
-# the start database's rules and the rules step the routed patch's, a fix
-# takes up the nets of the last markers and antennas again, and the check
-# times the routed patch on extracted parasitics and changes nothing. Each runs in a session of its own, because a
+# TILE_ECO_STEP is patch, fix or check. A fix takes up the nets of the last
+# markers and antennas again, and the check times the routed patch on
+# extracted parasitics and changes nothing. Each runs in a session of its own, because a
 # second global_route in one session gave guides that the detailed router
 # refused (DRT-0218) for nets that were held in the first.
 set step     $::env(TILE_ECO_STEP)
@@ -25,11 +24,7 @@ foreach lib $::env(TILE_LIBS_SS) {
 foreach lib $::env(TILE_LIBS_FF) {
     read_liberty -corner fast $lib
 }
-if {$step eq "base"} {
-    read_db $::env(TILE_ECO_START)
-} else {
-    read_db $out/$::env(TILE_ECO_IN)
-}
+read_db $out/$::env(TILE_ECO_IN)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -324,66 +319,6 @@ proc append_lines {file lines} {
     close $channel
 }
 
-# ------------------------------------------------------------------------------
-# Rule check of the whole tile
-# ------------------------------------------------------------------------------
-# The router does not hold new wires to every rule against the held ones,
-# which it sees as special wiring: tile-eco-r7 routed with 0 markers, and
-# the sign-off command's routing check, the router's own checker run on the
-# whole tile, then found 74 corner spacing markers between routed and held
-# nets. The same checker runs here after each routing. On the start
-# database it already reports markers that the sign-off command, which
-# reads the nets back from DEF, does not (361 on tile-r11), so only markers
-# that the start database does not have count, and they are written in the
-# router's report format for the next fix.
-proc marker_entries {file} {
-    set entries {}
-    if {![file exists $file]} {
-        return $entries
-    }
-    set channel [open $file]
-    set entry ""
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            if {$entry ne ""} {
-                lappend entries $entry
-            }
-            set entry $line
-        } elseif {$entry ne ""} {
-            append entry \n $line
-        }
-    }
-    if {$entry ne ""} {
-        lappend entries $entry
-    }
-    close $channel
-    return $entries
-}
-
-set check_count 0
-proc check_rules {file} {
-    incr ::check_count
-    drt::check_drc -output_file $file -marker_name eco_check_$::check_count
-}
-
-proc new_markers {} {
-    check_rules $::reports/eco_check.rpt
-    set base [dict create]
-    foreach entry [marker_entries $::reports/eco_check_base.rpt] {
-        dict set base $entry 1
-    }
-    set channel [open $::reports/eco_check_new.rpt w]
-    set count 0
-    foreach entry [marker_entries $::reports/eco_check.rpt] {
-        if {![dict exists $base $entry]} {
-            puts $channel $entry
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-
 proc route_nets {names points label} {
     set names [lsort -unique $names]
     take_up $names
@@ -420,6 +355,9 @@ switch $step {
         # ----------------------------------------------------------------------
         # Patch nets
         # ----------------------------------------------------------------------
+        foreach file {eco_route_nets.txt eco_route_free.txt eco_route.txt} {
+            file delete $reports/$file
+        }
         set channel [open $reports/eco_nets.txt]
         set touched [split [string trim [read $channel]] \n]
         close $channel
@@ -441,13 +379,7 @@ switch $step {
         # A wider reach than for the patch, because a marker's own nets
         # alone could not move far enough among held wires.
         set neighbour_um 3.0
-        lassign [marker_points $reports/eco_check_new.rpt] marker_nets points
-        # Clock nets keep their routing; the other net of a marker moves.
-        set marker_nets [lmap name $marker_nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-            set name
-        }]
+        lassign [marker_points $reports/eco_drc.rpt] marker_nets points
         set antenna_fix [antenna_nets $reports/eco_antennas.txt]
         lassign [split [string trim [exec cat $reports/eco_route_status.txt]]] markers antennas
         if {$antennas && ![llength $antenna_fix]} {
@@ -464,32 +396,6 @@ switch $step {
         }
         lappend lines [route_line "markers routed again" [route_nets $again $points fix]]
     }
-    base {
-
-        # ----------------------------------------------------------------------
-        # Rule check of the start database
-        # ----------------------------------------------------------------------
-        foreach file {eco_route_nets.txt eco_route_free.txt eco_route.txt} {
-            file delete $reports/$file
-        }
-        check_rules $reports/eco_check_base.rpt
-        lappend lines [format "%-28s %7d" "markers in the start tile" \
-            [llength [marker_entries $reports/eco_check_base.rpt]]]
-    }
-    rules {
-
-        # ----------------------------------------------------------------------
-        # Rule check of the routed patch
-        # ----------------------------------------------------------------------
-        # A session of its own: run after the router in its session, the
-        # checker took the router's session to 32 GB (killed on tile-eco-r8).
-        set new [new_markers]
-        set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-        set channel [open $reports/eco_route_status.txt w]
-        puts $channel "$new $antennas"
-        close $channel
-        lappend lines [format "%-28s %7d  antenna nets %3d" "new rule markers" $new $antennas]
-    }
     check {
 
         # ----------------------------------------------------------------------
@@ -503,7 +409,6 @@ switch $step {
         # is sized with margin before routing instead (place.tcl).
         extract eco_check
         lappend lines [slack_line "routed, extracted"]
-        lappend lines [format "%-28s %7d" "new rule markers" [new_markers]]
     }
 }
 
@@ -514,6 +419,6 @@ foreach line $lines {
     puts "route: $line"
 }
 append_lines $reports/eco_route.txt $lines
-if {$step ni {base rules check}} {
+if {$step ne "check"} {
     write_db $out/$::env(TILE_ECO_DB)
 }

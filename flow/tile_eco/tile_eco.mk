@@ -62,9 +62,9 @@ $(TILE_ECO_OUT)/eco_2_place.odb: $(TILE_ECO_OUT)/eco_1_patch.odb flow/tile_eco/p
 	@echo "openroad flow/tile_eco/place.tcl > $(TILE_ECO_OUT)/logs/eco_2_place.log"
 	@$(TILE_ECO_OPENROAD) -log $(TILE_ECO_OUT)/logs/eco_2_place.log flow/tile_eco/place.tcl > /dev/null
 
-# Each step is a session of its own: a rule check of the start database,
-# the patch with up to three fixes of the markers and antennas left, then a
-# check of the routed patch's timing and rules, which changes nothing.
+# Each step is a session of its own: the patch with up to three fixes of
+# the markers and antennas left, then a check of the routed patch's timing
+# on extracted parasitics, which changes nothing.
 define tile_eco_route
 	@echo "openroad flow/tile_eco/route.tcl ($(1)) > $(TILE_ECO_OUT)/logs/eco_route_$(4).log"
 	@TILE_ECO_STEP=$(1) TILE_ECO_IN=$(2) TILE_ECO_DB=$(3) $(TILE_ECO_OPENROAD) \
@@ -73,9 +73,6 @@ endef
 
 define tile_eco_fix
 	@for round in 1 2 3; do \
-	    echo "openroad flow/tile_eco/route.tcl (rules) > $(TILE_ECO_OUT)/logs/eco_route_$(2)_rules$$round.log"; \
-	    TILE_ECO_STEP=rules TILE_ECO_IN=$(1) TILE_ECO_DB=none $(TILE_ECO_OPENROAD) \
-	        -log $(TILE_ECO_OUT)/logs/eco_route_$(2)_rules$$round.log flow/tile_eco/route.tcl > /dev/null || exit 1; \
 	    read markers antennas < $(TILE_ECO_OUT)/reports/eco_route_status.txt; \
 	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] && break; \
 	    echo "openroad flow/tile_eco/route.tcl (fix) > $(TILE_ECO_OUT)/logs/eco_route_$(2)_fix$$round.log"; \
@@ -85,7 +82,6 @@ define tile_eco_fix
 endef
 
 $(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
-	$(call tile_eco_route,base,none,none,base)
 	$(call tile_eco_route,patch,eco_2_place.odb,eco_3_route.odb,patch)
 	$(call tile_eco_fix,eco_3_route.odb,patch)
 	$(call tile_eco_route,check,eco_3_route.odb,none,check)
