@@ -456,7 +456,14 @@ with the tile's netlist and SPEF in place of its Liberty view. The limit is
 at ``u_tile0/load_valid``, over the limit at FF. Cluster-r9 was built with
 the earlier form of the top's tree, which balanced the tile pins to the
 Liberty view's latest register (224.9 ps at SS) and did not trim the spine's
-port registers. Flat timing has not yet been run on cluster-r11.
+port registers. With the tree as built now (LVT, tile pins padded before the
+spine's trim, trim chains split by place), cluster-r14 with tile-r13 reads
+33.9 ps at SS and 29.6 ps at FF. Its flat hold at FF misses by 4.4 ps on the
+lower row's inward link inputs, which a top input port feeds with nothing
+clocked between; the top's own analysis on the tile's views reads that path
+with more slack than flat timing (run record "Runs tile-r13, cluster-r13 and
+cluster-r14", section 2), so
+integration should time these ports flat or with hold margin.
 
 ==========================
 8  Pins and layers
@@ -587,22 +594,22 @@ measured by the sign-off command are given below.
 ======= ====== ======== ========== =============== =============== =============
 Level   Rail   Share    Worst      Of 0.70 V       Of 0.63 V       Run
 ======= ====== ======== ========== =============== =============== =============
-tile    VDD    0.5%     1.944 mV   0.278%          0.309%          tile-r9
-tile    VSS    0.5%     2.146 mV   0.307%          0.341%          tile-r9
-top     VDD    2.5%     17.469 mV  2.496%          2.773%          cluster-r9
-top     VSS    2.5%     14.947 mV  2.135%          2.373%          cluster-r9
-sum     VDD    3%       19.413 mV  2.773%          3.081%          both
-sum     VSS    3%       17.093 mV  2.442%          2.713%          both
+tile    VDD    0.5%     1.94 mV    0.278%          0.308%          tile-r13
+tile    VSS    0.5%     2.10 mV    0.300%          0.333%          tile-r13
+top     VDD    2.5%     13.09 mV   1.870%          2.078%          cluster-r14
+top     VSS    2.5%     10.29 mV   1.470%          1.633%          cluster-r14
+sum     VDD    3%       15.03 mV   2.148%          2.386%          both
+sum     VSS    3%       12.39 mV   1.770%          1.967%          both
 ======= ====== ======== ========== =============== =============== =============
 
 The tile's worst VDD drop is at bank 3 and its worst VSS drop at a clock
 buffer of the register tree. The top's worst VDD drop is inside ``u_tile3``
 and its worst VSS drop inside ``u_tile0``. Note that the sign-off command
 takes its percentages of 0.70 V, the nominal supply, and every level passes
-its share on that basis. Against the SS corner's 0.63 V the top's VDD drop
-reads 2.773%, over its 2.5% share, and the sum of the two levels on VDD reads
-3.081%, over the 3% that the statement of work sets. The same runs give
-47.4 mW for one tile and 205.5 mW for the cluster.
+its share on that basis, and against the SS corner's 0.63 V as well. The
+top's M8 straps run at 12.5 um since cluster-r13; with them at 25 um,
+cluster-r9 read 2.496% on VDD (2.773% of 0.63 V). The same runs give
+48.0 mW for one tile and 208.0 mW for the cluster.
 
 ==========================
 10  Scan

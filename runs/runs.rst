@@ -41,6 +41,9 @@ tile-r11     ope_tile      sign-off, SIGNOFF PASS      +8.0      0         +16.5
 cluster-r11  ope_cluster   global route (DRT killed)   +47.3     0         +8.7      0         none   LVT tree trials, no result
 tile-r12     ope_tile      make signoff, clean clone   +8.0      0         +16.5     0         0      09c5eea, equals tile-r11
 cluster-r12  ope_cluster   make signoff, clean clone   +26.8     0         +18.2     0         0      09c5eea, IR VDD 2.52%
+tile-r13     ope_tile      make signoff, clean clone   +8.0      0         +16.5     0         0      361b5ac, equals tile-r11
+cluster-r13  ope_cluster   make signoff, clean clone   +41.6     0         +16.6     0         0      361b5ac, clock-pin slew 84 ps
+cluster-r14  ope_cluster   make signoff, from tree     +41.1     0         +17.4     0         0      1ef888b, SIGNOFF OPEN
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -2,18 +2,33 @@ name,figure,value
 ope_cluster,bench_alternating_macs_per_cycle,7.727
 ope_cluster,bench_cycles,9368
 ope_cluster,bench_macs_per_cycle,7.87
-ope_cluster,cell_area_um2,4271.05
+ope_cluster,cell_area_um2,4095.92
 ope_cluster,core_area_um2,67114.2
 ope_cluster,die_area_um2,67697.4
 ope_cluster,excepted_endpoints,0
 ope_cluster,exceptions,2
-ope_cluster,hold_slack_ns,0.013445
+ope_cluster,hold_slack_ns,0.017387
 ope_cluster,period_ns,1
-ope_cluster,power_mw,205.526
-ope_cluster,setup_slack_ns,-0.008762
-ope_cluster,synth_cells,22150
-ope_cluster,timed_endpoints,28434
-ope_cluster,wire_length_um,293174
+ope_cluster,power_mw,208.008
+ope_cluster,setup_slack_ns,0.04106
+ope_cluster,synth_cells,22512
+ope_cluster,timed_endpoints,28442
+ope_cluster,wire_length_um,292920
+ope_cluster_eco,bench_alternating_macs_per_cycle,7.727
+ope_cluster_eco,bench_cycles,9368
+ope_cluster_eco,bench_macs_per_cycle,7.87
+ope_cluster_eco,cell_area_um2,4095.92
+ope_cluster_eco,core_area_um2,67114.2
+ope_cluster_eco,die_area_um2,67697.4
+ope_cluster_eco,excepted_endpoints,0
+ope_cluster_eco,exceptions,2
+ope_cluster_eco,hold_slack_ns,0.017387
+ope_cluster_eco,period_ns,1
+ope_cluster_eco,power_mw,16.0766
+ope_cluster_eco,setup_slack_ns,0.04106
+ope_cluster_eco,synth_cells,22512
+ope_cluster_eco,timed_endpoints,28442
+ope_cluster_eco,wire_length_um,292920
 ope_tile,bench_alternating_macs_per_cycle,7.727
 ope_tile,bench_cycles,9368
 ope_tile,bench_macs_per_cycle,7.87
@@ -29,3 +44,18 @@ ope_tile,setup_slack_ns,0.007986
 ope_tile,synth_cells,29648
 ope_tile,timed_endpoints,16574
 ope_tile,wire_length_um,193375
+ope_tile_eco,bench_alternating_macs_per_cycle,7.727
+ope_tile_eco,bench_cycles,9368
+ope_tile_eco,bench_macs_per_cycle,7.87
+ope_tile_eco,cell_area_um2,4720.8
+ope_tile_eco,core_area_um2,12525.3
+ope_tile_eco,die_area_um2,12610.8
+ope_tile_eco,excepted_endpoints,0
+ope_tile_eco,exceptions,2
+ope_tile_eco,hold_slack_ns,0.019716
+ope_tile_eco,period_ns,1
+ope_tile_eco,power_mw,48.0868
+ope_tile_eco,setup_slack_ns,0.007988
+ope_tile_eco,synth_cells,29707
+ope_tile_eco,timed_endpoints,16574
+ope_tile_eco,wire_length_um,203054

@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r12](runs/img/cluster_r12_routed.png)
+![Routed top, run cluster-r14](runs/img/cluster_r14_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,19 +20,14 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-The design is **not signed off**. The clean `make signoff` run at 09c5eea
-(tile-r12, cluster-r12, ECO) is recorded in runs/signoff_r12.rst. The tile
-signs off (SIGNOFF PASS, 28 groups, on tile-r11, which tile-r12 repeats to
-the last figure). The top (cluster-r12, from the same run) passes 24 groups, setup
-(+26.8 ps) and hold (+18.2 ps) among them, and misses the static IR drop on
-VDD by 0.02 points (2.5213% against 2.5%); its slack and levels groups
-failed only on a stale pending row and on the tile's stale recorded
-figures, both corrected since; its own record group stays listed, and lvs
-`wells` is the listed `tool:` row. Flat timing
-over both levels meets setup and hold and misses the port register skew
-(52.1 ps at FF against 50). The ECO's RTL, tests and stages are written, but
-no ECO run reached sign-off. Every miss stands in signoff/pending with
-its figure.
+The design is **not signed off**. The last `make signoff` ran from a clean
+clone at 1ef888b on the databases of the clean run at 361b5ac whose inputs
+had not changed (runs/signoff_r13.rst): the tile (tile-r13) gives SIGNOFF
+PASS, also with `--release`, and the top (cluster-r14) SIGNOFF OPEN, every
+group passing but lvs `wells`, the listed `tool:` row. That run was stopped
+after the tile's ECO step had failed (its rule check, since reverted, was
+killed for memory), and its remaining steps ran by hand in the same clone at
+64c705c: the top signs off again there (the same SIGNOFF OPEN), flat timing over both levels meets setup and misses hold at FF by 4.4 ps on the link inputs of the lower row, and the ECO builds end to end: the ECO tile (tile-eco-r10) passes 26 groups and fails routing and drc on 74 corner spacing markers between nets that the ECO routed and nets it held, and the ECO cluster, which keeps the frozen top since timing is met on the ECO tile's views, fails frozen and goals (the start and final layouts are the same file), drc (the ECO tile's markers), levels (the ECO tile has no passing run) and lvs `wells` (the `tool:` row, also listed for it now). Release 1.0 is not declared. Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -43,29 +38,31 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +8.0 ps at SS | sign-off on tile-r11 (6f5cdae), equal on tile-r12 (09c5eea) |
+| Setup, tile | no negative slack, 1.0 GHz | +8.0 ps at SS | sign-off of tile-r13 (361b5ac), again at 1ef888b |
 | Hold, tile | no negative slack | +16.5 ps at FF, both modes | same runs |
-| Setup, top | no negative slack, 1.0 GHz | +26.8 ps at SS, every port group met | sign-off run of cluster-r12, 09c5eea |
-| Hold, top | no negative slack | +18.2 ps at FF | cluster-r12 |
-| Flat timing, both levels | no negative slack | setup +8.0 ps (SS), hold +14.2 ps (SS), +16.5 ps (FF) | make flat-timing on cluster-r12 and tile-r12 |
-| Port register skew across the levels | 50 ps (aim 40) | 52.1 ps at FF, 50.1 ps at SS (lower row 42.3, upper row 52.1) | flat timing on cluster-r12 |
-| Port registers off the mean, per level | 5% of the period | tile 27.4 ps, top 26.8 ps | sign-off clocks group, tile-r11 and cluster-r12 |
-| Clock-pin slew at TT | 60 ps | tile 38.0 ps, top 55.8 ps | sign-off clocks group, same runs |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels (9 on cluster-r10) | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, cluster-r12 sign-off |
+| Setup, top | no negative slack, 1.0 GHz | +41.1 ps at SS, every port group met | sign-off of cluster-r14, 1ef888b |
+| Hold, top | no negative slack | +17.4 ps at FF | cluster-r14 |
+| Flat timing, both levels | no negative slack | setup +8.0 ps (SS); hold +14.6 ps (SS) and -4.4 ps (FF, 17 endpoints, link inputs of the lower row; miss) | make flat-timing on cluster-r14 and tile-r13 |
+| Port register skew across the levels | 50 ps (aim 40) | 33.9 ps at SS, 29.6 ps at FF (52.1 on cluster-r12) | same |
+| Port registers off the mean, per level | 5% of the period | tile 27.4 ps, top 23.6 ps at SS | sign-off clocks group, tile-r13 and cluster-r14 |
+| Clock-pin slew at TT | 60 ps | tile 38.0 ps, top 52.5 ps | same runs |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, cluster-r14 sign-off |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 54.0% at floorplan, 60.4% placed | tile-r11 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r12 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r12 floorplan |
-| SLVT share | at most 35% of cells | 0% at both levels | floorplan check, cluster-r12 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 60.4% placed | tile-r13 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r14 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r14 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.4% (168 cells), top 0% | floorplan check, tile-r13 and cluster-r14 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r12 and cluster-r12 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r13 and cluster-r14 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r12 |
-| Static IR drop, top | 2.5% | VDD 2.521% (miss), VSS 2.158% | cluster-r12 |
-| Power | none | tile 48.0 mW, cluster 207.6 mW at TT | tile-r12, cluster-r12 |
-| Router markers, DRC | none, clean | 0 markers; drc passes at both levels | tile-r12, cluster-r12 |
-| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r12, cluster-r12 |
+| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r13 |
+| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.470% | cluster-r14 |
+| Power | none | tile 48.0 mW, cluster 208.0 mW at TT | tile-r13, cluster-r14 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r13, cluster-r14 |
+| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r13, cluster-r14 |
+| ECO tile | signs off inside the frozen outline and pins | 26 groups pass (setup +8.0 ps, hold +19.7 ps, equiv, frozen, goals: 570 cells added, 1,318 nets rerouted); routing and drc fail on 74 corner spacing markers | tile-eco-r10, 64c705c |
+| ECO cluster | signs off, the tile in all four places | 24 groups pass; fails frozen and goals (top kept unchanged, so start equals final), drc (the tile's markers), levels, lvs `wells` (`tool:`) | the top's ECO round, 64c705c |
 
 ## Status
 
@@ -99,68 +96,77 @@ Closed:
   points, n-well taps on the GDS of both levels, and flat timing with the
   port register skew over both levels, each shown to fail on a planted
   fault.
+- Static IR drop at the top: the M8 straps at 12.5 um instead of 25 um
+  (0e2c85a), found by halving each layer's resistance in turn on
+  cluster-r12's grid; VDD fell from 2.52% to 1.87%.
+- Clock trees: the top's tree on LVT with the tile pins padded before the
+  spine's trim, and trim chains split by place (cc73025). The top's clock
+  pins read at most 52.5 ps of slew at TT (84.4 ps on cluster-r13 before the
+  split), and the port registers lie within 23.6 ps of the mean.
+- The ECO stage on the routed tile (runs/tile_eco_r2.rst): taps through a
+  buffer at each tapped net's driver, fanout buffers on the new nets, and
+  an 80 ps margin for the sizing of the new cone. The ECO tile meets setup
+  (+8.0 ps) and hold (+19.7 ps at FF), equivalence, the frozen database and
+  the size goals (570 cells added, 158 removed).
+- The top's ECO round on the ECO tile's views: timing met on them, so the
+  frozen top is kept (cells and nets unchanged).
 
 Open:
-- Static IR drop on VDD at the top: 2.5213% of 0.70 V (17.6 mV at
-  `u_tile3`) against the top's 2.5% share on cluster-r12 (2.496% on
-  cluster-r9). The tile's 30 ps hold margin added 3,720 hold buffers a tile
-  and raised its power to 48.0 mW; the top's grid is unchanged. Taken
-  against the SS corner's 0.63 V instead of the nominal 0.70 V, the top's
-  VDD drop would read 2.80% and the sum of both levels 3.11%, over the
-  statement of work's 3%.
-- Port register skew across the levels: 52.1 ps at FF and 50.1 ps at SS on
-  cluster-r12 against 50 ps (the lower row fell from 51.1 to 42.3 ps). The
-  upper row's tile pins were padded after the spine's trim, and the top's
-  RVT tree lets the tiles fall 35 to 45 ps behind the spine at FF. The flow
-  now pads the tile pins first and builds the top's tree on LVT
-  (runs/cluster_r11.rst: -7 ps at SS, +22 to +25 ps at FF at the tree
-  stage), but that tree was not routed: its detailed route was stopped three
-  times by the out-of-memory killer while the clean run routed beside it.
-  The tile's own port registers spread 43.5 ps after routing, since the
-  trim at placement does not survive routing.
-- The ECO: the RTL and bench patches, the directed rounding run, the tile's
-  ECO stage (cone copy of the eight changed `round_bit` registers, 303 cells
-  added and 158 removed, also in the clean run), the top's round, the ECO
-  sign-off configurations with their `[frozen]` tables and goals, and
-  `make handoff` are written. The tile's stage ran end to end on tile-r9's
-  routed database (runs/tile_eco_r1.rst): equiv and frozen pass (303 cells
-  added, 158 removed, 860 nets rerouted), but setup misses by 108 ps on 73
-  endpoints, because the patch tapped a 105-pin net, and the repair after
-  routing crashes in `repair_timing`. With the
-  frozen tile standing in for the ECO tile, the top's round took setup from
-  -8.8 to +5.6 ps (8 buffers, 30,934 nets rerouted) and `make handoff` wrote
-  every view with its manifest, but the clean
-  run's tile ECO step was still routing when the session ended, so no ECO
-  database has been signed off, flat timing after the ECO has not run, and
-  the hand-off views and `signoff run --release` have not been built or run.
-  Release 1.0 is not declared.
-- Hold buffers: 7,900 in the tile (4,180 on tile-r9), from the 30 ps hold
-  margin at global route; 3,765 at the top (5,808 on cluster-r9). The
-  cluster places 185,041 standard cells without taps and fill (130,722 of
-  them logic), 47% over the statement of work's 126,000.
+- Flat hold at FF: -4.4 ps on 17 endpoints on cluster-r14 (-2.3 ps on
+  cluster-r13, +17.5 ps on cluster-r12 with the RVT tree), all on the link
+  inputs of the lower row, where a top input port feeds a tile's inward link
+  register with nothing clocked between. The top's sign-off on the tile's
+  views times the same path at +29.2 ps (cluster-r13): flat timing counts
+  the port's budget from a register 15.8 ps earlier at FF, and the tile's
+  Liberty hold time at its pin is 16.3 ps smaller than the flat path needs,
+  8 ps of that the hold uncertainty that the top's session does not apply
+  at the tile's pin (runs/signoff_r13.rst). Not changed yet.
+- The ECO tile's routing: 74 corner spacing markers on M2 to M4 (31 of them
+  in the GDS's drc) between nets the ECO routed and nets it held as special
+  wiring, which the router does not hold to that rule. A rule check of the
+  whole tile with fix rounds did not converge and took 28 GB; it was
+  reverted (64c705c). Routing the patch with the other nets left as regular
+  wires is the next step.
+- The ECO cluster: the top's round keeps the frozen top, since timing is met
+  on the ECO tile's views, so the sign-off command's frozen check refuses a
+  start that is the final layout itself, and the ECO size goals have no
+  figure; drc reports the ECO tile's markers inside the tiles, and levels
+  finds no passing run of the ECO tile. Without one, the ECO cluster's run
+  leaves the tiles' own power out of its power (16.1 mW against 208.0 mW)
+  and IR drop (0.48% on VDD), so those two pass on figures that do not
+  count the tiles. The `--release` verdicts are in runs/signoff_r13.rst;
+  release 1.0 is not declared.
+- The last `make signoff` was not one uninterrupted run: at 1ef888b it built
+  the top from its tree step on the clean run of 361b5ac and failed in the
+  tile's ECO step (the rule check above, killed for memory); it was stopped,
+  and its remaining steps ran by hand as the same make targets in the same
+  clone at 64c705c.
+- Hold buffers: 7,900 in the tile from its 30 ps hold margin, 2,822 at the
+  top (3,765 on cluster-r12). The cluster places 184,228 standard cells
+  without taps and fill (130,722 of them logic), 46% over the statement of
+  work's 126,000.
 - The sign-off command's lvs `wells` item counts the 1,856 n-wells inside
   the four tiles (4 x 464) without their taps, while it notes the tile as
-  traced to its pins; it is listed as a `tool:` row, and `make check-wells`
-  stands in. The top's GDS holds `ope_tile` as one cell placed four times
-  (two R0, two MY), not flattened.
-- The flow at the final commit (tile pins padded first, LVT tree at the
-  top) differs from the clean run's 09c5eea in the top's tree only, and has
-  not run from a clean checkout.
+  traced to its pins; it is listed as a `tool:` row for the top and the ECO
+  top, tried again with signoff 1.6d, and `make check-wells` stands in. The
+  top's GDS holds `ope_tile` as one cell placed four times (two R0, two MY),
+  not flattened.
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r12 and cluster-r12 (flow/common/cell_kinds.py), against the statement of work's
-126,000 cells and 16 SRAMs.
+tile-r13 and cluster-r14 (flow/common/cell_kinds.py), against the statement
+of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
+removes 158 (runs/tile_eco_r2.rst).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
 | logic | 27,446 | 20,938 | 130,722 |
-| clock tree (with clock gates and trim buffers) | 891 | 1,370 | 4,934 |
+| clock tree (with clock gates and trim buffers) | 891 | 1,513 | 5,077 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,174 | 1,622 | 6,318 |
-| hold buffers | 7,900 | 3,765 | 35,365 |
-| standard cells, taps and fill apart | 38,662 | 30,393 | 185,041 |
+| repair buffers | 1,174 | 1,609 | 6,305 |
+| hold buffers | 7,900 | 2,822 | 34,422 |
+| standard cells, taps and fill apart | 38,662 | 29,580 | 184,228 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
@@ -171,16 +177,17 @@ are ceilings at twice each level's estimate, not planned sizes.
 ## Static IR drop
 
 Sign-off analyses each rail at 0.70 V, the nominal supply, with 5 mW for each
-active SRAM, and gives its percentages of that voltage.
+active SRAM, and gives its percentages of that voltage. The top's M8 straps
+run at 12.5 um since 0e2c85a (2.52% on VDD before).
 
 | Level | Rail | Drop | Share | Run |
 |---|---|---|---|---|
-| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r12 |
-| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r12 |
-| top | VDD | 17.6 mV, 2.521% | 2.5% | cluster-r12 |
-| top | VSS | 15.1 mV, 2.158% | 2.5% | cluster-r12 |
-| sum | VDD | 2.80% | 3% | |
-| sum | VSS | 2.46% | 3% | |
+| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r13 |
+| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r13 |
+| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r14 |
+| top | VSS | 10.3 mV, 1.470% | 2.5% | cluster-r14 |
+| sum | VDD | 15.0 mV, 2.15% (2.39% of 0.63 V) | 3% | |
+| sum | VSS | 12.4 mV, 1.77% (1.97% of 0.63 V) | 3% | |
 
 ## Tools
 
@@ -196,7 +203,9 @@ the n-well check).
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 480 s from a clean clone of a811f3c.
+planted faults. On this machine it took about 630 s from a clean clone of
+1ef888b, beside other runs; the later commits change only the tile ECO's
+scripts, records and documents, which CI does not run.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
@@ -204,17 +213,17 @@ repair give other results on another count. `SIGNOFF_JOBS` sets the sign-off
 command's own parallel jobs and does not change a result.
 
 `make signoff` builds the tile to GDS, writes its routed views, builds the
-top on them to GDS, runs every own check and the sign-off command at both
-levels and flat timing, and then the ECO: the tile's round on its routed
-database, the top's round on the ECO tile's views, their sign-off runs and
-flat timing again. Sign-off runs and flat timing run beside the next flow
-steps. Each step logs to build/signoff_steps/, and the target fails at the
-end if any step failed. From a clean clone of 09c5eea, with SIGNOFF_JOBS=4 on a shared machine,
-the tile took 3,000 s to GDS, the top 4,750 s, the tile's sign-off run
-1,364 s and the top's 1,816 s beside the ECO step (runs/signoff_r12.rst);
-the ECO steps did not finish. `make handoff` collects the hand-off
-views of the ECO tile and the ECO cluster (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF per corner, SDC per mode) into build/handoff/ with a manifest.
+top on them to GDS while the tile's ECO runs on the routed tile beside it,
+runs every own check and the sign-off command at both levels and flat
+timing, and then the top's round on the ECO tile's views, the ECO's sign-off
+runs and flat timing again. Sign-off runs run beside the next steps. Each
+step logs to build/signoff_steps/, and the target fails at the end if any
+step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
+The steps' times on the last clean runs are in runs/signoff_r13.rst (tile
+2,732 s to GDS, top 4,279 s, tile sign-off about 950 s, top sign-off about
+1,400 s). `make handoff` collects the hand-off views of the ECO tile and the
+ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
+SDC per mode) into build/handoff/ with a manifest.
 
 ## Layout
 
