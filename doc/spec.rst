@@ -861,7 +861,8 @@ tiles' load, command and result buses run north through the spine on M3, M5
 and M7, with a pipeline stage at each row, and may use M7 over the lower tiles.
 South pins spread over about 100 um centred on the spine, on M5 and M7. The top
 routes signals on M1 to M7, reaches the tiles' M6 pins with M7 straps, and uses
-M8 and M9 for power only.
+M8 and M9 for power only: M8 straps of 1.6 um every 12.5 um and M9 straps of
+1.6 um every 25 um, the M9 straps being the block's supply pins.
 
 The spine units are placed by timing-driven global placement alone, and each
 unit settles between the ports that it serves. The table below gives the
@@ -955,12 +956,14 @@ branches, each ending in a tap at its row's tile clock pin height. Each tap
 feeds three roots, one for the row's two tile clock pins, each of which gets a
 driver of its own beside it, one for the link clock gates and one for the
 other registers. ``axi_clk`` has a root of its own beside its pin. Trees are
-built below the register, gate and ``axi_clk`` roots only. Every group is then
-padded with buffers in front of its root up to the latest group mean at SS,
-where a tile pin counts with the tile's port register mean added. Last, the
-spine's registers on tile port paths are trimmed row by row into +-14 ps
-around the tile's port registers, and the tile pins are padded up to that
-window.
+built below the register, gate and ``axi_clk`` roots only, with LVT buffers.
+Every group is then padded with buffers in front of its root up to the latest
+group mean at SS, where a tile pin counts with the tile's port register mean
+added. Last, the tile pins of each row are padded up to the window's lower
+edge under the row's latest spine port register, and the spine's registers on
+tile port paths are trimmed row by row into +-14 ps around the tile's port
+registers. A trim chain whose registers span more than 20 um is copied for
+each group of them within 20 um, each copy at its group's centre.
 
 The trees of runs tile-r11 and cluster-r11 give the figures below, late rising
 arrival at SS from the clock pin of each level. The tile's are on its routed

@@ -154,6 +154,8 @@ flat-timing                  fail    799 s
 cluster-eco-round            pass    114 s
 signoff-tile-eco             fail    960 s
 signoff-cluster-eco          fail    1,543 s
+flat-timing-eco              fail    746 s
+flat-timing-fault            pass    196 s (planted fault caught)
 ===========================  ======  ========
 
 The top (cluster-r14) gives SIGNOFF OPEN: 27 groups pass, and lvs
@@ -210,7 +212,22 @@ The ECO cluster's sign-off run:
    FAIL  lvs       wells (the tool: row, not yet listed for this configuration)
    SIGNOFF FAIL ope_cluster_eco: 24 passed
 
-Each of these stands in signoff/pending now. ``make handoff`` built every
+Each of these stands in signoff/pending now.
+
+Flat timing over both levels with the ECO tile's netlist and parasitics
+(``make flat-timing-eco``, 746 s):
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS  fail  cross setup  cross hold  port skew
+   func   SS            8.0      15.9     0         62.8        18.3       32.6
+   func   FF          238.3      -6.7    30        260.0        -6.7       30.5
+   shift  SS         8614.5      34.9     0       9003.9        58.4       32.6
+   shift  FF         8842.8      18.0     0       9190.5        19.0       30.5
+
+Setup is met and the port register skew is 32.6 ps at SS and 30.5 ps at FF;
+hold at FF misses by 6.7 ps on 30 endpoints, the crossing into the tiles
+again. ``make handoff`` built every
 view of the ECO tile and the ECO cluster (GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF per corner and SDC per mode, 22 files) with its manifest;
 the manifest reads ``64c705c-dirty`` because the sign-off runs had renewed
@@ -221,4 +238,12 @@ runs/signoff.csv in the clone.
 
 ``signoff run --release`` at each level, on this clone's databases:
 
-@@RELEASE@@
+.. code-block:: text
+
+   ope_tile         SIGNOFF PASS ope_tile: 28 passed
+   ope_cluster      SIGNOFF FAIL ope_cluster: 28 passed; failed: lvs
+   ope_tile_eco     SIGNOFF FAIL ope_tile_eco: 27 passed; failed: routing, drc
+   ope_cluster_eco  @@CLUSTER_ECO_RELEASE@@
+
+A release run admits no pending row, so the top fails on the ``wells``
+item of its ``tool:`` row. Release 1.0 is not declared.

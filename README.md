@@ -27,7 +27,7 @@ PASS, also with `--release`, and the top (cluster-r14) SIGNOFF OPEN, every
 group passing but lvs `wells`, the listed `tool:` row. That run was stopped
 after the tile's ECO step had failed (its rule check, since reverted, was
 killed for memory), and its remaining steps ran by hand in the same clone at
-64c705c: the top signs off again there (the same SIGNOFF OPEN), flat timing over both levels meets setup and misses hold at FF by 4.4 ps on the link inputs of the lower row, and the ECO builds end to end: the ECO tile (tile-eco-r10) passes 26 groups and fails routing and drc on 74 corner spacing markers between nets that the ECO routed and nets it held, and the ECO cluster, which keeps the frozen top since timing is met on the ECO tile's views, fails frozen and goals (the start and final layouts are the same file), drc (the ECO tile's markers), levels (the ECO tile has no passing run) and lvs `wells` (the `tool:` row, also listed for it now). Release 1.0 is not declared. Every miss stands in signoff/pending with its figure.
+64c705c: the top signs off again there (the same SIGNOFF OPEN), flat timing over both levels meets setup and misses hold at FF by 4.4 ps on the link inputs of the lower row (6.7 ps on 30 endpoints with the ECO tile), and the ECO builds end to end: the ECO tile (tile-eco-r10) passes 26 groups and fails routing and drc on 74 corner spacing markers between nets that the ECO routed and nets it held, and the ECO cluster, which keeps the frozen top since timing is met on the ECO tile's views, fails frozen and goals (the start and final layouts are the same file), drc (the ECO tile's markers), levels (the ECO tile has no passing run) and lvs `wells` (the `tool:` row, also listed for it now). Release 1.0 is not declared. Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -62,6 +62,7 @@ derated by 10%, and are estimates.
 | Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r13, cluster-r14 |
 | LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r13, cluster-r14 |
 | ECO tile | signs off inside the frozen outline and pins | 26 groups pass (setup +8.0 ps, hold +19.7 ps, equiv, frozen, goals: 570 cells added, 1,318 nets rerouted); routing and drc fail on 74 corner spacing markers | tile-eco-r10, 64c705c |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +8.0 ps; hold -6.7 ps at FF on 30 endpoints (miss); port skew 32.6 ps at SS, 30.5 ps at FF | make flat-timing-eco, 64c705c |
 | ECO cluster | signs off, the tile in all four places | 24 groups pass; fails frozen and goals (top kept unchanged, so start equals final), drc (the tile's markers), levels, lvs `wells` (`tool:`) | the top's ECO round, 64c705c |
 
 ## Status
