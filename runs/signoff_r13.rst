@@ -243,7 +243,9 @@ runs/signoff.csv in the clone.
    ope_tile         SIGNOFF PASS ope_tile: 28 passed
    ope_cluster      SIGNOFF FAIL ope_cluster: 28 passed; failed: lvs
    ope_tile_eco     SIGNOFF FAIL ope_tile_eco: 27 passed; failed: routing, drc
-   ope_cluster_eco  @@CLUSTER_ECO_RELEASE@@
+   ope_cluster_eco  stopped unfinished after 37 minutes, all groups run until then passing
+                    but lvs (wells) and frozen (as in its sign-off run), so that the
+                    session closed between runs
 
 A release run admits no pending row, so the top fails on the ``wells``
 item of its ``tool:`` row. Release 1.0 is not declared.

@@ -21,13 +21,28 @@ result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
 The design is **not signed off**. The last `make signoff` ran from a clean
-clone at 1ef888b on the databases of the clean run at 361b5ac whose inputs
-had not changed (runs/signoff_r13.rst): the tile (tile-r13) gives SIGNOFF
-PASS, also with `--release`, and the top (cluster-r14) SIGNOFF OPEN, every
-group passing but lvs `wells`, the listed `tool:` row. That run was stopped
-after the tile's ECO step had failed (its rule check, since reverted, was
-killed for memory), and its remaining steps ran by hand in the same clone at
-64c705c: the top signs off again there (the same SIGNOFF OPEN), flat timing over both levels meets setup and misses hold at FF by 4.4 ps on the link inputs of the lower row (6.7 ps on 30 endpoints with the ECO tile), and the ECO builds end to end: the ECO tile (tile-eco-r10) passes 26 groups and fails routing and drc on 74 corner spacing markers between nets that the ECO routed and nets it held, and the ECO cluster, which keeps the frozen top since timing is met on the ECO tile's views, fails frozen and goals (the start and final layouts are the same file), drc (the ECO tile's markers), levels (the ECO tile has no passing run) and lvs `wells` (the `tool:` row, also listed for it now). Release 1.0 is not declared. Every miss stands in signoff/pending with its figure.
+clone at 1ef888b on the stages of the clean run at 361b5ac whose inputs had
+not changed (runs/signoff_r13.rst). It failed in the tile's ECO step, whose
+rule check (since reverted) was killed for memory, and was stopped; its
+remaining steps ran by hand as the same make targets in the same clone at
+64c705c. The results:
+
+- The tile (tile-r13) gives SIGNOFF PASS, also with `--release`.
+- The top (cluster-r14) gives SIGNOFF OPEN: every group passes but lvs
+  `wells`, the listed `tool:` row.
+- Flat timing over both levels meets setup and the port register skew, and
+  misses hold at FF by 4.4 ps on the link inputs of the lower row (6.7 ps
+  on 30 endpoints with the ECO tile).
+- The ECO tile (tile-eco-r10) passes 26 groups, setup, hold, equivalence and
+  the frozen database among them, and fails routing and drc on 74 corner
+  spacing markers between nets that the ECO routed and nets it held.
+- The ECO cluster keeps the frozen top, since timing is met on the ECO
+  tile's views, and fails frozen and goals (the start and final layouts are
+  the same), drc (the ECO tile's markers), levels (the ECO tile has no
+  passing run) and lvs `wells` (the `tool:` row, now also listed for it).
+
+Release 1.0 is not declared. Every miss stands in signoff/pending with its
+figure.
 
 ## Targets and results
 
