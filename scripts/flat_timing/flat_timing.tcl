@@ -108,16 +108,59 @@ if {[dict size $unmapped]} {
 # ------------------------------------------------------------------------------
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
-# The SDC comes first, because a load set after the parasitics is timed
-# wrongly until they are read again.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-read_spef $cluster_spef
-foreach tile $tiles {
-    read_spef -path $tile $tile_spef
+# The cluster's sign-off times each tile as a macro from its views, so the
+# port budgets of its SDC count from the mean clock arrival over the top's
+# own registers. This session sees the tiles' registers as well, and their
+# mean chose a register 15.8 ps earlier at FF on cluster-r14. The SDC is
+# therefore read from a copy that, right after the sign-off command's
+# budget procedures, leaves the registers inside the tile instances out of
+# that mean, so that each budget counts from the same register as in the
+# cluster's sign-off. The copy fails if the SDC has no such line.
+proc reference_sdc {sdc} {
+    set channel [open $sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set copy {}
+    set found 0
+    foreach line $lines {
+        lappend copy $line
+        if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
+            lappend copy "source [file join [file dirname [info script]] reference.tcl]"
+            incr found
+        }
+    }
+    if {$found != 1} {
+        puts "flat: $sdc sources the sign-off budget procedures $found times, not once"
+        exit 1
+    }
+    set file $::session/[file rootname [file tail $sdc]]_flat.sdc
+    set channel [open $file w]
+    puts $channel [join $copy "\n"]
+    close $channel
+    return $file
 }
+set ::flat_tiles $tiles
+
+# The parasitics are read before the SDC, because the port budgets count
+# from the register nearest the mean clock arrival at the moment the SDC is
+# read; on a tree without wires that register was picked 6 ps early at FF
+# (cluster-r14). They are read again after it, because a load set after the
+# parasitics is timed wrongly until they are read again.
+proc read_parasitics {} {
+    read_spef $::cluster_spef
+    foreach tile $::tiles {
+        read_spef -path $tile $::tile_spef
+    }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc [reference_sdc $sdc]
+set_propagated_clock [all_clocks]
+foreach {name pin} [array get ::clock_arrival::chosen] {
+    record reference_[lindex [split $name ,] 0] [lindex [split $name ,] 1]
+}
+read_parasitics
+
 foreach {level spef} [list cluster $cluster_spef tile $tile_spef] {
     set source [expr {[file exists $spef.estimate] ? "estimated" : "extracted"}]
     record ${level}_parasitics $source $spef
