@@ -53,8 +53,9 @@ $(CLUSTER_ECO_OUT)/stamps/check: cluster-eco-force $(CLUSTER_ECO_TILE_TARGET)
 	    $(CLUSTER_ECO_FROZEN)/final.odb,$(abspath $(CLUSTER_ECO_TILE)))
 
 $(CLUSTER_ECO_OUT)/stamps/eco: cluster-eco-force $(CLUSTER_ECO_TILE_TARGET)
-	$(call cluster_eco_stamp,flow/cluster_eco/eco.tcl flow/cluster_eco/slew.tcl flow/cluster/finish.tcl constraints/ope_cluster_func.sdc \
-	    $(CLUSTER_ECO_TILE_LIBS) $(CLUSTER_ECO_FROZEN)/5_3_eco.odb,)
+	$(call cluster_eco_stamp,flow/cluster_eco/eco.tcl flow/cluster_eco/slew.tcl flow/cluster_eco/assemble.tcl \
+	    flow/cluster/finish.tcl constraints/ope_cluster_func.sdc $(CLUSTER_ECO_TILE_LIBS) $(CLUSTER_ECO_TILE_VIEWS)/ope_tile.lef \
+	    $(CLUSTER_ECO_FROZEN)/5_3_eco.odb $(CLUSTER_ECO_FROZEN)/final.def,$(CLUSTER_ECO_LEFS))
 
 $(CLUSTER_ECO_OUT)/stamps/stream: cluster-eco-force $(CLUSTER_ECO_TILE_TARGET)
 	$(call cluster_eco_stamp,flow/cluster/stream.py $(CLUSTER_ECO_LEFS) $(CLUSTER_ECO_GDS),$(CLUSTER_ECO_GDS))
@@ -94,7 +95,9 @@ $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt: $(CLUSTER_ECO_OUT)/stamps/check
 # ----------------------------------------------------------------------------
 # Repair round, fill and final database
 # ----------------------------------------------------------------------------
-# A top that meets timing on the ECO tile's views is copied unchanged.
+# A top that meets timing on the ECO tile's views keeps its cells and wires:
+# its database is read again from its DEF against the ECO tile's abstract
+# (assemble.tcl).
 # Otherwise the round repairs the frozen top's routed database before fill,
 # upsizes drivers that miss the slew limit once routed, and the frozen
 # finish script fills it in this folder.
@@ -117,9 +120,12 @@ $(CLUSTER_ECO_OUT)/final.odb: $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt $(CLU
 	        -log $(CLUSTER_ECO_OUT)/logs/6_final.log flow/cluster/finish.tcl > /dev/null || exit 1; \
 	    echo "repaired" > $(CLUSTER_ECO_OUT)/reports/round.txt; \
 	else \
-	    echo "timing met on the tile's views: frozen top copied"; \
+	    echo "timing met on the tile's views: frozen top kept"; \
+	    echo "openroad flow/cluster_eco/assemble.tcl > $(CLUSTER_ECO_OUT)/logs/6_assemble.log"; \
+	    CLUSTER_ECO_LEF_FILES="$(CLUSTER_ECO_LEFS)" $(CLUSTER_ECO_OPENROAD) -threads $(CLUSTER_ECO_THREADS) \
+	        -log $(CLUSTER_ECO_OUT)/logs/6_assemble.log flow/cluster_eco/assemble.tcl > /dev/null || exit 1; \
+	    grep "^assemble:" $(CLUSTER_ECO_OUT)/logs/6_assemble.log; \
 	    cp $(CLUSTER_ECO_FROZEN)/final.def $(CLUSTER_ECO_FROZEN)/final.v $(CLUSTER_ECO_OUT)/; \
-	    cp $(CLUSTER_ECO_FROZEN)/final.odb $@; \
 	    echo "unchanged" > $(CLUSTER_ECO_OUT)/reports/round.txt; \
 	fi
 
