@@ -62,28 +62,19 @@ $(TILE_ECO_OUT)/eco_2_place.odb: $(TILE_ECO_OUT)/eco_1_patch.odb flow/tile_eco/p
 	@echo "openroad flow/tile_eco/place.tcl > $(TILE_ECO_OUT)/logs/eco_2_place.log"
 	@$(TILE_ECO_OPENROAD) -log $(TILE_ECO_OUT)/logs/eco_2_place.log flow/tile_eco/place.tcl > /dev/null
 
-# Each step is a session of its own: the patch with up to three fixes of
-# the markers and antennas left, then a check of the routed patch's timing
-# on extracted parasitics, which changes nothing.
+# Each step is a session of its own: the patch, then a check of the routed
+# patch's timing on extracted parasitics, which changes nothing.
 define tile_eco_route
 	@echo "openroad flow/tile_eco/route.tcl ($(1)) > $(TILE_ECO_OUT)/logs/eco_route_$(4).log"
 	@TILE_ECO_STEP=$(1) TILE_ECO_IN=$(2) TILE_ECO_DB=$(3) $(TILE_ECO_OPENROAD) \
 	    -log $(TILE_ECO_OUT)/logs/eco_route_$(4).log flow/tile_eco/route.tcl > /dev/null
 endef
 
-define tile_eco_fix
-	@for round in 1 2 3; do \
-	    read markers antennas < $(TILE_ECO_OUT)/reports/eco_route_status.txt; \
-	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] && break; \
-	    echo "openroad flow/tile_eco/route.tcl (fix) > $(TILE_ECO_OUT)/logs/eco_route_$(2)_fix$$round.log"; \
-	    TILE_ECO_STEP=fix TILE_ECO_IN=$(1) TILE_ECO_DB=$(1) $(TILE_ECO_OPENROAD) \
-	        -log $(TILE_ECO_OUT)/logs/eco_route_$(2)_fix$$round.log flow/tile_eco/route.tcl > /dev/null || exit 1; \
-	done
-endef
-
 $(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
 	$(call tile_eco_route,patch,eco_2_place.odb,eco_3_route.odb,patch)
-	$(call tile_eco_fix,eco_3_route.odb,patch)
+	@read markers antennas < $(TILE_ECO_OUT)/reports/eco_route_status.txt; \
+	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] || \
+	    { echo "tile-eco: $$markers router markers and $$antennas antenna nets left"; exit 1; }
 	$(call tile_eco_route,check,eco_3_route.odb,none,check)
 	cp $(TILE_ECO_OUT)/eco_3_route.odb $@
 	@cat $(TILE_ECO_OUT)/reports/eco_route.txt
