@@ -458,12 +458,22 @@ the earlier form of the top's tree, which balanced the tile pins to the
 Liberty view's latest register (224.9 ps at SS) and did not trim the spine's
 port registers. With the tree as built now (LVT, tile pins padded before the
 spine's trim, trim chains split by place), cluster-r14 with tile-r13 reads
-33.9 ps at SS and 29.6 ps at FF. Its flat hold at FF misses by 4.4 ps on the
-lower row's inward link inputs, which a top input port feeds with nothing
-clocked between; the top's own analysis on the tile's views reads that path
-with more slack than flat timing (run record "Runs tile-r13, cluster-r13 and
-cluster-r14", section 2), so
-integration should time these ports flat or with hold margin.
+33.9 ps at SS and 29.6 ps at FF.
+
+Flat timing counts each port's budget from the same register as the
+cluster's sign-off: the one nearest the mean clock arrival over the top's
+own registers, picked with the parasitics read. Until 5628b9c it took the
+mean over the tiles' registers too, on a tree without wires, and so counted
+the link inputs' budgets from a register 15.8 ps earlier at FF and read
+hold at FF 4.4 ps short on the lower row's inward link inputs; with the
+sign-off's reference the same databases read +12.7 ps there. That path is
+a top input port straight into a tile's inward link register. The top's own
+analysis on the tile's views reads it about 16 ps better than flat timing,
+because the tile's Liberty hold time at the pin does not carry the 8 ps of
+hold uncertainty and the wire that the flat path sees inside the tile (run
+record "Runs tile-r13, cluster-r13 and cluster-r14", section 2). An
+integration that times the cluster on the tile's views should add that
+margin to hold on the tile's inputs, or time these ports flat.
 
 ==========================
 8  Pins and layers
@@ -690,12 +700,18 @@ and ``make eco-bench`` runs the testbench on that copy at both levels. The
 tile's ECO stage (``flow/tile_eco/``) synthesizes the patched RTL with the
 frozen tile's settings, copies the changed register cones into the routed tile
 (``patch.py``), places only the new cells with every other cell locked
-(``place.tcl``), reroutes only the nets with new or lost pins and repairs
-timing (``route.tcl``), and then fills, streams and writes the views with the
-frozen tile's own scripts. The top's ECO stage (``flow/cluster_eco/``) times
-the frozen top on the ECO tile's views in each mode and corner. A top that
-meets timing there is copied unchanged, and otherwise one repair round runs on
-the frozen top's routed database before fill. Both stages are run by ``make
+(``place.tcl``), sizes the new cone with an 80 ps margin before routing,
+takes up the wires of the nets with new or lost pins and routes them
+incrementally among the tile's routed wires, where the detailed router moves
+only the neighbours its repair needs (``route.tcl``), checks the routed
+patch's timing on extracted parasitics, and then fills, streams and writes
+the views with the frozen tile's own scripts. The top's ECO stage
+(``flow/cluster_eco/``) times the frozen top on the ECO tile's views in each
+mode and corner. A top that meets timing there keeps every cell and wire:
+its database is read again from the frozen top's DEF against the ECO tile's
+abstract (``assemble.tcl``), so that the four tile instances are placements
+of the ECO tile. Otherwise one repair round runs on the frozen top's routed
+database before fill. Both stages are run by ``make
 tile-eco cluster-eco-round``, and each has its own sign-off configuration
 (``signoff/ope_tile_eco.toml`` and ``ope_cluster_eco.toml``) with the same
 limits.
@@ -703,8 +719,8 @@ limits.
 From a clean checkout the ECO databases are rebuilt by ``make signoff``,
 which builds the frozen levels, the ECO tile and the ECO top and runs every
 sign-off step, or by ``make tile-final tile-views cluster-final tile-eco
-cluster-eco-round`` for the databases alone. No run of the ECO stages is
-recorded in ``runs/`` yet, so these notes give no ECO figures.
+cluster-eco-round`` for the databases alone. The figures of the ECO runs
+are in the README and in the run records of ``runs/``.
 
 12.2  Hand-off
 --------------
