@@ -89,7 +89,7 @@ $(CLUSTER_BUILD)/stamps/route: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/route.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))
 
 $(CLUSTER_BUILD)/stamps/eco: cluster-stamps-force
-	$(call cluster_stamp,flow/cluster/eco.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))
+	$(call cluster_stamp,flow/cluster/eco.tcl flow/cluster_eco/slew.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))
 
 $(CLUSTER_BUILD)/stamps/final: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/finish.tcl flow/cluster/stream.py $(CLUSTER_LEFS) $(CLUSTER_GDS))
@@ -158,8 +158,16 @@ $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_1_grt.odb
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
+# The ECO round's slew step follows: a driver that misses the slew limit on
+# the routed wires takes its LVT twin, whose layout is the same (on the clean
+# run at 82cb903, _21900_ drove lane_data[96] at 334.5 ps against 320 at SS).
 $(CLUSTER_BUILD)/5_3_eco.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/stamps/eco
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_3_eco.log flow/cluster/eco.tcl
+	CLUSTER_ECO_OUT=$(abspath $(CLUSTER_BUILD)) CLUSTER_ECO_THREADS=$(CLUSTER_THREADS) \
+	    CLUSTER_ECO_TILE_VIEWS=$(abspath $(TILE_VIEWS)) CLUSTER_ECO_SDC=$(abspath constraints/ope_cluster_func.sdc) \
+	    $(CLUSTER_OPENROAD) \
+	    -log $(CLUSTER_BUILD)/logs/5_4_slew.log flow/cluster_eco/slew.tcl
+	@cat $(CLUSTER_BUILD)/reports/eco_slew.txt
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

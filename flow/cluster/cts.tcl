@@ -259,6 +259,70 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far leaf sinks
+# ----------------------------------------------------------------------------
+# The tree builder can hang a register on a leaf buffer far from it. On the
+# clean run at 82cb903, u_link0_west.out_data[1] sat 97 um from its leaf
+# buffer (the median sink 1.6 um) and read 111.8 ps of clock-pin slew at TT,
+# where the limit is 60. A register farther than leaf_reach_um from its
+# leaf buffer moves to the nearest leaf buffer of the same clock net.
+set leaf_reach_um 40.0
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> source]} continue
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  dict lappend leaves $source [list $net $x $y]
+}
+set far_lines {}
+dict for {source entries} $leaves {
+  foreach entry $entries {
+    lassign $entry net x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clk* [[$iterm getInst] getName]]} continue
+      lassign [$iterm getAvgXY] found sx sy
+      if {[microns [expr {abs($sx - $x) + abs($sy - $y)}]] > $leaf_reach_um} {
+        lappend far [list $iterm $sx $sy]
+      }
+    }
+    foreach item $far {
+      lassign $item iterm sx sy
+      set best $net
+      set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      foreach other $entries {
+        lassign $other other_net ox oy
+        set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq $net} continue
+      set was [microns [expr {abs($sx - $x) + abs($sy - $y)}]]
+      $iterm disconnect
+      $iterm connect $best
+      lappend far_lines [format "far sink %s: %.1f um from %s, now %.1f um from %s" \
+        [[$iterm getInst] getName] $was [$net getName] [microns $best_distance] [$best getName]]
+    }
+  }
+}
+lappend far_lines [format "far leaf sinks moved: %d (over %.0f um)" [expr {[llength $far_lines]}] $leaf_reach_um]
+foreach line $far_lines {
+  puts "cts: $line"
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
@@ -381,7 +445,7 @@ foreach pass {1 2 3} {
 source $::env(CLUSTER_ROOT)/flow/common/clock_trim.tcl
 set trim_window 14.0
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set trim_lines {}
+set trim_lines $far_lines
 foreach row {0 1} {
   set inputs  {}
   set outputs {}
