@@ -61,12 +61,28 @@ puts "slew: [lindex $lines 0]"
 # (lane_data[44] at 372 ps against 320 in the trial on the frozen tile). Each
 # driver that misses takes the LVT twin of its cell, whose layout is the
 # same, so no wire changes. The LVT twin brought lane_data[44] to 304 ps.
+# A miss at an input pin is its net's driver's; each driver is swapped once.
+proc miss_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "slew: $name is no cell pin"
+  }
+  if {[get_property $pin direction] eq "input"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      error "slew: the net at $name has no single driving cell pin"
+    }
+  }
+  return [get_cells -of_objects $pin]
+}
+
 if {[llength $misses]} {
-  foreach name $misses {
-    set inst [get_cells -of_objects [get_pins $name]]
+  set drivers [lsort -unique [lmap name $misses {miss_driver $name}]]
+  foreach inst $drivers {
+    set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
-      error "$name misses the slew limit on $master, which has no faster twin"
+      error "$name drives a slew miss on $master, which has no faster twin"
     }
     replace_cell $inst $twin
     lappend lines [format "%-22s %s %s to %s" "swapped" [get_full_name $inst] $master $twin]
