@@ -146,7 +146,7 @@ lines = [
     f"tile views         {os.environ['CLUSTER_ECO_TILE_VIEWS']}",
     f"tile layout        {os.environ['CLUSTER_ECO_TILE_GDS']}",
     "round              " + ("repaired, the frozen top missed timing on the tile's views" if repaired
-                             else "none, the frozen top met timing and is copied unchanged"),
+                             else "none, the frozen top met timing; its cells and wires are kept and its database is read again against the ECO tile (assemble.tcl)"),
     "",
     "Changes against the frozen top",
     f"cells added        {len(logic_added):>7}",
