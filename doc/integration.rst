@@ -458,7 +458,8 @@ the earlier form of the top's tree, which balanced the tile pins to the
 Liberty view's latest register (224.9 ps at SS) and did not trim the spine's
 port registers. With the tree as built now (LVT, tile pins padded before the
 spine's trim, trim chains split by place), cluster-r14 with tile-r13 reads
-33.9 ps at SS and 29.6 ps at FF.
+33.9 ps at SS and 29.6 ps at FF, cluster-r16 with tile-r14 37.7 ps and
+28.1 ps, and the ECO top with tile-eco-r12 41.9 ps and 32.0 ps.
 
 Flat timing counts each port's budget from the same register as the
 cluster's sign-off: the one nearest the mean clock arrival over the top's
@@ -466,7 +467,8 @@ own registers, picked with the parasitics read. Until 5628b9c it took the
 mean over the tiles' registers too, on a tree without wires, and so counted
 the link inputs' budgets from a register 15.8 ps earlier at FF and read
 hold at FF 4.4 ps short on the lower row's inward link inputs; with the
-sign-off's reference the same databases read +12.7 ps there. That path is
+sign-off's reference the same databases read +12.7 ps there, and
+cluster-r16 with tile-r14 +13.1 ps (+10.6 ps after the ECO). That path is
 a top input port straight into a tile's inward link register. The top's own
 analysis on the tile's views reads it about 16 ps better than flat timing,
 because the tile's Liberty hold time at the pin does not carry the 8 ps of

@@ -44,6 +44,9 @@ cluster-r12  ope_cluster   make signoff, clean clone   +26.8     0         +18.2
 tile-r13     ope_tile      make signoff, clean clone   +8.0      0         +16.5     0         0      361b5ac, equals tile-r11
 cluster-r13  ope_cluster   make signoff, clean clone   +41.6     0         +16.6     0         0      361b5ac, clock-pin slew 84 ps
 cluster-r14  ope_cluster   make signoff, from tree     +41.1     0         +17.4     0         0      1ef888b, SIGNOFF OPEN
+tile-r14     ope_tile      make signoff, clean clone   +12.9     0         +19.8     0         0      82cb903, SIGNOFF PASS
+cluster-r15  ope_cluster   make signoff, clean clone   +45.6     0         +18.2     0         0      82cb903, clock-pin slew 112 ps
+cluster-r16  ope_cluster   steps from tree, by hand    +51.5     0         +16.9     0         0      0648fa5, SIGNOFF OPEN
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r14](runs/img/cluster_r14_routed.png)
+![Routed top, run cluster-r16](runs/img/cluster_r16_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,29 +20,26 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-The design is **not signed off**. The last `make signoff` ran from a clean
-clone at 1ef888b on the stages of the clean run at 361b5ac whose inputs had
-not changed (runs/signoff_r13.rst). It failed in the tile's ECO step, whose
-rule check (since reverted) was killed for memory, and was stopped; its
-remaining steps ran by hand as the same make targets in the same clone at
-64c705c. The results:
+The design is **not signed off**, and release 1.0 is not declared. The last
+`make signoff` ran from a clean clone of 82cb903 (runs/signoff_r14.rst).
+The tile, the ECO tile and flat timing passed; the top failed on one clock
+pin's slew and one net's slew, and so the top's ECO round stopped. Both
+causes were fixed in the flow (32ee405, 0648fa5), and the top's flow from
+its tree step, the checks, the sign-off runs and flat timing then ran by
+hand as the same make targets on the clean run's tile and ECO tile. The
+results:
 
-- The tile (tile-r13) gives SIGNOFF PASS, also with `--release`.
-- The top (cluster-r14) gives SIGNOFF OPEN: every group passes but lvs
-  `wells`, the listed `tool:` row.
-- Flat timing over both levels meets setup and the port register skew, and
-  misses hold at FF by 4.4 ps on the link inputs of the lower row (6.7 ps
-  on 30 endpoints with the ECO tile).
-- The ECO tile (tile-eco-r10) passes 26 groups, setup, hold, equivalence and
-  the frozen database among them, and fails routing and drc on 74 corner
-  spacing markers between nets that the ECO routed and nets it held.
-- The ECO cluster keeps the frozen top, since timing is met on the ECO
-  tile's views, and fails frozen and goals (the start and final layouts are
-  the same), drc (the ECO tile's markers), levels (the ECO tile has no
-  passing run) and lvs `wells` (the `tool:` row, now also listed for it).
+- The tile (tile-r14) and the ECO tile (tile-eco-r12) give SIGNOFF PASS,
+  also with `--release`.
+- The top (cluster-r16) and the ECO top give SIGNOFF OPEN: every group
+  passes but lvs `wells`, the listed `tool:` row; with `--release`, which
+  allows nothing open, that item fails them.
+- Flat timing over both levels passes setup, hold and the port register
+  skew, frozen and after the ECO.
+- `make handoff` builds the ECO tile's and ECO cluster's views.
 
-Release 1.0 is not declared. Every miss stands in signoff/pending with its
-figure.
+Release 1.0 waits for one clean `make signoff` at the final commit; every
+miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -53,32 +50,32 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +8.0 ps at SS | sign-off of tile-r13 (361b5ac), again at 1ef888b |
-| Hold, tile | no negative slack | +16.5 ps at FF, both modes | same runs |
-| Setup, top | no negative slack, 1.0 GHz | +41.1 ps at SS, every port group met | sign-off of cluster-r14, 1ef888b |
-| Hold, top | no negative slack | +17.4 ps at FF | cluster-r14 |
-| Flat timing, both levels | no negative slack | setup +8.0 ps (SS); hold +14.6 ps (SS) and -4.4 ps (FF, 17 endpoints, link inputs of the lower row; miss) | make flat-timing on cluster-r14 and tile-r13 |
-| Port register skew across the levels | 50 ps (aim 40) | 33.9 ps at SS, 29.6 ps at FF (52.1 on cluster-r12) | same |
-| Port registers off the mean, per level | 5% of the period | tile 27.4 ps, top 23.6 ps at SS | sign-off clocks group, tile-r13 and cluster-r14 |
-| Clock-pin slew at TT | 60 ps | tile 38.0 ps, top 52.5 ps | same runs |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, cluster-r14 sign-off |
+| Setup, tile | no negative slack, 1.0 GHz | +12.9 ps at SS | sign-off of tile-r14, clean run at 82cb903 |
+| Hold, tile | no negative slack | +19.8 ps at FF, both modes | same run |
+| Setup, top | no negative slack, 1.0 GHz | +51.5 ps at SS, every port group met | sign-off of cluster-r16, 0648fa5 |
+| Hold, top | no negative slack | +16.9 ps at FF | cluster-r16 |
+| Flat timing, both levels | no negative slack | setup +12.9 ps (SS); hold +17.1 ps (SS) and +13.1 ps (FF) | make flat-timing on cluster-r16 and tile-r14 |
+| Port register skew across the levels | 50 ps (aim 40) | 37.7 ps at SS, 28.1 ps at FF | same |
+| Port registers off the mean, per level | 5% of the period | tile 26.4 ps, top 20.3 ps at SS | sign-off clocks group, tile-r14 and cluster-r16 |
+| Clock-pin slew at TT | 60 ps | tile 38.7 ps, top 47.5 ps | same runs |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels (1 pin at 334.5 ps on cluster-r15, fixed by the slew step) | same runs |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r14 and cluster-r16 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 60.4% placed | tile-r13 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r14 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r14 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.4% (168 cells), top 0% | floorplan check, tile-r13 and cluster-r14 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 60.4% placed | tile-r14 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r16 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r16 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.4% (166 cells), top 0% | floorplan check, tile-r14 and cluster-r16 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r13 and cluster-r14 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r14 and cluster-r16 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r13 |
-| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.470% | cluster-r14 |
-| Power | none | tile 48.0 mW, cluster 208.0 mW at TT | tile-r13, cluster-r14 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r13, cluster-r14 |
-| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r13, cluster-r14 |
-| ECO tile | signs off inside the frozen outline and pins | 26 groups pass (setup +8.0 ps, hold +19.7 ps, equiv, frozen, goals: 570 cells added, 1,318 nets rerouted); routing and drc fail on 74 corner spacing markers | tile-eco-r10, 64c705c |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +8.0 ps; hold -6.7 ps at FF on 30 endpoints (miss); port skew 32.6 ps at SS, 30.5 ps at FF | make flat-timing-eco, 64c705c |
-| ECO cluster | signs off, the tile in all four places | 24 groups pass; fails frozen and goals (top kept unchanged, so start equals final), drc (the tile's markers), levels, lvs `wells` (`tool:`) | the top's ECO round, 64c705c |
+| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r14 |
+| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.469% | cluster-r16 |
+| Power | none | tile 48.0 mW, cluster 207.9 mW at TT | tile-r14, cluster-r16 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r14, cluster-r16 |
+| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r14, cluster-r16 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS, also with `--release`: 570 cells added, 158 removed, 1,128 nets rerouted, setup +12.9 ps, hold +21.3 ps | tile-eco-r12, clean run at 82cb903 |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +12.9 ps; hold +22.6 ps (SS) and +10.6 ps (FF); port skew 41.9 ps at SS, 32.0 ps at FF | make flat-timing-eco, 0648fa5 |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF OPEN: 28 groups pass, only lvs `wells` (the `tool:` row) open; frozen passes with 0 cells added and 0 nets rerouted; power 208.3 mW with the tiles, IR 1.873% | the top's ECO round on cluster-r16, 0648fa5 |
 
 ## Status
 
@@ -100,89 +97,73 @@ Closed:
   on the frozen RTL.
 - Constraints for `func` and `shift` at both levels, with the port budgets
   counted from the register at the mean clock arrival in every flow session
-  as in sign-off (the repair after routing had picked one 14 ps early).
+  and in flat timing as in sign-off.
 - The tile's flow from synthesis to GDS and its views one corner a session,
   with the mean arrival of its port registers per corner; the top's flow on
   those views from synthesis to GDS, its tree balanced to the tile's port
-  registers and the spine's port registers trimmed to them, with a repair
-  on extracted parasitics after routing.
+  registers and the spine's port registers trimmed to them, far leaf sinks
+  moved to a near leaf buffer, a repair on extracted parasitics after
+  routing and a Vt swap of drivers that miss slew once routed.
 - The project's own checks: floorplan, pins, scan chains, SLVT share and
   routing layers on the placed and final databases, a four-state reset
   check, a scan flush through every chain of both levels, the bump feed
   points, n-well taps on the GDS of both levels, and flat timing with the
   port register skew over both levels, each shown to fail on a planted
   fault.
-- Static IR drop at the top: the M8 straps at 12.5 um instead of 25 um
-  (0e2c85a), found by halving each layer's resistance in turn on
-  cluster-r12's grid; VDD fell from 2.52% to 1.87%.
-- Clock trees: the top's tree on LVT with the tile pins padded before the
-  spine's trim, and trim chains split by place (cc73025). The top's clock
-  pins read at most 52.5 ps of slew at TT (84.4 ps on cluster-r13 before the
-  split), and the port registers lie within 23.6 ps of the mean.
-- The ECO stage on the routed tile (runs/tile_eco_r2.rst): taps through a
-  buffer at each tapped net's driver, fanout buffers on the new nets, and
-  an 80 ps margin for the sizing of the new cone. The ECO tile meets setup
-  (+8.0 ps) and hold (+19.7 ps at FF), equivalence, the frozen database and
-  the size goals (570 cells added, 158 removed).
-- The top's ECO round on the ECO tile's views: timing met on them, so the
-  frozen top is kept (cells and nets unchanged).
+- The ECO stage on the routed tile: the patch's nets routed incrementally
+  among the tile's routed wires (runs/tile_eco_r11.rst), after taps through
+  a buffer at each tapped net's driver, fanout buffers on the new nets and
+  an 80 ps sizing margin (runs/tile_eco_r2.rst). The ECO tile signs off.
+- The top's ECO round on the ECO tile's views: where timing is met, the
+  frozen top's cells and wires are kept and its database is read again
+  against the ECO tile's abstract, so that the frozen check compares two
+  databases.
+- `make handoff` builds the 22 hand-off views with a manifest.
 
 Open:
-- Flat hold at FF: -4.4 ps on 17 endpoints on cluster-r14 (-2.3 ps on
-  cluster-r13, +17.5 ps on cluster-r12 with the RVT tree), all on the link
-  inputs of the lower row, where a top input port feeds a tile's inward link
-  register with nothing clocked between. The top's sign-off on the tile's
-  views times the same path at +29.2 ps (cluster-r13): flat timing counts
-  the port's budget from a register 15.8 ps earlier at FF, and the tile's
-  Liberty hold time at its pin is 16.3 ps smaller than the flat path needs,
-  8 ps of that the hold uncertainty that the top's session does not apply
-  at the tile's pin (runs/signoff_r13.rst). Not changed yet.
-- The ECO tile's routing: 74 corner spacing markers on M2 to M4 (31 of them
-  in the GDS's drc) between nets the ECO routed and nets it held as special
-  wiring, which the router does not hold to that rule. A rule check of the
-  whole tile with fix rounds did not converge and took 28 GB; it was
-  reverted (64c705c). Routing the patch with the other nets left as regular
-  wires is the next step.
-- The ECO cluster: the top's round keeps the frozen top, since timing is met
-  on the ECO tile's views, so the sign-off command's frozen check refuses a
-  start that is the final layout itself, and the ECO size goals have no
-  figure; drc reports the ECO tile's markers inside the tiles, and levels
-  finds no passing run of the ECO tile. Without one, the ECO cluster's run
-  leaves the tiles' own power out of its power (16.1 mW against 208.0 mW)
-  and IR drop (0.48% on VDD), so those two pass on figures that do not
-  count the tiles. The `--release` verdicts are in runs/signoff_r13.rst;
-  release 1.0 is not declared.
-- The last `make signoff` was not one uninterrupted run: at 1ef888b it built
-  the top from its tree step on the clean run of 361b5ac and failed in the
-  tile's ECO step (the rule check above, killed for memory); it was stopped,
-  and its remaining steps ran by hand as the same make targets in the same
-  clone at 64c705c.
-- Hold buffers: 7,900 in the tile from its 30 ps hold margin, 2,822 at the
-  top (3,765 on cluster-r12). The cluster places 184,228 standard cells
-  without taps and fill (130,722 of them logic), 46% over the statement of
-  work's 126,000.
+- No single clean `make signoff` has passed yet. The one at 82cb903 failed
+  at the top (cluster-r15): the tree builder hung a link register on a leaf
+  buffer 97 um away (111.8 ps of clock-pin slew at TT against 60), and a
+  routed data net read 334.5 ps of slew against 320. The fixes ran by hand
+  from the top's tree step at 0648fa5 (cluster-r16), not from a clean
+  checkout.
+- The flow is not repeatable to the bit at the pinned thread count: with
+  the same inputs and synthesis, the tile's `optimize_mirroring` gave
+  154,626.0 um of HPWL on tile-r14 against 154,625.8 um on tile-r13, and
+  the layouts differ from there (setup +12.9 ps against +8.0 ps).
 - The sign-off command's lvs `wells` item counts the 1,856 n-wells inside
   the four tiles (4 x 464) without their taps, while it notes the tile as
   traced to its pins; it is listed as a `tool:` row for the top and the ECO
-  top, tried again with signoff 1.6d, and `make check-wells` stands in. The
-  top's GDS holds `ope_tile` as one cell placed four times (two R0, two MY),
-  not flattened.
+  top, tried again with signoff 1.6d on cluster-r15 and cluster-r16 (the
+  same 1,856), and `make check-wells` stands in. The top's GDS holds
+  `ope_tile` as one cell placed four times (two R0, two MY), not flattened.
+- Mutant 30 survives at the top (ope_fifo.sv line 75, `not_full` of the
+  readout's result FIFO in `u_tile0` stuck at 1; the group passes at
+  96.7%, as on the earlier runs): no bench run tells the mutant apart. It
+  needs a better test of that FIFO's full state; none was added yet.
+- The top's timing on the tile's views reads the link inputs' hold about
+  16 ps better than flat timing (the Liberty view leaves out the 8 ps of
+  hold uncertainty and the wire inside the tile); flat hold at FF is
+  +13.1 ps there (doc/integration.rst, section 7.5).
+- Hold buffers: 7,903 in the tile from its 30 ps hold margin, 2,820 at the
+  top. The cluster places 184,284 standard cells without taps and fill
+  (130,722 of them logic), 46% over the statement of work's 126,000.
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r13 and cluster-r14 (flow/common/cell_kinds.py), against the statement
+tile-r14 and cluster-r16 (flow/common/cell_kinds.py), against the statement
 of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
-removes 158 (runs/tile_eco_r2.rst).
+removes 158 (tile-eco-r12).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
 | logic | 27,446 | 20,938 | 130,722 |
-| clock tree (with clock gates and trim buffers) | 891 | 1,513 | 5,077 |
+| clock tree (with clock gates and trim buffers) | 891 | 1,512 | 5,076 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,174 | 1,609 | 6,305 |
-| hold buffers | 7,900 | 2,822 | 34,422 |
-| standard cells, taps and fill apart | 38,662 | 29,580 | 184,228 |
+| repair buffers | 1,174 | 1,656 | 6,352 |
+| hold buffers | 7,903 | 2,820 | 34,432 |
+| standard cells, taps and fill apart | 38,665 | 29,624 | 184,284 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
@@ -198,10 +179,10 @@ run at 12.5 um since 0e2c85a (2.52% on VDD before).
 
 | Level | Rail | Drop | Share | Run |
 |---|---|---|---|---|
-| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r13 |
-| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r13 |
-| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r14 |
-| top | VSS | 10.3 mV, 1.470% | 2.5% | cluster-r14 |
+| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r14 |
+| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r14 |
+| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r16 |
+| top | VSS | 10.3 mV, 1.469% | 2.5% | cluster-r16 |
 | sum | VDD | 15.0 mV, 2.15% (2.39% of 0.63 V) | 3% | |
 | sum | VSS | 12.4 mV, 1.77% (1.97% of 0.63 V) | 3% | |
 
@@ -219,13 +200,14 @@ the n-well check).
 tests, the testbench with coverage and mutants at both levels through
 `signoff`, the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took about 630 s from a clean clone of
-1ef888b, beside other runs; the later commits change only the tile ECO's
-scripts, records and documents, which CI does not run.
+planted faults. On this machine it took 447 s from a clean clone of ac23eda,
+beside flat timing and sign-off runs; the later commits change only records,
+documents and the pending list.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
-repair give other results on another count. `SIGNOFF_JOBS` sets the sign-off
+repair give other results on another count; even so, two runs of the tile
+with the same inputs were seen to differ (see Open). `SIGNOFF_JOBS` sets the sign-off
 command's own parallel jobs and does not change a result.
 
 `make signoff` builds the tile to GDS, writes its routed views, builds the
@@ -235,9 +217,9 @@ timing, and then the top's round on the ECO tile's views, the ECO's sign-off
 runs and flat timing again. Sign-off runs run beside the next steps. Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the last clean runs are in runs/signoff_r13.rst (tile
-2,732 s to GDS, top 4,279 s, tile sign-off about 950 s, top sign-off about
-1,400 s). `make handoff` collects the hand-off views of the ECO tile and the
+The steps' times on the last clean run are in runs/signoff_r14.rst (8,787 s
+in all: tile 2,234 s to GDS, top 3,057 s, tile sign-off 584 s, top sign-off
+1,218 s). `make handoff` collects the hand-off views of the ECO tile and the
 ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 SDC per mode) into build/handoff/ with a manifest.
 
