@@ -246,8 +246,10 @@ listed ``tool:`` row fails both tops; every other group passes.
 ----------------------------------
 
 - The flow is not repeatable to the bit (section 1.1).
-- Mutant 30 (``ope_fifo.sv`` line 75, ``not_full`` of the readout's result
-  FIFO stuck at 1) survives in the top's mutant runs; the group passes at
-  96.7%.
+- Mutant 30 (``ope_fifo.sv`` line 75, in the logic of ``not_full`` of the
+  readout's result FIFO) survives in the top's mutant runs; the group
+  passes at 96.7%. The readout's occupancy counter keeps that FIFO from
+  filling, so the mutant may have no reachable effect; this was reasoned,
+  not proved, and no test was added.
 - The slew step only swaps RVT drivers for their LVT twins; a miss on an
   LVT driver stops the flow.

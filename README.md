@@ -137,10 +137,14 @@ Open:
   top, tried again with signoff 1.6d on cluster-r15 and cluster-r16 (the
   same 1,856), and `make check-wells` stands in. The top's GDS holds
   `ope_tile` as one cell placed four times (two R0, two MY), not flattened.
-- Mutant 30 survives at the top (ope_fifo.sv line 75, `not_full` of the
-  readout's result FIFO in `u_tile0` stuck at 1; the group passes at
-  96.7%, as on the earlier runs): no bench run tells the mutant apart. It
-  needs a better test of that FIFO's full state; none was added yet.
+- Mutant 30 survives at the top (ope_fifo.sv line 75, in the logic of
+  `not_full` of the readout's result FIFO in `u_tile0`; the group passes at
+  96.7%, as on the earlier runs). The readout's occupancy counter counts
+  the blocks in its two stages and in that FIFO and takes a block only with
+  room (ope_readout.sv), so by reading the FIFO never fills, its `in_ready`
+  is left unconnected, and `not_full` may stay 1 in every reachable state;
+  if so, no test can tell the mutant apart. This is reasoning only, not a
+  proof, and no test was added.
 - The top's timing on the tile's views reads the link inputs' hold about
   16 ps better than flat timing (the Liberty view leaves out the 8 ps of
   hold uncertainty and the wire inside the tile); flat hold at FF is
