@@ -34,6 +34,7 @@ include scripts/checks.mk
 include flow/cluster/ir.mk
 include scripts/flat_timing/flat.mk
 include eco/eco.mk
+include tb/formal/formal.mk
 
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command
@@ -98,7 +99,7 @@ ci:
 	$(MAKE) -j2 ci-verify ci-flow
 
 ci-verify:
-	$(MAKE) -j1 model check-reset bench mutants
+	$(MAKE) -j1 model check-reset bench mutants prove-readout
 
 ci-flow:
 	$(MAKE) -j1 early check-floorplan check-floorplan-faults check-scan-tile check-scan-fault

@@ -125,7 +125,9 @@ mutants                 ``ope_tile``    pass, 30 of 30 caught, 20 of 20 more in 
 
 Coverage and mutants were run with two MACs. The one survivor at the top
 forces the full flag of a tile's result FIFO. The readout never offers a block
-while that FIFO is full, so no port can show the change.
+while that FIFO is full, so no port can show the change. ``make prove-readout``
+proves this by k-induction (SymbiYosys) on the frozen and on the ECO RTL,
+covers the change, and fails on a bad input that lets a fifth block in.
 
 ====================
 2  Remaining limits

@@ -139,12 +139,14 @@ Open:
   `ope_tile` as one cell placed four times (two R0, two MY), not flattened.
 - Mutant 30 survives at the top (ope_fifo.sv line 75, in the logic of
   `not_full` of the readout's result FIFO in `u_tile0`; the group passes at
-  96.7%, as on the earlier runs). The readout's occupancy counter counts
-  the blocks in its two stages and in that FIFO and takes a block only with
-  room (ope_readout.sv), so by reading the FIFO never fills, its `in_ready`
-  is left unconnected, and `not_full` may stay 1 in every reachable state;
-  if so, no test can tell the mutant apart. This is reasoning only, not a
-  proof, and no test was added.
+  96.7%, as on the earlier runs). `make prove-readout` (tb/formal) proves it
+  equivalent at the readout's outputs by k-induction with SymbiYosys, on the
+  frozen and on the ECO RTL: from reset, the readout's occupancy counter
+  keeps the FIFO from being offered a block while full, so `not_full` is
+  read only where both versions agree. A cover shows the mutant's change is
+  reached (the FIFO full and the two flags apart), and a bad input that lets
+  a fifth block in fails the proof on the outputs. The survivor stays in the
+  sign-off's count; the draw and the design are unchanged.
 - The top's timing on the tile's views reads the link inputs' hold about
   16 ps better than flat timing (the Liberty view leaves out the 8 ps of
   hold uncertainty and the wire inside the tile); flat hold at FF is
@@ -195,14 +197,16 @@ run at 12.5 um since 0e2c85a (2.52% on VDD before).
 The project needs the installed `signoff` command (the sign-off tool; only
 SIGNOFF PASS is signed off), OpenROAD with its flow scripts (ORFS) and the
 ASAP7 platform with its fakeram macros, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout and Python 3 ($PYTHON_EXE with the klayout module for
-the n-well check).
+Icarus Verilog, KLayout, SymbiYosys with Yices 2 (`sby`, `yices-smt2`) for the
+readout's equivalence proof, and Python 3 ($PYTHON_EXE with the klayout module
+for the n-well check).
 
 ## Test command
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the model's
 tests, the testbench with coverage and mutants at both levels through
-`signoff`, the tile's flow through placement, `signoff --early` at both
+`signoff`, the readout's equivalence proof against the top's surviving mutant
+(`make prove-readout`), the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
 planted faults. On this machine it took 447 s from a clean clone of ac23eda,
 beside flat timing and sign-off runs; the later commits change only records,
