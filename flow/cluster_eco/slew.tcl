@@ -21,7 +21,29 @@ foreach vt {RVT LVT} {
 }
 read_liberty $::env(CLUSTER_ECO_TILE_VIEWS)/ope_tile_SS.lib
 
+# The routed database holds the detailed router's patches (minimum-area
+# pieces of wire); one without any was written after an extraction, which
+# drops them (see the swap below), and would fail sign-off's routing check.
+proc patch_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_RECT} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 read_db $out/5_3_eco.odb
+if {[patch_count [ord::get_db_block]] == 0} {
+  error "slew: $out/5_3_eco.odb holds no router patches; it was written after an extraction"
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -76,18 +98,36 @@ proc miss_driver {name} {
   return [get_cells -of_objects $pin]
 }
 
+# Extraction drops the detailed router's patches from the wires of this
+# session: on the clean run at 0fb7539 the swap wrote this session's database
+# after it, 47,164 patches were lost, and sign-off counted 12,352 minimum-area
+# and 2,500 corner-spacing misses. The swaps are therefore made again on a
+# second copy of the routed database, read from the file and never extracted,
+# and that copy is written; this session keeps its own for the check after.
 if {[llength $misses]} {
   set drivers [lsort -unique [lmap name $misses {miss_driver $name}]]
+  set swaps {}
   foreach inst $drivers {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
       error "$name drives a slew miss on $master, which has no faster twin"
     }
+    lappend swaps [[sta::sta_to_db_inst $inst] getName] $twin
     replace_cell $inst $twin
     lappend lines [format "%-22s %s %s to %s" "swapped" [get_full_name $inst] $master $twin]
   }
-  write_db $out/5_3_eco.odb
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $out/5_3_eco.odb
+  set routed_block [[$routed getChip] getBlock]
+  foreach {name twin} $swaps {
+    set inst [$routed_block findInst $name]
+    set master [$routed findMaster $twin]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      error "slew: $name could not take $twin in the routed database"
+    }
+  }
+  odb::write_db $routed $out/5_3_eco.odb
 
   set misses [slew_misses eco_slew_after]
   lappend lines [format "%-22s %d %s" "slew misses, swapped" [llength $misses] $misses]
