@@ -47,6 +47,10 @@ cluster-r14  ope_cluster   make signoff, from tree     +41.1     0         +17.4
 tile-r14     ope_tile      make signoff, clean clone   +12.9     0         +19.8     0         0      82cb903, SIGNOFF PASS
 cluster-r15  ope_cluster   make signoff, clean clone   +45.6     0         +18.2     0         0      82cb903, clock-pin slew 112 ps
 cluster-r16  ope_cluster   steps from tree, by hand    +51.5     0         +16.9     0         0      0648fa5, SIGNOFF OPEN
+tile-r15     ope_tile      make signoff, clean clone   +3.2      0         +17.8     0         0      0fb7539, SIGNOFF PASS
+cluster-r17  ope_cluster   make signoff, clean clone   +8.8      0         +15.9     0         0      0fb7539, patches lost
+tile-r16     ope_tile      make signoff, clean clone   +12.9     0         +19.8     0         0      2d2bb6d, SIGNOFF PASS
+cluster-r18  ope_cluster   make signoff, clean clone   +51.5     0         +16.9     0         0      2d2bb6d, SIGNOFF OPEN
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

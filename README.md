@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r16](runs/img/cluster_r16_routed.png)
+![Routed top, run cluster-r18](runs/img/cluster_r18_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,26 +20,26 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-The design is **not signed off**, and release 1.0 is not declared. The last
-`make signoff` ran from a clean clone of 82cb903 (runs/signoff_r14.rst).
-The tile, the ECO tile and flat timing passed; the top failed on one clock
-pin's slew and one net's slew, and so the top's ECO round stopped. Both
-causes were fixed in the flow (32ee405, 0648fa5), and the top's flow from
-its tree step, the checks, the sign-off runs and flat timing then ran by
-hand as the same make targets on the clean run's tile and ECO tile. The
-results:
+**Release 1.0 is commit 2d2bb6d.** `make signoff SIGNOFF_RECORD=1` ran
+from a clean clone of 2d2bb6d at the pinned 8 threads (runs/signoff_r15.rst,
+runs tile-r16, tile-eco-r14 and cluster-r18), and `signoff run --release`
+then ran at every level on its databases:
 
-- The tile (tile-r14) and the ECO tile (tile-eco-r12) give SIGNOFF PASS,
-  also with `--release`.
-- The top (cluster-r16) and the ECO top give SIGNOFF OPEN: every group
-  passes but lvs `wells`, the listed `tool:` row; with `--release`, which
-  allows nothing open, that item fails them.
-- Flat timing over both levels passes setup, hold and the port register
-  skew, frozen and after the ECO.
+- The tile and the ECO tile give SIGNOFF PASS, also with `--release`.
+- The top and the ECO top give SIGNOFF OPEN: every group passes but lvs
+  `wells`, the listed `tool:` row (the sign-off command counts the n-wells
+  inside the tile instances, which it does not check inside, and the own
+  well check stands in); with `--release`, which allows nothing open, that
+  item alone fails them.
+- Every own check passes: flat timing over both levels with the port
+  register skew (frozen and after the ECO), the four-state reset check, the
+  scan flush, the floorplan checks, the bump feed points and the n-well
+  check.
 - `make handoff` builds the ECO tile's and ECO cluster's views.
 
-Release 1.0 waits for one clean `make signoff` at the final commit; every
-miss stands in signoff/pending with its figure.
+The only miss is the `tool:` row above, which stands in signoff/pending.
+The commits after 2d2bb6d change only records, documents and the pending
+list's wording; no input of `make signoff` changes.
 
 ## Targets and results
 
@@ -50,32 +50,32 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +12.9 ps at SS | sign-off of tile-r14, clean run at 82cb903 |
+| Setup, tile | no negative slack, 1.0 GHz | +12.9 ps at SS | sign-off of tile-r16, clean run at 2d2bb6d |
 | Hold, tile | no negative slack | +19.8 ps at FF, both modes | same run |
-| Setup, top | no negative slack, 1.0 GHz | +51.5 ps at SS, every port group met | sign-off of cluster-r16, 0648fa5 |
-| Hold, top | no negative slack | +16.9 ps at FF | cluster-r16 |
-| Flat timing, both levels | no negative slack | setup +12.9 ps (SS); hold +17.1 ps (SS) and +13.1 ps (FF) | make flat-timing on cluster-r16 and tile-r14 |
+| Setup, top | no negative slack, 1.0 GHz | +51.5 ps at SS, every port group met | sign-off of cluster-r18, same run |
+| Hold, top | no negative slack | +16.9 ps at FF | cluster-r18 |
+| Flat timing, both levels | no negative slack | setup +12.9 ps (SS); hold +17.1 ps (SS) and +13.1 ps (FF) | make flat-timing on cluster-r18 and tile-r16 |
 | Port register skew across the levels | 50 ps (aim 40) | 37.7 ps at SS, 28.1 ps at FF | same |
-| Port registers off the mean, per level | 5% of the period | tile 26.4 ps, top 20.3 ps at SS | sign-off clocks group, tile-r14 and cluster-r16 |
+| Port registers off the mean, per level | 5% of the period | tile 26.4 ps, top 20.3 ps at SS | sign-off clocks group, tile-r16 and cluster-r18 |
 | Clock-pin slew at TT | 60 ps | tile 38.7 ps, top 47.5 ps | same runs |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels (1 pin at 334.5 ps on cluster-r15, fixed by the slew step) | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r14 and cluster-r16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r16 and cluster-r18 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 60.4% placed | tile-r14 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r16 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r16 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.4% (166 cells), top 0% | floorplan check, tile-r14 and cluster-r16 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 60.4% placed | tile-r16 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r18 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r18 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.4% (166 cells), top 0% | floorplan check, tile-r16 and cluster-r18 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r14 and cluster-r16 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r16 and cluster-r18 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r14 |
-| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.469% | cluster-r16 |
-| Power | none | tile 48.0 mW, cluster 207.9 mW at TT | tile-r14, cluster-r16 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r14, cluster-r16 |
-| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r14, cluster-r16 |
-| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS, also with `--release`: 570 cells added, 158 removed, 1,128 nets rerouted, setup +12.9 ps, hold +21.3 ps | tile-eco-r12, clean run at 82cb903 |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +12.9 ps; hold +22.6 ps (SS) and +10.6 ps (FF); port skew 41.9 ps at SS, 32.0 ps at FF | make flat-timing-eco, 0648fa5 |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF OPEN: 28 groups pass, only lvs `wells` (the `tool:` row) open; frozen passes with 0 cells added and 0 nets rerouted; power 208.3 mW with the tiles, IR 1.873% | the top's ECO round on cluster-r16, 0648fa5 |
+| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r16 |
+| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.469% | cluster-r18 |
+| Power | none | tile 48.0 mW, cluster 207.9 mW at TT | tile-r16, cluster-r18 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r16, cluster-r18 |
+| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r16, cluster-r18 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS, also with `--release`: 570 cells added, 158 removed, 1,128 nets rerouted, setup +12.9 ps, hold +21.3 ps | tile-eco-r14, clean run at 2d2bb6d |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +12.9 ps; hold +22.6 ps (SS) and +10.6 ps (FF); port skew 41.9 ps at SS, 32.0 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r14, 2d2bb6d |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF OPEN: 28 groups pass, only lvs `wells` (the `tool:` row) open; frozen passes with 0 cells added and 0 nets rerouted; power 208.3 mW with the tiles, IR 1.873% | the top's ECO round on cluster-r18, 2d2bb6d |
 
 ## Status
 
@@ -121,21 +121,25 @@ Closed:
 - `make handoff` builds the 22 hand-off views with a manifest.
 
 Open:
-- No single clean `make signoff` has passed yet. The one at 82cb903 failed
-  at the top (cluster-r15): the tree builder hung a link register on a leaf
-  buffer 97 um away (111.8 ps of clock-pin slew at TT against 60), and a
-  routed data net read 334.5 ps of slew against 320. The fixes ran by hand
-  from the top's tree step at 0648fa5 (cluster-r16), not from a clean
-  checkout.
+- The clean run before the release run, at 0fb7539, failed at the top
+  (cluster-r17: routing, drc and lvs). The slew step had written its
+  database after an extraction, which drops the router's patches; fixed in
+  2d2bb6d, where the swap is made on an unextracted copy and a routed
+  database without patches stops the step (runs/signoff_r15.rst,
+  section 1). In the release run the step found no miss, so its swap path
+  ran only on the check of that fix.
 - The flow is not repeatable to the bit at the pinned thread count: with
   the same inputs and synthesis, the tile's `optimize_mirroring` gave
   154,626.0 um of HPWL on tile-r14 against 154,625.8 um on tile-r13, and
-  the layouts differ from there (setup +12.9 ps against +8.0 ps).
+  the layouts differ from there. Four clean runs gave one of two tiles:
+  tile-r14 and tile-r16 (38,665 cells, setup +12.9 ps), tile-r13 and
+  tile-r15 (38,662 cells, setup +8.0 and +3.2 ps). Both sign off; the
+  thinner leaves 3.2 ps of setup.
 - The sign-off command's lvs `wells` item counts the 1,856 n-wells inside
   the four tiles (4 x 464) without their taps, while it notes the tile as
   traced to its pins; it is listed as a `tool:` row for the top and the ECO
-  top, tried again with signoff 1.6d on cluster-r15 and cluster-r16 (the
-  same 1,856), and `make check-wells` stands in. The top's GDS holds
+  top, tried again with signoff 1.6d on cluster-r15, cluster-r16 and
+  cluster-r18 (the same 1,856), and `make check-wells` stands in. The top's GDS holds
   `ope_tile` as one cell placed four times (two R0, two MY), not flattened.
 - Mutant 30 survives at the top (ope_fifo.sv line 75, in the logic of
   `not_full` of the readout's result FIFO in `u_tile0`; the group passes at
@@ -158,9 +162,9 @@ Open:
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r14 and cluster-r16 (flow/common/cell_kinds.py), against the statement
+tile-r16 and cluster-r18 (flow/common/cell_kinds.py), against the statement
 of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
-removes 158 (tile-eco-r12).
+removes 158 (tile-eco-r14).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
@@ -185,10 +189,10 @@ run at 12.5 um since 0e2c85a (2.52% on VDD before).
 
 | Level | Rail | Drop | Share | Run |
 |---|---|---|---|---|
-| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r14 |
-| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r14 |
-| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r16 |
-| top | VSS | 10.3 mV, 1.469% | 2.5% | cluster-r16 |
+| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r16 |
+| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r16 |
+| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r18 |
+| top | VSS | 10.3 mV, 1.469% | 2.5% | cluster-r18 |
 | sum | VDD | 15.0 mV, 2.15% (2.39% of 0.63 V) | 3% | |
 | sum | VSS | 12.4 mV, 1.77% (1.97% of 0.63 V) | 3% | |
 
@@ -208,9 +212,10 @@ tests, the testbench with coverage and mutants at both levels through
 `signoff`, the readout's equivalence proof against the top's surviving mutant
 (`make prove-readout`), the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 447 s from a clean clone of ac23eda,
-beside flat timing and sign-off runs; the later commits change only records,
-documents and the pending list.
+planted faults. On this machine it took 460 s from a clean clone of 67c8593,
+beside the clean run of 0fb7539; the later commits change the slew step of
+the top's flow, which CI does not reach, records, documents and the pending
+list.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
@@ -225,9 +230,9 @@ timing, and then the top's round on the ECO tile's views, the ECO's sign-off
 runs and flat timing again. Sign-off runs run beside the next steps. Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the last clean run are in runs/signoff_r14.rst (8,787 s
-in all: tile 2,234 s to GDS, top 3,057 s, tile sign-off 584 s, top sign-off
-1,218 s). `make handoff` collects the hand-off views of the ECO tile and the
+The steps' times on the release run are in runs/signoff_r15.rst (9,567 s
+in all: tile 2,111 s to GDS, top 3,484 s, tile sign-off 724 s, top sign-off
+1,213 s). `make handoff` collects the hand-off views of the ECO tile and the
 ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 SDC per mode) into build/handoff/ with a manifest.
 
