@@ -9,6 +9,9 @@ CLUSTER_THREADS := $(THREADS)
 # Empty reads the tile's insertion from its views. Views of a tile placed
 # without a tree need 0 here.
 CLUSTER_TILE_INSERTION ?=
+# The tile's tap master (the first of its Vt flavours, as in
+# flow/tile/floorplan.tcl), placed at the top too.
+CLUSTER_TAP_MASTER := TAPCELL_ASAP7_75t_$(subst VT,,$(firstword $(TILE_VT)))
 # 0 skips the repair at global route, for a trial top whose slack is not met.
 CLUSTER_GRT_REPAIR     ?= 1
 
@@ -25,6 +28,7 @@ CLUSTER_ENV      = CLUSTER_BUILD=$(abspath $(CLUSTER_BUILD)) \
                    CLUSTER_SDC=$(abspath constraints/ope_cluster_func.sdc) \
                    CLUSTER_TILE_INSERTION=$(CLUSTER_TILE_INSERTION) \
                    CLUSTER_GRT_REPAIR=$(CLUSTER_GRT_REPAIR) \
+                   CLUSTER_TAP_MASTER=$(CLUSTER_TAP_MASTER) \
                    QT_QPA_PLATFORM=offscreen
 CLUSTER_CPUS    ?=
 CLUSTER_OPENROAD = $(CLUSTER_ENV) $(if $(CLUSTER_CPUS),taskset -c $(CLUSTER_CPUS)) \
@@ -73,7 +77,7 @@ $(CLUSTER_BUILD)/stamps/synth: cluster-stamps-force
 	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
-	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl $(CLUSTER_VIEWS))
+	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl flow/tile/config.mk $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/place.tcl flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS))

@@ -142,7 +142,12 @@ dict for {index inst} $tiles {
 # Taps
 # ----------------------------------------------------------------------------
 
-set tap_master TAPCELL_ASAP7_75t_R
+# The top places the tile's own tap master, so that one master ties the
+# wells at both levels: a level's well check takes as taps the masters its own
+# database places, and with an RVT tap here none of the tile's LVT taps
+# counted (1,856 n-wells of the four tile instances read as untied on
+# cluster-r18, 0 once both masters count).
+set tap_master $::env(CLUSTER_TAP_MASTER)
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
