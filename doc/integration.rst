@@ -186,6 +186,15 @@ carry the mean arrival of its port registers, which the top's tree uses to
 balance the tile clock pins against the spine's registers. The cluster is
 handed off with the same views and one SDC for each mode (section 12).
 
+Both levels place the same well-tap master, ``TAPCELL_ASAP7_75t_L``, the
+first Vt flavour of the tile's library list. The top's floorplan takes it
+from the tile's configuration, so the two cannot drift apart. The sign-off
+well check of a level counts as taps only the masters placed in that level's
+own database. While the top placed ``TAPCELL_ASAP7_75t_R``, none of the 2,399
+taps inside each tile counted there, and the 1,856 n-wells of the four tile
+instances (464 each) were reported as untied on cluster-r7 to cluster-r18.
+With the tile's master at the top the item reports none (cluster-r20).
+
 =====================
 6  Port budgets
 =====================
@@ -459,7 +468,9 @@ Liberty view's latest register (224.9 ps at SS) and did not trim the spine's
 port registers. With the tree as built now (LVT, tile pins padded before the
 spine's trim, trim chains split by place), cluster-r14 with tile-r13 reads
 33.9 ps at SS and 29.6 ps at FF, cluster-r16 with tile-r14 37.7 ps and
-28.1 ps, and the ECO top with tile-eco-r12 41.9 ps and 32.0 ps.
+28.1 ps, and the ECO top with tile-eco-r12 41.9 ps and 32.0 ps. In
+release 1.1, cluster-r20 with tile-r17 reads 34.0 ps and 30.1 ps, and the
+ECO top with tile-eco-r15 34.9 ps and 34.2 ps.
 
 Flat timing counts each port's budget from the same register as the
 cluster's sign-off: the one nearest the mean clock arrival over the top's
@@ -468,7 +479,8 @@ mean over the tiles' registers too, on a tree without wires, and so counted
 the link inputs' budgets from a register 15.8 ps earlier at FF and read
 hold at FF 4.4 ps short on the lower row's inward link inputs; with the
 sign-off's reference the same databases read +12.7 ps there, and
-cluster-r16 with tile-r14 +13.1 ps (+10.6 ps after the ECO). That path is
+cluster-r16 with tile-r14 +13.1 ps (+10.6 ps after the ECO), and
+cluster-r20 with tile-r17 +13.8 ps (+11.0 ps after the ECO). That path is
 a top input port straight into a tile's inward link register. The top's own
 analysis on the tile's views reads it about 16 ps better than flat timing,
 because the tile's Liberty hold time at the pin does not carry the 8 ps of

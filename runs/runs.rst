@@ -51,6 +51,12 @@ tile-r15     ope_tile      make signoff, clean clone   +3.2      0         +17.8
 cluster-r17  ope_cluster   make signoff, clean clone   +8.8      0         +15.9     0         0      0fb7539, patches lost
 tile-r16     ope_tile      make signoff, clean clone   +12.9     0         +19.8     0         0      2d2bb6d, SIGNOFF PASS
 cluster-r18  ope_cluster   make signoff, clean clone   +51.5     0         +16.9     0         0      2d2bb6d, SIGNOFF OPEN
+cluster-r19  ope_cluster   detailed route (killed)     not read  not read  not read  0         none   b2dd7f5 tap fix, out of memory
+tile-r17     ope_tile      make signoff, clean clone   +8.0      0         +16.5     0         0      b2dd7f5, SIGNOFF PASS
+cluster-r20  ope_cluster   make signoff, clean clone   +26.1     0         +15.3     0         0      b2dd7f5, SIGNOFF PASS
+tile-r18     ope_tile      global route                +24.9     0         +24.8     0         none   tree chains, 6,826 hold buffers
+tile-r19     ope_tile      global route                +24.3     0         +16.4     0         none   margin 20, 3,794 hold buffers
+tile-r20     ope_tile      sign-off, record fails      +12.2     0         +10.6     0         0      33,811 cells, 3,044 hold buffers
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r18](runs/img/cluster_r18_routed.png)
+![Routed top, run cluster-r20](runs/img/cluster_r20_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,26 +20,30 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-**Release 1.0 is commit 2d2bb6d.** `make signoff SIGNOFF_RECORD=1` ran
-from a clean clone of 2d2bb6d at the pinned 8 threads (runs/signoff_r15.rst,
-runs tile-r16, tile-eco-r14 and cluster-r18), and `signoff run --release`
+**Release 1.1 is commit b2dd7f5.** `make signoff SIGNOFF_RECORD=1` ran
+from a clean clone of b2dd7f5 at the pinned 8 threads (runs/signoff_r16.rst,
+runs tile-r17, tile-eco-r15 and cluster-r20), and `signoff run --release`
 then ran at every level on its databases:
 
-- The tile and the ECO tile give SIGNOFF PASS, also with `--release`.
-- The top and the ECO top give SIGNOFF OPEN: every group passes but lvs
-  `wells`, the listed `tool:` row (the sign-off command counts the n-wells
-  inside the tile instances, which it does not check inside, and the own
-  well check stands in); with `--release`, which allows nothing open, that
-  item alone fails them.
+- The tile, the ECO tile, the top and the ECO top give SIGNOFF PASS.
+- With `--release` they pass as well: `ope_tile` (28 groups),
+  `ope_tile_eco` (29), `ope_cluster` (29) and `ope_cluster_eco` (30). The
+  first release run of `ope_cluster_eco` failed on `record` alone, because
+  the clone's runs/signoff.csv was put back to the committed one while it
+  ran; run again with the recorded file, it passed.
 - Every own check passes: flat timing over both levels with the port
   register skew (frozen and after the ECO), the four-state reset check, the
   scan flush, the floorplan checks, the bump feed points and the n-well
   check.
-- `make handoff` builds the ECO tile's and ECO cluster's views.
+- `make handoff` builds the ECO tile's and ECO cluster's views, with a
+  manifest naming b2dd7f5.
 
-The only miss is the `tool:` row above, which stands in signoff/pending.
-The commits after 2d2bb6d change only records, documents and the pending
-list's wording; no input of `make signoff` changes.
+Release 1.0 (2d2bb6d) left the top open on the lvs `wells` item. Its cause
+was the tap master: the tile places `TAPCELL_ASAP7_75t_L` and the top placed
+`TAPCELL_ASAP7_75t_R`, and the sign-off command counts as taps only the
+masters that the level's own database places, so the 1,856 n-wells of the
+four tiles read as untied at the top. The top now places the tile's master
+(b2dd7f5), and the wells item passes at both levels.
 
 ## Targets and results
 
@@ -50,32 +54,32 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +12.9 ps at SS | sign-off of tile-r16, clean run at 2d2bb6d |
-| Hold, tile | no negative slack | +19.8 ps at FF, both modes | same run |
-| Setup, top | no negative slack, 1.0 GHz | +51.5 ps at SS, every port group met | sign-off of cluster-r18, same run |
-| Hold, top | no negative slack | +16.9 ps at FF | cluster-r18 |
-| Flat timing, both levels | no negative slack | setup +12.9 ps (SS); hold +17.1 ps (SS) and +13.1 ps (FF) | make flat-timing on cluster-r18 and tile-r16 |
-| Port register skew across the levels | 50 ps (aim 40) | 37.7 ps at SS, 28.1 ps at FF | same |
-| Port registers off the mean, per level | 5% of the period | tile 26.4 ps, top 20.3 ps at SS | sign-off clocks group, tile-r16 and cluster-r18 |
-| Clock-pin slew at TT | 60 ps | tile 38.7 ps, top 47.5 ps | same runs |
+| Setup, tile | no negative slack, 1.0 GHz | +8.0 ps at SS | sign-off of tile-r17, clean run at b2dd7f5 |
+| Hold, tile | no negative slack | +16.5 ps at FF, both modes | same run |
+| Setup, top | no negative slack, 1.0 GHz | +26.1 ps at SS, every port group met | sign-off of cluster-r20, same run |
+| Hold, top | no negative slack | +15.3 ps at FF | cluster-r20 |
+| Flat timing, both levels | no negative slack | setup +8.0 ps (SS); hold +18.9 ps (SS) and +13.5 ps (FF) | make flat-timing on cluster-r20 and tile-r17 |
+| Port register skew across the levels | 50 ps (aim 40) | 34.0 ps at SS, 30.1 ps at FF | same |
+| Port registers off the mean, per level | 5% of the period | tile 27.4 ps, top 24.5 ps at SS | sign-off clocks group, tile-r17 and cluster-r20 |
+| Clock-pin slew at TT | 60 ps | tile 38.0 ps, top 50.4 ps | same runs |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r16 and cluster-r18 |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r17 and cluster-r20 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 60.4% placed | tile-r16 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r18 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r18 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.4% (166 cells), top 0% | floorplan check, tile-r16 and cluster-r18 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 59.8% placed | tile-r17 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r20 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r20 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.4% (168 cells), top 0% | floorplan check, tile-r17 and cluster-r20 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r16 and cluster-r18 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r17 and cluster-r20 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r16 |
-| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.469% | cluster-r18 |
-| Power | none | tile 48.0 mW, cluster 207.9 mW at TT | tile-r16, cluster-r18 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r16, cluster-r18 |
-| LVS | clean | tile passes; top fails only on the `wells` item of the `tool:` row; the own n-well check passes on both levels | tile-r16, cluster-r18 |
-| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS, also with `--release`: 570 cells added, 158 removed, 1,128 nets rerouted, setup +12.9 ps, hold +21.3 ps | tile-eco-r14, clean run at 2d2bb6d |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +12.9 ps; hold +22.6 ps (SS) and +10.6 ps (FF); port skew 41.9 ps at SS, 32.0 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r14, 2d2bb6d |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF OPEN: 28 groups pass, only lvs `wells` (the `tool:` row) open; frozen passes with 0 cells added and 0 nets rerouted; power 208.3 mW with the tiles, IR 1.873% | the top's ECO round on cluster-r18, 2d2bb6d |
+| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r17 |
+| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.470% | cluster-r20 |
+| Power | none | tile 48.0 mW, cluster 208.0 mW at TT | tile-r17, cluster-r20 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r17, cluster-r20 |
+| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r17, cluster-r20 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 570 cells added, 1,139 nets rerouted, setup +8.0 ps, hold +18.1 ps | tile-eco-r15, clean run at b2dd7f5 |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +8.0 ps; hold +23.2 ps (SS) and +11.0 ps (FF); port skew 34.9 ps at SS, 34.2 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r15, b2dd7f5 |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 208.4 mW with the tiles, IR 1.874% | the top's ECO round on cluster-r20, b2dd7f5 |
 
 ## Status
 
@@ -121,26 +125,20 @@ Closed:
 - `make handoff` builds the 22 hand-off views with a manifest.
 
 Open:
-- The clean run before the release run, at 0fb7539, failed at the top
-  (cluster-r17: routing, drc and lvs). The slew step had written its
-  database after an extraction, which drops the router's patches; fixed in
-  2d2bb6d, where the swap is made on an unextracted copy and a routed
-  database without patches stops the step (runs/signoff_r15.rst,
-  section 1). In the release run the step found no miss, so its swap path
-  ran only on the check of that fix.
-- The flow is not repeatable to the bit at the pinned thread count: with
-  the same inputs and synthesis, the tile's `optimize_mirroring` gave
-  154,626.0 um of HPWL on tile-r14 against 154,625.8 um on tile-r13, and
-  the layouts differ from there. Four clean runs gave one of two tiles:
-  tile-r14 and tile-r16 (38,665 cells, setup +12.9 ps), tile-r13 and
-  tile-r15 (38,662 cells, setup +8.0 and +3.2 ps). Both sign off; the
-  thinner leaves 3.2 ps of setup.
-- The sign-off command's lvs `wells` item counts the 1,856 n-wells inside
-  the four tiles (4 x 464) without their taps, while it notes the tile as
-  traced to its pins; it is listed as a `tool:` row for the top and the ECO
-  top, tried again with signoff 1.6d on cluster-r15, cluster-r16 and
-  cluster-r18 (the same 1,856), and `make check-wells` stands in. The top's GDS holds
-  `ope_tile` as one cell placed four times (two R0, two MY), not flattened.
+- The slew step of the top's flow only swaps RVT drivers for their LVT
+  twins, and an LVT miss stops the flow. Its swap path ran on the check of
+  its fix (runs/signoff_r15.rst, section 1); the release runs of 1.0 and
+  1.1 found no miss.
+- The tile's flow is not repeatable to the bit at the pinned thread count.
+  Six clean runs gave one of two tiles: tile-r14 and tile-r16 (38,665 cells,
+  setup +12.9 ps), tile-r13, tile-r15 and tile-r17 (38,662 cells, setup
+  +8.0, +3.2 and +8.0 ps). Both sign off. The databases of tile-r16 and
+  tile-r17 are equal up to detailed placement; `optimize_mirroring` then
+  orients two flops (`u_link_outward/out_data[175]` and `[176]`) the other
+  way, a tie of 0.2 um of wire, and the layouts part from there. Run alone
+  on the same database, twelve times, the step always gave tile-r17's
+  orientation, so the cause lies in the tool's session and not in the
+  project's scripts (runs/tile_r20.rst, section 5).
 - Mutant 30 survives at the top (ope_fifo.sv line 75, in the logic of
   `not_full` of the readout's result FIFO in `u_tile0`; the group passes at
   96.7%, as on the earlier runs). `make prove-readout` (tb/formal) proves it
@@ -153,27 +151,31 @@ Open:
   sign-off's count; the draw and the design are unchanged.
 - The top's timing on the tile's views reads the link inputs' hold about
   16 ps better than flat timing (the Liberty view leaves out the 8 ps of
-  hold uncertainty and the wire inside the tile); flat hold at FF is
-  +13.1 ps there (doc/integration.rst, section 7.5).
-- Hold buffers: 7,903 in the tile from its 30 ps hold margin, 2,820 at the
-  top. The cluster places 184,284 standard cells without taps and fill
-  (130,722 of them logic), 46% over the statement of work's 126,000.
+  hold uncertainty and the wire inside the tile). Flat hold at FF is
+  +13.8 ps there on release 1.1, and +11.0 ps after the ECO
+  (doc/integration.rst, section 7.5).
+- Port register skew across the levels after the ECO is 34.9 ps at SS on
+  release 1.1, under the 40 ps aim (41.9 ps on release 1.0).
+- Hold buffers in release 1.1: 7,900 in the tile from its 30 ps hold
+  margin, 2,807 at the top. The cluster places 184,210 standard cells
+  without taps and fill (130,722 of them logic), 46% over the statement of
+  work's 126,000.
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r16 and cluster-r18 (flow/common/cell_kinds.py), against the statement
+tile-r17 and cluster-r20 (flow/common/cell_kinds.py), against the statement
 of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
-removes 158 (tile-eco-r14).
+removes 158 (tile-eco-r15).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
 | logic | 27,446 | 20,938 | 130,722 |
-| clock tree (with clock gates and trim buffers) | 891 | 1,512 | 5,076 |
+| clock tree (with clock gates and trim buffers) | 891 | 1,510 | 5,074 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,174 | 1,656 | 6,352 |
-| hold buffers | 7,903 | 2,820 | 34,432 |
-| standard cells, taps and fill apart | 38,665 | 29,624 | 184,284 |
+| repair buffers | 1,174 | 1,609 | 6,305 |
+| hold buffers | 7,900 | 2,807 | 34,407 |
+| standard cells, taps and fill apart | 38,662 | 29,562 | 184,210 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
@@ -189,10 +191,10 @@ run at 12.5 um since 0e2c85a (2.52% on VDD before).
 
 | Level | Rail | Drop | Share | Run |
 |---|---|---|---|---|
-| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r16 |
-| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r16 |
-| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r18 |
-| top | VSS | 10.3 mV, 1.469% | 2.5% | cluster-r18 |
+| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r17 |
+| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r17 |
+| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r20 |
+| top | VSS | 10.3 mV, 1.470% | 2.5% | cluster-r20 |
 | sum | VDD | 15.0 mV, 2.15% (2.39% of 0.63 V) | 3% | |
 | sum | VSS | 12.4 mV, 1.77% (1.97% of 0.63 V) | 3% | |
 
@@ -230,9 +232,9 @@ timing, and then the top's round on the ECO tile's views, the ECO's sign-off
 runs and flat timing again. Sign-off runs run beside the next steps. Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the release run are in runs/signoff_r15.rst (9,567 s
-in all: tile 2,111 s to GDS, top 3,484 s, tile sign-off 724 s, top sign-off
-1,213 s). `make handoff` collects the hand-off views of the ECO tile and the
+The steps' times on the release run are in runs/signoff_r16.rst (10,929 s
+in all, beside trial runs: tile 2,467 s to GDS, top 3,769 s, tile sign-off
+951 s, top sign-off 1,358 s). `make handoff` collects the hand-off views of the ECO tile and the
 ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 SDC per mode) into build/handoff/ with a manifest.
 
