@@ -87,7 +87,7 @@ $(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
 $(CLUSTER_BUILD)/stamps/cts: cluster-stamps-force
 	@mkdir -p $(@D)
 	@echo "$(CLUSTER_TILE_INSERTION)" > $@.insertion
-	$(call cluster_stamp,flow/cluster/cts.tcl flow/common/clock_trim.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS) $(CLUSTER_TILE_LIBS) $(CLUSTER_TILE_CLOCK) $@.insertion)
+	$(call cluster_stamp,flow/cluster/cts.tcl flow/common/clock_trim.tcl flow/common/scan_insert.tcl flow/common/scan_reorder.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS) $(CLUSTER_TILE_LIBS) $(CLUSTER_TILE_CLOCK) $@.insertion)
 
 $(CLUSTER_BUILD)/stamps/route: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/route.tcl constraints/ope_cluster_func.sdc $(CLUSTER_TILE_LIBS))

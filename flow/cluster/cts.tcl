@@ -594,6 +594,15 @@ set tree_report [tree_lines "Tree before repair"]
 foreach line $tree_report {
   puts "cts: $line"
 }
+
+# ----------------------------------------------------------------------------
+# Spine scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source flow/common/scan_insert.tcl
+source flow/common/scan_reorder.tcl
+scan::reorder {16 17 18 19} scan_in scan_out $reports/scan_reorder.txt
+
 write_db $build/4_1_tree.odb
 
 # ----------------------------------------------------------------------------

@@ -110,9 +110,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 20
 set before_hold [llength [$block getInsts]]
-# The new routing took about 10 ps of hold at FF in a trial on cluster-r8
-# (-0.3 ps before the stage, -5.0 ps after it at a margin of 5 ps).
-if {[catch {repair_timing -hold -hold_margin 20} message]} {
+# Against the sign-off extraction of cluster-r18, endpoints under 40 ps
+# lost at most 10.9 ps at FF from this extraction (5th percentile 1.4 ps),
+# which the rerouting of the stage accounts for; 12 ps covers that.
+if {[catch {repair_timing -hold -hold_margin 12} message]} {
   lappend lines "hold repair stopped: $message"
 }
 lappend lines [format "%-22s %d" "hold buffers" [expr {[llength [$block getInsts]] - $before_hold}]]

@@ -154,6 +154,13 @@ foreach line $trim_lines {
 }
 close $file
 
+# ------------------------------------------------------------------------------
+# Scan chains along the tree
+# ------------------------------------------------------------------------------
+source $root/flow/common/scan_insert.tcl
+source $root/flow/common/scan_reorder.tcl
+scan::reorder {0 1 2 3} scan_in scan_out $reports/scan_reorder.txt
+
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
 write_db $out/4_1_tree.odb
 

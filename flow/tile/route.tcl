@@ -66,18 +66,16 @@ if {$step eq "global"} {
     set lines [list [slack_line "global route"]]
 
     # The tile has no repair after detailed routing, so this one keeps the
-    # margins for what comes later. In run tile-r7 the sign-off extraction
-    # read 10 ps less setup slack at SS, 13 ps less hold slack at FF and up to
-    # 9% more slew than this estimate after repair at margins of 10 ps. On
-    # tile-r10, repaired here at 20 ps, setup fell from 16.4 to 3.2 ps and
-    # hold from 17.7 to 0.06 ps between this estimate and sign-off. Flat
-    # timing reads hold inside a tile 4 to 6 ps worse again, and the ECO on
-    # the routed tile needs room of its own; hence 25 ps of setup, 30 ps of
-    # hold and a 20% slew margin, always applied.
+    # margins for what comes later. Against the sign-off extraction of
+    # tile-r16, endpoints within 30 ps of hold at this stage lost at most
+    # 4.1 ps at FF, and legalization after the repair takes up to 4 ps more,
+    # so 15 ps of hold margin leaves about 7 ps. The input ports get 15 ps
+    # more through the flow SDC. Setup keeps 25 ps and slew 20%, for the
+    # routed tile's ECO.
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100 -setup_margin 25
-    repair_timing -hold -hold_margin 30
+    repair_timing -hold -hold_margin 15
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
     global_connect

@@ -151,7 +151,7 @@ define tile_timing
 endef
 
 $(TILE_OUT)/stamps/cts: tile-stamps-force
-	$(call tile_stamp,flow/tile/cts.tcl flow/common/clock_trim.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+	$(call tile_stamp,flow/tile/cts.tcl flow/common/clock_trim.tcl flow/common/scan_insert.tcl flow/common/scan_reorder.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
 
 $(TILE_OUT)/stamps/route: tile-stamps-force
 	$(call tile_stamp,flow/tile/route.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))

@@ -96,27 +96,47 @@ proc markers {file} {
 # to special wiring, and 74 corner spacing markers against them remained.
 #
 # A pin without an access point (DRT-1231) can stop the detailed router on a
-# net that was not touched; that net's wires are taken up too and the route
-# runs again, up to three times.
+# net that was not touched. That net is written to eco_stuck_nets.txt and the
+# session stops; the make rule runs the step again, and the next session takes
+# the listed nets' wires up with the patch's. A second route in the stopped
+# session made no progress (tile-r20's ECO kept 1,980 markers for 64
+# passes). The error that reaches Tcl holds only the message code, so the
+# router's output is teed into a string and the pin or net is read from there.
+proc stuck_nets {output} {
+    set nets {}
+    foreach line [split $output \n] {
+        if {![string match *DRT-1231* $line]} continue
+        if {[regexp {net (\S+)} $line -> name]} {
+            lappend nets $name
+        } elseif {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin]} {
+            set inst [$::block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 proc route_patch {names label} {
     set names [lsort -unique $names]
     set taken [take_up $names]
     append_lines $::reports/eco_route_nets.txt $names
-    set rounds 0
-    while 1 {
-        global_route -allow_congestion -congestion_report_file $::reports/eco_congestion_$label.rpt
-        if {![catch {detailed_route -output_drc $::reports/eco_drc.rpt \
-                         -output_maze $::out/logs/eco_maze_$label.log \
-                         -droute_end_iter 64 -verbose 1} message]} {
-            break
+    global_route -allow_congestion -congestion_report_file $::reports/eco_congestion_$label.rpt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::reports/eco_drc.rpt \
+                           -output_maze $::out/logs/eco_maze_$label.log \
+                           -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set stuck [stuck_nets $output]
+        if {[string match *DRT-1231* $message] && [llength $stuck]} {
+            append_lines $::reports/eco_stuck_nets.txt $stuck
+            error "route: DRT-1231 on [llength $stuck] nets, listed for the next session"
         }
-        set stuck [lsort -unique [lmap {match net} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message] {set net}]]
-        if {![string match *DRT-1231* $message] || ![llength $stuck] || [incr rounds] > 3} {
-            error "route: detailed route stopped: $message"
-        }
-        puts "route: DRT-1231 on [llength $stuck] nets, taken up and routed again"
-        append_lines $::reports/eco_route_nets.txt $stuck
-        incr taken [take_up $stuck]
+        error "route: detailed route stopped: $message"
     }
     set antennas [check_antennas -report_file $::reports/eco_antennas.txt]
     if {$antennas} {
@@ -159,6 +179,11 @@ switch $step {
         set channel [open $reports/eco_nets.txt]
         set touched [split [string trim [read $channel]] \n]
         close $channel
+        if {[file exists $reports/eco_stuck_nets.txt]} {
+            set channel [open $reports/eco_stuck_nets.txt]
+            lappend touched {*}[split [string trim [read $channel]] \n]
+            close $channel
+        }
         lappend lines [route_line "patch routed" [route_patch $touched patch]]
     }
     check {

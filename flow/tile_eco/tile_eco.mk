@@ -70,8 +70,17 @@ define tile_eco_route
 	    -log $(TILE_ECO_OUT)/logs/eco_route_$(4).log flow/tile_eco/route.tcl > /dev/null
 endef
 
+# A session stopped by a pin without an access point lists the net, and the
+# next one takes it up too (route.tcl); at most four sessions run.
 $(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
-	$(call tile_eco_route,patch,eco_2_place.odb,eco_3_route.odb,patch)
+	@stuck=$(TILE_ECO_OUT)/reports/eco_stuck_nets.txt; rm -f $$stuck; \
+	for session in 1 2 3 4; do \
+	    listed=$$(cat $$stuck 2>/dev/null | wc -l); \
+	    echo "openroad flow/tile_eco/route.tcl (patch, session $$session) > $(TILE_ECO_OUT)/logs/eco_route_patch_$$session.log"; \
+	    TILE_ECO_STEP=patch TILE_ECO_IN=eco_2_place.odb TILE_ECO_DB=eco_3_route.odb $(TILE_ECO_OPENROAD) \
+	        -log $(TILE_ECO_OUT)/logs/eco_route_patch_$$session.log flow/tile_eco/route.tcl > /dev/null && break; \
+	    [ $$(cat $$stuck 2>/dev/null | wc -l) -gt $$listed ] && [ $$session -lt 4 ] || exit 1; \
+	done
 	@read markers antennas < $(TILE_ECO_OUT)/reports/eco_route_status.txt; \
 	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] || \
 	    { echo "tile-eco: $$markers router markers and $$antennas antenna nets left"; exit 1; }

@@ -45,6 +45,23 @@ masters that the level's own database places, so the 1,856 n-wells of the
 four tiles read as untied at the top. The top now places the tile's master
 (b2dd7f5), and the wells item passes at both levels.
 
+**After release 1.1.** The commits after 15b2f5c change the hold repair
+at both levels (runs/tile_r20.rst) and are not a release yet: release 1.2
+needs its own clean `make signoff`, which has not run. Scan chains are
+ordered along the clock tree once it is built, at the tile and in the spine;
+the tile's hold margin at global route is 15 ps instead of 30, derived from
+the measured correlation with the sign-off extraction, with the old room kept
+on its input ports for flat timing; the top's repair after routing uses
+12 ps instead of 20. On the trial tile-r20 the tile places 3,044 hold
+buffers instead of 7,900 (33,811 cells instead of 38,662) and signs off on
+every group but `record`, which fails on the smaller cell area
+(4,327.9 um2 against 4,681.4 um2 recorded), with setup +12.2 ps and hold
++10.6 ps. The ECO on it (tile-eco-r16) routes with 0 markers once the route
+step takes up a net whose pin had lost its access point in a new session,
+which the step now does. With the spine's chains and margin changed, the
+top on tile-r20's views places 1,667 hold buffers instead of 2,807
+(cluster-r22, not signed off). Flat timing has not run on the new levels.
+
 ## Targets and results
 
 The figures below come from the runs named beside them. Slack is at SS (setup)
@@ -159,7 +176,21 @@ Open:
 - Hold buffers in release 1.1: 7,900 in the tile from its 30 ps hold
   margin, 2,807 at the top. The cluster places 184,210 standard cells
   without taps and fill (130,722 of them logic), 46% over the statement of
-  work's 126,000.
+  work's 126,000. The flow after release 1.1 places 3,044 in the trial tile
+  and 1,667 at the trial top (runs/tile_r20.rst); release 1.2, a clean
+  `make signoff` of that flow with the ECO goals and `[frozen]` table set
+  from its run, flat timing and `--release` at every level, has not run.
+- Of the tile's remaining hold buffers, 2,426 pad the link inputs, which
+  keep 15 ps more room in the repair than the inside of the tile, because
+  the top's view of the tile reads their hold 16 ps better than flat timing.
+  At the top, 1,390 pad the `load_data` inputs, whose registers are clocked
+  about 49 ps after the register their port budget counts from; that is
+  listed, not changed.
+- The tile ECO's route step had a handler for pins without an access point
+  (DRT-1231) that never ran, because it read the net from the Tcl error,
+  which holds only the message code; found on tile-r20 and fixed after
+  release 1.1 (runs/tile_r20.rst, section 7). Release 1.1's ECO did not
+  meet the case.
 
 ## Size
 
