@@ -57,7 +57,7 @@ cluster-r20  ope_cluster   make signoff, clean clone   +26.1     0         +15.3
 tile-r18     ope_tile      global route                +24.9     0         +24.8     0         none   tree chains, 6,826 hold buffers
 tile-r19     ope_tile      global route                +24.3     0         +16.4     0         none   margin 20, 3,794 hold buffers
 tile-r20     ope_tile      sign-off, record fails      +12.2     0         +10.6     0         0      33,811 cells, 3,044 hold buffers
-tile-eco-r16 ope_tile      ECO routed, extracted       +7.0      0         +11.4     0         0      on tile-r20, second session
+tile-eco-r16 ope_tile      sign-off, record fails      +7.0      0         +11.4     0         0      on tile-r20, second session
 cluster-r21  ope_cluster   routed, flow extraction     +26.1     0         +18.6     0         0      tile-r20 views, 2,840 hold buffers
 cluster-r22  ope_cluster   routed, flow extraction     +33.9     0         +12.2     0         0      spine chains, 1,667 hold buffers
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================

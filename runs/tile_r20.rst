@@ -159,16 +159,19 @@ runs/signoff.csv and failed only on the cell area, 4,327.9 um2 against
    figures: ... cell_area_um2=4327.9 wire_length_um=1.9276e+05 power_mw=47.616 period_ns=1 setup_slack_ns=0.012153 hold_slack_ns=0.010641 ...
    SIGNOFF FAIL ope_tile (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-============================  ==============  ==============
-Figure                        tile-r16        tile-r20
-============================  ==============  ==============
-Hold buffers                  7,903           3,044
-Standard cells                38,665          33,811
-Cell area                     4,681.4 um2     4,327.9 um2
-Power at TT, workload         48.0 mW         47.6 mW
-Setup at SS                   +12.9 ps        +12.2 ps
-Hold at FF                    +19.8 ps        +10.6 ps
-============================  ==============  ==============
+The table below sets tile-r20 against the tiles of release 1.0 (tile-r16)
+and release 1.1 (tile-r17), all from their sign-off runs.
+
+============================  ==============  ==============  ==============
+Figure                        tile-r16        tile-r17        tile-r20
+============================  ==============  ==============  ==============
+Hold buffers                  7,903           7,900           3,044
+Standard cells                38,665          38,662          33,811
+Cell area                     4,681.4 um2     4,681.2 um2     4,327.9 um2
+Power at TT, workload         48.0 mW         48.0 mW         47.6 mW
+Setup at SS                   +12.9 ps        +8.0 ps         +12.2 ps
+Hold at FF                    +19.8 ps        +16.5 ps        +10.6 ps
+============================  ==============  ==============  ==============
 
 The hold slack at sign-off is 4.4 ps under the 15 ps margin, within the
 loss derived in section 2.
@@ -302,3 +305,14 @@ with 0 markers and 0 antenna nets:
    func   FF       238.8      11.4        0        0
    shift  SS      9007.0      35.0        0        0
    shift  FF      9238.4      11.5        0        0
+
+Its sign-off run (``signoff run signoff/ope_tile_eco.toml``) passed every
+group but ``record``, again on the cell area alone; the frozen table and the
+size goals held (569 cells added, 1,159 nets rerouted, against 600 and
+1,400):
+
+.. code-block:: text
+
+   fail cell_area_um2: 4367.6, recorded as 4720.9 (within 94.4)
+   figures: ... cell_area_um2=4367.6 wire_length_um=2.0233e+05 power_mw=47.72 period_ns=1 setup_slack_ns=0.007025 hold_slack_ns=0.011408 ...
+   SIGNOFF FAIL ope_tile_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults

@@ -57,8 +57,9 @@ buffers instead of 7,900 (33,811 cells instead of 38,662) and signs off on
 every group but `record`, which fails on the smaller cell area
 (4,327.9 um2 against 4,681.4 um2 recorded), with setup +12.2 ps and hold
 +10.6 ps. The ECO on it (tile-eco-r16) routes with 0 markers once the route
-step takes up a net whose pin had lost its access point in a new session,
-which the step now does. With the spine's chains and margin changed, the
+step, in a new session, takes up a net whose pin had lost its access point,
+which the step now does; its sign-off also fails only on `record` (setup
++7.0 ps, hold +11.4 ps, 569 cells added, 1,159 nets rerouted). With the spine's chains and margin changed, the
 top on tile-r20's views places 1,667 hold buffers instead of 2,807
 (cluster-r22, not signed off). Flat timing has not run on the new levels.
 
@@ -140,6 +141,9 @@ Closed:
   against the ECO tile's abstract, so that the frozen check compares two
   databases.
 - `make handoff` builds the 22 hand-off views with a manifest.
+- Release 1.1 (b2dd7f5) signs off at every level from one clean
+  `make signoff` and passes `--release` at all four configurations; the
+  top places the tile's tap master, and no row stands in signoff/pending.
 
 Open:
 - The slew step of the top's flow only swaps RVT drivers for their LVT
