@@ -59,7 +59,7 @@ tile-r19     ope_tile      global route                +24.3     0         +16.4
 tile-r20     ope_tile      sign-off, record fails      +12.2     0         +10.6     0         0      33,811 cells, 3,044 hold buffers
 tile-eco-r16 ope_tile      sign-off, record fails      +7.0      0         +11.4     0         0      on tile-r20, second session
 cluster-r21  ope_cluster   routed, flow extraction     +26.1     0         +18.6     0         0      tile-r20 views, 2,840 hold buffers
-cluster-r22  ope_cluster   routed, flow extraction     +33.9     0         +12.2     0         0      spine chains, 1,667 hold buffers
+cluster-r22  ope_cluster   sign-off, levels fails      +33.7     0         +12.2     0         0      spine chains, 1,667 hold buffers
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -269,8 +269,18 @@ under the 12 ps margin, and the flow's own extraction after it reads setup
    hold buffers           8
    after ECO, extracted    SS setup    33.9 tns       0.0 hold    28.5 tns       0.0  FF setup   242.5 tns       0.0 hold    12.2 tns       0.0
 
-Neither top was signed off, and flat timing did not run on the new pair of
-levels; both come with the clean run of release 1.2.
+cluster-r22's sign-off run (``signoff run signoff/ope_cluster.toml``, on
+tile-r20's sign-off report) passed every group but ``levels``, which fails
+because the tile's own report fails on ``record``:
+
+.. code-block:: text
+
+   fail ope_tile: .../signoff/ope_tile/report.json says FAIL
+   figures: ... cell_area_um2=4017 wire_length_um=2.9474e+05 power_mw=206.41 period_ns=1 setup_slack_ns=0.033711 hold_slack_ns=0.012218 ...
+   SIGNOFF FAIL ope_cluster (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Flat timing did not run on the new pair of levels, and cluster-r21 was not
+signed off; both come with the clean run of release 1.2.
 
 7  The ECO on tile-r20
 ======================

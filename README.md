@@ -61,7 +61,9 @@ step, in a new session, takes up a net whose pin had lost its access point,
 which the step now does; its sign-off also fails only on `record` (setup
 +7.0 ps, hold +11.4 ps, 569 cells added, 1,159 nets rerouted). With the spine's chains and margin changed, the
 top on tile-r20's views places 1,667 hold buffers instead of 2,807
-(cluster-r22, not signed off). Flat timing has not run on the new levels.
+(cluster-r22); its sign-off fails only on `levels`, because the tile's
+report fails on `record` (setup +33.7 ps, hold +12.2 ps, 206.4 mW). Flat
+timing has not run on the new levels.
 
 ## Targets and results
 
