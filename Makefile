@@ -26,6 +26,7 @@ include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include flow/tile_eco/tile_eco.mk
 include flow/cluster_eco/cluster_eco.mk flow/handoff.mk
+include flow/hold_survey/hold_survey.mk
 
 # ------------------------------------------------------------------------------
 # Own checks: four-state reset and scan flush
