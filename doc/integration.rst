@@ -470,7 +470,9 @@ spine's trim, trim chains split by place), cluster-r14 with tile-r13 reads
 33.9 ps at SS and 29.6 ps at FF, cluster-r16 with tile-r14 37.7 ps and
 28.1 ps, and the ECO top with tile-eco-r12 41.9 ps and 32.0 ps. In
 release 1.1, cluster-r20 with tile-r17 reads 34.0 ps and 30.1 ps, and the
-ECO top with tile-eco-r15 34.9 ps and 34.2 ps.
+ECO top with tile-eco-r15 34.9 ps and 34.2 ps. In release 1.2, cluster-r23
+with tile-r21 reads 35.6 ps and 31.4 ps, and the ECO top with tile-eco-r17
+33.1 ps and 36.2 ps.
 
 Flat timing counts each port's budget from the same register as the
 cluster's sign-off: the one nearest the mean clock arrival over the top's
@@ -480,7 +482,8 @@ the link inputs' budgets from a register 15.8 ps earlier at FF and read
 hold at FF 4.4 ps short on the lower row's inward link inputs; with the
 sign-off's reference the same databases read +12.7 ps there, and
 cluster-r16 with tile-r14 +13.1 ps (+10.6 ps after the ECO), and
-cluster-r20 with tile-r17 +13.8 ps (+11.0 ps after the ECO). That path is
+cluster-r20 with tile-r17 +13.8 ps (+11.0 ps after the ECO), and
+cluster-r23 with tile-r21 +14.4 ps (+10.8 ps after the ECO). That path is
 a top input port straight into a tile's inward link register. The top's own
 analysis on the tile's views reads it about 16 ps better than flat timing,
 because the tile's Liberty hold time at the pin does not carry the 8 ps of

@@ -60,6 +60,9 @@ tile-r20     ope_tile      sign-off, record fails      +12.2     0         +10.6
 tile-eco-r16 ope_tile      sign-off, record fails      +7.0      0         +11.4     0         0      on tile-r20, second session
 cluster-r21  ope_cluster   routed, flow extraction     +26.1     0         +18.6     0         0      tile-r20 views, 2,840 hold buffers
 cluster-r22  ope_cluster   sign-off, levels fails      +33.7     0         +12.2     0         0      spine chains, 1,667 hold buffers
+tile-r21     ope_tile      make signoff, clean clone   +19.8     0         +11.5     0         0      ae1ef40, SIGNOFF PASS, 3,044 hold
+tile-eco-r17 ope_tile      make signoff, clean clone   +0.6      0         +11.6     0         0      ae1ef40, SIGNOFF PASS, 4 sessions
+cluster-r23  ope_cluster   make signoff, clean clone   +46.2     0         +10.2     0         0      ae1ef40, SIGNOFF PASS, 1,684 hold
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

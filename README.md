@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r20](runs/img/cluster_r20_routed.png)
+![Routed top, run cluster-r23](runs/img/cluster_r23_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,50 +20,35 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-**Release 1.1 is commit b2dd7f5.** `make signoff SIGNOFF_RECORD=1` ran
-from a clean clone of b2dd7f5 at the pinned 8 threads (runs/signoff_r16.rst,
-runs tile-r17, tile-eco-r15 and cluster-r20), and `signoff run --release`
+**Release 1.2 is commit ae1ef40.** `make signoff SIGNOFF_RECORD=1` ran
+from a clean clone of ae1ef40 at the pinned 8 threads (runs/signoff_r17.rst,
+runs tile-r21, tile-eco-r17 and cluster-r23), and `signoff run --release`
 then ran at every level on its databases:
 
 - The tile, the ECO tile, the top and the ECO top give SIGNOFF PASS.
 - With `--release` they pass as well: `ope_tile` (28 groups),
-  `ope_tile_eco` (29), `ope_cluster` (29) and `ope_cluster_eco` (30). The
-  first release run of `ope_cluster_eco` failed on `record` alone, because
-  the clone's runs/signoff.csv was put back to the committed one while it
-  ran; run again with the recorded file, it passed.
+  `ope_tile_eco` (29), `ope_cluster` (29) and `ope_cluster_eco` (30).
 - Every own check passes: flat timing over both levels with the port
   register skew (frozen and after the ECO), the four-state reset check, the
   scan flush, the floorplan checks, the bump feed points and the n-well
   check.
 - `make handoff` builds the ECO tile's and ECO cluster's views, with a
-  manifest naming b2dd7f5.
+  manifest naming ae1ef40.
 
-Release 1.0 (2d2bb6d) left the top open on the lvs `wells` item. Its cause
-was the tap master: the tile places `TAPCELL_ASAP7_75t_L` and the top placed
-`TAPCELL_ASAP7_75t_R`, and the sign-off command counts as taps only the
-masters that the level's own database places, so the 1,856 n-wells of the
-four tiles read as untied at the top. The top now places the tile's master
-(b2dd7f5), and the wells item passes at both levels.
+Release 1.2 recovers hold buffers. Scan chains are ordered along the clock
+tree once it is built, at the tile and in the spine; the tile's hold margin
+at global route is 15 ps instead of 30, derived from the measured
+correlation with the sign-off extraction, with the old room kept on its
+input ports for flat timing; the top's repair after routing uses 12 ps
+instead of 20 (runs/tile_r20.rst). The tile places 3,044 hold buffers
+instead of 7,900 (target: at most 3,950), the top 1,684 instead of 2,807,
+and the cluster 163,687 standard cells instead of 184,210. The tables by
+class and kind against release 1.1 are in runs/release_compare.rst.
 
-**After release 1.1.** The commits after 15b2f5c change the hold repair
-at both levels (runs/tile_r20.rst) and are not a release yet: release 1.2
-needs its own clean `make signoff`, which has not run. Scan chains are
-ordered along the clock tree once it is built, at the tile and in the spine;
-the tile's hold margin at global route is 15 ps instead of 30, derived from
-the measured correlation with the sign-off extraction, with the old room kept
-on its input ports for flat timing; the top's repair after routing uses
-12 ps instead of 20. On the trial tile-r20 the tile places 3,044 hold
-buffers instead of 7,900 (33,811 cells instead of 38,662) and signs off on
-every group but `record`, which fails on the smaller cell area
-(4,327.9 um2 against 4,681.4 um2 recorded), with setup +12.2 ps and hold
-+10.6 ps. The ECO on it (tile-eco-r16) routes with 0 markers once the route
-step, in a new session, takes up a net whose pin had lost its access point,
-which the step now does; its sign-off also fails only on `record` (setup
-+7.0 ps, hold +11.4 ps, 569 cells added, 1,159 nets rerouted). With the spine's chains and margin changed, the
-top on tile-r20's views places 1,667 hold buffers instead of 2,807
-(cluster-r22); its sign-off fails only on `levels`, because the tile's
-report fails on `record` (setup +33.7 ps, hold +12.2 ps, 206.4 mW). Flat
-timing has not run on the new levels.
+Release 1.1 (b2dd7f5) stays buildable at its commit, and release 1.0
+(2d2bb6d) at its own. Release 1.1 fixed the lvs `wells` item of 1.0: the
+top now places the tile's tap master, since the sign-off command counts as
+taps only the masters that the level's own database places.
 
 ## Targets and results
 
@@ -74,32 +59,33 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +8.0 ps at SS | sign-off of tile-r17, clean run at b2dd7f5 |
-| Hold, tile | no negative slack | +16.5 ps at FF, both modes | same run |
-| Setup, top | no negative slack, 1.0 GHz | +26.1 ps at SS, every port group met | sign-off of cluster-r20, same run |
-| Hold, top | no negative slack | +15.3 ps at FF | cluster-r20 |
-| Flat timing, both levels | no negative slack | setup +8.0 ps (SS); hold +18.9 ps (SS) and +13.5 ps (FF) | make flat-timing on cluster-r20 and tile-r17 |
-| Port register skew across the levels | 50 ps (aim 40) | 34.0 ps at SS, 30.1 ps at FF | same |
-| Port registers off the mean, per level | 5% of the period | tile 27.4 ps, top 24.5 ps at SS | sign-off clocks group, tile-r17 and cluster-r20 |
-| Clock-pin slew at TT | 60 ps | tile 38.0 ps, top 50.4 ps | same runs |
+| Setup, tile | no negative slack, 1.0 GHz | +19.8 ps at SS | sign-off of tile-r21, clean run at ae1ef40 |
+| Hold, tile | no negative slack | +11.5 ps at FF, both modes | same run |
+| Setup, top | no negative slack, 1.0 GHz | +46.2 ps at SS, every port group met | sign-off of cluster-r23, same run |
+| Hold, top | no negative slack | +10.2 ps at FF | cluster-r23 |
+| Flat timing, both levels | no negative slack | setup +19.8 ps (SS); hold +16.9 ps (SS) and +10.2 ps (FF) | make flat-timing on cluster-r23 and tile-r21 |
+| Port register skew across the levels | 50 ps (aim 40) | 35.6 ps at SS, 31.4 ps at FF | same |
+| Port registers off the mean, per level | 5% of the period | tile 25.3 ps, top 21.5 ps at SS | sign-off clocks group, tile-r21 and cluster-r23 |
+| Clock-pin slew at TT | 60 ps | tile 38.8 ps, top 48.2 ps | same runs |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r17 and cluster-r20 |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r21 and cluster-r23 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 59.8% placed | tile-r17 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r20 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r20 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.4% (168 cells), top 0% | floorplan check, tile-r17 and cluster-r20 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 57.5% placed | tile-r21 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r23 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r23 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.5% (165 cells), top 0% | floorplan check, tile-r21 and cluster-r23 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r17 and cluster-r20 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r21 and cluster-r23 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.278%, VSS 0.300% | tile-r17 |
-| Static IR drop, top | 2.5% | VDD 1.870%, VSS 1.470% | cluster-r20 |
-| Power | none | tile 48.0 mW, cluster 208.0 mW at TT | tile-r17, cluster-r20 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r17, cluster-r20 |
-| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r17, cluster-r20 |
-| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 570 cells added, 1,139 nets rerouted, setup +8.0 ps, hold +18.1 ps | tile-eco-r15, clean run at b2dd7f5 |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +8.0 ps; hold +23.2 ps (SS) and +11.0 ps (FF); port skew 34.9 ps at SS, 34.2 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r15, b2dd7f5 |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 208.4 mW with the tiles, IR 1.874% | the top's ECO round on cluster-r20, b2dd7f5 |
+| Static IR drop, tile | 0.5% | VDD 0.28%, VSS 0.30% | tile-r21 |
+| Static IR drop, top | 2.5% | VDD 1.86%, VSS 1.46% | cluster-r23 |
+| Power | none | tile 47.6 mW, cluster 206.4 mW at TT | tile-r21, cluster-r23 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r21, cluster-r23 |
+| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r21, cluster-r23 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 569 cells added, 1,141 nets rerouted, setup +0.6 ps, hold +11.6 ps | tile-eco-r17, clean run at ae1ef40 |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +0.6 ps; hold +21.5 ps (SS) and +10.8 ps (FF); port skew 33.1 ps at SS, 36.2 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r17, ae1ef40 |
+| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 3,044, top 1,684, cluster 13,860 | tile-r21, cluster-r23 (make hold-survey) |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 206.8 mW with the tiles, IR 1.86% | the top's ECO round on cluster-r23, ae1ef40 |
 
 ## Status
 
@@ -146,14 +132,19 @@ Closed:
 - Release 1.1 (b2dd7f5) signs off at every level from one clean
   `make signoff` and passes `--release` at all four configurations; the
   top places the tile's tap master, and no row stands in signoff/pending.
+- Release 1.2 (ae1ef40) signs off the same way with the hold buffers
+  recovered: 3,044 in the tile (target 3,950) and 1,684 at the top, every
+  buffer classed by the path it pads (`make hold-survey`, runs/tile_r20.rst
+  and runs/signoff_r17.rst).
 
 Open:
 - The slew step of the top's flow only swaps RVT drivers for their LVT
-  twins, and an LVT miss stops the flow. Its swap path ran on the check of
-  its fix (runs/signoff_r15.rst, section 1); the release runs of 1.0 and
-  1.1 found no miss.
-- The tile's flow is not repeatable to the bit at the pinned thread count.
-  Six clean runs gave one of two tiles: tile-r14 and tile-r16 (38,665 cells,
+  twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
+  found no miss; in release 1.2 it swapped two drivers (`_21567_` and
+  `_21942_`, RVT to LVT) and the misses cleared. A miss on an LVT driver
+  has not occurred.
+- The tile's flow of releases 1.0 and 1.1 was not repeatable to the bit at
+  the pinned thread count. Six clean runs gave one of two tiles: tile-r14 and tile-r16 (38,665 cells,
   setup +12.9 ps), tile-r13, tile-r15 and tile-r17 (38,662 cells, setup
   +8.0, +3.2 and +8.0 ps). Both sign off. The databases of tile-r16 and
   tile-r17 are equal up to detailed placement; `optimize_mirroring` then
@@ -161,7 +152,9 @@ Open:
   way, a tie of 0.2 um of wire, and the layouts part from there. Run alone
   on the same database, twelve times, the step always gave tile-r17's
   orientation, so the cause lies in the tool's session and not in the
-  project's scripts (runs/tile_r20.rst, section 5).
+  project's scripts (runs/tile_r20.rst, section 5). The flow of release
+  1.2 has run once at 8 threads (tile-r21) and once at 4 (tile-r20), with
+  the same cell and hold-buffer counts and a different detailed route.
 - Mutant 30 survives at the top (ope_fifo.sv line 75, in the logic of
   `not_full` of the readout's result FIFO in `u_tile0`; the group passes at
   96.7%, as on the earlier runs). `make prove-readout` (tb/formal) proves it
@@ -174,45 +167,48 @@ Open:
   sign-off's count; the draw and the design are unchanged.
 - The top's timing on the tile's views reads the link inputs' hold about
   16 ps better than flat timing (the Liberty view leaves out the 8 ps of
-  hold uncertainty and the wire inside the tile). Flat hold at FF is
-  +13.8 ps there on release 1.1, and +11.0 ps after the ECO
+  hold uncertainty and the wire inside the tile), so the tile keeps 15 ps
+  more room on them. In release 1.2 the worst flat hold across the levels
+  at FF is +13.4 ps on the frozen design (a tile's link output into the
+  spine) and +10.8 ps after the ECO (the west link input into `u_tile0`)
   (doc/integration.rst, section 7.5).
-- Port register skew across the levels after the ECO is 34.9 ps at SS on
-  release 1.1, under the 40 ps aim (41.9 ps on release 1.0).
-- Hold buffers in release 1.1: 7,900 in the tile from its 30 ps hold
-  margin, 2,807 at the top. The cluster places 184,210 standard cells
-  without taps and fill (130,722 of them logic), 46% over the statement of
-  work's 126,000. The flow after release 1.1 places 3,044 in the trial tile
-  and 1,667 at the trial top (runs/tile_r20.rst); release 1.2, a clean
-  `make signoff` of that flow with the ECO goals and `[frozen]` table set
-  from its run, flat timing and `--release` at every level, has not run.
-- Of the tile's remaining hold buffers, 2,426 pad the link inputs, which
-  keep 15 ps more room in the repair than the inside of the tile, because
-  the top's view of the tile reads their hold 16 ps better than flat timing.
-  At the top, 1,390 pad the `load_data` inputs, whose registers are clocked
-  about 49 ps after the register their port budget counts from; that is
-  listed, not changed.
-- The tile ECO's route step had a handler for pins without an access point
-  (DRT-1231) that never ran, because it read the net from the Tcl error,
-  which holds only the message code; found on tile-r20 and fixed after
-  release 1.1 (runs/tile_r20.rst, section 7). Release 1.1's ECO did not
-  meet the case.
+- Port register skew across the levels in release 1.2 is at most 35.6 ps
+  frozen (SS) and 36.2 ps after the ECO (FF), under the 40 ps aim (41.9 ps
+  on release 1.0).
+- Of the tile's 3,044 hold buffers in release 1.2, 2,431 pad the link
+  inputs, which keep 15 ps more room in the repair than the inside of the
+  tile, because the top's view of the tile reads their hold 16 ps better
+  than flat timing. At the top, 1,436 of 1,684 pad the `load_data` inputs,
+  whose registers are clocked about 49 ps after the register their port
+  budget counts from; that is listed, not changed. The cluster places
+  163,687 standard cells without taps and fill (130,722 of them logic), 30%
+  over the statement of work's 126,000.
+- The tile ECO's route step can stop on a pin without an access point
+  (DRT-1231) on a net that the patch did not touch; the next session then
+  takes that net up too. In release 1.2 three sessions stopped, each on the
+  scan pin of another accumulator-file flop, and the fourth, the last that
+  the make rule allows, routed the patch with 0 markers. A layout that needs
+  a fifth session fails the ECO step. The cause of the lost access points
+  has not been found.
+- The ECO tile's setup slack in release 1.2 is +0.6 ps at SS, on the new
+  rounding cone (tile-eco-r17); the trial on tile-r20 had +7.0 ps. It is
+  also the flat setup figure after the ECO.
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r17 and cluster-r20 (flow/common/cell_kinds.py), against the statement
-of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
-removes 158 (tile-eco-r15).
+tile-r21 and cluster-r23 (flow/common/cell_kinds.py), against the statement
+of work's 126,000 cells and 16 SRAMs. The ECO tile adds 569 cells and
+removes 158 (tile-eco-r17).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
 | logic | 27,446 | 20,938 | 130,722 |
-| clock tree (with clock gates and trim buffers) | 891 | 1,510 | 5,074 |
+| clock tree (with clock gates and trim buffers) | 891 | 1,464 | 5,028 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,174 | 1,609 | 6,305 |
-| hold buffers | 7,900 | 2,807 | 34,407 |
-| standard cells, taps and fill apart | 38,662 | 29,562 | 184,210 |
+| repair buffers | 1,179 | 1,659 | 6,375 |
+| hold buffers | 3,044 | 1,684 | 13,860 |
+| standard cells, taps and fill apart | 33,811 | 28,443 | 163,687 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
@@ -228,12 +224,12 @@ run at 12.5 um since 0e2c85a (2.52% on VDD before).
 
 | Level | Rail | Drop | Share | Run |
 |---|---|---|---|---|
-| tile | VDD | 1.94 mV, 0.278% | 0.5% | tile-r17 |
-| tile | VSS | 2.10 mV, 0.300% | 0.5% | tile-r17 |
-| top | VDD | 13.1 mV, 1.870% | 2.5% | cluster-r20 |
-| top | VSS | 10.3 mV, 1.470% | 2.5% | cluster-r20 |
-| sum | VDD | 15.0 mV, 2.15% (2.39% of 0.63 V) | 3% | |
-| sum | VSS | 12.4 mV, 1.77% (1.97% of 0.63 V) | 3% | |
+| tile | VDD | 1.94 mV, 0.28% | 0.5% | tile-r21 |
+| tile | VSS | 2.09 mV, 0.30% | 0.5% | tile-r21 |
+| top | VDD | 13.0 mV, 1.86% | 2.5% | cluster-r23 |
+| top | VSS | 10.2 mV, 1.46% | 2.5% | cluster-r23 |
+| sum | VDD | 14.9 mV, 2.13% (2.37% of 0.63 V) | 3% | |
+| sum | VSS | 12.3 mV, 1.76% (1.95% of 0.63 V) | 3% | |
 
 ## Tools
 
@@ -268,9 +264,9 @@ timing, and then the top's round on the ECO tile's views, the ECO's sign-off
 runs and flat timing again. Sign-off runs run beside the next steps. Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the release run are in runs/signoff_r16.rst (10,929 s
-in all, beside trial runs: tile 2,467 s to GDS, top 3,769 s, tile sign-off
-951 s, top sign-off 1,358 s). `make handoff` collects the hand-off views of the ECO tile and the
+The steps' times on the release run are in runs/signoff_r17.rst (10,006 s
+in all: tile 1,591 s to GDS, tile ECO 3,138 s, top 3,666 s, tile sign-off
+592 s, top sign-off 1,272 s). `make handoff` collects the hand-off views of the ECO tile and the
 ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 SDC per mode) into build/handoff/ with a manifest.
 
