@@ -247,9 +247,8 @@ tests, the testbench with coverage and mutants at both levels through
 `signoff`, the readout's equivalence proof against the top's surviving mutant
 (`make prove-readout`), the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 577 s from a clean clone of c5415c6,
-the commit that changed the hold repair, beside trial runs; the commits after
-it change only records and documents.
+planted faults. On this machine it took 509 s from a clean clone of cf9524d,
+the commit that records release 1.2.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
