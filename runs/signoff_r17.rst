@@ -14,8 +14,9 @@ ordered along the built clock tree at both levels, a tile hold margin of
 15 ps at global route with 15 ps more room on the tile's data inputs, and a
 12 ps margin for the top's repair after routing). ``make signoff
 SIGNOFF_RECORD=1`` ran from a fresh clone of it into an empty build folder,
-at the pinned 8 threads, from 13:03 UTC. No trial run shared the machine.
-The steps:
+at the pinned 8 threads, from 13:03 UTC. No trial flow shared the machine;
+the release runs of section 3 and the hold-buffer survey of release 1.1's
+build ran beside its later steps. The steps:
 
 ===========================  ======  ==========================
 Step                         Result  Time
