@@ -210,7 +210,14 @@ naming ae1ef40. The renewed runs/signoff.csv is committed with this record.
 - The tile ECO routed only in its last allowed session. The pins that lose
   their access point are the scan pins (SE, SI) of accumulator-file flops,
   and each session meets a different one, so the ECO can fail on a layout
-  where a fifth is needed. This is listed in the README as open.
+  where a fifth is needed. This is listed in the README as open. Pin access
+  at the start of each session finds an access point for every
+  standard-cell pin (``#stdCellPinNoAp = 0``). Run alone on
+  ``eco_2_place.odb`` (``pin_access``), it changed the preferred access
+  point of 1,882 pins against the tile's own route, but not of the three
+  pins above, and no ECO cell stands within 0.3 um of the third. The error
+  therefore rises inside the router's workers, in the 0th or 2nd pass, and
+  its cause was not found.
 - The ECO tile's setup slack is +0.6 ps, on the ECO's own cone.
 - The tile's two layouts (runs/tile_r20.rst, section 5) remain. tile-r21
   has tile-r20's cell count and hold-buffer count, and a different detailed

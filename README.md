@@ -188,8 +188,10 @@ Open:
   takes that net up too. In release 1.2 three sessions stopped, each on the
   scan pin of another accumulator-file flop, and the fourth, the last that
   the make rule allows, routed the patch with 0 markers. A layout that needs
-  a fifth session fails the ECO step. The cause of the lost access points
-  has not been found.
+  a fifth session fails the ECO step. Pin access finds an access point for
+  every standard-cell pin at the start of each session, and the error rises
+  later inside the router's workers; its cause has not been found
+  (runs/signoff_r17.rst, section 4).
 - The ECO tile's setup slack in release 1.2 is +0.6 ps at SS, on the new
   rounding cone (tile-eco-r17); the trial on tile-r20 had +7.0 ps. It is
   also the flat setup figure after the ECO.
