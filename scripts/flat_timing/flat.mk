@@ -22,6 +22,10 @@ FLAT_COMPARE          ?=
 
 flat_tile_spef    = $(FLAT_TILE_SPEF_DIR)/ope_tile_$(1).spef
 flat_cluster_spef = $(FLAT_OUT)/ope_cluster_$(1).spef
+# OpenSTA leaves out the coupling capacitance at the port nodes of a SPEF
+# read with -path: on tile-r21 one outer link output read 1.9 fF of its
+# 5.0 fF. The sessions therefore read a copy with those couplings grounded.
+flat_tile_read    = $(FLAT_OUT)/ope_tile_$(1)_grounded.spef
 
 FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_CLUSTER_NETLIST) $(FLAT_CLUSTER_DB) \
               $(foreach corner,$(FLAT_CORNERS),$(call flat_tile_spef,$(corner))) \
@@ -55,6 +59,10 @@ flat-inputs:
 	    openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/extract.tcl \
 	    > $(FLAT_OUT)/logs/extract.log 2>&1 || { tail -5 $(FLAT_OUT)/logs/extract.log; exit 1; }
 	@grep "^extract:" $(FLAT_OUT)/logs/extract.log
+	@for corner in $(FLAT_CORNERS); do \
+	    python3 scripts/flat_timing/ground_ports.py $(call flat_tile_spef,$$corner) \
+	        $(FLAT_OUT)/ope_tile_$${corner}_grounded.spef || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Flat timing, one session a mode and corner
@@ -64,7 +72,7 @@ flat-timing: flat-inputs
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    echo "sta scripts/flat_timing/flat_timing.tcl ($$mode $$corner) > $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log"; \
 	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(abspath $(FLAT_OUT)) \
-	        FLAT_TILE_SPEF=$(abspath $(FLAT_TILE_SPEF_DIR))/ope_tile_$$corner.spef \
+	        FLAT_TILE_SPEF=$(abspath $(FLAT_OUT))/ope_tile_$${corner}_grounded.spef \
 	        FLAT_CLUSTER_SPEF=$(abspath $(FLAT_OUT))/ope_cluster_$$corner.spef \
 	        FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/ope_cluster_$$mode.sdc \
 	        $(FLAT_STA) scripts/flat_timing/flat_timing.tcl > $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log 2>&1 || \
@@ -90,7 +98,7 @@ flat-timing-fault: flat-inputs
 	@grep -q -- '-period 500 ' $(FLAT_FAULT_OUT)/ope_cluster_func.sdc || { echo "fault not planted in the SDC copy"; exit 1; }
 	@echo "sta scripts/flat_timing/flat_timing.tcl (fault func SS) > $(FLAT_FAULT_OUT)/flat_func_SS.log"
 	@$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(abspath $(FLAT_FAULT_OUT)) \
-	    FLAT_TILE_SPEF=$(abspath $(call flat_tile_spef,SS)) \
+	    FLAT_TILE_SPEF=$(abspath $(call flat_tile_read,SS)) \
 	    FLAT_CLUSTER_SPEF=$(abspath $(call flat_cluster_spef,SS)) \
 	    FLAT_SDC=$(abspath $(FLAT_FAULT_OUT))/ope_cluster_func.sdc \
 	    $(FLAT_STA) scripts/flat_timing/flat_timing.tcl > $(FLAT_FAULT_OUT)/flat_func_SS.log 2>&1 || \
