@@ -32,7 +32,6 @@ HANDOFF_ENV = CLUSTER_ROOT=$(CURDIR) \
               HANDOFF_DB=$(abspath $(HANDOFF_CLUSTER))/final.odb \
               HANDOFF_TILE_VIEWS=$(abspath $(HANDOFF_TILE))/views \
               HANDOFF_VIEWS=$(abspath $(HANDOFF_OUT))/ope_cluster \
-              HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/ope_cluster_func_model.sdc \
               HANDOFF_THREADS=$(HANDOFF_THREADS) \
               QT_QPA_PLATFORM=offscreen
 
@@ -61,7 +60,8 @@ $(HANDOFF_OUT)/stamps/tile: handoff-force $(HANDOFF_TILE_DEPENDS)
 
 $(HANDOFF_OUT)/stamps/cluster: handoff-force $(HANDOFF_CLUSTER_DEPENDS) $(HANDOFF_TILE_DEPENDS)
 	$(call cluster_eco_stamp,$(foreach pair,$(HANDOFF_CLUSTER_COPIES),$(lastword $(subst =, ,$(pair)))) \
-	    $(HANDOFF_CLUSTER)/final.odb flow/cluster_eco/views.tcl \
+	    $(HANDOFF_CLUSTER)/final.odb flow/cluster_eco/views.tcl flow/cluster_eco/model.tcl $(TILE_VIEW_FILES) \
+	    scripts/flat_timing/ground_ports.py $(HANDOFF_TILE)/final.v \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/views/ope_tile_$(corner).lib),$(HANDOFF_CLUSTER_COPIES))
 
 # ----------------------------------------------------------------------------
@@ -77,20 +77,34 @@ $(HANDOFF_WORK)/tile.txt: $(HANDOFF_OUT)/stamps/tile
 # ----------------------------------------------------------------------------
 # Cluster: layout and netlist copied, views written from the ECO top
 # ----------------------------------------------------------------------------
-# The timing models are written from a copy of the functional SDC without
-# set_driving_cell, because write_timing_model counts the driver into every
-# arc (25 ps on ASAP7). One corner a session.
+# flow/cluster_eco/views.tcl extracts the top and writes its abstract. The
+# timing models are then written flat with the ECO tiles by
+# flow/cluster_eco/model.tcl, from the tile's parasitics with its port
+# couplings grounded (scripts/flat_timing/ground_ports.py). One corner a
+# session.
+HANDOFF_MODEL_ENV = MODEL_ROOT=$(CURDIR) MODEL_PLATFORM=$(CLUSTER_PLATFORM) \
+                    MODEL_WORK=$(abspath $(HANDOFF_WORK))/model \
+                    MODEL_TILE_NETLIST=$(abspath $(HANDOFF_TILE))/final.v \
+                    MODEL_CLUSTER_NETLIST=$(abspath $(HANDOFF_CLUSTER))/final.v
+
 $(HANDOFF_WORK)/cluster.txt: $(HANDOFF_OUT)/stamps/cluster
 	@rm -rf $(HANDOFF_OUT)/ope_cluster
 	$(call handoff_copy,ope_cluster,$(HANDOFF_CLUSTER_COPIES))
-	@sed '/^ *set_driving_cell/d' constraints/ope_cluster_func.sdc > $(HANDOFF_WORK)/ope_cluster_func_model.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "openroad flow/cluster_eco/views.tcl ($$corner) > $(HANDOFF_WORK)/views_$$corner.log"; \
 	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) \
 	        -log $(HANDOFF_WORK)/views_$$corner.log flow/cluster_eco/views.tcl > /dev/null || exit 1; \
-	    for file in ope_cluster_$$corner.lib ope_cluster_$$corner.spef; do \
-	        echo "ope_cluster/$$file flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new; \
-	    done; \
+	    python3 scripts/flat_timing/ground_ports.py $(HANDOFF_TILE)/views/ope_tile_$$corner.spef \
+	        $(HANDOFF_WORK)/ope_tile_$${corner}_grounded.spef > /dev/null || exit 1; \
+	    echo "sta flow/cluster_eco/model.tcl ($$corner) > $(HANDOFF_WORK)/model_$$corner.log"; \
+	    $(HANDOFF_MODEL_ENV) MODEL_CORNER=$$corner \
+	        MODEL_CLUSTER_SPEF=$(abspath $(HANDOFF_OUT))/ope_cluster/ope_cluster_$$corner.spef \
+	        MODEL_TILE_SPEF=$(abspath $(HANDOFF_WORK))/ope_tile_$${corner}_grounded.spef \
+	        MODEL_LIB=$(abspath $(HANDOFF_OUT))/ope_cluster/ope_cluster_$$corner.lib \
+	        sta -no_init -exit -threads $(HANDOFF_THREADS) flow/cluster_eco/model.tcl \
+	        > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
+	    echo "ope_cluster/ope_cluster_$$corner.spef flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new; \
+	    echo "ope_cluster/ope_cluster_$$corner.lib flow/cluster_eco/model.tcl($(HANDOFF_CLUSTER)/final.v, $(HANDOFF_TILE)/final.v)" >> $@.new; \
 	done
 	@echo "ope_cluster/ope_cluster.lef flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new
 	@mv -f $@.new $@

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract, timing model and parasitics of the ECO top
+# views.tcl : abstract and parasitics of the ECO top
 # ============================================================================
 
 set root     $::env(CLUSTER_ROOT)
@@ -13,8 +13,6 @@ set_thread_count $::env(HANDOFF_THREADS)
 # Libraries, design and parasitics
 # ----------------------------------------------------------------------------
 
-# One corner a session, because with several loaded every model gets the
-# slow corner's clock-to-output.
 suppress_message STA 1212
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {
@@ -33,22 +31,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 puts "views: wrote $spef"
 
-# The SDC is a copy without set_driving_cell, because write_timing_model
-# would count the driver into every arc. The SPEF comes before it for the
-# port budgets' reference register and again after it for the loads.
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-read_spef $spef
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-write_timing_model -library_name ope_cluster_$corner -cell_name ope_cluster $views/ope_cluster_$corner.lib
-puts "views: wrote $views/ope_cluster_$corner.lib"
-
+# The timing model is written by flow/cluster_eco/model.tcl, flat with the
+# tiles, from the parasitics written here.
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/ope_cluster.lef
   puts "views: wrote $views/ope_cluster.lef"

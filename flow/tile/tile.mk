@@ -83,8 +83,12 @@ TILE_VIEWS_SOURCE ?= $(if $(wildcard $(TILE_OUT)/final.odb),route,place)
 TILE_VIEWS_DB     := $(if $(filter route,$(TILE_VIEWS_SOURCE)),final.odb,3_3_place.odb)
 TILE_VIEWS_SCRIPT := $(if $(filter route,$(TILE_VIEWS_SOURCE)),flow/tile/views_routed.tcl,flow/tile/views.tcl)
 
+# Scripts that write the routed tile's Liberty views
+TILE_VIEW_FILES = flow/common/write_view.tcl flow/common/model_arcs.tcl flow/common/model_fix.py \
+                  flow/common/at_port.tcl flow/common/sdc_copy.tcl
+
 $(TILE_OUT)/stamps/views: tile-stamps-force
-	$(call tile_stamp,$(TILE_VIEWS_SCRIPT) flow/common/clock_trim.tcl constraints/ope_tile_func.sdc,$(TILE_VT) $(TILE_VIEWS_SOURCE))
+	$(call tile_stamp,$(TILE_VIEWS_SCRIPT) $(TILE_VIEW_FILES) flow/common/clock_trim.tcl constraints/ope_tile_func.sdc,$(TILE_VT) $(TILE_VIEWS_SOURCE))
 
 # ------------------------------------------------------------------------------
 # Synthesis

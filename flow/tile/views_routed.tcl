@@ -8,7 +8,8 @@ set root     $::env(TILE_ROOT)
 set platform $::env(TILE_PLATFORM)
 set corner   $::env(TILE_CORNER)
 set views    $out/views
-file mkdir $views
+set work     $out/views_work
+file mkdir $views $work
 set_thread_count $::env(TILE_THREADS)
 
 foreach lib $::env(TILE_LIBS_$corner) {
@@ -23,15 +24,22 @@ set spef $views/ope_tile_$corner.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 
-# The model is written without port drivers, so the top adds its own.
+# The views are timed from a copy of the SDC whose port delays count from the
+# clock edge at the port and which has no port drivers, so the top adds its
+# own (flow/common/write_view.tcl).
+source $root/flow/common/sdc_copy.tcl
 set ::tile_views_no_driver 1
 set ::clock_tree_built 1
-read_sdc $root/constraints/ope_tile_func.sdc
+read_sdc [sdc_copy $root/constraints/ope_tile_func.sdc $root/flow/common/at_port.tcl \
+              $work/ope_tile_func_${corner}_view.sdc]
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-write_timing_model -library_name ope_tile_$corner -cell_name ope_tile $views/ope_tile_$corner.lib
-puts "views: wrote $views/ope_tile_$corner.lib"
+# Clock transition at the tile's clock pin as the top's tree gives it: a
+# BUFx16f 2 um from the pin, 12.2 ps at SS, 9.1 ps at TT and 7.3 ps at FF on
+# cluster-r23 and its ECO top.
+set clock_transition [dict get {SS 12.2 TT 9.1 FF 7.3} $corner]
+set_input_transition $clock_transition [get_ports core_clk]
 
 # Port register arrival
 # The top balances its own port registers to the tile's clock pin plus this
@@ -55,3 +63,9 @@ if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $views/ope_tile.lef
     puts "views: wrote $views/ope_tile.lef"
 }
+
+# Timing model, last, because its timing changes the session's constraints
+source $root/flow/common/write_view.tcl
+write_view::write ope_tile $corner $views/ope_tile_$corner.lib $work [list core_clk $clock_transition] \
+    [list read_spef $spef]
+puts "views: wrote $views/ope_tile_$corner.lib"

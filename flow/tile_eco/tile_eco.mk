@@ -120,7 +120,7 @@ $(TILE_ECO_OUT)/final.gds: $(TILE_ECO_OUT)/final.odb flow/tile/stream.py
 
 tile-eco-views: $(TILE_ECO_OUT)/views/ope_tile.lef $(TILE_ECO_OUT)/reports/eco_summary.txt
 
-$(TILE_ECO_OUT)/views/ope_tile.lef: $(TILE_ECO_OUT)/final.gds flow/tile/views_routed.tcl
+$(TILE_ECO_OUT)/views/ope_tile.lef: $(TILE_ECO_OUT)/final.gds flow/tile/views_routed.tcl $(TILE_VIEW_FILES)
 	@mkdir -p $(TILE_ECO_OUT)/views
 	@for corner in SS FF TT; do \
 	    echo "openroad flow/tile/views_routed.tcl ($$corner) > $(TILE_ECO_OUT)/logs/views_$$corner.log"; \
