@@ -35,33 +35,27 @@ if {![info exists ::tile_views_no_driver]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# The repair keeps more hold slack on the input ports than inside the tile.
-# The top sees these paths through the tile's Liberty views, which read their
-# hold up to 16 ps better than flat timing does, so the tile pads them for the
-# flat check. Only this SDC has the room; the mode SDCs keep -min 0.
-set input_hold_room 15
-
 # Outer feedthrough, toward the cluster edge
 set_input_delay  {*}$outside -max 550 [get_ports {outer_in_valid outer_in_data[*]}]
-set_input_delay  {*}$outside -min -$input_hold_room [get_ports {outer_in_valid outer_in_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {outer_in_valid outer_in_data[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {outer_out_valid outer_out_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {outer_out_valid outer_out_data[*]}]
 
 # Inner feedthrough, toward the spine link registers
 set_input_delay  {*}$outside -max 400 [get_ports {inner_in_valid inner_in_data[*]}]
-set_input_delay  {*}$outside -min -$input_hold_room [get_ports {inner_in_valid inner_in_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {inner_in_valid inner_in_data[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {inner_out_valid inner_out_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {inner_out_valid inner_out_data[*]}]
 
 # Command, load and result streams
 set_input_delay  {*}$outside -max 400 [get_ports {cmd_valid cmd_data[*] load_valid load_data[*] result_ready}]
-set_input_delay  {*}$outside -min -$input_hold_room [get_ports {cmd_valid cmd_data[*] load_valid load_data[*] result_ready}]
+set_input_delay  {*}$outside -min 0   [get_ports {cmd_valid cmd_data[*] load_valid load_data[*] result_ready}]
 set_output_delay {*}$outside -max 400 [get_ports {cmd_ready load_ready result_valid result_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {cmd_ready load_ready result_valid result_data[*]}]
 
 # Error events and injection control
 set_input_delay  {*}$outside -max 400 [get_ports cfg_*]
-set_input_delay  {*}$outside -min -$input_hold_room [get_ports cfg_*]
+set_input_delay  {*}$outside -min 0   [get_ports cfg_*]
 set_output_delay {*}$outside -max 400 [get_ports stat_*]
 set_output_delay {*}$outside -min 0   [get_ports stat_*]
 

@@ -69,9 +69,8 @@ if {$step eq "global"} {
     # margins for what comes later. Against the sign-off extraction of
     # tile-r16, endpoints within 30 ps of hold at this stage lost at most
     # 4.1 ps at FF, and legalization after the repair takes up to 4 ps more,
-    # so 15 ps of hold margin leaves about 7 ps. The input ports get 15 ps
-    # more through the flow SDC. Setup keeps 25 ps and slew 20%, for the
-    # routed tile's ECO.
+    # so 15 ps of hold margin leaves about 7 ps. Setup keeps 25 ps and slew
+    # 20%, for the routed tile's ECO.
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100 -setup_margin 25
