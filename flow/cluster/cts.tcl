@@ -108,9 +108,17 @@ proc row_of {y} {
   return [expr {$y < $::split_y ? 0 : 1}]
 }
 
+# Load input registers
+source $::env(CLUSTER_ROOT)/flow/common/clock_trim.tcl
+set load_inputs [dict create]
+foreach pin [trim_port_registers [get_ports {load_valid load_data[*]}] {}] {
+  dict set load_inputs [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+}
+
 # Sinks are sorted by row: the tiles' clock pins, the clock gates of the
-# link stages with the registers behind them, and the other registers.
-set sinks [dict create]
+# link stages with the registers behind them, and the other registers. The
+# load input registers form a group of their own.
+set sinks [dict create input {}]
 foreach row {0 1} {
   foreach group {tile gate spine} {
     dict set sinks "$row $group" {}
@@ -122,6 +130,8 @@ foreach iterm [$core_net getITerms] {
   set row [row_of $y]
   if {[[$inst getMaster] isBlock]} {
     dict lappend sinks "$row tile" $iterm
+  } elseif {[dict exists $load_inputs $inst]} {
+    dict lappend sinks input $iterm
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     dict lappend sinks "$row gate" $iterm
   } else {
@@ -136,6 +146,7 @@ foreach row {0 1} {
     error "cts: row $row does not have two tile clock pins"
   }
 }
+puts [format "cts: %d load input registers" [llength [dict get $sinks input]]]
 
 foreach iterm [$core_net getITerms] {
   $iterm disconnect
@@ -228,6 +239,16 @@ foreach row {0 1} {
   }
 }
 
+# The load input root stands at the centre of its registers on the south
+# edge, fed from the tap of their row.
+lassign [trim_centre [dict get $sinks input]] input_x input_y
+set input_net [clock_buffer clk_input $root_master $input_x $input_y \
+                 [dict get $tap_nets [row_of $input_y]]]
+dict set roots input [$block findInst clk_input]
+foreach iterm [dict get $sinks input] {
+  $iterm connect $input_net
+}
+
 # axi_clk gets a root of its own beside its pin.
 set axi_box [[$block findBTerm axi_clk] getBBox]
 set axi_sinks [$axi_net getITerms]
@@ -245,7 +266,7 @@ foreach iterm $axi_sinks {
 
 # Only the roots' nets are built, so the trunk and the tile nets keep their
 # own buffers. Nets behind the clock gates must be listed to get a tree.
-set tree_nets [list [$axi_root_net getName]]
+set tree_nets [list [$axi_root_net getName] [$input_net getName]]
 foreach row {0 1} {
   lappend tree_nets [[[[dict get $roots $row spine] findITerm Y] getNet] getName]
 }
@@ -442,7 +463,6 @@ foreach pass {1 2 3} {
 # window is centred at the tile, which is padded up to the window's lower
 # edge under the row's latest port register if it comes earlier. The trim buffers are LVT,
 # because an RVT BUFx2 adds 37 ps, more than the window is wide.
-source $::env(CLUSTER_ROOT)/flow/common/clock_trim.tcl
 set trim_window 14.0
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set trim_lines $far_lines
@@ -478,6 +498,32 @@ foreach row {0 1} {
   set target [expr {max($most - $trim_window, $tile_arrival)}]
   lappend trim_lines {*}[trim_clock_arrivals "row $row" $port_registers $target $trim_window $trim_master]
 }
+
+# ----------------------------------------------------------------------------
+# Load input registers
+# ----------------------------------------------------------------------------
+
+# The load ports' hold check launches on the early edge of the register
+# nearest the mean and captures on the late edge here, with no common path
+# credited, so with the latest group these registers needed about 5 hold
+# buffers a port. They are placed input_offset below the mean of all
+# registers instead, which the sign-off's 50 ps window for port registers
+# allows. Pads move the group and trim buffers close its spread.
+set input_offset 15.0
+set input_pins [lmap iterm [dict get $sinks input] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+set input_target [expr {[trim_mean_arrival core_clk] - $input_offset}]
+lassign [trim_spread $input_pins] mean least most
+set count [expr {int(floor(($input_target + $trim_window - $most) / $pad_delay))}]
+if {$count > 0} {
+  pad_root [dict get $roots input] $count
+  estimate_parasitics -placement
+}
+lappend trim_lines [format "load inputs padded by %d buffers, target %.1f ps" \
+  [expr {max(0, $count)}] $input_target]
+lappend trim_lines {*}[trim_clock_arrivals "load inputs" $input_pins $input_target \
+  $trim_window $trim_master]
 
 # A trim chain serves the registers of one leaf net that need the same
 # delay, wherever they sit, from their centre. On cluster-r13 one BUFx2
@@ -577,6 +623,7 @@ proc tree_lines {label} {
       lappend groups "$group $row" [dict get $::roots $row $group] $group
     }
   }
+  lappend groups input [dict get $::roots input] input
   lappend groups axi [$::block findInst clk_axi_root] axi
   foreach {label root group} $groups {
     lassign [group_arrival $root [group_extra $group]] mean low high count
