@@ -34,6 +34,7 @@ include flow/hold_survey/hold_survey.mk
 include scripts/checks.mk
 include flow/cluster/ir.mk
 include scripts/flat_timing/flat.mk
+include scripts/view_check/view_check.mk
 include eco/eco.mk
 include tb/formal/formal.mk
 
@@ -111,6 +112,8 @@ ci-flow:
 # sign-off report. The ECO follows on the frozen databases: the tile's
 # round on its routed database, which runs beside the top's flow, the top's
 # round on the ECO tile's views, their sign-off runs and flat timing again.
+# Last, each level's Liberty views are held against flat timing, frozen and
+# after the ECO, with a planted fault (scripts/view_check).
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_STEPS = tile-final \
@@ -135,7 +138,10 @@ SIGNOFF_STEPS = tile-final \
                 signoff-cluster-eco \
                 wait \
                 flat-timing-eco \
-                flat-timing-fault
+                flat-timing-fault \
+                view-check \
+                view-check-fault \
+                view-check-eco
 
 # A step written @name runs in the background beside the steps after it,
 # which build nothing that it reads; wait waits for every such step. Sign-off

@@ -80,8 +80,8 @@ $(HANDOFF_WORK)/tile.txt: $(HANDOFF_OUT)/stamps/tile
 # flow/cluster_eco/views.tcl extracts the top and writes its abstract. The
 # timing models are then written flat with the ECO tiles by
 # flow/cluster_eco/model.tcl, from the tile's parasitics with its port
-# couplings grounded (scripts/flat_timing/ground_ports.py). One corner a
-# session.
+# couplings grounded (scripts/flat_timing/ground_ports.py), one corner a
+# session and the three side by side.
 HANDOFF_MODEL_ENV = MODEL_ROOT=$(CURDIR) MODEL_PLATFORM=$(CLUSTER_PLATFORM) \
                     MODEL_WORK=$(abspath $(HANDOFF_WORK))/model \
                     MODEL_TILE_NETLIST=$(abspath $(HANDOFF_TILE))/final.v \
@@ -96,16 +96,22 @@ $(HANDOFF_WORK)/cluster.txt: $(HANDOFF_OUT)/stamps/cluster
 	        -log $(HANDOFF_WORK)/views_$$corner.log flow/cluster_eco/views.tcl > /dev/null || exit 1; \
 	    python3 scripts/flat_timing/ground_ports.py $(HANDOFF_TILE)/views/ope_tile_$$corner.spef \
 	        $(HANDOFF_WORK)/ope_tile_$${corner}_grounded.spef > /dev/null || exit 1; \
+	    echo "ope_cluster/ope_cluster_$$corner.spef flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "sta flow/cluster_eco/model.tcl ($$corner) > $(HANDOFF_WORK)/model_$$corner.log"; \
 	    $(HANDOFF_MODEL_ENV) MODEL_CORNER=$$corner \
 	        MODEL_CLUSTER_SPEF=$(abspath $(HANDOFF_OUT))/ope_cluster/ope_cluster_$$corner.spef \
 	        MODEL_TILE_SPEF=$(abspath $(HANDOFF_WORK))/ope_tile_$${corner}_grounded.spef \
 	        MODEL_LIB=$(abspath $(HANDOFF_OUT))/ope_cluster/ope_cluster_$$corner.lib \
-	        sta -no_init -exit -threads $(HANDOFF_THREADS) flow/cluster_eco/model.tcl \
-	        > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
-	    echo "ope_cluster/ope_cluster_$$corner.spef flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new; \
-	    echo "ope_cluster/ope_cluster_$$corner.lib flow/cluster_eco/model.tcl($(HANDOFF_CLUSTER)/final.v, $(HANDOFF_TILE)/final.v)" >> $@.new; \
-	done
+	        sta -no_init -exit -threads 4 flow/cluster_eco/model.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    if [ -f $(HANDOFF_OUT)/ope_cluster/ope_cluster_$$corner.lib ]; then \
+	        echo "ope_cluster/ope_cluster_$$corner.lib flow/cluster_eco/model.tcl($(HANDOFF_CLUSTER)/final.v, $(HANDOFF_TILE)/final.v)" >> $@.new; \
+	    else tail -5 $(HANDOFF_WORK)/model_$$corner.log; status=1; fi; \
+	done; exit $$status
 	@echo "ope_cluster/ope_cluster.lef flow/cluster_eco/views.tcl($(HANDOFF_CLUSTER)/final.odb)" >> $@.new
 	@mv -f $@.new $@
 	@echo "handoff: ope_cluster from $(HANDOFF_CLUSTER)"
