@@ -120,4 +120,4 @@ view-check-fault:
 	    echo "planted fault passed the view check"; exit 1; fi
 	@grep -q "hold: .* reads +" $(VIEW_FAULT_OUT)/view_check.txt || \
 	    { sed -n '/^failures/,$$p' $(VIEW_FAULT_OUT)/view_check.txt | head; echo "planted fault failed for another reason"; exit 1; }
-	@echo "planted fault caught: $$(grep -c 'hold: .* reads +' $(VIEW_FAULT_OUT)/view_check.txt) ports read hold optimistic"
+	@echo "planted fault caught: $$(sed -n 's/^failures //p' $(VIEW_FAULT_OUT)/view_check.txt) failures, hold optimistic on the views"
