@@ -178,13 +178,14 @@ SPEF                        extracted parasitics for flat timing
 =========================== =================================================
 
 The views are written from the routed database by
-``flow/tile/views_routed.tcl``, one corner a session, from the functional SDC
-without ``set_driving_cell``, because a session that loads several corners can
-write the fast view with the slow delays and hide hold misses at the top. The
-Liberty views carry the tile's clock insertion delay, and the clock files
-carry the mean arrival of its port registers, which the top's tree uses to
-balance the tile clock pins against the spine's registers. The cluster is
-handed off with the same views and one SDC for each mode (section 12).
+``flow/tile/views_routed.tcl``, one corner a session, because a session that
+loads several corners can write the fast view with the slow delays and hide
+hold misses at the top. The Liberty views carry the tile's port timing with
+the specification's 5% OCV (section 7.6), and the clock files carry the mean
+arrival of its port registers, which the top's tree uses to balance the tile
+clock pins against the spine's registers. The cluster is handed off with the
+same kind of views, written flat with its tiles, and one SDC for each mode
+(section 12).
 
 Both levels place the same well-tap master, ``TAPCELL_ASAP7_75t_L``, the
 first Vt flavour of the tile's library list. The top's floorplan takes it
@@ -390,16 +391,27 @@ height of its row's tile clock pins, so both taps see the same trunk delay.
 Each tap feeds three ``BUFx12f`` roots, one for the row's two tile clock pins,
 one for the link clock gates and the registers behind them, and one for the
 row's other registers. Each tile clock pin gets a ``BUFx16f`` driver of its
-own 2 um from it at the tile's inner edge. ``axi_clk`` gets a ``BUFx12f`` root
-beside its pin. The tree builder then builds the trees below the register,
-clock gate and ``axi_clk`` roots only, from ``BUFx4``, ``BUFx8`` and
-``BUFx12f``, and leaves the trunk and the tile nets as placed.
+own 2 um from it at the tile's inner edge. The 257 input registers of the
+load ports (``load_valid`` and ``load_data``) get a ``BUFx12f`` root of their
+own at their centre on the south edge, fed from the tap of their row.
+``axi_clk`` gets a ``BUFx12f`` root beside its pin. The tree builder then
+builds the trees below the register, clock gate, load input and ``axi_clk``
+roots only, from ``BUFx4``, ``BUFx8`` and ``BUFx12f``, and leaves the trunk
+and the tile nets as placed.
 
 The groups are then balanced at SS on the late rising edge. A tile clock pin
 counts with the tile's port register mean from ``ope_tile_clock_SS.txt``
 added, so it is compared with the registers inside the tile. Every group,
 ``axi_clk`` included, is padded up to the latest group mean with
 ``BUFx4_ASAP7_75t_R`` pad buffers in front of its root, in up to three passes.
+The load input registers are left out of that balance. Their ports' hold
+check launches on the early edge of the budget's reference register and
+captures on the late edge of the input register, with no common clock path
+credited, so at an insertion of about 300 ps at FF the 5% OCV alone takes
+about 30 ps of the hold window, and release 1.2 paid it with 1,436 hold
+buffers on these 257 ports. The group is instead padded and trimmed to a
+window of +-14 ps around 15 ps below the mean of all registers at SS, inside
+the 50 ps that the sign-off allows a port register off the mean.
 
 Last, the spine's registers on tile port paths (link stages, load lanes,
 result inputs, command and configuration outputs) are brought into a window of
@@ -484,13 +496,98 @@ sign-off's reference the same databases read +12.7 ps there, and
 cluster-r16 with tile-r14 +13.1 ps (+10.6 ps after the ECO), and
 cluster-r20 with tile-r17 +13.8 ps (+11.0 ps after the ECO), and
 cluster-r23 with tile-r21 +14.4 ps (+10.8 ps after the ECO). That path is
-a top input port straight into a tile's inward link register. The top's own
-analysis on the tile's views reads it about 16 ps better than flat timing,
-because the tile's Liberty hold time at the pin does not carry the 8 ps of
-hold uncertainty and the wire that the flat path sees inside the tile (run
-record "Runs tile-r13, cluster-r13 and cluster-r14", section 2). An
-integration that times the cluster on the tile's views should add that
-margin to hold on the tile's inputs, or time these ports flat.
+a top input port straight into a tile's inward link register. Up to
+release 1.2 the top's own analysis on the tile's views read it about 16 ps
+better than flat timing, because the views left out the 5% OCV inside the
+tile (section 7.6), and the tile's flow SDC padded its inputs by 15 ps to
+cover it. Since release 1.3 the views carry the derates and the padding is
+gone.
+
+Flat timing reads the tile's SPEF with the coupling capacitance at its port
+nodes grounded, because OpenSTA leaves it out of a SPEF read with ``-path``
+(section 7.6).
+
+7.6  Views against flat timing
+-----------------------------
+
+The Liberty views of the tile and of the cluster are written so that a
+parent times each port as flat timing does. ``write_timing_model`` alone
+falls short in four ways, each seen on release 1.2's views (run record
+"Views of tile-r21 and cluster-r23 against flat timing"):
+
+- its constraints leave out ``set_timing_derate``, and a parent does not
+  derate a constraint, so hold at the tile's link inputs read about 10 ps
+  better than flat;
+- it writes one clock-to-output arc, from the late path, which the parent
+  also uses for hold, so the tile's result outputs read up to 179 ps better
+  at FF;
+- it gives an output pin the capacitance of the block's own net, which the
+  parent adds to the load at which it reads the table;
+- its constraints are scalars at a data transition of 0, so setup on inputs
+  that the parent drives slowly read up to 87 ps better.
+
+``flow/common/write_view.tcl`` therefore keeps the model's pins and tables
+and replaces its timing with figures that ``flow/common/model_arcs.tcl`` times
+in the same session, on the routed layout with the level's SDC and its 5%
+derates:
+
+=========================== ===================================================
+Arc                         Content
+=========================== ===================================================
+setup and hold constraint   derated, as a table over the data transition,
+                            0 to 640 ps in 13 steps
+clock-to-output, late       late arrival at each load divided by 1.05
+clock-to-output, early      early arrival at each load divided by 0.95, as a
+                            second arc under the condition that the clock is
+                            high (true right after its rising edge)
+transition of each          the transition of that arrival, at each load
+=========================== ===================================================
+
+Load tables are indexed by the load outside the pin plus the pin's own
+capacitance, as the parent looks them up. The clock pin is timed at the
+transition that the parent gives it: for the tile 12.2 ps at SS, 9.1 ps at
+TT and 7.3 ps at FF, as the top's ``BUFx16f`` 2 um from the pin gives it on
+cluster-r23; for the cluster the transition of the SDC's ``BUFx4_ASAP7_75t_R``
+driving cell at its clock pins (19.7, 13.0 and 9.7 ps on ``core_clk``). A
+parent that clocks the block with a slower edge should time the block flat.
+The parent's derates must be the specification's 5%, because the delay arcs
+are divided by them. The cluster's model is written flat with its tiles
+(``flow/cluster_eco/model.tcl``), not on the tile's views.
+
+``make view-check`` compares each level's views with flat timing port by
+port: the tile's pins as the top sees them on the tile's views and flat, and
+the cluster's ports through a wrapper of its views and flat, with every
+budget counted from the clock edge at the port. It takes the worst setup
+slack at SS and the worst hold slack at FF in both modes, and fails where
+one of these bounds is broken:
+
+- no port reads more than 2 ps better on the views than flat;
+- no port class reads more than 10 ps worse, in its mean difference or in
+  its worst slack.
+
+The 2 ps bound is the interpolation error of the views' tables: the check
+tables step by 10 to 160 ps of transition and the load tables double their
+load at each step, and on the link ports, whose drivers and loads the top
+places as the tile's own timing assumed, the difference stays within
+1.2 ps at SS and 1.7 ps at FF. The 10 ps bound is one ``BUFx2`` of hold
+repair at FF on each port of the class, which the top would place in vain.
+Setup at FF and hold at SS are reported beside them and not bounded. The
+fault planted by ``make view-check-fault``, a tile FF view with every hold
+constraint 5 ps lower, must fail the check.
+
+On tile-r22 and cluster-r24 every class mean lies within +1.8 ps, and 25 port
+checks break the 2 ps bound, none by more than 2.4 ps: the tiles' scan inputs
+at SS setup in shift mode, their ``load_valid`` and ``cmd_data[4]`` and the
+cluster's ``scan_in[17]`` at FF hold. The paths of release 1.2 show the limit
+of the form: a Liberty input pin is one lumped capacitance, so the parent's
+driver sees the tile's net behind the pin without its resistance, 11.1 fF on
+``load_valid`` and a slow scan wire (440 ps of transition) on the upper tiles'
+``scan_in``. Until
+those ports pass, an integration that times the cluster on its views should
+keep 3 ps of margin on them (setup of the scan inputs in shift mode, hold of
+``load_valid``, ``cmd_data`` and the cluster's scan inputs), or time them
+flat. The check's figures are in
+``build/view_check/view_check.txt``.
 
 ==========================
 8  Pins and layers
@@ -752,10 +849,14 @@ Level           Copied                                       Written
 =============== ============================================ =========================================
 ``ope_tile``    GDS, LEF, netlist, Liberty and SPEF at SS,   none
                 TT and FF, SDC of ``func`` and ``shift``
-``ope_cluster`` GDS, netlist, SDC of ``func`` and ``shift``  LEF, Liberty and SPEF at SS, TT and FF,
-                                                             by ``flow/cluster_eco/views.tcl``
+``ope_cluster`` GDS, netlist, SDC of ``func`` and ``shift``  LEF and SPEF at SS, TT and FF by
+                                                             ``flow/cluster_eco/views.tcl``, Liberty
+                                                             at SS, TT and FF by
+                                                             ``flow/cluster_eco/model.tcl``
 =============== ============================================ =========================================
 
-The cluster's timing models are written one corner a session from a copy of
-the functional SDC without ``set_driving_cell``, because
-``write_timing_model`` counts the driver into every arc.
+The cluster's timing models are written one corner a session, flat with the
+ECO tile's netlist and parasitics in all four places, from a copy of the
+functional SDC without ``set_driving_cell``, because ``write_timing_model``
+counts the driver into every arc, and with its port timing derated as
+section 7.6 describes.

@@ -955,12 +955,15 @@ centre from the ``core_clk`` pin to the row gap and splits into two equal
 branches, each ending in a tap at its row's tile clock pin height. Each tap
 feeds three roots, one for the row's two tile clock pins, each of which gets a
 driver of its own beside it, one for the link clock gates and one for the
-other registers. ``axi_clk`` has a root of its own beside its pin. Trees are
-built below the register, gate and ``axi_clk`` roots only, with LVT buffers.
+other registers. The input registers of the load ports have a root of their
+own, and ``axi_clk`` has a root of its own beside its pin. Trees are built
+below the register, gate, load input and ``axi_clk`` roots only, with LVT
+buffers.
 A register that the tree builder hangs on a leaf buffer more than 40 um away
 is moved to the nearest leaf buffer of the same clock net. Every group is then padded with buffers in front of its root up to the latest
 group mean at SS, where a tile pin counts with the tile's port register mean
-added. Last, the tile pins of each row are padded up to the window's lower
+added, except the load input registers, which are brought to 15 ps below the
+mean of all registers at SS. Last, the tile pins of each row are padded up to the window's lower
 edge under the row's latest spine port register, and the spine's registers on
 tile port paths are trimmed row by row into +-14 ps around the tile's port
 registers. A trim chain whose registers span more than 20 um is copied for

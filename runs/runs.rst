@@ -63,6 +63,9 @@ cluster-r22  ope_cluster   sign-off, levels fails      +33.7     0         +12.2
 tile-r21     ope_tile      make signoff, clean clone   +19.8     0         +11.5     0         0      ae1ef40, SIGNOFF PASS, 3,044 hold
 tile-eco-r17 ope_tile      make signoff, clean clone   +0.6      0         +11.6     0         0      ae1ef40, SIGNOFF PASS, 4 sessions
 cluster-r23  ope_cluster   make signoff, clean clone   +46.2     0         +10.2     0         0      ae1ef40, SIGNOFF PASS, 1,684 hold
+tile-r22     ope_tile      sign-off, SIGNOFF PASS      +30.4     0         +4.1      0         0      no input room, 2,304 hold buffers
+tile-eco-r18 ope_tile      sign-off, SIGNOFF PASS      +11.8     0         +4.6      0         0      on tile-r22, 3 sessions, 570 added
+cluster-r24  ope_cluster   sign-off, SIGNOFF PASS      +32.7     0         +10.2     0         0      derated views, 1,389 hold buffers
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

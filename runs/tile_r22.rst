@@ -1,0 +1,156 @@
+.. ============================================================================
+.. tile_r22.rst : views, input room and load input root in a full run
+.. ============================================================================
+
+=====================================================
+Runs tile-r22, tile-eco-r18 and cluster-r24
+=====================================================
+
+1  What changed
+===============
+
+The three runs were built in the working build folder, at the pinned 8
+threads, from the commits listed below, which follow release 1.2 (ae1ef40).
+The tile reran from placement, its ECO from the patch, and the top from the
+clock tree, since the tile's abstract did not change.
+
+========  ==================================================================
+Commit    Change
+========  ==================================================================
+ced2d71   flat timing reads the tile's SPEF with its port couplings grounded
+d02161c   the tile's and the cluster's views carry derated port timing
+ecb2871   the tile's flow SDC drops the 15 ps of hold room on its inputs
+3da9f57   the load ports' input registers get a root of their own
+========  ==================================================================
+
+2  Hold buffers
+===============
+
+``make hold-survey`` classes every hold buffer of both levels. Against
+release 1.2 (tile-r21 and cluster-r23) the counts are given below.
+
+=====================================================  =========  =========
+Class                                                  tile-r21   tile-r22
+=====================================================  =========  =========
+Feedthrough, link input port to link register          2,431      1,790
+Register to bank SRAM input pin                        238        238
+Other input port to register                           187        137
+Scan shift and the QN net ahead of its split           122        120
+Register to flop D, scan-in port, ``scan_en``          19         19
+Other                                                  47         0
+Total                                                  3,044      2,304
+=====================================================  =========  =========
+
+At the top the counts are as follows.
+
+==================================  ===========  ===========
+Class                               cluster-r23  cluster-r24
+==================================  ===========  ===========
+Load input to register              1,436        998
+Into a tile input pin               0            211
+AXI input to register               125          123
+Other                               123          57
+Total                               1,684        1,389
+==================================  ===========  ===========
+
+The cluster holds 4 x 2,304 + 1,389 = 10,605 hold buffers, against 13,860 in
+release 1.2. The 211 buffers into tile input pins are the top's own repair
+of paths that the tile's views now read as flat timing does; 139 of them
+come from the repair after routing.
+
+2.1  The load ports
+------------------
+
+Release 1.2 read the load ports' input registers as clocked about 49 ps after
+the register that their budget counts from. The paths of cluster-r23 at FF
+show that only 12.6 ps of that (the mean over the 257 registers) is skew of
+the tree; the rest is OCV, because the check pairs the reference's early edge
+with the input register's late edge and credits no common clock path, not even
+the trunk up to ``clk_tap_0`` that both use:
+
+.. code-block:: text
+
+   278.0 ^ u_link0_east.out_data[56]$_DFF_P_/CLK     (reference, early)
+   278.0 v input external delay                      (-min 0)
+   366.1 v u_load_split.input_data[84]$_DFF_P_/D     (after seven hold buffers)
+   331.7 ^ u_load_split.input_data[84]$_DFF_P_/CLK   (capture, late)
+     8.0  339.7   clock uncertainty
+     0.0  339.7   clock reconvergence pessimism
+    24.4   slack (MET)
+
+The same register launching into a lane FIFO gets 43.8 ps of common-path
+credit. Of the 53.7 ps between the two clock edges above, 11.2 ps is skew,
+20.8 ps the OCV of the reference's path and 21.7 ps that of the capture path.
+The registers now hang on a root of their own and are brought to 15 ps below
+the mean of all registers at SS. In cluster-r24 the group sits at 451.8 ps
+mean at SS against 472 ps for all registers, and 998 buffers remain on these
+ports, which pay for the OCV that the budget's form leaves.
+
+3  What limits the count
+========================
+
+The figure stays above 8,000 for one reason at each level, and both are the
+port budget's. A port's hold check launches on the early edge of the
+register that the budget counts from and captures on the late edge of the
+port register, with the minimum input delay of 0 that the limits allow, and
+no clock path is common to both. With 5% OCV on each side, the insertion
+alone takes 10% of it from the hold window:
+
+- In the tile, the link registers sit behind their clock gates about 20 ps
+  after the reference register at FF, and the 10% of about 130 ps of
+  insertion adds 13 ps. With the 8 ps hold uncertainty, the flop's hold time
+  and the 15 ps repair margin at global route, each link input needs about
+  3.5 ``BUFx2`` (1,790 on 514 inputs).
+- At the top, the same holds for the load ports at about 300 ps of
+  insertion. Placing their registers 15 ps early took 438 buffers away; 998
+  remain.
+
+Only this first of the three attempts that the work allows was run. The
+next ones would clock the tile's link registers ahead of its reference (a
+root of their own ahead of the clock gates, so that the trim window no
+longer sits under the latest port register) and place the load registers
+further ahead at the top, inside the 50 ps window.
+
+4  Timing and sign-off
+======================
+
+The sign-off command ran on the three runs and on the ECO top (the frozen
+top kept, as the ECO round found timing met on the ECO tile's views), as
+steps of ``make signoff`` in the working folder. Each gave SIGNOFF PASS.
+
+================  ===========  ===========  =========  ==========  =======
+Level             Setup (SS)   Hold (FF)    Power, TT  IR drop     Groups
+================  ===========  ===========  =========  ==========  =======
+ope_tile          +30.4 ps     +4.1 ps      47.4 mW    0.30%       29
+ope_tile_eco      +11.8 ps     +4.6 ps      47.5 mW    0.30%       30
+ope_cluster       +32.7 ps     +10.2 ps     205.5 mW   1.85%       30
+ope_cluster_eco   +32.7 ps     +10.4 ps     206.0 mW               31
+================  ===========  ===========  =========  ==========  =======
+
+The tile ECO added 570 cells (goal 600) in three route sessions: the first
+two stopped on DRT-1231, on the scan-enable pin of
+``u_acc_rf/entry_imag[13][21]`` and the scan-in pin of
+``u_acc_rf/entry_real[2][10]``, as in release 1.2.
+
+Flat timing over both levels (``make flat-timing``, with the grounded tile
+couplings) passes: setup +32.7 ps at SS, hold +25.6 ps at SS and +4.1 ps at
+FF, the worst of it inside a tile, hold across the levels +10.5 ps at FF,
+and port register skew 32.3 ps at SS and 26.4 ps at FF. After the ECO it
+passes with setup +11.8 ps, hold +4.6 ps at FF, hold across the levels
++8.2 ps at FF and port register skew 28.3 ps at SS and 30.0 ps at FF. The
+planted fault of ``make flat-timing-fault`` is caught.
+
+The view check of the frozen design (``make view-check``) fails on 25 port
+checks, none more than 4.4 ps better on the views than flat:
+
+.. code-block:: text
+
+   tile func FF hold: u_tile3/cmd_data[4] reads +2.4 ps on the views (104.3 ps against 102.0 ps flat)
+   tile func FF hold: u_tile0/load_valid reads +2.3 ps on the views (143.0 ps against 140.7 ps flat)
+   tile shift SS setup: u_tile3/scan_in[0] reads +4.4 ps on the views (9140.3 ps against 9136.0 ps flat)
+   cluster func FF hold: scan_in[17] reads +2.5 ps on the views (-231.2 ps against -233.7 ps flat)
+
+Every link, result, AXI and reset port lies within the bound, the worst
+class mean is +1.8 ps, and no class reads worse than flat by more than
+3.4 ps at any port. The planted fault, every hold constraint of the tile's
+FF view 5 ps lower, fails the check with 2,379 failures. VIEWECO

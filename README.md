@@ -35,6 +35,26 @@ then ran at every level on its databases:
 - `make handoff` builds the ECO tile's and ECO cluster's views, with a
   manifest naming ae1ef40.
 
+**Release 1.3 is in work and has no clean sign-off run yet.** Since 1.2 the
+Liberty views of the tile and of the cluster carry derated port timing, and
+`make view-check` compares them with flat timing port by port, frozen and
+after the ECO, as part of `make signoff` (doc/integration.rst, section 7.6;
+runs/views_r1.rst). On release 1.2's databases the old views read up to
+179 ps better than flat timing at a tile pin and 142 ps at a cluster port;
+the new ones stay within 2 ps on every link, result, AXI and reset port.
+Flat timing now reads the tile's SPEF with the coupling at its port nodes
+grounded, which OpenSTA otherwise leaves out. With correct views the tile's
+flow SDC drops its 15 ps of hold room on the inputs, and the top clocks the
+load ports' input registers from a root of their own. Runs tile-r22,
+tile-eco-r18 and cluster-r24, built in the working folder at 31c39f1,
+sign off at all four levels; the cluster holds 10,605 hold
+buffers instead of 13,860, above the target of 8,000 (runs/tile_r22.rst).
+The same `make signoff` steps in the working folder passed every own check
+and flat timing (setup +32.7 ps, hold +4.1 ps at FF, port skew 32.3 ps;
+after the ECO +11.8 ps, +4.6 ps and 30.0 ps), and the view check failed as
+listed under Open. The release run from a clean clone, `--release` and
+`make handoff` for release 1.3 have not been run.
+
 Release 1.2 recovers hold buffers. Scan chains are ordered along the clock
 tree once it is built, at the tile and in the spine; the tile's hold margin
 at global route is 15 ps instead of 30, derived from the measured
@@ -85,6 +105,8 @@ derated by 10%, and are estimates.
 | ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 569 cells added, 1,141 nets rerouted, setup +0.6 ps, hold +11.6 ps | tile-eco-r17, clean run at ae1ef40 |
 | Flat timing after the ECO | no negative slack, skew 50 ps | setup +0.6 ps; hold +21.5 ps (SS) and +10.8 ps (FF); port skew 33.1 ps at SS, 36.2 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r17, ae1ef40 |
 | Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 3,044, top 1,684, cluster 13,860 | tile-r21, cluster-r23 (make hold-survey) |
+| Hold buffers, cluster (release 1.3 work) | below 8,000 | 10,605: tile 2,304, top 1,389; not met | tile-r22, cluster-r24, working folder at 31c39f1 |
+| Views against flat timing (release 1.3 work) | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | 25 port checks up to +4.4 ps better; every class mean within +1.8 ps; fails, listed in signoff/pending | make view-check on tile-r22 and cluster-r24 |
 | ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 206.8 mW with the tiles, IR 1.86% | the top's ECO round on cluster-r23, ae1ef40 |
 
 ## Status
@@ -136,8 +158,20 @@ Closed:
   recovered: 3,044 in the tile (target 3,950) and 1,684 at the top, every
   buffer classed by the path it pads (`make hold-survey`, runs/tile_r20.rst
   and runs/signoff_r17.rst).
+- Views that agree with flat timing: the tile's and the cluster's Liberty
+  views carry the 5% OCV in their constraints, a late and an early
+  clock-to-output arc, and tables over data transition and load; the
+  cluster's model is written flat with its tiles; flat timing grounds the
+  tile's port couplings; `make view-check` holds each level's views to flat
+  timing port by port, and `make view-check-fault` shows it failing on a
+  view made optimistic on purpose (runs/views_r1.rst).
 
 Open:
+- Release 1.3 has no clean `make signoff SIGNOFF_RECORD=1` run yet, nor
+  `--release` runs or a hand-off at its commit; its figures above come from
+  the working folder. runs/release_compare.rst still compares releases 1.1
+  and 1.2 and names their build folders; its generator now names runs and
+  commits, and the file will be written again for release 1.3 against 1.2.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -165,24 +199,32 @@ Open:
   reached (the FIFO full and the two flags apart), and a bad input that lets
   a fifth block in fails the proof on the outputs. The survivor stays in the
   sign-off's count; the draw and the design are unchanged.
-- The top's timing on the tile's views reads the link inputs' hold about
-  16 ps better than flat timing (the Liberty view leaves out the 8 ps of
-  hold uncertainty and the wire inside the tile), so the tile keeps 15 ps
-  more room on them. In release 1.2 the worst flat hold across the levels
-  at FF is +13.4 ps on the frozen design (a tile's link output into the
-  spine) and +10.8 ps after the ECO (the west link input into `u_tile0`)
-  (doc/integration.rst, section 7.5).
+- The view check (`make view-check`) still fails on 25 port checks of
+  tile-r22 and cluster-r24, none more than 4.4 ps better on the views than
+  flat: the tiles' `scan_in` at SS setup in shift mode, their `load_valid`
+  and `cmd_data[4]` and the cluster's `scan_in[17]` at FF hold. The cause
+  is that a Liberty input pin is one lumped capacitance, so the top's driver
+  sees the tile's net behind the pin without its resistance: on
+  `load_valid` (11.1 fF) and on the slow scan wires to the upper tiles
+  (440 ps of transition at `u_tile3/scan_in[0]`), as traced on release
+  1.2's databases (runs/views_r1.rst, section 4). The rows stand in signoff/pending.
+  Release 1.2's own views still read up to 179 ps better than flat timing;
+  its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
+  after the ECO (doc/integration.rst, section 7.5).
 - Port register skew across the levels in release 1.2 is at most 35.6 ps
   frozen (SS) and 36.2 ps after the ECO (FF), under the 40 ps aim (41.9 ps
   on release 1.0).
-- Of the tile's 3,044 hold buffers in release 1.2, 2,431 pad the link
-  inputs, which keep 15 ps more room in the repair than the inside of the
-  tile, because the top's view of the tile reads their hold 16 ps better
-  than flat timing. At the top, 1,436 of 1,684 pad the `load_data` inputs,
-  whose registers are clocked about 49 ps after the register their port
-  budget counts from; that is listed, not changed. The cluster places
-  163,687 standard cells without taps and fill (130,722 of them logic), 30%
-  over the statement of work's 126,000.
+- The cluster's hold buffers are 10,605 on tile-r22 and cluster-r24
+  (2,304 a tile, 1,389 at the top), above the target of 8,000, after the
+  first of three allowed attempts (the views, the input room and the load
+  input root). Both levels' remaining buffers come from the port budget:
+  each port's hold check launches on the early edge of the budget's
+  reference register and captures on the late edge of the port register,
+  with no common clock path. The tile's 1,790 link-input buffers pad
+  registers clocked about 20 ps after the reference behind their clock
+  gates, and the top's 998 pad the load inputs at about 300 ps of
+  insertion (runs/tile_r22.rst, section 3). The cluster places 163,687
+  standard cells in release 1.2, 30% over the statement of work's 126,000.
 - The tile ECO's route step can stop on a pin without an access point
   (DRT-1231) on a net that the patch did not touch; the next session then
   takes that net up too. In release 1.2 three sessions stopped, each on the
@@ -191,7 +233,9 @@ Open:
   a fifth session fails the ECO step. Pin access finds an access point for
   every standard-cell pin at the start of each session, and the error rises
   later inside the router's workers; its cause has not been found
-  (runs/signoff_r17.rst, section 4).
+  (runs/signoff_r17.rst, section 4). Tile-eco-r18 stopped twice in the
+  same way (the scan-enable pin of `u_acc_rf/entry_imag[13][21]`, then the
+  scan-in pin of `u_acc_rf/entry_real[2][10]`) and routed in the third.
 - The ECO tile's setup slack in release 1.2 is +0.6 ps at SS, on the new
   rounding cone (tile-eco-r17); the trial on tile-r20 had +7.0 ps. It is
   also the flat setup figure after the ECO.
