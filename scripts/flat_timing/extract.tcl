@@ -55,6 +55,12 @@ puts [format "extract: %s, %d of %d nets routed" $database $routed [llength [$bl
 # ------------------------------------------------------------------------------
 # The platform has one rules file, so every corner gets the same RC and the
 # extraction runs once.
+# The platform's layer resistances are set before extraction, as the flow's
+# own sessions set them. A database written by a session that did not set
+# them, as the ECO top's, otherwise extracts to another RC network: on
+# cluster-r24's ECO top 1.76 million SPEF lines against 1.96 million, and
+# its east link inputs 5.4 ps worse at SS.
+source $platform/setRC.tcl
 if {$routed > 0} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     foreach corner $corners {
@@ -77,7 +83,6 @@ if {[setting EXTRACT_ESTIMATE 0] != 1} {
     puts "extract: $design is not routed, set EXTRACT_ESTIMATE=1 for placement estimates"
     exit 1
 }
-source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 foreach corner $corners {
     set spef $out/${design}_$corner.spef
