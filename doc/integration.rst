@@ -505,7 +505,12 @@ gone.
 
 Flat timing reads the tile's SPEF with the coupling capacitance at its port
 nodes grounded, because OpenSTA leaves it out of a SPEF read with ``-path``
-(section 7.6).
+(section 7.6). It extracts the top with the platform's layer resistances
+set, as the flow's sessions do. Without them the ECO top, whose database
+was written by a session that had not set them, extracted to a coarser RC
+network, and its flat timing after the ECO read the cluster's link inputs
+about 5 ps worse than the hand-off's extraction of the same database, in
+release 1.2 as well.
 
 7.6  Views against flat timing
 -----------------------------

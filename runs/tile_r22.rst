@@ -96,20 +96,40 @@ port register, with the minimum input delay of 0 that the limits allow, and
 no clock path is common to both. With 5% OCV on each side, the insertion
 alone takes 10% of it from the hold window:
 
-- In the tile, the link registers sit behind their clock gates about 20 ps
-  after the reference register at FF, and the 10% of about 130 ps of
-  insertion adds 13 ps. With the 8 ps hold uncertainty, the flop's hold time
-  and the 15 ps repair margin at global route, each link input needs about
-  3.5 ``BUFx2`` (1,790 on 514 inputs).
+- In the tile, at FF, ``outer_in_data[5]`` launches on the reference
+  register's early edge at 120.1 ps and its link register, behind its clock
+  gate, captures on the late edge at 148.4 ps, about half skew of the gated
+  branch and half OCV:
+
+  .. code-block:: text
+
+        0.7  120.1 ^ u_readout/shifted[184]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        0.0  120.1 v input external delay
+       ... five hold buffers and the input buffer
+        0.0  187.1 v u_link_inward/out_data[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+       15.9   57.0 ^ u_link_inward/u_data_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+        0.9  148.4 ^ u_link_inward/out_data[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        8.0  156.4   clock uncertainty
+        0.0  156.4   clock reconvergence pessimism
+        5.3  161.8   library hold time
+       25.3   slack (MET)
+
+  With the 8 ps hold uncertainty and the repair margins, each link input
+  takes about 3.5 ``BUFx2`` (1,790 on 514 inputs). The 25.3 ps left at
+  sign-off on this port, against the tile's worst hold of +4.1 ps, shows
+  that the repair at global route, at a 15 ps margin on global-route
+  parasitics, overshoots here by about one buffer.
 - At the top, the same holds for the load ports at about 300 ps of
   insertion. Placing their registers 15 ps early took 438 buffers away; 998
   remain.
 
 Only this first of the three attempts that the work allows was run. The
-next ones would clock the tile's link registers ahead of its reference (a
-root of their own ahead of the clock gates, so that the trim window no
-longer sits under the latest port register) and place the load registers
-further ahead at the top, inside the 50 ps window.
+candidates for the next are: the tile's link registers clocked with less
+insertion behind their gates (their clock gates fed from higher in the tree,
+so that the trim window no longer sits under them); the tile's input ports
+repaired against extracted parasitics instead of at a 15 ps margin at
+global route; and the load registers placed further ahead at the top,
+inside the 50 ps window.
 
 4  Timing and sign-off
 ======================
@@ -137,8 +157,9 @@ couplings) passes: setup +32.7 ps at SS, hold +25.6 ps at SS and +4.1 ps at
 FF, the worst of it inside a tile, hold across the levels +10.5 ps at FF,
 and port register skew 32.3 ps at SS and 26.4 ps at FF. After the ECO it
 passes with setup +11.8 ps, hold +4.6 ps at FF, hold across the levels
-+8.2 ps at FF and port register skew 28.3 ps at SS and 30.0 ps at FF. The
-planted fault of ``make flat-timing-fault`` is caught.
++10.3 ps at FF and port register skew 32.2 ps at SS and 26.1 ps at FF, with
+the extraction below (+8.2 ps, 28.3 ps and 30.0 ps before it). The planted
+fault of ``make flat-timing-fault`` is caught.
 
 The view check of the frozen design (``make view-check``) fails on 25 port
 checks, none more than 4.4 ps better on the views than flat:
@@ -153,4 +174,19 @@ checks, none more than 4.4 ps better on the views than flat:
 Every link, result, AXI and reset port lies within the bound, the worst
 class mean is +1.8 ps, and no class reads worse than flat by more than
 3.4 ps at any port. The planted fault, every hold constraint of the tile's
-FF view 5 ps lower, fails the check with 2,379 failures. VIEWECO
+FF view 5 ps lower, fails the check with 2,379 failures.
+
+After the ECO the check (``make view-check-eco``, on the hand-off's views
+of the ECO tile and the ECO top) first failed on 3,353 port checks, with
+every cluster link input 7 ps better on the views. The cause was flat
+timing's extraction of the ECO top: ``scripts/flat_timing/extract.tcl`` did
+not set the platform's layer resistances, which the sessions that wrote the
+frozen top had left in its database and the ECO round's had not, so the ECO
+top extracted to a coarser RC network (1.76 million SPEF lines against the
+hand-off's 1.96 million for the same database) and the east link inputs
+read 5.4 ps worse flat. Release 1.2's ECO flat timing read the same coarser
+network (49.6 MB against 54.5 MB). With the resistances set, the two
+extractions are equal, and the check fails on 27 port checks of the same
+kinds as the frozen design's, up to +4.2 ps, with ``scan_out[0]`` of
+``u_tile3`` (+2.1 ps at SS setup) and ``cmd_data[5]`` (+2.0 ps at FF hold)
+added.

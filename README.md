@@ -43,7 +43,9 @@ runs/views_r1.rst). On release 1.2's databases the old views read up to
 179 ps better than flat timing at a tile pin and 142 ps at a cluster port;
 the new ones stay within 2 ps on every link, result, AXI and reset port.
 Flat timing now reads the tile's SPEF with the coupling at its port nodes
-grounded, which OpenSTA otherwise leaves out. With correct views the tile's
+grounded, which OpenSTA otherwise leaves out, and extracts the ECO top with
+the platform's layer resistances set, without which it read a coarser RC
+network than the hand-off's extraction of the same database. With correct views the tile's
 flow SDC drops its 15 ps of hold room on the inputs, and the top clocks the
 load ports' input registers from a root of their own. Runs tile-r22,
 tile-eco-r18 and cluster-r24, built in the working folder at 31c39f1,
@@ -51,7 +53,7 @@ sign off at all four levels; the cluster holds 10,605 hold
 buffers instead of 13,860, above the target of 8,000 (runs/tile_r22.rst).
 The same `make signoff` steps in the working folder passed every own check
 and flat timing (setup +32.7 ps, hold +4.1 ps at FF, port skew 32.3 ps;
-after the ECO +11.8 ps, +4.6 ps and 30.0 ps), and the view check failed as
+after the ECO +11.8 ps, +4.6 ps and 32.2 ps), and the view check failed as
 listed under Open. The release run from a clean clone, `--release` and
 `make handoff` for release 1.3 have not been run.
 
@@ -200,8 +202,8 @@ Open:
   a fifth block in fails the proof on the outputs. The survivor stays in the
   sign-off's count; the draw and the design are unchanged.
 - The view check (`make view-check`) still fails on 25 port checks of
-  tile-r22 and cluster-r24, none more than 4.4 ps better on the views than
-  flat: the tiles' `scan_in` at SS setup in shift mode, their `load_valid`
+  tile-r22 and cluster-r24 and 27 after the ECO, none more than 4.4 ps
+  better on the views than flat: the tiles' `scan_in` at SS setup in shift mode, their `load_valid`
   and `cmd_data[4]` and the cluster's `scan_in[17]` at FF hold. The cause
   is that a Liberty input pin is one lumped capacitance, so the top's driver
   sees the tile's net behind the pin without its resistance: on
@@ -220,10 +222,11 @@ Open:
   input root). Both levels' remaining buffers come from the port budget:
   each port's hold check launches on the early edge of the budget's
   reference register and captures on the late edge of the port register,
-  with no common clock path. The tile's 1,790 link-input buffers pad
-  registers clocked about 20 ps after the reference behind their clock
-  gates, and the top's 998 pad the load inputs at about 300 ps of
-  insertion (runs/tile_r22.rst, section 3). The cluster places 163,687
+  with no common clock path. The tile's 1,790 link-input buffers pad link
+  registers that capture 28 ps after the reference launches at FF, half
+  the skew of their clock gate's branch and half OCV, and the top's 998
+  pad the load inputs at about 300 ps of insertion (runs/tile_r22.rst,
+  section 3). The cluster places 163,687
   standard cells in release 1.2, 30% over the statement of work's 126,000.
 - The tile ECO's route step can stop on a pin without an access point
   (DRT-1231) on a net that the patch did not touch; the next session then
