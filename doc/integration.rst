@@ -574,7 +574,7 @@ The 2 ps bound is the interpolation error of the views' tables: the check
 tables step by 10 to 160 ps of transition and the load tables double their
 load at each step, and on the link ports, whose drivers and loads the top
 places as the tile's own timing assumed, the difference stays within
-1.2 ps at SS and 1.7 ps at FF. The 10 ps bound is one ``BUFx2`` of hold
+1.2 ps at SS and 1.7 ps at FF (tile-r21 with the new views). The 10 ps bound is one ``BUFx2`` of hold
 repair at FF on each port of the class, which the top would place in vain.
 Setup at FF and hold at SS are reported beside them and not bounded. The
 fault planted by ``make view-check-fault``, a tile FF view with every hold
@@ -583,16 +583,17 @@ constraint 5 ps lower, must fail the check.
 On tile-r22 and cluster-r24 every class mean lies within +1.8 ps, and 25 port
 checks break the 2 ps bound, none by more than 2.4 ps: the tiles' scan inputs
 at SS setup in shift mode, their ``load_valid`` and ``cmd_data[4]`` and the
-cluster's ``scan_in[17]`` at FF hold. The paths of release 1.2 show the limit
-of the form: a Liberty input pin is one lumped capacitance, so the parent's
-driver sees the tile's net behind the pin without its resistance, 11.1 fF on
-``load_valid`` and a slow scan wire (440 ps of transition) on the upper tiles'
-``scan_in``. Until
-those ports pass, an integration that times the cluster on its views should
-keep 3 ps of margin on them (setup of the scan inputs in shift mode, hold of
+cluster's ``scan_in[17]`` at FF hold. After the ECO (tile-eco-r18) 27 do, with
+``u_tile3/scan_out[0]`` at SS setup and ``cmd_data[5]`` at FF hold added. The
+paths of release 1.2 show the limit of the form: a Liberty input pin is one
+lumped capacitance, so the parent's driver sees the tile's net behind the pin
+without its resistance, 11.1 fF on ``load_valid`` and a slow scan wire
+(440 ps of transition) on the upper tiles' ``scan_in``. Until those ports
+pass, an integration that times the cluster on its views should keep 3 ps of
+margin on them (setup of the scan ports in shift mode, hold of
 ``load_valid``, ``cmd_data`` and the cluster's scan inputs), or time them
-flat. The check's figures are in
-``build/view_check/view_check.txt``.
+flat. The check writes its figures to ``build/view_check/view_check.txt``
+and ``build/view_check_eco/view_check.txt``.
 
 ==========================
 8  Pins and layers

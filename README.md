@@ -296,8 +296,8 @@ tests, the testbench with coverage and mutants at both levels through
 `signoff`, the readout's equivalence proof against the top's surviving mutant
 (`make prove-readout`), the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 509 s from a clean clone of cf9524d,
-the commit that records release 1.2.
+planted faults. On this machine it took 448 s from a clean clone of 076d028,
+with the view check and the runs tile-r22 to cluster-r24 recorded.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
