@@ -123,13 +123,23 @@ alone takes 10% of it from the hold window:
   insertion. Placing their registers 15 ps early took 438 buffers away; 998
   remain.
 
-Only this first of the three attempts that the work allows was run. The
-candidates for the next are: the tile's link registers clocked with less
-insertion behind their gates (their clock gates fed from higher in the tree,
-so that the trim window no longer sits under them); the tile's input ports
-repaired against extracted parasitics instead of at a 15 ps margin at
-global route; and the load registers placed further ahead at the top,
-inside the 50 ps window.
+On tile-r22 the 514 link inputs end at FF hold with +8.6 ps at least,
++20.6 ps at the median and +32.0 ps at most in the tile's own sign-off
+timing, so the repair places about one buffer more on each than the budget
+needs. A trial toward the second attempt was judged at global route only,
+in a copy of the flow: the flow SDC's minimum input delay on the link
+inputs at +10 ps instead of 0, with the mode SDCs unchanged. It placed 1,275
+hold buffers after the tree (tile-r22: 1,685) and 1,885 by global route
+(2,304), 419 fewer a tile, and the functional SDC still read +3.8 ps of hold
+at FF on global-route parasitics. It was not routed or signed off, and the
+top's share of those paths is not known.
+
+Only this first of the three attempts that the work allows was run to
+sign-off. The candidates for the next are that trial, the tile's link
+registers clocked with less insertion behind their gates (their clock gates
+fed from higher in the tree, so that the trim window no longer sits under
+them), and the load registers placed further ahead at the top, inside the
+50 ps window.
 
 4  Timing and sign-off
 ======================
