@@ -226,7 +226,9 @@ Open:
   registers that capture 28 ps after the reference launches at FF, half
   the skew of their clock gate's branch and half OCV, and the top's 998
   pad the load inputs at about 300 ps of insertion (runs/tile_r22.rst,
-  section 3). The cluster places 163,687
+  section 3). The link inputs end with +20.6 ps of hold at the median; a
+  trial judged at global route only, with the flow SDC's minimum input delay
+  at +10 ps on them, placed 419 fewer buffers a tile. The cluster places 163,687
   standard cells in release 1.2, 30% over the statement of work's 126,000.
 - The tile ECO's route step can stop on a pin without an access point
   (DRT-1231) on a net that the patch did not touch; the next session then
