@@ -257,6 +257,52 @@ magnitude of x by 2^26, which is 32768 at s = 11, so a product reaches the
 limits at s = 11 only at the very top of that range and never at a larger
 shift.
 
+2.5  Symmetric saturation
+-------------------------
+
+Result words are negated and conjugated downstream, and -32768 has no 16-bit
+negation. The design after the metal-only ECO, a second change made on the
+routed ECO tile in metal and vias with spare cells of the base, therefore
+saturates symmetrically. It rounds half to even as in section 2.4 and then
+outputs every I or Q value that rounds or saturates to -32768 as -32767, so a
+result component lies from -32767 to 32767. The upper limit of 32767 is
+unchanged, and no other value changes. The rule applies to each component on
+its own, after rounding, so it depends only on the value that section 2.4
+gives.
+
+The table below gives the cases that verification needs, each at every shift
+of its range, with the results after the rounding ECO and after the
+metal-only ECO. Its symbols are those of the table in section 2.4.
+
+====================== ======== ============= ================ ======== ==========
+Case                   s        x             x / 2^s          ECO      Metal ECO
+====================== ======== ============= ================ ======== ==========
+exact, at the limit    1 to 10  -65536h       -32768           -32768   -32767
+tie, q even            1 to 10  -65535h       -32767.5         -32768   -32767
+tie, q odd             1 to 10  -65537h       -32768.5         -32768   -32767
+not a tie, saturated   1 to 10  -65537h - 1   -32768.5 - 2^-s  -32768   -32767
+not a tie              1 to 10  -65535h - 1   -32767.5 - 2^-s  -32768   -32767
+not a tie              1 to 10  -65535h + 1   -32767.5 + 2^-s  -32767   -32767
+exact                  1 to 10  -65534h       -32767           -32767   -32767
+tie, q odd             1 to 10  -65533h       -32766.5         -32766   -32766
+saturated              1 to 10  -2^26 + 2^14  -65520 or less   -32768   -32767
+exact, saturated       1 to 10  65536h        32768            32767    32767
+tie, q odd, saturated  1 to 10  65535h        32767.5          32767    32767
+exact                  1 to 10  65534h        32767            32767    32767
+no shift               0        -32768        -32768           -32768   -32767
+no shift, saturated    0        -32769        -32769           -32768   -32767
+no shift, saturated    0        -2^26 + 2^14  -2^26 + 2^14     -32768   -32767
+no shift               0        -32767        -32767           -32767   -32767
+no shift               0        -32766        -32766           -32766   -32766
+no shift               0        32767         32767            32767    32767
+no shift, saturated    0        2^26 - 2^14   2^26 - 2^14      32767    32767
+====================== ======== ============= ================ ======== ==========
+
+The values -2^26 + 2^14 and 2^26 - 2^14 are the extremes that eight terms of
+section 2.1 can reach. Every row holds for I and Q alike, and a block whose
+four elements mix these cases with ordinary values must give each component
+its own result.
+
 ====================
 3  Tile operation
 ====================
