@@ -37,6 +37,7 @@ include scripts/flat_timing/flat.mk
 include scripts/view_check/view_check.mk
 include eco/eco.mk
 include tb/formal/formal.mk
+include eco/metal/formal.mk
 
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command
