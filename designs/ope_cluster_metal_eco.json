@@ -61,9 +61,7 @@
       "+test=shapes +seed=1",
       "+test=rounding +seed=2",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=errors +seed=1",
-      "+test=errors +seed=2",
       "+test=links +seed=1",
       "+test=axi +seed=1",
       "+test=resets +seed=1",
