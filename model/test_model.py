@@ -302,6 +302,166 @@ class ReadoutTableTest(unittest.TestCase):
         self.assertEqual(ope.cluster_streams([(1, [group])])[1], ope.cluster_streams([(1, [group])], "half_up")[1])
 
 
+# ==============================================================================
+# Symmetric saturation
+# ==============================================================================
+
+# Cases of the symmetric saturation table in the specification, section 2.5,
+# with the results after the rounding ECO and after the metal-only ECO. For
+# s > 0 the input is multiple * 2^(s-1) + offset.
+EXTREME = (1 << 26) - (1 << 14)
+
+SYMMETRIC_SHIFTED = [
+    # multiple  offset  rounding  metal
+    (-65536,    0,      -32768,   -32767),
+    (-65535,    0,      -32768,   -32767),
+    (-65537,    0,      -32768,   -32767),
+    (-65537,    -1,     -32768,   -32767),
+    (-65535,    -1,     -32768,   -32767),
+    (-65535,    1,      -32767,   -32767),
+    (-65534,    0,      -32767,   -32767),
+    (-65533,    0,      -32766,   -32766),
+    (65536,     0,      32767,    32767),
+    (65535,     0,      32767,    32767),
+    (65534,     0,      32767,    32767),
+]
+
+SYMMETRIC_FIXED = [
+    # input     rounding  metal
+    (-EXTREME,  -32768,   -32767),
+]
+
+SYMMETRIC_UNSHIFTED = [
+    # input     rounding  metal
+    (-32768,    -32768,   -32767),
+    (-32769,    -32768,   -32767),
+    (-EXTREME,  -32768,   -32767),
+    (-32767,    -32767,   -32767),
+    (-32766,    -32766,   -32766),
+    (32767,     32767,    32767),
+    (EXTREME,   32767,    32767),
+]
+
+SYMMETRIC_SHIFTS = range(1, 11)
+
+
+def symmetric_cases():
+    """(input, shift, rounding ECO, metal ECO) for every row at every shift of its range."""
+    cases = [(value, 0, plain, symmetric) for value, plain, symmetric in SYMMETRIC_UNSHIFTED]
+    for shift in SYMMETRIC_SHIFTS:
+        for multiple, offset, plain, symmetric in SYMMETRIC_SHIFTED:
+            cases.append((multiple * (1 << (shift - 1)) + offset, shift, plain, symmetric))
+        for value, plain, symmetric in SYMMETRIC_FIXED:
+            cases.append((value, shift, plain, symmetric))
+    return cases
+
+
+def symmetric_spec_cases():
+    """(input, shift, rounding ECO, metal ECO) of the table in the specification, section 2.5."""
+    section = SPEC.read_text().split("\n2.5  Symmetric saturation\n", 1)[1].split("\n3  ", 1)[0]
+    rows = re.findall(r"^(\S[^\n]*?)\s{2,}(\d+(?: to \d+)?)\s{2,}(\S+(?: [-+] \S+)?)\s{2,}"
+                      r"(\S+(?: [-+] \S+| or less)?)\s{2,}(-?\d+)\s{2,}(-?\d+)$", section, re.MULTILINE)
+    cases = []
+    for _, shifts, value, ratio, plain, symmetric in rows:
+        first, _, last = shifts.partition(" to ")
+        bound, less, _ = ratio.partition(" or less")
+        for shift in range(int(first), int(last or first) + 1):
+            number = spec_expression(value, shift)
+            quotient = number / (1 << shift)
+            limit = spec_expression(bound, shift)
+            if number.denominator != 1 or not (quotient <= limit if less else quotient == limit):
+                raise ValueError(f"row {value} at shift {shift} does not match its x / 2^s")
+            cases.append((int(number), shift, int(plain), int(symmetric)))
+    return cases
+
+
+def term_extremes():
+    """Least and greatest I and Q of one term, over the corners of the 12-bit range."""
+    corners = (-2048, 2047)
+    terms = [ope.complex_multiply((a, b), (c, d))
+             for a, b, c, d in itertools.product(corners, repeat=4)]
+    real = [term[0] for term in terms]
+    imag = [term[1] for term in terms]
+    return min(real), max(real), min(imag), max(imag)
+
+
+class SymmetricSaturationTest(unittest.TestCase):
+
+    def test_specification_table(self):
+        cases = symmetric_spec_cases()
+        self.assertEqual(len(cases), 7 + 12 * 10)
+        self.assertEqual(sorted(cases), sorted(symmetric_cases()))
+
+    def test_symmetric_rows(self):
+        for value, shift, _, expected in symmetric_cases():
+            self.assertEqual(ope.readout(value, shift, "half_even", "symmetric"), expected,
+                             f"x {value} s {shift}")
+
+    def test_plain_rows(self):
+        for value, shift, expected, _ in symmetric_cases():
+            self.assertEqual(ope.readout(value, shift, "half_even"), expected, f"x {value} s {shift}")
+            self.assertEqual(ope.readout(value, shift, "half_even", "plain"), expected,
+                             f"x {value} s {shift}")
+
+    def test_rows_against_fraction(self):
+        for value, shift, _, expected in symmetric_cases():
+            self.assertEqual(max(-32767, nearest_even(value, shift)), expected, f"x {value} s {shift}")
+
+    def test_rows_reachable(self):
+        for value, shift, _, _ in symmetric_cases():
+            self.assertLessEqual(abs(value), EXTREME, f"x {value} s {shift}")
+
+    def test_readout_table_rows(self):
+        # The rows of section 2.4 change only where half to even gives -32768
+        for value, shift, _, half_even in table_cases():
+            expected = max(-32767, half_even)
+            self.assertEqual(ope.readout(value, shift, "half_even", "symmetric"), expected,
+                             f"x {value} s {shift}")
+
+    def test_default_unchanged(self):
+        generator = random.Random(25)
+        for _ in range(20000):
+            shift = generator.randrange(12)
+            value = generator.randrange(-(1 << 27), 1 << 27)
+            if generator.randrange(2):
+                value = generator.randrange(-(65538 << shift), -(65534 << shift)) >> 1
+            self.assertEqual(ope.readout(value, shift), ope.readout(value, shift, "half_up", "plain"))
+            for rounding in ("half_up", "half_even"):
+                plain = ope.readout(value, shift, rounding)
+                symmetric = ope.readout(value, shift, rounding, "symmetric")
+                self.assertEqual(ope.readout(value, shift, rounding, "plain"), plain)
+                self.assertEqual(symmetric, -32767 if plain == -32768 else plain,
+                                 f"x {value} s {shift} {rounding}")
+
+    def test_term_extremes(self):
+        # I reaches -2^26 + 2^14 in eight terms, but Q reaches only -2^26 + 2^15
+        low_real, high_real, low_imag, high_imag = term_extremes()
+        self.assertEqual((8 * low_real, 8 * high_real), (-EXTREME, EXTREME))
+        self.assertEqual((8 * low_imag, 8 * high_imag), (-(1 << 26) + (1 << 15), 1 << 26))
+
+    def test_streams_in_either_mode(self):
+        # At shift 0 the block mixes -32768 - 32769j with ordinary elements
+        a_matrix = [[(-2048, 0), (-1, 0)], [(1, 0), (0, 0)]]
+        b_matrix = [[(16, 16), (0, 0)], [(0, 1), (-12, 5)]]
+        group = [(a_matrix, b_matrix)] * 4
+        c_matrix = ope.product(a_matrix, b_matrix)
+        self.assertEqual(c_matrix, [[(-32768, -32769), (12, -5)], [(16, 16), (0, 0)]])
+        results = {}
+        for saturation in ("plain", "symmetric"):
+            _, beats = ope.cluster_streams([(0, [group])], "half_even", saturation)
+            block = beats[0][0] & ope.mask(128)
+            results[saturation] = [ope.unpack_element(block >> (32 * part), 16) for part in range(4)]
+        self.assertEqual(results["plain"][0], (-32768, -32768))
+        self.assertEqual(results["symmetric"][0], (-32767, -32767))
+        self.assertEqual(results["plain"][1:], results["symmetric"][1:])
+        self.assertEqual(ope.cluster_streams([(0, [group])], "half_even")[1],
+                         ope.cluster_streams([(0, [group])], "half_even", "plain")[1])
+
+    def test_unknown_saturation(self):
+        with self.assertRaises(ValueError):
+            ope.readout(3, 1, "half_even", "clipped")
+
+
 class ReadoutTest(unittest.TestCase):
 
     def test_ties_positive(self):
