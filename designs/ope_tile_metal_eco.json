@@ -47,18 +47,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=shapes +seed=1",
-      "+test=rounding +seed=2",
+      "+test=saturation +seed=1",
+      "+test=saturation +seed=2",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=errors +seed=1",
+      "+test=errors +seed=2",
       "+test=links +seed=1",
       "+test=axi +seed=1",
       "+test=resets +seed=1",
       "+test=interleave +seed=1",
       "+test=workload +seed=1",
-      "+test=alternating +seed=1",
-      "+test=saturation +seed=1",
-      "+test=saturation +seed=2"
+      "+test=alternating +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

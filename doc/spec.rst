@@ -299,9 +299,10 @@ no shift, saturated    0        2^26 - 2^14   2^26 - 2^14      32767    32767
 ====================== ======== ============= ================ ======== ==========
 
 The values -2^26 + 2^14 and 2^26 - 2^14 are the extremes that eight terms of
-section 2.1 can reach. Every row holds for I and Q alike, and a block whose
-four elements mix these cases with ordinary values must give each component
-its own result.
+ac - bd can reach. The extremes of ad + bc are -2^26 + 2^15 and 2^26, and the
+rows at the extremes hold for Q with those values and the same results.
+Every other row holds for I and Q alike, and a block whose four elements mix
+these cases with ordinary values must give each component its own result.
 
 ====================
 3  Tile operation
@@ -1205,6 +1206,8 @@ Run                    Checks
 ``test=interleave``    8x8x8 batches under heavy interleaving, with a watchdog
 ``test=workload``      bench order, prints ``FIGURE macs_per_cycle``
 ``test=alternating``   alternating order, prints ``FIGURE alternating_macs_per_cycle``
+``test=rounding``      after the rounding ECO, every case of the table in section 2.4
+``test=saturation``    after the metal-only ECO, every case of the table in section 2.5 on I and Q of every tile, then the rounding and shapes runs
 ====================== =========================================================
 
 Both throughput figures must be at least 6.4 with two MACs and 12.8 with
