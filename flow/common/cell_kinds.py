@@ -38,7 +38,7 @@ kinds = [
     "macros",
 ]
 
-clock_pattern  = re.compile(r"^(clkbuf_|clkload\d|clk_(pad|trunk|pin|branch|tap|tile|gate|spine|axi_root|trim))")
+clock_pattern  = re.compile(r"^(clkbuf_|clkload\d|clk_(pad|trunk|pin|branch|tap|tile|gate|spine|axi_root|input|trim))")
 eco_pattern    = re.compile(r"^eco_")
 hold_pattern   = re.compile(r"^hold\d+$")
 port_pattern   = re.compile(r"^(input|output)\d+$")
