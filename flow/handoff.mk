@@ -135,7 +135,7 @@ $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/cluster.tx
 	       mode=$$(echo $$base | sed -n 's/.*_\(func\|shift\)\..*/\1/p'); \
 	       printf '%-34s %10d  %-40s  %-11s %-6s %-6s %s\n' $$file \
 	           $$(stat -c %s $(HANDOFF_OUT)/$$file) $$(sha1sum $(HANDOFF_OUT)/$$file | cut -d' ' -f1) \
-	           $${file%%/*} $${corner:--} $${mode:--} $$source; \
+	           $${file%%/*} $${corner:--} $${mode:--} "$$source"; \
 	   done; } > $@.new
 	@mv -f $@.new $@
 	@cat $@
