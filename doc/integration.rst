@@ -13,12 +13,12 @@ vector core on its east edge and a neighbour on its north edge, which carries
 no pins. Ports and registers are defined in the Outer-Product Engine Cluster
 Interface, and behaviour in the Outer-Product Engine Cluster Specification.
 
-Every figure below names the run it comes from. Run tile-r11 is a routed tile
-built with the scripts of commit 09c5eea, and cluster-r11 is the top built on
-its views. Neither is yet in the run table of ``runs/``, and the figures of
-cluster-r11 are taken after its clock tree, on placement parasitics. The
-sign-off figures are those of runs tile-r9 and cluster-r9, which
-``runs/signoff.csv`` and ``signoff/pending`` follow.
+These notes describe release 1.3, commit 883634f, whose clean sign-off run
+built the tile tile-r23, the ECO tile tile-eco-r19 and the top cluster-r25
+(run record "Runs tile-r23, tile-eco-r19, cluster-r25 and the ECO top:
+release 1.3"). Every figure below names the run it comes from, and figures
+of earlier runs are kept where they explain a choice. ``runs/signoff.csv``
+and ``signoff/pending`` follow release 1.3.
 
 ====================
 1  Clocks
@@ -484,7 +484,8 @@ spine's trim, trim chains split by place), cluster-r14 with tile-r13 reads
 release 1.1, cluster-r20 with tile-r17 reads 34.0 ps and 30.1 ps, and the
 ECO top with tile-eco-r15 34.9 ps and 34.2 ps. In release 1.2, cluster-r23
 with tile-r21 reads 35.6 ps and 31.4 ps, and the ECO top with tile-eco-r17
-33.1 ps and 36.2 ps.
+33.1 ps and 36.2 ps. In release 1.3, cluster-r25 with tile-r23 reads
+37.5 ps and 27.4 ps, and the ECO top with tile-eco-r19 35.2 ps and 27.3 ps.
 
 Flat timing counts each port's budget from the same register as the
 cluster's sign-off: the one nearest the mean clock arrival over the top's
@@ -501,7 +502,8 @@ release 1.2 the top's own analysis on the tile's views read it about 16 ps
 better than flat timing, because the views left out the 5% OCV inside the
 tile (section 7.6), and the tile's flow SDC padded its inputs by 15 ps to
 cover it. Since release 1.3 the views carry the derates and the padding is
-gone.
+gone. In release 1.3 the worst hold at FF of any path across the levels is
++11.8 ps on cluster-r25 with tile-r23 (+11.0 ps after the ECO).
 
 Flat timing reads the tile's SPEF with the coupling capacitance at its port
 nodes grounded, because OpenSTA leaves it out of a SPEF read with ``-path``
@@ -580,20 +582,22 @@ Setup at FF and hold at SS are reported beside them and not bounded. The
 fault planted by ``make view-check-fault``, a tile FF view with every hold
 constraint 5 ps lower, must fail the check.
 
-On tile-r22 and cluster-r24 every class mean lies within +1.8 ps, and 25 port
-checks break the 2 ps bound, none by more than 2.4 ps: the tiles' scan inputs
-at SS setup in shift mode, their ``load_valid`` and ``cmd_data[4]`` and the
-cluster's ``scan_in[17]`` at FF hold. After the ECO (tile-eco-r18) 27 do, with
-``u_tile3/scan_out[0]`` at SS setup and ``cmd_data[5]`` at FF hold added. The
-paths of release 1.2 show the limit of the form: a Liberty input pin is one
-lumped capacitance, so the parent's driver sees the tile's net behind the pin
-without its resistance, 11.1 fF on ``load_valid`` and a slow scan wire
-(440 ps of transition) on the upper tiles' ``scan_in``. Until those ports
-pass, an integration that times the cluster on its views should keep 3 ps of
-margin on them (setup of the scan ports in shift mode, hold of
-``load_valid``, ``cmd_data`` and the cluster's scan inputs), or time them
-flat. The check writes its figures to ``build/view_check/view_check.txt``
-and ``build/view_check_eco/view_check.txt``.
+In release 1.3 (tile-r23, cluster-r25 and, after the ECO, tile-eco-r19) every
+class mean of the bounded checks lies from -0.9 to +1.9 ps, and 12 port
+checks break the 2 ps bound, frozen and after the ECO alike: ``scan_in[0]``
+of ``u_tile0`` and ``u_tile3`` at SS setup (+4.0 and +3.9 ps),
+``u_tile1/load_valid`` and ``u_tile3/cmd_data[6]`` at FF hold (+2.1 ps) and
+the cluster's ``scan_in[17]`` and ``scan_in[18]`` at FF hold (+2.4 and
++3.6 ps), each in both modes. The paths of release 1.2 show the limit of
+the form: a Liberty input pin is one lumped capacitance, so the parent's
+driver sees the net behind the pin without its resistance, 11.1 fF on
+``load_valid`` and a slow scan wire (440 ps of transition) on the upper
+tiles' ``scan_in``. Until those ports pass, an integration that times the
+cluster on its views should keep 4 ps of margin on them (setup of the scan
+ports, hold of ``load_valid``, ``cmd_data`` and the cluster's scan inputs),
+or time them flat. The check writes its figures to
+``build/view_check/view_check.txt`` and
+``build/view_check_eco/view_check.txt``.
 
 ==========================
 8  Pins and layers

@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r23](runs/img/cluster_r23_routed.png)
+![Routed top, run cluster-r25](runs/img/cluster_r25_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,55 +20,53 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-**Release 1.2 is commit ae1ef40.** `make signoff SIGNOFF_RECORD=1` ran
-from a clean clone of ae1ef40 at the pinned 8 threads (runs/signoff_r17.rst,
-runs tile-r21, tile-eco-r17 and cluster-r23), and `signoff run --release`
+**Release 1.3 is commit 883634f.** `make signoff SIGNOFF_RECORD=1` ran
+from a clean clone of 883634f at the pinned 8 threads (runs/signoff_r18.rst,
+runs tile-r23, tile-eco-r19 and cluster-r25), and `signoff run --release`
 then ran at every level on its databases:
 
-- The tile, the ECO tile, the top and the ECO top give SIGNOFF PASS.
-- With `--release` they pass as well: `ope_tile` (28 groups),
-  `ope_tile_eco` (29), `ope_cluster` (29) and `ope_cluster_eco` (30).
-- Every own check passes: flat timing over both levels with the port
-  register skew (frozen and after the ECO), the four-state reset check, the
-  scan flush, the floorplan checks, the bump feed points and the n-well
-  check.
-- `make handoff` builds the ECO tile's and ECO cluster's views, with a
-  manifest naming ae1ef40.
+- The tile, the ECO tile, the top and the ECO top give SIGNOFF PASS, and
+  with `--release` as well: `ope_tile` (28 groups), `ope_tile_eco` (29),
+  `ope_cluster` (29) and `ope_cluster_eco` (30).
+- Flat timing over both levels passes frozen (setup +32.0 ps, hold +3.7 ps
+  at FF, port register skew 37.5 ps) and after the ECO (+12.9 ps, +3.7 ps,
+  35.2 ps), and so do the four-state reset check, the scan flush, the
+  floorplan checks, the bump feed points and the n-well check.
+- The view check fails, frozen and after the ECO, on 12 port checks that
+  read up to 4.0 ps better on the views than flat timing, against a bound
+  of 2 ps; every class mean lies within -0.9 to +1.9 ps. Its row stands in
+  signoff/pending, so release 1.3 is not signed off in full.
+- `make handoff` builds the 22 hand-off views with a manifest naming 883634f.
 
-**Release 1.3 is in work and has no clean sign-off run yet.** Since 1.2 the
-Liberty views of the tile and of the cluster carry derated port timing, and
-`make view-check` compares them with flat timing port by port, frozen and
-after the ECO, as part of `make signoff` (doc/integration.rst, section 7.6;
-runs/views_r1.rst). On release 1.2's databases the old views read up to
-179 ps better than flat timing at a tile pin and 142 ps at a cluster port;
-the new ones stay within 2 ps on every link, result, AXI and reset port.
-Flat timing now reads the tile's SPEF with the coupling at its port nodes
-grounded, which OpenSTA otherwise leaves out, and extracts the ECO top with
-the platform's layer resistances set, without which it read a coarser RC
-network than the hand-off's extraction of the same database. With correct views the tile's
-flow SDC drops its 15 ps of hold room on the inputs, and the top clocks the
-load ports' input registers from a root of their own. Runs tile-r22,
-tile-eco-r18 and cluster-r24, built in the working folder at 31c39f1,
-sign off at all four levels; the cluster holds 10,605 hold
-buffers instead of 13,860, above the target of 8,000 (runs/tile_r22.rst).
-The same `make signoff` steps in the working folder passed every own check
-and flat timing (setup +32.7 ps, hold +4.1 ps at FF, port skew 32.3 ps;
-after the ECO +11.8 ps, +4.6 ps and 32.2 ps), and the view check failed as
-listed under Open. The release run from a clean clone, `--release` and
-`make handoff` for release 1.3 have not been run.
+Release 1.3 holds each level's Liberty views to flat timing. The views carry
+the 5% OCV in their constraints, a late and an early clock-to-output arc and
+tables over data transition and load, and the cluster's model is written
+flat with its tiles (doc/integration.rst, section 7.6; runs/views_r1.rst).
+Release 1.2's views read up to 179 ps better than flat timing at a tile pin.
+With correct views the tile's flow SDC drops its 15 ps of hold room on the
+inputs, and the top clocks the load ports' input registers from a root of
+their own. The cluster holds 11,271 hold buffers instead of 13,860 (2,303 a
+tile, 2,059 at the top), above the target of 8,000; the tables by class and
+kind against release 1.2 are in runs/release_compare.rst.
 
-Release 1.2 recovers hold buffers. Scan chains are ordered along the clock
-tree once it is built, at the tile and in the spine; the tile's hold margin
-at global route is 15 ps instead of 30, derived from the measured
-correlation with the sign-off extraction, with the old room kept on its
-input ports for flat timing; the top's repair after routing uses 12 ps
-instead of 20 (runs/tile_r20.rst). The tile places 3,044 hold buffers
-instead of 7,900 (target: at most 3,950), the top 1,684 instead of 2,807,
-and the cluster 163,687 standard cells instead of 184,210. The tables by
-class and kind against release 1.1 are in runs/release_compare.rst.
+Main has moved on from 883634f toward release 1.4 (spare cells and a
+metal-only ECO of the tile). It holds the specification of symmetric
+saturation (section 2.5), the model's mode, the RTL and bench patches in
+eco/metal/ with `make eco-metal-src`, `make eco-metal-bench` and `make
+prove-readout-metal`, and the sign-off configurations of the metal-only ECO
+levels. The metal-only ECO stage, its spare cells and its sign-off runs do
+not exist yet.
 
-Release 1.1 (b2dd7f5) stays buildable at its commit, and release 1.0
-(2d2bb6d) at its own. Release 1.1 fixed the lvs `wells` item of 1.0: the
+Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
+Scan chains are ordered along the clock tree once it is built, at the tile
+and in the spine, the tile's hold margin at global route is 15 ps instead of
+30, and the top's repair after routing uses 12 ps instead of 20
+(runs/tile_r20.rst). The tile placed 3,044 hold buffers instead of 7,900
+(target: at most 3,950), the top 1,684 instead of 2,807 (runs/signoff_r17.rst,
+section 2).
+
+Releases 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d) stay buildable at
+their commits. Release 1.1 fixed the lvs `wells` item of 1.0: the
 top now places the tile's tap master, since the sign-off command counts as
 taps only the masters that the level's own database places.
 
@@ -81,35 +79,35 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +19.8 ps at SS | sign-off of tile-r21, clean run at ae1ef40 |
-| Hold, tile | no negative slack | +11.5 ps at FF, both modes | same run |
-| Setup, top | no negative slack, 1.0 GHz | +46.2 ps at SS, every port group met | sign-off of cluster-r23, same run |
-| Hold, top | no negative slack | +10.2 ps at FF | cluster-r23 |
-| Flat timing, both levels | no negative slack | setup +19.8 ps (SS); hold +16.9 ps (SS) and +10.2 ps (FF) | make flat-timing on cluster-r23 and tile-r21 |
-| Port register skew across the levels | 50 ps (aim 40) | 35.6 ps at SS, 31.4 ps at FF | same |
-| Port registers off the mean, per level | 5% of the period | tile 25.3 ps, top 21.5 ps at SS | sign-off clocks group, tile-r21 and cluster-r23 |
-| Clock-pin slew at TT | 60 ps | tile 38.8 ps, top 48.2 ps | same runs |
+| Setup, tile | no negative slack, 1.0 GHz | +18.3 ps at SS | sign-off of tile-r23, clean run at 883634f |
+| Hold, tile | no negative slack | +4.6 ps at FF, both modes | same run |
+| Setup, top | no negative slack, 1.0 GHz | +32.9 ps at SS, every port group met | sign-off of cluster-r25, same run |
+| Hold, top | no negative slack | +3.7 ps at FF | cluster-r25 |
+| Flat timing, both levels | no negative slack | setup +32.0 ps (SS); hold +31.1 ps (SS) and +3.7 ps (FF) | make flat-timing on cluster-r25 and tile-r23 |
+| Port register skew across the levels | 50 ps (aim 40) | 37.5 ps at SS, 27.4 ps at FF | same |
+| Port registers off the mean, per level | 5% of the period | tile 22.6 ps, top 22.7 ps at SS | sign-off clocks group, tile-r23 and cluster-r25 |
+| Clock-pin slew at TT | 60 ps | tile 38.1 ps, top 43.1 ps | same runs |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r21 and cluster-r23 |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r23 and cluster-r25 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 57.5% placed | tile-r21 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r23 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r23 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.5% (165 cells), top 0% | floorplan check, tile-r21 and cluster-r23 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 56.5% placed | tile-r23 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r25 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r25 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.6% (189 cells), top 0% | floorplan check, tile-r23 and cluster-r25 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r21 and cluster-r23 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r23 and cluster-r25 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.28%, VSS 0.30% | tile-r21 |
-| Static IR drop, top | 2.5% | VDD 1.86%, VSS 1.46% | cluster-r23 |
-| Power | none | tile 47.6 mW, cluster 206.4 mW at TT | tile-r21, cluster-r23 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r21, cluster-r23 |
-| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r21, cluster-r23 |
-| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 569 cells added, 1,141 nets rerouted, setup +0.6 ps, hold +11.6 ps | tile-eco-r17, clean run at ae1ef40 |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +0.6 ps; hold +21.5 ps (SS) and +10.8 ps (FF); port skew 33.1 ps at SS, 36.2 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r17, ae1ef40 |
-| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 3,044, top 1,684, cluster 13,860 | tile-r21, cluster-r23 (make hold-survey) |
-| Hold buffers, cluster (release 1.3 work) | below 8,000 | 10,605: tile 2,304, top 1,389; not met | tile-r22, cluster-r24, working folder at 31c39f1 |
-| Views against flat timing (release 1.3 work) | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | 25 port checks up to +4.4 ps better; every class mean within +1.8 ps; fails, listed in signoff/pending | make view-check on tile-r22 and cluster-r24 |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 206.8 mW with the tiles, IR 1.86% | the top's ECO round on cluster-r23, ae1ef40 |
+| Static IR drop, tile | 0.5% | VDD 0.28%, VSS 0.30% | tile-r23 |
+| Static IR drop, top | 2.5% | VDD 1.85%, VSS 1.45% | cluster-r25 |
+| Power | none | tile 47.4 mW, cluster 206.0 mW at TT | tile-r23, cluster-r25 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r23, cluster-r25 |
+| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r23, cluster-r25 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 570 cells added, 1,187 nets rerouted, setup +12.9 ps, hold +4.9 ps | tile-eco-r19, clean run at 883634f |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +12.9 ps; hold +31.3 ps (SS) and +3.7 ps (FF); port skew 35.2 ps at SS, 27.3 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r19, 883634f |
+| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 2,303, top 2,059 | tile-r23, cluster-r25 (make hold-survey) |
+| Hold buffers, cluster | below 8,000 | 11,271; not met | tile-r23, cluster-r25 |
+| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | 12 port checks up to +4.0 ps better, frozen and after the ECO; class means from -0.9 to +1.9 ps; fails, listed in signoff/pending | make view-check and view-check-eco on tile-r23, tile-eco-r19 and cluster-r25 |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 206.4 mW with the tiles, IR 1.86% | the top's ECO round on cluster-r25, 883634f |
 
 ## Status
 
@@ -167,13 +165,24 @@ Closed:
   tile's port couplings; `make view-check` holds each level's views to flat
   timing port by port, and `make view-check-fault` shows it failing on a
   view made optimistic on purpose (runs/views_r1.rst).
+- Release 1.3 (883634f) gives SIGNOFF PASS at every level from one clean
+  `make signoff` and with `--release`, with flat timing and every own check
+  but the view check passing (runs/signoff_r18.rst). runs/release_compare.rst
+  sets it against release 1.2 by run and commit.
+- Symmetric saturation for the metal-only ECO of release 1.4: section 2.5
+  of the specification with its table of cases, the model's mode, the RTL
+  patch (the result FIFO's write data, where the routed ECO tile has
+  +761 ps of setup slack) and the bench patch in eco/metal/, and a directed
+  run, `test=saturation`, that checks every case on I and Q in every tile.
+  It fails on the rounding ECO's RTL alone (2,016 result words) and passes
+  with the patch, and `make eco-metal-bench` passes the bench and coverage
+  at both metal-only ECO configurations.
 
 Open:
-- Release 1.3 has no clean `make signoff SIGNOFF_RECORD=1` run yet, nor
-  `--release` runs or a hand-off at its commit; its figures above come from
-  the working folder. runs/release_compare.rst still compares releases 1.1
-  and 1.2 and names their build folders; its generator now names runs and
-  commits, and the file will be written again for release 1.3 against 1.2.
+- Release 1.4 is in work: the spare cells in the base of both levels, the
+  metal-only ECO stage on the routed ECO tile and its sign-off runs do not
+  exist yet, and the routed ECO tile of release 1.3 holds no spare logic
+  cell (its only cells with open outputs are the clock tree's dummy loads).
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -201,35 +210,49 @@ Open:
   reached (the FIFO full and the two flags apart), and a bad input that lets
   a fifth block in fails the proof on the outputs. The survivor stays in the
   sign-off's count; the draw and the design are unchanged.
-- The view check (`make view-check`) still fails on 25 port checks of
-  tile-r22 and cluster-r24 and 27 after the ECO, none more than 4.4 ps
-  better on the views than flat: the tiles' `scan_in` at SS setup in shift mode, their `load_valid`
-  and `cmd_data[4]` and the cluster's `scan_in[17]` at FF hold. The cause
+- The view check (`make view-check`) fails in release 1.3 on 12 port
+  checks, frozen and after the ECO alike, none more than 4.0 ps better on
+  the views than flat: `scan_in[0]` of `u_tile0` and `u_tile3` at SS setup,
+  `u_tile1/load_valid` and `u_tile3/cmd_data[6]` at FF hold and the
+  cluster's `scan_in[17]` and `scan_in[18]` at FF hold, each in both modes. The cause
   is that a Liberty input pin is one lumped capacitance, so the top's driver
   sees the tile's net behind the pin without its resistance: on
   `load_valid` (11.1 fF) and on the slow scan wires to the upper tiles
   (440 ps of transition at `u_tile3/scan_in[0]`), as traced on release
-  1.2's databases (runs/views_r1.rst, section 4). The rows stand in signoff/pending.
+  1.2's databases (runs/views_r1.rst, section 4). The row stands in
+  signoff/pending, and the integration notes keep a margin of 4 ps on
+  those ports. A trial with a capacitance range on each input pin, its
+  minimum the near capacitance of the net's pi model, removed the optimism
+  at FF hold but read the spine inputs 11.0 ps worse on average, over the
+  10 ps bound (runs/signoff_r18.rst, section 1.5).
   Release 1.2's own views still read up to 179 ps better than flat timing;
   its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
   after the ECO (doc/integration.rst, section 7.5).
-- Port register skew across the levels in release 1.2 is at most 35.6 ps
-  frozen (SS) and 36.2 ps after the ECO (FF), under the 40 ps aim (41.9 ps
+- Port register skew across the levels in release 1.3 is at most 37.5 ps
+  frozen and 35.2 ps after the ECO (both at SS), under the 40 ps aim (41.9 ps
   on release 1.0).
-- The cluster's hold buffers are 10,605 on tile-r22 and cluster-r24
-  (2,304 a tile, 1,389 at the top), above the target of 8,000, after the
-  first of three allowed attempts (the views, the input room and the load
-  input root). Both levels' remaining buffers come from the port budget:
-  each port's hold check launches on the early edge of the budget's
-  reference register and captures on the late edge of the port register,
-  with no common clock path. The tile's 1,790 link-input buffers pad link
-  registers that capture 28 ps after the reference launches at FF, half
-  the skew of their clock gate's branch and half OCV, and the top's 998
-  pad the load inputs at about 300 ps of insertion (runs/tile_r22.rst,
-  section 3). The link inputs end with +20.6 ps of hold at the median; a
-  trial judged at global route only, with the flow SDC's minimum input delay
-  at +10 ps on them, placed 419 fewer buffers a tile. The cluster places 163,687
-  standard cells in release 1.2, 30% over the statement of work's 126,000.
+- The cluster's hold buffers are 11,271 in release 1.3 (2,303 a tile,
+  2,059 at the top), above the target of 8,000, after the first of three
+  allowed attempts (the views, the input room and the load input root).
+  The working folder's cluster-r24, from the same scripts, had 1,389 at the
+  top (10,605 in all). In the release run the tree step padded the upper
+  tile row by one whole buffer for a shortfall of 1.4 ps, which moved the
+  row 28.5 ps later and raised the buffers into tile input pins from 211 to
+  645 (runs/signoff_r18.rst, section 1.3). Both levels' remaining buffers
+  come from the port budget: each port's hold check launches on the early
+  edge of the budget's reference register and captures on the late edge of
+  the port register, with no common clock path. The tile's 1,790
+  link-input buffers pad link registers that capture 28 ps after the
+  reference launches at FF, half the skew of their clock gate's branch and
+  half OCV, and the top's 1,092 pad the load inputs at about 300 ps of
+  insertion (runs/tile_r22.rst, section 3). The link inputs end with
+  +20.6 ps of hold at the median; a trial judged at global route only, with
+  the flow SDC's minimum input delay at +10 ps on them, placed 419 fewer
+  buffers a tile. The cluster places 161,156 standard cells in release
+  1.3, 28% over the statement of work's 126,000.
+- Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
+  top and in flat timing, against +11.5 and +10.2 ps in release 1.2, since
+  the repairs stop at their margins without the input room.
 - The tile ECO's route step can stop on a pin without an access point
   (DRT-1231) on a net that the patch did not touch; the next session then
   takes that net up too. In release 1.2 three sessions stopped, each on the
@@ -240,26 +263,25 @@ Open:
   later inside the router's workers; its cause has not been found
   (runs/signoff_r17.rst, section 4). Tile-eco-r18 stopped twice in the
   same way (the scan-enable pin of `u_acc_rf/entry_imag[13][21]`, then the
-  scan-in pin of `u_acc_rf/entry_real[2][10]`) and routed in the third.
-- The ECO tile's setup slack in release 1.2 is +0.6 ps at SS, on the new
-  rounding cone (tile-eco-r17); the trial on tile-r20 had +7.0 ps. It is
-  also the flat setup figure after the ECO.
+  scan-in pin of `u_acc_rf/entry_real[2][10]`) and routed in the third,
+  and tile-eco-r19 of release 1.3 stopped once, on that same scan-in pin,
+  and routed in the second.
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r21 and cluster-r23 (flow/common/cell_kinds.py), against the statement
-of work's 126,000 cells and 16 SRAMs. The ECO tile adds 569 cells and
-removes 158 (tile-eco-r17).
+tile-r23 and cluster-r25 (flow/common/cell_kinds.py), against the statement
+of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
+removes 158 (tile-eco-r19).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
 | logic | 27,446 | 20,938 | 130,722 |
-| clock tree (with clock gates and trim buffers) | 891 | 1,464 | 5,028 |
+| clock tree (with clock gates and trim buffers) | 891 | 1,487 | 5,051 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,179 | 1,659 | 6,375 |
-| hold buffers | 3,044 | 1,684 | 13,860 |
-| standard cells, taps and fill apart | 33,811 | 28,443 | 163,687 |
+| repair buffers | 1,179 | 1,694 | 6,410 |
+| hold buffers | 2,303 | 2,059 | 11,271 |
+| standard cells, taps and fill apart | 33,070 | 28,876 | 161,156 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
@@ -275,10 +297,10 @@ run at 12.5 um since 0e2c85a (2.52% on VDD before).
 
 | Level | Rail | Drop | Share | Run |
 |---|---|---|---|---|
-| tile | VDD | 1.94 mV, 0.28% | 0.5% | tile-r21 |
-| tile | VSS | 2.09 mV, 0.30% | 0.5% | tile-r21 |
-| top | VDD | 13.0 mV, 1.86% | 2.5% | cluster-r23 |
-| top | VSS | 10.2 mV, 1.46% | 2.5% | cluster-r23 |
+| tile | VDD | 1.94 mV, 0.28% | 0.5% | tile-r23 |
+| tile | VSS | 2.09 mV, 0.30% | 0.5% | tile-r23 |
+| top | VDD | 13.0 mV, 1.85% | 2.5% | cluster-r25 |
+| top | VSS | 10.2 mV, 1.45% | 2.5% | cluster-r25 |
 | sum | VDD | 14.9 mV, 2.13% (2.37% of 0.63 V) | 3% | |
 | sum | VSS | 12.3 mV, 1.76% (1.95% of 0.63 V) | 3% | |
 
@@ -314,9 +336,9 @@ timing, and then the top's round on the ECO tile's views, the ECO's sign-off
 runs and flat timing again. Sign-off runs run beside the next steps. Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the release run are in runs/signoff_r17.rst (10,006 s
-in all: tile 1,591 s to GDS, tile ECO 3,138 s, top 3,666 s, tile sign-off
-592 s, top sign-off 1,272 s). `make handoff` collects the hand-off views of the ECO tile and the
+The steps' times on the release run are in runs/signoff_r18.rst (12,536 s
+in all: tile 1,430 s to GDS, tile ECO 2,209 s, top 3,537 s, tile sign-off
+576 s, top sign-off 1,465 s, each view check about 1,200 s). `make handoff` collects the hand-off views of the ECO tile and the
 ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 SDC per mode) into build/handoff/ with a manifest.
 
