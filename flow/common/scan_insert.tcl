@@ -242,10 +242,15 @@ proc scan::stitch {domains {in_base scan_in} {out_base scan_out} {inverter INVx2
             if {$out_port eq "NULL"} {
                 error "scan: port $out_base\[$chain\] not found"
             }
+            # The port's old driver, the RTL's tie cell or a buffer behind it,
+            # is kept with its net, because destroying them by odb here left a
+            # stale pin in the resizer that stopped the next repair_design
+            # with ORD-2018. The net is renamed, so that a written netlist
+            # does not join it to the port.
             set old [$out_port getNet]
             $out_port disconnect
-            if {$old ne "NULL"} {
-                scan::drop_dead_tie $old
+            if {$old ne "NULL" && [$old getName] eq [$out_port getName]} {
+                $old rename "${out_base}_unused_$chain"
             }
             $out_port connect $net
 
@@ -268,26 +273,4 @@ proc scan::stitch {domains {in_base scan_in} {out_base scan_out} {inverter INVx2
         }
         close $file
     }
-}
-
-# A scan output tied low in the RTL leaves a tie cell behind once the port is
-# taken over by its chain; the cell is removed when it drives nothing else.
-proc scan::drop_dead_tie {net} {
-    if {[llength [$net getBTerms]]} return
-    set loads 0
-    set ties {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads} return
-    foreach tie $ties {
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-        }
-    }
-    odb::dbNet_destroy $net
 }
