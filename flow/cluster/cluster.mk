@@ -12,6 +12,8 @@ CLUSTER_TILE_INSERTION ?=
 # The tile's tap master (the first of its Vt flavours, as in
 # flow/tile/floorplan.tcl), placed at the top too.
 CLUSTER_TAP_MASTER := TAPCELL_ASAP7_75t_$(subst VT,,$(firstword $(TILE_VT)))
+# Spare cells take the same flavour as the tile's.
+CLUSTER_SPARE_FLAVOUR := $(subst VT,,$(firstword $(TILE_VT)))
 # 0 skips the repair at global route, for a trial top whose slack is not met.
 CLUSTER_GRT_REPAIR     ?= 1
 
@@ -29,6 +31,7 @@ CLUSTER_ENV      = CLUSTER_BUILD=$(abspath $(CLUSTER_BUILD)) \
                    CLUSTER_TILE_INSERTION=$(CLUSTER_TILE_INSERTION) \
                    CLUSTER_GRT_REPAIR=$(CLUSTER_GRT_REPAIR) \
                    CLUSTER_TAP_MASTER=$(CLUSTER_TAP_MASTER) \
+                   CLUSTER_SPARE_FLAVOUR=$(CLUSTER_SPARE_FLAVOUR) \
                    QT_QPA_PLATFORM=offscreen
 CLUSTER_CPUS    ?=
 CLUSTER_OPENROAD = $(CLUSTER_ENV) $(if $(CLUSTER_CPUS),taskset -c $(CLUSTER_CPUS)) \
@@ -77,7 +80,7 @@ $(CLUSTER_BUILD)/stamps/synth: cluster-stamps-force
 	$(call cluster_stamp,$(CLUSTER_RTL) constraints/ope_cluster_func.sdc flow/cluster/config.mk $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/stamps/floorplan: cluster-stamps-force
-	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/common/scan_insert.tcl flow/tile/config.mk $(CLUSTER_VIEWS))
+	$(call cluster_stamp,flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/cluster/spares.tcl flow/common/spares.tcl flow/common/scan_insert.tcl flow/tile/config.mk $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/stamps/place: cluster-stamps-force
 	$(call cluster_stamp,flow/cluster/place.tcl flow/common/scan_insert.tcl constraints/ope_cluster_func.sdc $(CLUSTER_VIEWS))
@@ -126,13 +129,14 @@ $(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_BUILD)/stamps/synth | $(CLUSTER_VIEWS)
 	cp $(CLUSTER_RESULTS)/1_synth.odb $@
 
 # ----------------------------------------------------------------------------
-# Floorplan, pins and power grid
+# Floorplan, pins, power grid and spare cells
 # ----------------------------------------------------------------------------
 
 $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/1_synth.odb $(CLUSTER_BUILD)/stamps/floorplan
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_1_floorplan.log flow/cluster/floorplan.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_2_pins.log flow/cluster/pins.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_3_pdn.log flow/cluster/pdn.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_4_spares.log flow/cluster/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

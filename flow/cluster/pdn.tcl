@@ -61,4 +61,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-write_db $build/2_floorplan.odb
+write_db $build/2_3_pdn.odb

@@ -146,13 +146,20 @@ report_tns         -max -digits 1 >> $reports/place_summary.txt
 report_worst_slack -min -digits 1 >> $reports/place_summary.txt
 
 # Spine utilization counts standard cells over the rows left beside the tiles.
-set cells     0
-set cell_area 0.0
+set cells       0
+set cell_area   0.0
+set spare_cells 0
+set spare_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   incr cells
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -164,6 +171,8 @@ puts $summary [format "%-20s %10d"        "standard cells"    $cells]
 puts $summary [format "%-20s %10.1f um2"   "cell area"         $cell_area]
 puts $summary [format "%-20s %10.1f um2"   "row area"          $row_area]
 puts $summary [format "%-20s %10.1f %%"    "spine utilization" [expr {100 * $cell_area / $row_area}]]
+puts $summary [format "%-20s %10d"        "spare cells"       $spare_cells]
+puts $summary [format "%-20s %10.1f um2"   "spare area"        $spare_area]
 close $summary
 
 set die  [$block getDieArea]

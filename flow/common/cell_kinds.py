@@ -32,6 +32,7 @@ kinds = [
     "repair buffers",
     "hold buffers",
     "ECO cells",
+    "spare cells",
     "taps",
     "fill",
     "decap",
@@ -44,6 +45,7 @@ hold_pattern   = re.compile(r"^hold\d+$")
 port_pattern   = re.compile(r"^(input|output)\d+$")
 repair_pattern = re.compile(r"^(place|rebuffer|split|wire|load_slew|clone|max_cap|max_length|fanout|repair|gate)\d+$")
 scan_pattern   = re.compile(r"^scan_(in_buffer|out_inverter)_")
+spare_pattern  = re.compile(r"^spare_\d+_\d+_")
 synth_pattern  = re.compile(r"^_\d+_$|\$_")
 
 # Kind of one instance
@@ -56,6 +58,8 @@ def kind_of(inst):
         return "macros"
     if master_type == "CORE_WELLTAP":
         return "taps"
+    if spare_pattern.match(leaf):
+        return "spare cells"
     if "DECAP" in master_name:
         return "decap"
     if master_type == "CORE_SPACER":
@@ -153,7 +157,7 @@ lines.append("clock gates (``ICGx1``). Port buffers are ``input*`` and ``output*
 lines.append("buffers ``place*``, ``rebuffer*``, ``split*``, ``wire*``, ``load_slew*`` and")
 lines.append("``clone*``. Hold buffers are ``hold*``, and taps include the row end cells,")
 lines.append("which are ``TAPCELL`` masters too. ECO cells (``eco_*``) are those that an ECO")
-lines.append("patch added.")
+lines.append("patch added, and spare cells (``spare_*``) the spare groups with their tie cells.")
 lines.append("")
 text = "\n".join(lines)
 open(output_path, "w").write(text)

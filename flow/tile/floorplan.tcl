@@ -162,4 +162,11 @@ if {$untapped} {
 source $::env(TILE_ROOT)/flow/tile/pdn.tcl
 source $::env(TILE_ROOT)/flow/tile/pins.tcl
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The groups go in after the grid, because they take its supply connections.
+source $::env(TILE_ROOT)/flow/common/spares.tcl
+spares::insert 16.0 12.5 $flavour $out/reports/spares.txt
+
 write_db $out/2_floorplan.odb

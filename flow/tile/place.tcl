@@ -296,8 +296,14 @@ close $file
 set counts {L 0 R 0 SL 0}
 set cells 0
 set area 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
     if {[$master getType] ne "CORE"} continue
     incr cells
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
@@ -311,6 +317,7 @@ set lines {}
 lappend lines [format "cells          %6d" $cells]
 lappend lines [format "cell area      %8.1f um2" $area]
 lappend lines [format "utilization    %8.1f %% (cells and banks over the core)" [expr {100 * ($area + 4 * 16.72 * 42.0) / $core_area}]]
+lappend lines [format "spare cells    %6d  %6.1f um2, %.2f %% of the core" $spare_cells $spare_area [expr {100 * $spare_area / $core_area}]]
 foreach flavour {L R SL} {
     lappend lines [format "%-14s %6d  %5.1f %%" ${flavour}VT [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $cells}]]
 }

@@ -71,7 +71,7 @@ $(TILE_OUT)/stamps/synth: tile-stamps-force
 	$(call tile_stamp,$(TILE_RTL) $(TILE_CONFIG) constraints/ope_tile_flow.sdc,$(TILE_DONT_USE))
 
 $(TILE_OUT)/stamps/floorplan: tile-stamps-force
-	$(call tile_stamp,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_insert.tcl,$(TILE_VT))
+	$(call tile_stamp,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_insert.tcl flow/common/spares.tcl,$(TILE_VT))
 
 $(TILE_OUT)/stamps/place: tile-stamps-force
 	$(call tile_stamp,flow/tile/place.tcl flow/common/scan_insert.tcl $(TILE_SDC),$(TILE_VT))
