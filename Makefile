@@ -72,7 +72,10 @@ FLOORPLAN_FAULTS = bank_orient:"is R0, expected MY" \
                    pin_north:"on the north edge" \
                    chain_cut:"does not end at scan_out" \
                    slvt_share:"SLVT share" \
-                   wire_above:"above the top signal layer"
+                   wire_above:"above the top signal layer" \
+                   spare_unfixed:"expected FIXED" \
+                   spare_on_chain:"is not tied within its group" \
+                   spare_column:"fewer than 4 groups"
 
 check-floorplan-faults: tile-place
 	openroad -python -no_init -exit tests/cases/floorplan_faults.py build/ope_tile/3_3_place.odb build/tests/floorplan

@@ -32,6 +32,17 @@ CLUSTER = {
     "top_layer": 7,
 }
 
+# One spare group at either level, by master stem
+SPARES = {
+    "group": {"TIELOx1": 1, "TIEHIx1": 1, "INVx1": 6, "INVx2": 1, "BUFx2": 1,
+              "NAND2x1": 2, "NAND3x1": 1, "NOR2x1": 1, "NOR3x1": 1, "AOI21x1": 2,
+              "AOI22x1": 1, "OAI21x1": 1, "OAI22x1": 1, "XOR2x1": 1, "XNOR2x1": 1},
+    "flavour": "L",
+    "reach_um": 25.0,
+    "groups_in_reach": 4,
+    "core_share_max": 0.01,
+}
+
 failures = []
 
 
@@ -267,19 +278,24 @@ def check_tile(block, args):
     if not low <= aspect <= high:
         fail(f"aspect height/width {aspect:.2f} outside {low} to {high}")
 
-    # Utilization
+    # Utilization leaves out the spare cells, because the outline was sized
+    # for the logic alone at RTL freeze.
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu / dbu
         if master.isBlock():
             macro_area += area
+        elif SPARE_NAME.match(inst.getName()):
+            spare_area += area
         elif master.getType() == "CORE":
             cell_area += area
     core_area = core.dx() * core.dy() / dbu / dbu
     utilization = (cell_area + macro_area) / core_area
-    note(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization * 100:.1f}%")
+    note(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization * 100:.1f}%, "
+         f"with the spare cells {(cell_area + macro_area + spare_area) / core_area * 100:.1f}%")
     if args.stage == "floorplan":
         low, high = TILE["utilization_floorplan"]
         if not low <= utilization <= high:
@@ -432,6 +448,116 @@ def check_cluster(block, args):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(.+)$")
+PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+
+
+def spare_stem(master):
+    match = re.match(r"^(.+)_ASAP7_75t_([A-Z]+)$", master.getName())
+    return (match.group(1), match.group(2)) if match else (master.getName(), "")
+
+
+def check_spares(block, stage):
+    dbu = block.getDbUnitsPerMicron()
+    groups = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            groups.setdefault((int(match.group(1)), int(match.group(2))), []).append(inst)
+    if not groups:
+        fail("no spare cells (spare_*)")
+        return
+
+    faults = []
+    area = 0.0
+    centres = []
+    for key, members in sorted(groups.items()):
+        name = f"spare_{key[0]}_{key[1]}"
+        counts = {}
+        for inst in members:
+            stem, flavour = spare_stem(inst.getMaster())
+            counts[stem] = counts.get(stem, 0) + 1
+            master = inst.getMaster()
+            area += master.getWidth() * master.getHeight() / dbu / dbu
+            if flavour != SPARES["flavour"]:
+                faults.append(f"{inst.getName()} is {master.getName()}, expected the {SPARES['flavour']}VT flavour")
+            if inst.getPlacementStatus() != "FIRM":
+                faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}, expected FIXED")
+            if not inst.isDoNotTouch():
+                faults.append(f"{inst.getName()} is not dont_touch")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if stem.startswith("TIE"):
+                    if net is None:
+                        continue
+                    strangers = [t for t in net.getITerms() if t.getInst().getId() != inst.getId()
+                                 and not t.getInst().getName().startswith(name + "_")]
+                    if strangers or net.getBTerms():
+                        faults.append(f"{pin} drives outside its group ({net.getName()})")
+                    if not net.isDoNotTouch():
+                        faults.append(f"tie net {net.getName()} is not dont_touch")
+                elif iterm.isOutputSignal():
+                    if net is not None:
+                        faults.append(f"{pin} is connected to {net.getName()}, expected open")
+                else:
+                    driver = None if net is None else net.getFirstOutput()
+                    if driver is None or not driver.getInst().getName().startswith(name + "_tie"):
+                        faults.append(f"{pin} is not tied within its group "
+                                      f"({'open' if net is None else net.getName()})")
+        if counts != SPARES["group"]:
+            faults.append(f"group {name} holds {counts}, expected {SPARES['group']}")
+        boxes = [inst.getBBox() for inst in members]
+        centres.append(((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2 / dbu,
+                        (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2 / dbu))
+    for message in faults[:10]:
+        fail(message)
+    if len(faults) > 10:
+        fail(f"{len(faults) - 10} more spare faults")
+
+    # Groups within reach of every placed cell of the level's logic. Port
+    # buffers are left out, because an ECO replaces them in place, and so is
+    # the floorplan, which has no placed logic yet.
+    reach = SPARES["reach_um"]
+    counted = []
+    fewest = None
+    cells = block.getInsts() if stage == "placed" else []
+    for inst in cells:
+        master = inst.getMaster()
+        if master.getType() != "CORE" or not inst.isPlaced() or SPARE_NAME.match(inst.getName()) \
+                or PORT_BUFFER.match(inst.getName()):
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2 / dbu
+        y = (box.yMin() + box.yMax()) / 2 / dbu
+        count = sum(1 for cx, cy in centres if abs(cx - x) <= reach and abs(cy - y) <= reach)
+        counted.append(count)
+        if fewest is None or count < fewest[0]:
+            fewest = (count, x, y, inst.getName())
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    note(f"spares: {len(groups)} groups, {sum(len(m) for m in groups.values())} cells, "
+         f"{area:.1f} um2, {100 * area / core_area:.2f}% of the core")
+    if not counted:
+        note("spares: reach judged once the logic is placed")
+    else:
+        counted.sort()
+        note(f"spares: groups within {reach:.0f} um in x and y of {len(counted)} placed cells, "
+             f"fewest {fewest[0]} at {fewest[3]} ({fewest[1]:.1f}, {fewest[2]:.1f} um), "
+             f"median {counted[len(counted) // 2]}")
+        if fewest[0] < SPARES["groups_in_reach"]:
+            low = sum(1 for count in counted if count < SPARES["groups_in_reach"])
+            fail(f"spares: {low} of {len(counted)} placed cells have fewer than {SPARES['groups_in_reach']} "
+                 f"groups within {reach:.0f} um (fewest {fewest[0]} at {fewest[3]})")
+    if area / core_area > SPARES["core_share_max"]:
+        fail(f"spares take {100 * area / core_area:.2f}% of the core, above {100 * SPARES['core_share_max']:.0f}%")
+
+
+# ------------------------------------------------------------------------------
 # Flow settings
 # ------------------------------------------------------------------------------
 def check_slvt_share(block, limit=0.35):
@@ -519,6 +645,7 @@ if args.level == "ope_tile":
 else:
     check_cluster(block, args)
     top_layer = CLUSTER["top_layer"]
+check_spares(block, args.stage)
 check_slvt_share(block)
 check_signal_wires(block, top_layer)
 if args.flow:

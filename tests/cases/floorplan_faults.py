@@ -67,7 +67,7 @@ database, block = load()
 swapped = 0
 for index, inst in enumerate(block.getInsts()):
     name = inst.getMaster().getName()
-    if index % 5 < 2 and name.endswith(("_R", "_L")):
+    if index % 5 < 2 and name.endswith(("_R", "_L")) and not inst.isDoNotTouch():
         slvt = database.findMaster(name.rsplit("_", 1)[0] + "_SL")
         if slvt is not None:
             inst.swapMaster(slvt)
@@ -92,3 +92,43 @@ encoder.addPoint(x, y)
 encoder.addPoint(x + 4000, y)
 encoder.end()
 odb.write_db(database, os.path.join(out_dir, "wire_above.odb"))
+
+# ------------------------------------------------------------------------------
+# Spare cell left movable
+# ------------------------------------------------------------------------------
+database, block = load()
+spare = next(inst for inst in block.getInsts() if inst.getName().startswith("spare_"))
+spare.setPlacementStatus("PLACED")
+odb.write_db(database, os.path.join(out_dir, "spare_unfixed.odb"))
+
+# ------------------------------------------------------------------------------
+# Spare inverter fed from a scan chain
+# ------------------------------------------------------------------------------
+database, block = load()
+chain = next(inst.findITerm("SI").getNet() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDF") and inst.findITerm("SI").getNet() is not None)
+spare = next(inst for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("INVx1"))
+tie_net = spare.findITerm("A").getNet()
+tie_net.setDoNotTouch(False)
+spare.setDoNotTouch(False)
+spare.findITerm("A").connect(chain)
+spare.setDoNotTouch(True)
+tie_net.setDoNotTouch(True)
+odb.write_db(database, os.path.join(out_dir, "spare_on_chain.odb"))
+
+# ------------------------------------------------------------------------------
+# Spare groups of the second grid column removed, the decode channel's
+# ------------------------------------------------------------------------------
+database, block = load()
+column = sorted({int(inst.getName().split("_")[1]) for inst in block.getInsts()
+                 if inst.getName().startswith("spare_")})[1]
+insts = [inst for inst in block.getInsts() if inst.getName().startswith(f"spare_{column}_")]
+nets = [net for net in block.getNets() if net.getName().startswith(f"spare_{column}_")]
+for item in insts + nets:
+    item.setDoNotTouch(False)
+for net in nets:
+    odb.dbNet_destroy(net)
+for inst in insts:
+    odb.dbInst_destroy(inst)
+odb.write_db(database, os.path.join(out_dir, "spare_column.odb"))
