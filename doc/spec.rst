@@ -1036,6 +1036,138 @@ The Liberty arcs are without the 5% late derate that the other figures
 include (242.6 ps / 1.05 = 231.0 ps). The Outer-Product Engine Cluster Integration Notes give every
 corner and the skew across the levels.
 
+8.5  Spare cells
+----------------
+
+A change after this release is made in metal and vias only, with cells that
+the base layers already hold, so the tile and the top both carry groups of
+spare cells. The groups stand on a regular grid over each level's rows and
+are placed by ``flow/common/spares.tcl`` at the end of the floorplan stage,
+before any session times the design. The script finds the free sites by
+query, from the rows, the placed macros and taps, the macro halos and the
+placement blockages. A grid point that lies in no row, or on a macro, its
+halo or a blockage, gets no group. A group fills rows of at most 2.7 um
+centred on its grid point, first the row at the point and then the rows
+above and below it, so its cells lie within about 1.5 um of the point.
+
+Each group holds the cells below, all LVT.
+
+============== ============= ======= ============
+Kind           Cell          Count   Inputs tied
+============== ============= ======= ============
+inverter       ``INVx1``     6       low
+inverter       ``INVx2``     1       low
+buffer         ``BUFx2``     1       low
+NAND           ``NAND2x1``   2       high
+NAND           ``NAND3x1``   1       high
+NOR            ``NOR2x1``    1       low
+NOR            ``NOR3x1``    1       low
+AOI            ``AOI21x1``   2       low
+AOI            ``AOI22x1``   1       low
+OAI            ``OAI21x1``   1       high
+OAI            ``OAI22x1``   1       high
+XOR            ``XOR2x1``    1       low
+XNOR           ``XNOR2x1``   1       low
+tie            ``TIELOx1``   1
+tie            ``TIEHIx1``   1
+============== ============= ======= ============
+
+The logic cells take x1, the smallest drive that the flow maps to, because
+its don't-use list bars every xp and x1p cell. One ``INVx2`` and the
+``BUFx2`` serve an ECO net of some load. The cells are LVT, the flavour that
+the flow gives its flip-flops, ties and clock buffers, because a spare closes
+a path in metal only and cannot be resized afterwards. The group holds no
+flip-flop, because a spare flip-flop taken into a metal-only change becomes a
+new sink of the clock tree and a register outside the scan chains.
+
+Every input is tied through one of the group's two tie cells, and every
+output is left open. Inputs of NAND and OAI gates are tied high and the others
+low, so both constants are routed in every group, and an ECO that uses a
+three-input gate as a two-input one takes its constant from beside it. The
+group at grid column C and line L is named ``spare_C_L``. Its cells are
+``spare_C_L_CELL_N`` (for example ``spare_3_7_nand2x1_2``), its tie cells
+``spare_C_L_tielo`` and ``spare_C_L_tiehi``, and their nets ``spare_C_L_low``
+and ``spare_C_L_high``. Every spare cell and tie net is FIXED and dont_touch.
+
+The density and the mix follow from one rule. An ECO of 50 gates anywhere in
+a level's logic, and of 100 gates at its typical point, must find every cell
+that it needs within 25 um in x and in y of the point where it is made. An
+ECO net then runs at most 50 um. An ``INVx1`` (LVT, SS) takes 11.2 ps into
+no wire and 56.2 ps into 50 um of the platform's signal wire (8.7 fF at
+0.173 fF/um), and the wire's own resistance adds about 7 ps, so a spare at
+the far end of the reach costs about 50 ps, or 5% of the 1.0 ns period.
+
+The mix is that of each level's own logic. Each synthesized cell counts as
+the inverting gate that it reduces to, and a non-inverting cell (AND, OR, AO,
+OA, majority) counts once more as an inverter, because a metal-only change
+builds it from an inverting gate and an inverter. Flip-flops, clock gates
+and ties are left out. The table below gives the shares in the synthesized
+tile (25,955 logic cells) and spine (17,261 logic cells), the cells that an
+ECO of 50 gates needs at the larger of the two shares, and the cells of four
+groups.
+
+============== ======= ======= ============== ==========
+Kind           Tile    Spine   ECO, 50 gates  4 groups
+============== ======= ======= ============== ==========
+inverter       41.0%   41.2%   21             28
+AOI            16.3%   10.9%   9              12
+OAI            9.7%    14.4%   8              8
+NAND2          8.9%    15.8%   8              8
+XOR, XNOR      6.8%    0.8%    4              8
+NOR2           6.1%    5.5%    4              4
+buffer         5.7%    6.4%    4              4
+NOR3           3.3%    2.9%    2              4
+NAND3          2.1%    2.1%    2              4
+============== ======= ======= ============== ==========
+
+Four groups within reach therefore serve an ECO of 50 gates at either level,
+and eight serve one of 100 gates, which needs at most 42 inverters, 17 AOI,
+15 OAI and 16 NAND2 gates. The grid's pitch in y is 12.5 um, so any 50 um of
+height holds four grid lines, and a cell in the tile's decode channel, whose
+column of groups is the only one between the banks, still has four groups
+within reach. The tile's columns are 16 um apart, which puts one column in
+the decode channel and two beside the banks. At the top, the south band and
+the row gap hold one line of groups each, so the columns stand 12.25 um
+apart, less than a quarter of the 50 um that the reach spans, and two of them
+fall in the spine. The grids give the figures below. The reach is counted at every
+placed cell of each level's logic, port buffers aside, because an ECO
+replaces a port buffer in place.
+
+=============== ============= ======= ======= ========= ======= ====== ======
+Level           Grid (um)     Groups  Cells   Area      Core    Fewest Median
+=============== ============= ======= ======= ========= ======= ====== ======
+``ope_tile``    16.0 x 12.5   51      1,122   104.8 um2 0.84%   4      8
+``ope_cluster`` 12.25 x 12.5  84      1,848   172.7 um2 0.26%   4      8
+=============== ============= ======= ======= ========= ======= ====== ======
+
+Fewest and median are the groups within reach of a placed cell, in the
+placed tile of run tile-r23 and the placed top of run cluster-r25. The four
+tiles and the top hold 6,336 spare cells and 592 um2, 0.87% of the cluster
+die.
+
+The spare cells keep their places and connections through the rest of the
+flow, for the reasons below.
+
+========================================================= ================================================
+Step                                                      Reason
+========================================================= ================================================
+``remove_buffers``, ``repair_design``, ``repair_timing``  dont_touch
+global and detailed placement, mirroring                  FIXED
+scan swap, stitching and reordering                       no flip-flop among them
+clock tree and hold repair                                no clock pin, and no timed path, because every
+                                                          input is a constant and every output is open
+sweep of dead gates in the tile's ECO                     starts from nets that lose a load, and a spare
+                                                          output has no net
+========================================================= ================================================
+
+The floorplan check holds both levels to the group, the flavour, FIXED and
+dont_touch, the ties within each group, the open outputs, four groups within
+reach of every placed cell and at most 1% of the core. Its utilization figure
+leaves the spare cells out, because the outline was sized for the logic alone
+at RTL freeze. An ECO that takes a spare changes its connections only, so the
+ECO's sign-off configuration lists the spare cells that it rewires among the
+exceptions of its frozen check, with the reason.
+
 =============================
 9  Port budgets
 =============================
