@@ -1130,8 +1130,8 @@ the decode channel and two beside the banks. At the top, the south band and
 the row gap hold one line of groups each, so the columns stand 12.25 um
 apart, less than a quarter of the 50 um that the reach spans, and two of them
 fall in the spine. The grids give the figures below. The reach is counted at every
-placed cell of each level's logic, port buffers aside, because an ECO
-replaces a port buffer in place.
+placed cell that synthesis named, because that is where an ECO changes the
+function, and not at the buffers and tree cells that the flow adds.
 
 =============== ============= ======= ======= ========= ======= ====== ======
 Level           Grid (um)     Groups  Cells   Area      Core    Fewest Median
@@ -1140,8 +1140,9 @@ Level           Grid (um)     Groups  Cells   Area      Core    Fewest Median
 ``ope_cluster`` 12.25 x 12.5  84      1,848   172.7 um2 0.26%   4      8
 =============== ============= ======= ======= ========= ======= ====== ======
 
-Fewest and median are the groups within reach of a placed cell, in the
-placed tile of run tile-r23 and the placed top of run cluster-r25. The four
+Fewest and median are the groups within reach of a placed logic cell, in
+the placed tile of run tile-r23 (27,442 cells) and the placed top of run
+cluster-r25 (20,937 cells). The four
 tiles and the top hold 6,336 spare cells and 592 um2, 0.87% of the cluster
 die.
 
@@ -1162,7 +1163,7 @@ sweep of dead gates in the tile's ECO                     starts from nets that 
 
 The floorplan check holds both levels to the group, the flavour, FIXED and
 dont_touch, the ties within each group, the open outputs, four groups within
-reach of every placed cell and at most 1% of the core. Its utilization figure
+reach of every placed logic cell and at most 1% of the core. Its utilization figure
 leaves the spare cells out, because the outline was sized for the logic alone
 at RTL freeze. An ECO that takes a spare changes its connections only, so the
 ECO's sign-off configuration lists the spare cells that it rewires among the

@@ -135,8 +135,8 @@ Check                                                       Result
 ==========================================================  ===================================================
 floorplan check, tile, floorplan and placed                 pass, utilization 54.0% and 54.1% without spares
 floorplan check, top, placed                                pass
-spare groups within 25 um of a placed cell, tile            fewest 4 (``_065_``), median 8, 28,606 cells
-spare groups within 25 um of a placed cell, top             fewest 4 (``place2525``), median 8, 22,551 cells
+spare groups within 25 um of a placed logic cell, tile      fewest 4 (``_065_``), median 8, 27,442 cells
+spare groups within 25 um of a placed logic cell, top       fewest 4 (``_21247_``), median 8, 20,937 cells
 planted faults of the floorplan check                       all nine caught, the three new ones among them
 scan flush, tile, and its planted fault                     pass, 4 chains of 921 and 922, fault caught
 ``signoff --early``, tile                                   SIGNOFF PARTIAL, placement, sdc, constrained
@@ -151,7 +151,7 @@ The planted faults print the lines below.
 
    FAIL spare_0_0_tielo is PLACED, expected FIXED
    FAIL spare_0_0_invx1_1/A is not tied within its group (g_bank\[0\].u_bank/_08_)
-   FAIL spares: 3680 of 28606 placed cells have fewer than 4 groups within 25 um (fewest 0 at _065_)
+   FAIL spares: 3378 of 27442 placed logic cells have fewer than 4 groups within 25 um (fewest 0 at _065_)
 
 5  What the sign-off command says
 =================================
@@ -159,10 +159,10 @@ The planted faults print the lines below.
 The command's help says that spares created with tied inputs and
 dont_touch need no entry, and it creates them after global placement. Here
 they go in before it, as a fixed grid around which the placer spreads the
-logic, so no placed cell has to move for them. Size, structure, equiv, placement, grid and
-macros ran through a scratch configuration in the build folder that points
-``files.odb`` at the placed tile. The items and their readings are the
-following.
+logic, so no placed cell has to move for them. Size, structure, equiv,
+placement, grid and macros ran through a scratch configuration in the build
+folder that points ``files.odb`` at the placed tile. The items and their
+readings are the following.
 
 ===============  ===========================================================================
 Item             What it reports on the spares

@@ -451,7 +451,7 @@ def check_cluster(block, args):
 # Spare cells
 # ------------------------------------------------------------------------------
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(.+)$")
-PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+SYNTHESIZED = re.compile(r"^_\d+_$|\$_")
 
 
 def spare_stem(master):
@@ -519,17 +519,16 @@ def check_spares(block, stage):
     if len(faults) > 10:
         fail(f"{len(faults) - 10} more spare faults")
 
-    # Groups within reach of every placed cell of the level's logic. Port
-    # buffers are left out, because an ECO replaces them in place, and so is
-    # the floorplan, which has no placed logic yet.
+    # Groups within reach of every placed cell that synthesis named, which is
+    # where an ECO changes the function. Buffers of the flow are left out, and
+    # so is the floorplan, which has no placed logic yet.
     reach = SPARES["reach_um"]
     counted = []
     fewest = None
     cells = block.getInsts() if stage == "placed" else []
     for inst in cells:
-        master = inst.getMaster()
-        if master.getType() != "CORE" or not inst.isPlaced() or SPARE_NAME.match(inst.getName()) \
-                or PORT_BUFFER.match(inst.getName()):
+        leaf = re.split(r"(?<!\\)/", inst.getName())[-1]
+        if inst.getMaster().getType() != "CORE" or not inst.isPlaced() or not SYNTHESIZED.search(leaf):
             continue
         box = inst.getBBox()
         x = (box.xMin() + box.xMax()) / 2 / dbu
@@ -546,12 +545,12 @@ def check_spares(block, stage):
         note("spares: reach judged once the logic is placed")
     else:
         counted.sort()
-        note(f"spares: groups within {reach:.0f} um in x and y of {len(counted)} placed cells, "
+        note(f"spares: groups within {reach:.0f} um in x and y of {len(counted)} placed logic cells, "
              f"fewest {fewest[0]} at {fewest[3]} ({fewest[1]:.1f}, {fewest[2]:.1f} um), "
              f"median {counted[len(counted) // 2]}")
         if fewest[0] < SPARES["groups_in_reach"]:
             low = sum(1 for count in counted if count < SPARES["groups_in_reach"])
-            fail(f"spares: {low} of {len(counted)} placed cells have fewer than {SPARES['groups_in_reach']} "
+            fail(f"spares: {low} of {len(counted)} placed logic cells have fewer than {SPARES['groups_in_reach']} "
                  f"groups within {reach:.0f} um (fewest {fewest[0]} at {fewest[3]})")
     if area / core_area > SPARES["core_share_max"]:
         fail(f"spares take {100 * area / core_area:.2f}% of the core, above {100 * SPARES['core_share_max']:.0f}%")
