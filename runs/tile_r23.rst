@@ -139,6 +139,7 @@ spare groups within 25 um of a placed logic cell, tile      fewest 4 (``_065_``)
 spare groups within 25 um of a placed logic cell, top       fewest 4 (``_21247_``), median 8, 20,937 cells
 planted faults of the floorplan check                       all nine caught, the three new ones among them
 scan flush, tile, and its planted fault                     pass, 4 chains of 921 and 922, fault caught
+scan flush, top with four placed tiles                      pass, 20 chains, the spine's of 1,696 and 158
 ``signoff --early``, tile                                   SIGNOFF PARTIAL, placement, sdc, constrained
                                                             and exceptions pass, 16,574 timed endpoints
 size, structure, equiv on the placed tile                   pass
@@ -199,7 +200,7 @@ must renew the file with ``SIGNOFF_RECORD=1``.
   GDS, so hold repair, the router, DRC, LVS, the n-well check, IR drop,
   power and the full sign-off are unchecked, as is the tile's ECO on a base
   that holds spares.
-- The top's scan flush, its early sign-off on the placed database and the
-  cluster's sign-off items were not run.
+- The top's early sign-off on its placed database and its other sign-off
+  items were not run.
 - No run used the pinned 8 threads, and CI's time with the spares is not
   measured.
