@@ -66,7 +66,7 @@ cluster-r23  ope_cluster   make signoff, clean clone   +46.2     0         +10.2
 tile-r22     ope_tile      sign-off, SIGNOFF PASS      +30.4     0         +4.1      0         0      no input room, 2,304 hold buffers
 tile-eco-r18 ope_tile      sign-off, SIGNOFF PASS      +11.8     0         +4.6      0         0      on tile-r22, 3 sessions, 570 added
 cluster-r24  ope_cluster   sign-off, SIGNOFF PASS      +32.7     0         +10.2     0         0      derated views, 1,389 hold buffers
-tile-r23     ope_tile      placement, trial route      +6.2      0         -10.8     0         none   30,867 cells, 1,122 spares
+tile-r23     ope_tile      GDS, sign-off items pass    +22.5     0         +6.6      0         0      34,020 cells, 1,122 spares
 cluster-r25  ope_cluster   placement, trial route      +48.4     0         +5.1      0         none   35,296 cells, 1,848 spares
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. tile_r23.rst : spare-cell groups placed at the tile and the top
+.. tile_r23.rst : spare-cell groups at the tile and the top
 .. ============================================================================
 
 =================================================
@@ -11,9 +11,10 @@ Runs tile-r23 and cluster-r25: spare-cell groups
 
 Both levels now carry groups of spare cells for a metal-only ECO, placed at
 the end of the floorplan stage on a regular grid (specification, section
-8.5). The runs below took the tile and the top through global and detailed
-placement with the trial route of each level's placement stage, once with
-the spare groups and once without them, from the same synthesized netlists.
+8.5). The runs below took the tile and the top through placement with the
+trial route of each level's placement stage, once with the spare groups and
+once without them, from the same synthesized netlists. The tile with its
+spares then went on to GDS and through the sign-off command.
 
 ========  ===================================================================
 Commit    Change
@@ -24,12 +25,13 @@ bea7020   spare groups at the tile (16 x 12.5 um grid) and the top
           (12.25 x 12.5 um grid), FIXED and dont_touch
 65c3472   the floorplan check holds both levels to their spare groups, with
           three planted faults
+4bf4c41   the check counts the reach at the cells that synthesis named
 ccb7feb   specification section 8.5
 ========  ===================================================================
 
-Every run used 3 threads in place of the Makefile's pinned 8, because the
-machine was shared with a release build. The command lines were those of
-``make tile-place``, ``make tile-views`` and ``make cluster-place`` with the
+Every run used 3 threads in place of the Makefile's pinned 8, and the
+tile's detailed route and finish 4, because the machine was shared with a
+release build. The command lines were those of the make targets with the
 thread count changed. Their figures compare with each other and not with the
 8-thread runs of the table. The top was placed on views of the placed tile
 (tile-r23), as CI does.
@@ -98,7 +100,32 @@ with the spare cells in red.
 
 .. image:: img/cluster_r25_spares.png
 
-3  The stop in repair_design
+3  The routed tile
+==================
+
+Tile-r23 went on from its placement through the clock tree, global and
+detailed routing and fill to GDS. The flow's own reports gave the figures
+below, at SS in the functional mode unless stated.
+
+==========================================  ==========  ==========
+Step                                        Setup       Hold
+==========================================  ==========  ==========
+clock tree, before repair                   -36.9 ps    -53.8 ps
+after hold repair, legalized                +7.2 ps     +1.9 ps
+global route, after repair                  +29.4 ps    +12.3 ps
+final, extracted                            +22.5 ps    +15.3 ps
+final, extracted, FF                        +215.5 ps   +6.6 ps
+==========================================  ==========  ==========
+
+The tree stage placed 471 clock buffers and 1,673 hold buffers. Global
+routing had no overflow (240,618 um), and the detailed router ended with 0
+violations and 0 antenna nets after 31.6 minutes at 11.4 GB. Every spare
+cell kept its master, place, orientation and connections from the floorplan
+to the final database, no pin outside a group lies on a tie net, and the
+floorplan check and the n-well check (464 n-wells, 0 without a tap) pass on
+the final tile.
+
+4  The stop in repair_design
 ============================
 
 The first trial with four corner groups stopped in the tile's
@@ -124,26 +151,23 @@ and the sign-off command's structure check failed on it
 corner trial and the tile without spares ran through, the latter with the
 same figures as with the old stitching.
 
-4  Checks
+5  Checks
 =========
 
-The project's own checks and parts of the sign-off command ran on the placed
-tile-r23 and cluster-r25.
+The project's own checks ran on the placed and final tile-r23 and the placed
+cluster-r25.
 
 ==========================================================  ===================================================
 Check                                                       Result
 ==========================================================  ===================================================
-floorplan check, tile, floorplan and placed                 pass, utilization 54.0% and 54.1% without spares
+floorplan check, tile, floorplan, placed and final          pass, utilization 54.0% and 54.1% without spares
 floorplan check, top, placed                                pass
 spare groups within 25 um of a placed logic cell, tile      fewest 4 (``_065_``), median 8, 27,442 cells
 spare groups within 25 um of a placed logic cell, top       fewest 4 (``_21247_``), median 8, 20,937 cells
 planted faults of the floorplan check                       all nine caught, the three new ones among them
 scan flush, tile, and its planted fault                     pass, 4 chains of 921 and 922, fault caught
 scan flush, top with four placed tiles                      pass, 20 chains, the spine's of 1,696 and 158
-``signoff --early``, tile                                   SIGNOFF PARTIAL, placement, sdc, constrained
-                                                            and exceptions pass, 16,574 timed endpoints
-size, structure, equiv on the placed tile                   pass
-placement, grid, macros on the placed tile                  pass
+n-well check, final tile                                    pass, 464 n-wells, 0 without a tap
 ==========================================================  ===================================================
 
 The planted faults print the lines below.
@@ -154,53 +178,69 @@ The planted faults print the lines below.
    FAIL spare_0_0_invx1_1/A is not tied within its group (g_bank\[0\].u_bank/_08_)
    FAIL spares: 3378 of 27442 placed logic cells have fewer than 4 groups within 25 um (fewest 0 at _065_)
 
-5  What the sign-off command says
+6  What the sign-off command says
 =================================
 
 The command's help says that spares created with tied inputs and
 dont_touch need no entry, and it creates them after global placement. Here
 they go in before it, as a fixed grid around which the placer spreads the
-logic, so no placed cell has to move for them. Size, structure, equiv,
-placement, grid and macros ran through a scratch configuration in the build
-folder that points ``files.odb`` at the placed tile. The items and their
-readings are the following.
+logic, so no placed cell has to move for them. The early run, as ``make
+early`` gives it on the placed tile, ends as below.
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 4 s
+           note: only taps were judged, by the rows and by the 30974 of 30974 cells that lie on one
+   PASS  exceptions   3 of 3 items passed, 65 s
+   PASS  constrained  19 of 19 items passed, 65 s
+   PASS  sdc          20 of 20 items passed, 66 s
+   figures: timed_endpoints=16574 exceptions=2 excepted_endpoints=0
+
+On the final tile, ``signoff run signoff/ope_tile.toml`` ran every check but
+the function group (design, bench, coverage and mutants on RTL that did not
+change, and gate simulation), lock, size, frozen, rebuilt, levels, goals and
+faults. It passed 21 checks, with antenna not applicable, in 12.5 minutes at
+4 jobs. Gate simulation and the goal then ran apart and passed.
+Size ran on the placed tile through a scratch configuration in the build
+folder. The items that concern the spares read as follows.
 
 ===============  ===========================================================================
-Item             What it reports on the spares
+Item             What it reports
 ===============  ===========================================================================
 size             reads the synthesized netlist, which has no spares: 27,444 logic cells
                  of 56,000, ``synth_cells`` 29,648 as recorded
-structure        no entry needed, ``constant_output``, ``unread_input``, ``undriven`` and
+structure        no entry needed: ``constant_output``, ``unread_input``, ``undriven`` and
                  ``drivers`` find nothing
-equiv            649 outputs, 3,686 registers and 300 macro inputs proved in 21 s, the
-                 spares being outside every cone
-early sdc,       16,574 timed endpoints, as recorded for release 1.2, so the spares time
-constrained      nothing, and every cell on a signal net has a Liberty view
-placement        the spares count as placed cells: ``placed_cells`` 29,869 to 30,974,
-                 ``cell_area_um2`` 3,971.8 to 4,074.7, ``utilisation_pct`` 54.7 to 55.5
-                 on the placed tile, and every cell lies within 30 um of a tap
+equiv, rtl       pass, the spares lying outside every compared cone
+gatesim          24 of 24 runs pass on the synthesized and the final netlist
+placement        the spares count as placed cells: ``placed_cells`` 34,020,
+                 ``cell_area_um2`` 4,365.5, ``utilisation_pct`` 57.8, and every cell lies
+                 within 30 um of a tap
 grid             every supply pin is on its net, the spares' too
+electrical       0 pins over, and neither Liberty nor the SDC limits fanout, so the tie
+                 nets of up to 27 pins pass
+power            100% of 117,022 pins annotated, 47.46 mW, leakage 0.54 mW
+ir               VDD 0.30%, VSS 0.28% (limit 0.5%)
+routing, drc,    0 router markers, 0 DRC violations beyond the stock classes, and every
+lvs              pin on its net in the traced GDS
+slack            setup +22.5 ps at SS, hold +6.6 ps at FF, 16,574 timed endpoints as
+                 recorded, so the spares time nothing
+record           12 of 12 figures within 2%: ``cell_area_um2`` 4,365.5 against 4,327.9,
+                 power 47.46 mW against 47.62 mW
+goals            ``die_area_um2`` 12,611 (at most 12,611)
 ===============  ===========================================================================
 
-The other items did not run. From the help, ``frozen`` compares the final
-layout with its start, where the spares stand in both. An ECO that rewires a
-spare changes the netlist and the logic, so its configuration must list the
-spares it takes under ``except``. ``placement`` and ``base_layers`` keep
-holding them. ``power`` adds the spares' leakage and needs the activity of
-95% of the pins. The tile's 3,162 spare pins are constant or open, and no
-power run has read them yet. ``record`` compares with
-``runs/signoff.csv``, where the tile's ``cell_area_um2`` is 4,327.94. The
-spares add 104.8 um2, 2.4%, over the 2% band, so the next ``make signoff``
-must renew the file with ``SIGNOFF_RECORD=1``.
+From the help, ``frozen`` compares the final layout with its start, where
+the spares stand in both. An ECO that rewires a spare changes the netlist
+and the logic, so its configuration must list the spares that it takes
+under ``except``, while ``placement`` and ``base_layers`` keep holding them.
 
-6  Not run
+7  Not run
 ==========
 
-- No run of either level with the spares has a clock tree, routing, fill or
-  GDS, so hold repair, the router, DRC, LVS, the n-well check, IR drop,
-  power and the full sign-off are unchecked, as is the tile's ECO on a base
-  that holds spares.
-- The top's early sign-off on its placed database and its other sign-off
-  items were not run.
-- No run used the pinned 8 threads, and CI's time with the spares is not
-  measured.
+- The top went no further than placement, and its sign-off items, early run
+  included, were not run on its placed database.
+- The tile's ECO flow has not run on a base that holds spares, and no ECO
+  has taken a spare yet.
+- No run used the pinned 8 threads, ``make signoff`` did not run, and CI's
+  time with the spares is not measured.
