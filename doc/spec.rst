@@ -1141,8 +1141,8 @@ Level           Grid (um)     Groups  Cells   Area      Core    Fewest Median
 =============== ============= ======= ======= ========= ======= ====== ======
 
 Fewest and median are the groups within reach of a placed logic cell, in
-the placed tile of run tile-r23 (27,442 cells) and the placed top of run
-cluster-r25 (20,937 cells). The four
+the placed tile of run tile-r24 (27,442 cells) and the placed top of run
+cluster-r26 (20,937 cells). The four
 tiles and the top hold 6,336 spare cells and 592 um2, 0.87% of the cluster
 die.
 

@@ -66,11 +66,11 @@ cluster-r23  ope_cluster   make signoff, clean clone   +46.2     0         +10.2
 tile-r22     ope_tile      sign-off, SIGNOFF PASS      +30.4     0         +4.1      0         0      no input room, 2,304 hold buffers
 tile-eco-r18 ope_tile      sign-off, SIGNOFF PASS      +11.8     0         +4.6      0         0      on tile-r22, 3 sessions, 570 added
 cluster-r24  ope_cluster   sign-off, SIGNOFF PASS      +32.7     0         +10.2     0         0      derated views, 1,389 hold buffers
-tile-r23     ope_tile      GDS, sign-off items pass    +22.5     0         +6.6      0         0      34,020 cells, 1,122 spares
-cluster-r25  ope_cluster   placement, trial route      +48.4     0         +5.1      0         none   35,296 cells, 1,848 spares
+tile-r24     ope_tile      GDS, sign-off items pass    +22.5     0         +6.6      0         0      34,020 cells, 1,122 spares
+cluster-r26  ope_cluster   placement, trial route      +48.4     0         +5.1      0         none   35,296 cells, 1,848 spares
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
 MAC_COUNT 2, the current default. For the top, the figures after a
-trial route are the estimate after global routing. Runs tile-r23 and
-cluster-r25 ran on 3 threads in place of the pinned 8.
+trial route are the estimate after global routing. Runs tile-r24 and
+cluster-r26 ran on 3 threads in place of the pinned 8.

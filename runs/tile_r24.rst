@@ -1,9 +1,9 @@
 .. ============================================================================
-.. tile_r23.rst : spare-cell groups at the tile and the top
+.. tile_r24.rst : spare-cell groups at the tile and the top
 .. ============================================================================
 
 =================================================
-Runs tile-r23 and cluster-r25: spare-cell groups
+Runs tile-r24 and cluster-r26: spare-cell groups
 =================================================
 
 1  What changed
@@ -34,7 +34,7 @@ tile's detailed route and finish 4, because the machine was shared with a
 release build. The command lines were those of the make targets with the
 thread count changed. Their figures compare with each other and not with the
 8-thread runs of the table. The top was placed on views of the placed tile
-(tile-r23), as CI does.
+(tile-r24), as CI does.
 
 2  Placement
 ============
@@ -43,7 +43,7 @@ The tile's placement stage gave the figures below, at SS with ideal clocks.
 Hold is the worst over both corners before any hold repair.
 
 =====================================  ==============  ==============
-Figure                                 No spares       tile-r23
+Figure                                 No spares       tile-r24
 =====================================  ==============  ==============
 setup WNS                              +20.9 ps        +6.2 ps
 setup TNS                              0               0
@@ -58,7 +58,7 @@ decode channel, M3 guides              54.5%           55.0%
 whole tile, M2 and M3 guides           32.9%, 30.1%    33.1%, 30.3%
 =====================================  ==============  ==============
 
-The worst path of tile-r23 runs from the command queue's head pointer
+The worst path of tile-r24 runs from the command queue's head pointer
 through the scheduler into ``g_bank[2].u_bank/address_q[6]``, 20 cells deep.
 The loss of 14.7 ps is within the spread that any small change of the
 placement gives. Two trials with four groups only, in the tile's corners,
@@ -78,7 +78,7 @@ tree and routing will.
 The top gave the figures below.
 
 =====================================  ==============  ==============
-Figure                                 No spares       cluster-r25
+Figure                                 No spares       cluster-r26
 =====================================  ==============  ==============
 setup WNS at placement                 +26.9 ps        +48.4 ps
 setup WNS at the trial route           +11.3 ps        +15.3 ps
@@ -96,9 +96,9 @@ The grid of 12.25 um x 12.5 um misses the strips and gives 84 groups with
 the same fewest count, 4. The pictures below show the placed tile and top,
 with the spare cells in red.
 
-.. image:: img/tile_r23_spares.png
+.. image:: img/tile_r24_spares.png
 
-.. image:: img/cluster_r25_spares.png
+.. image:: img/cluster_r26_spares.png
 
 3  The routed tile
 ==================
@@ -154,8 +154,8 @@ same figures as with the old stitching.
 5  Checks
 =========
 
-The project's own checks ran on the placed and final tile-r23 and the placed
-cluster-r25.
+The project's own checks ran on the placed and final tile-r24 and the placed
+cluster-r26.
 
 ==========================================================  ===================================================
 Check                                                       Result
