@@ -515,7 +515,7 @@ about 5 ps worse than the hand-off's extraction of the same database, in
 release 1.2 as well.
 
 7.6  Views against flat timing
------------------------------
+------------------------------
 
 The Liberty views of the tile and of the cluster are written so that a
 parent times each port as flat timing does. ``write_timing_model`` alone

@@ -14,9 +14,9 @@ their slack is with propagated clocks; the routed tile runs give extracted
 parasitics and hold at FF after repair.
 The DRC column is the router's marker count.
 
-===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
+============ ============  ==========================  ========  ========  ========  ========  =====  =============================
 Run          Level         Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
-===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
+============ ============  ==========================  ========  ========  ========  ========  =====  =============================
 tile-r1      ope_tile      detailed placement          -278.9    -14,653   +1.4      not read  none   42,855 cells at synthesis
 tile-r2      ope_tile      placement, trial route      +12.6     0         -11.8     0         none   35,845 cells, 53.8%
 tile-r3      ope_tile      placement, trial route      +6.3      0         -12.5     0         none   29,882 cells, 54.2%
@@ -69,8 +69,11 @@ cluster-r24  ope_cluster   sign-off, SIGNOFF PASS      +32.7     0         +10.2
 tile-r23     ope_tile      make signoff, clean clone   +18.3     0         +4.6      0         0      883634f, SIGNOFF PASS, 2,303 hold
 tile-eco-r19 ope_tile      make signoff, clean clone   +12.9     0         +4.9      0         0      883634f, SIGNOFF PASS, 2 sessions
 cluster-r25  ope_cluster   make signoff, clean clone   +32.9     0         +3.7      0         0      883634f, SIGNOFF PASS, 2,059 hold
-===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
+tile-r24     ope_tile      GDS, sign-off items pass    +22.5     0         +6.6      0         0      34,020 cells, 1,122 spares
+cluster-r26  ope_cluster   placement, trial route      +48.4     0         +5.1      0         none   35,296 cells, 1,848 spares
+============ ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
 MAC_COUNT 2, the current default. For the top, the figures after a
-trial route are the estimate after global routing.
+trial route are the estimate after global routing. Runs tile-r24 and
+cluster-r26 ran on 3 threads in place of the pinned 8.

@@ -2,9 +2,9 @@
 .. signoff_r18.rst : views held to flat timing, and release 1.3
 .. ============================================================================
 
-====================================================================
+=====================================================================
 Runs tile-r23, tile-eco-r19, cluster-r25 and the ECO top: release 1.3
-====================================================================
+=====================================================================
 
 1  Clean run at 883634f (the release run)
 =========================================
@@ -221,14 +221,14 @@ top's own count rose for the reason of section 1.3.
 clean run, each into its own folder, with the clone's runs/signoff.csv as
 the record runs had renewed it:
 
-==================  ==========================
-Configuration       Verdict
-==================  ==========================
-``ope_tile``        SIGNOFF PASS, 28 passed
-``ope_tile_eco``    SIGNOFF PASS, 29 passed
-``ope_cluster``     SIGNOFF PASS, 29 passed
-``ope_cluster_eco`` SIGNOFF PASS, 30 passed
-==================  ==========================
+===================  ==========================
+Configuration        Verdict
+===================  ==========================
+``ope_tile``         SIGNOFF PASS, 28 passed
+``ope_tile_eco``     SIGNOFF PASS, 29 passed
+``ope_cluster``      SIGNOFF PASS, 29 passed
+``ope_cluster_eco``  SIGNOFF PASS, 30 passed
+===================  ==========================
 
 The file was then put back to the committed one and ``make handoff`` wrote
 the manifest of the 22 hand-off views, which ``view-check-eco`` had already
