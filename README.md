@@ -54,8 +54,14 @@ metal-only ECO of the tile). It holds the specification of symmetric
 saturation (section 2.5), the model's mode, the RTL and bench patches in
 eco/metal/ with `make eco-metal-src`, `make eco-metal-bench` and `make
 prove-readout-metal`, and the sign-off configurations of the metal-only ECO
-levels. The metal-only ECO stage, its spare cells and its sign-off runs do
-not exist yet.
+levels. Both levels' bases now hold spare-cell groups (specification,
+section 8.5): 51 groups of 21 cells in the tile and 84 in the spine, fixed
+on a regular grid before global placement. A trial tile with them
+(tile-r24, at 3 and 4 threads) routed to GDS and passed every sign-off
+group that was run; the spine with them (cluster-r26) was taken to global
+placement only (runs/tile_r24.rst). The metal-only ECO stage and its
+sign-off runs do not exist yet, and `make signoff` has not run on this
+base.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
 Scan chains are ordered along the clock tree once it is built, at the tile
@@ -179,10 +185,15 @@ Closed:
   at both metal-only ECO configurations.
 
 Open:
-- Release 1.4 is in work: the spare cells in the base of both levels, the
-  metal-only ECO stage on the routed ECO tile and its sign-off runs do not
-  exist yet, and the routed ECO tile of release 1.3 holds no spare logic
-  cell (its only cells with open outputs are the clock tree's dummy loads).
+- Release 1.4 is in work. The spare cells are in the base of both levels
+  but have not been through `make signoff`, the tile's ECO stage has not run
+  on a base that holds them, and the spine with them has been taken only to
+  global placement. The metal-only ECO stage on the routed ECO tile and its
+  sign-off runs do not exist yet. The routed ECO tile of release 1.3 holds
+  no spare logic cell (its only cells with open outputs are the clock
+  tree's dummy loads). The spares are dont_touch, which odb enforces by
+  refusing to connect their pins, so the metal-only ECO stage must release
+  them first.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
