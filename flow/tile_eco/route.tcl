@@ -96,12 +96,14 @@ proc markers {file} {
 # to special wiring, and 74 corner spacing markers against them remained.
 #
 # A pin without an access point (DRT-1231) can stop the detailed router on a
-# net that was not touched. That net is written to eco_stuck_nets.txt and the
-# session stops; the make rule runs the step again, and the next session takes
-# the listed nets' wires up with the patch's. A second route in the stopped
-# session made no progress (tile-r20's ECO kept 1,980 markers for 64
-# passes). The error that reaches Tcl holds only the message code, so the
-# router's output is teed into a string and the pin or net is read from there.
+# net that was not touched. The nets that cut_nets finds below are taken up
+# before the route, and a stop on any other net is still caught here. That
+# net is written to eco_stuck_nets.txt and the session stops. The make rule
+# then runs the step again, and the next session takes the listed nets'
+# wires up with the patch's. A second route in the stopped session made no
+# progress (tile-r20's ECO kept 1,980 markers for 64 passes). The error that
+# reaches Tcl holds only the message code, so the router's output is teed
+# into a string and the pin or net is read from there.
 proc stuck_nets {output} {
     set nets {}
     foreach line [split $output \n] {
@@ -118,6 +120,131 @@ proc stuck_nets {output} {
         }
     }
     return [lsort -unique $nets]
+}
+
+# ------------------------------------------------------------------------------
+# Wires cut at a worker edge along a pin
+# ------------------------------------------------------------------------------
+# The router's first three passes split the tile into workers of 7 gcells,
+# shifted by 0, 2 and 5 gcells, and each worker cuts a wire at its edge. Where
+# the tile's route reached a pin at its last access point before such an edge
+# and ran on along the pin, the piece beyond the edge touches the pin inside a
+# worker that holds none of its access points. The ECO's route meets the same
+# edges, and a worker there that rips the net up stops with DRT-1231. Every
+# stop of tile-eco-r17 and -r18 was on such a net, so these nets are taken up
+# with the patch's before the router starts.
+proc worker_edges {coordinates} {
+    set edges [dict create]
+    set index 0
+    foreach coordinate $coordinates {
+        if {$index > 0 && [expr {$index % 7}] in {0 2 5}} {
+            dict set edges $coordinate 1
+        }
+        incr index
+    }
+    return $edges
+}
+
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} continue
+        set origin [$inst getBBox]
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                }
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                }
+                lappend boxes [list [$layer getName] [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+                                   [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL"} continue
+                lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc cut_nets {taken} {
+    set grid    [$::block getGCellGrid]
+    set edges_x [worker_edges [$grid getGridX]]
+    set edges_y [worker_edges [$grid getGridY]]
+    set skip [dict create]
+    foreach name $taken {
+        dict set skip $name 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+
+        # Points of the wire on a worker edge
+        set points {}
+        set layer ""
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+                $op == $odb::dbWireDecoder_SHORT} {
+                set layer [[$decoder getLayer] getName]
+                continue
+            }
+            if {$op == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y
+            } else {
+                continue
+            }
+            if {[dict exists $edges_x $x]} {
+                lappend points [list $layer x $x $y]
+            }
+            if {[dict exists $edges_y $y]} {
+                lappend points [list $layer y $x $y]
+            }
+        }
+        if {![llength $points]} continue
+
+        # Pins that the edge crosses at such a point
+        set boxes [pin_boxes $net]
+        set cut 0
+        foreach point $points {
+            lassign $point layer axis x y
+            foreach box $boxes {
+                lassign $box pin_layer x0 y0 x1 y1
+                if {$pin_layer ne $layer} continue
+                if {($axis eq "x" && $x0 < $x && $x < $x1 && $y0 <= $y && $y <= $y1) ||
+                    ($axis eq "y" && $y0 < $y && $y < $y1 && $x0 <= $x && $x <= $x1)} {
+                    set cut 1
+                    break
+                }
+            }
+            if {$cut} break
+        }
+        if {$cut} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
 }
 
 proc route_patch {names label} {
@@ -184,6 +311,12 @@ switch $step {
             lappend touched {*}[split [string trim [read $channel]] \n]
             close $channel
         }
+        set cut [cut_nets $touched]
+        set channel [open $reports/eco_cut_nets.txt w]
+        puts -nonewline $channel [join $cut \n]
+        close $channel
+        lappend lines [format "%-28s nets %5d" "cut at worker edges" [llength $cut]]
+        lappend touched {*}$cut
         lappend lines [route_line "patch routed" [route_patch $touched patch]]
     }
     check {
