@@ -230,17 +230,17 @@ Open:
   trial judged at global route only, with the flow SDC's minimum input delay
   at +10 ps on them, placed 419 fewer buffers a tile. The cluster places 163,687
   standard cells in release 1.2, 30% over the statement of work's 126,000.
-- The tile ECO's route step can stop on a pin without an access point
-  (DRT-1231) on a net that the patch did not touch; the next session then
-  takes that net up too. In release 1.2 three sessions stopped, each on the
-  scan pin of another accumulator-file flop, and the fourth, the last that
-  the make rule allows, routed the patch with 0 markers. A layout that needs
-  a fifth session fails the ECO step. Pin access finds an access point for
-  every standard-cell pin at the start of each session, and the error rises
-  later inside the router's workers; its cause has not been found
-  (runs/signoff_r17.rst, section 4). Tile-eco-r18 stopped twice in the
-  same way (the scan-enable pin of `u_acc_rf/entry_imag[13][21]`, then the
-  scan-in pin of `u_acc_rf/entry_real[2][10]`) and routed in the third.
+- The tile ECO's route step stopped on a pin without an access point
+  (DRT-1231) on a net that the patch did not touch, three times in release
+  1.2 and twice in tile-eco-r18, each time on the scan pin of an
+  accumulator-file flop. Each of those nets had its wire cut by the tile's
+  route at an edge of the router's workers, beyond the pin's last access
+  point, and the ECO's route meets the same edges (runs/tile_eco_r19.rst).
+  The route step now takes such nets up with the patch's (19 and 22 nets),
+  and both layouts routed in one session with 0 markers (tile-eco-r19,
+  -r20). On tile-r22 the new route of the rounding cone misses setup by
+  2.5 ps at SS on the flow's extraction, against +11.8 ps in tile-eco-r18,
+  and neither route was signed off.
 - The ECO tile's setup slack in release 1.2 is +0.6 ps at SS, on the new
   rounding cone (tile-eco-r17); the trial on tile-r20 had +7.0 ps. It is
   also the flat setup figure after the ECO.
