@@ -33,9 +33,9 @@ M2 bars of the scan flop ``SDFHx1``, scan enable (SE, 1.02 um long) and scan
 input (SI, 0.12 um). Their access points lie on the M3 tracks along the
 bar, 36 nm apart, and on one of the two end stubs of SE.
 
-In the tile's route each of these nets reached its pin by planar M2 at the
-pin's outermost access point, 3 or 9 nm before a worker edge, and ran on
-along the pin across that edge. The wire is cut exactly at the edge, so its
+In the tile's route each of these nets met its pin at the pin's outermost
+access point, 3 or 9 nm before a worker edge, and its M2 wire ran on along
+the pin across that edge. The wire is cut exactly at the edge, so its
 second piece lies in the next worker and touches a part of the pin (14 to
 29 nm of the bar) that holds none of the pin's access points. The ECO's
 route runs the same worker grid on the same gcells, and the stop came in
