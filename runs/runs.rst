@@ -66,7 +66,7 @@ cluster-r23  ope_cluster   make signoff, clean clone   +46.2     0         +10.2
 tile-r22     ope_tile      sign-off, SIGNOFF PASS      +30.4     0         +4.1      0         0      no input room, 2,304 hold buffers
 tile-eco-r18 ope_tile      sign-off, SIGNOFF PASS      +11.8     0         +4.6      0         0      on tile-r22, 3 sessions, 570 added
 cluster-r24  ope_cluster   sign-off, SIGNOFF PASS      +32.7     0         +10.2     0         0      derated views, 1,389 hold buffers
-tile-eco-r19 ope_tile      route step, flow extraction -2.5      -2.5      +4.2      0         0      on tile-r22, 1 session, 22 cut nets
+tile-eco-r21 ope_tile      route step, flow extraction -2.5      -2.5      +4.2      0         0      on tile-r22, 1 session, 22 cut nets
 tile-eco-r20 ope_tile      route step, flow extraction +10.2     0         +11.6     0         0      on tile-r21, 1 session, 19 cut nets
 ===========  ============  ==========================  ========  ========  ========  ========  =====  =============================
 

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. tile_eco_r19.rst : DRT-1231 stops of the tile ECO's route and their fix
+.. tile_eco_r20.rst : DRT-1231 stops of the tile ECO's route and their fix
 .. ============================================================================
 
 ==========================================================================
-Runs tile-eco-r19 and tile-eco-r20: wires cut at a worker edge along a pin
+Runs tile-eco-r20 and tile-eco-r21: wires cut at a worker edge along a pin
 ==========================================================================
 
 1  Stops
@@ -100,7 +100,7 @@ passes 0 and 1 and the same stop in pass 2.
 
 .. code-block:: text
 
-   tile-eco-r19 (tile-r22)
+   tile-eco-r21 (tile-r22)
    route: cut at worker edges          nets    22
    route: patch routed                 nets   846  wires taken up   276  markers    0  antenna nets   0
    route: routed, extracted             slow setup    -2.5 tns     -2.5 hold    25.8 tns      0.0  fast setup   220.5 tns      0.0 hold     4.2 tns      0.0
@@ -120,14 +120,14 @@ Run           Tile         Nets taken up   Sessions  Markers  Setup, SS   Hold, 
 tile-eco-r17  tile-r21     3 (stops)       4         0        +0.6 ps     +11.6 ps
 tile-eco-r20  tile-r21     19 (cuts)       1         0        +10.2 ps    +11.6 ps
 tile-eco-r18  tile-r22     2 (stops)       3         0        +11.8 ps    +4.6 ps
-tile-eco-r19  tile-r22     22 (cuts)       1         0        -2.5 ps     +4.2 ps
+tile-eco-r21  tile-r22     22 (cuts)       1         0        -2.5 ps     +4.2 ps
 ============  ===========  ==============  ========  =======  ==========  =========
 
-Against the frozen tiles, tile-eco-r19 reroutes 459 nets that keep their
+Against the frozen tiles, tile-eco-r21 reroutes 459 nets that keep their
 names (tile-eco-r18: 445) and tile-eco-r20 reroutes 454 (tile-eco-r17: 420),
 with the same 570 and 569 cells added.
 
-The setup figure is the new rounding cone's. tile-eco-r19 misses by 2.5 ps
+The setup figure is the new rounding cone's. tile-eco-r21 misses by 2.5 ps
 at ``u_readout/round_bit[2]``, through ``eco_tap_416`` and six cells of the
 new cone, where tile-eco-r18 read +16.1 ps on the same endpoint, and the
 wires of the new nets on that path are longer (8.3 fF on the tap buffer's
@@ -141,7 +141,7 @@ margin was not changed here.
 ==============
 
 - The sign-off command, fill, stream, views, flat timing and the top's ECO
-  round were not run on either new route, and tile-eco-r19's setup miss
+  round were not run on either new route, and tile-eco-r21's setup miss
   would fail sign-off as it stands.
 - The pinned 8-thread run of ``make tile-eco`` was not repeated. Only the
   first session of tile-eco-r18 was shown to match at 4 threads.

@@ -235,9 +235,9 @@ Open:
   1.2 and twice in tile-eco-r18, each time on the scan pin of an
   accumulator-file flop. Each of those nets had its wire cut by the tile's
   route at an edge of the router's workers, beyond the pin's last access
-  point, and the ECO's route meets the same edges (runs/tile_eco_r19.rst).
+  point, and the ECO's route meets the same edges (runs/tile_eco_r20.rst).
   The route step now takes such nets up with the patch's (19 and 22 nets),
-  and both layouts routed in one session with 0 markers (tile-eco-r19,
+  and both layouts routed in one session with 0 markers (tile-eco-r21,
   -r20). On tile-r22 the new route of the rounding cone misses setup by
   2.5 ps at SS on the flow's extraction, against +11.8 ps in tile-eco-r18,
   and neither route was signed off.
