@@ -264,19 +264,21 @@ Open:
 - Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
   top and in flat timing, against +11.5 and +10.2 ps in release 1.2, since
   the repairs stop at their margins without the input room.
-- The tile ECO's route step can stop on a pin without an access point
-  (DRT-1231) on a net that the patch did not touch; the next session then
-  takes that net up too. In release 1.2 three sessions stopped, each on the
-  scan pin of another accumulator-file flop, and the fourth, the last that
-  the make rule allows, routed the patch with 0 markers. A layout that needs
-  a fifth session fails the ECO step. Pin access finds an access point for
-  every standard-cell pin at the start of each session, and the error rises
-  later inside the router's workers; its cause has not been found
-  (runs/signoff_r17.rst, section 4). Tile-eco-r18 stopped twice in the
-  same way (the scan-enable pin of `u_acc_rf/entry_imag[13][21]`, then the
-  scan-in pin of `u_acc_rf/entry_real[2][10]`) and routed in the third,
-  and tile-eco-r19 of release 1.3 stopped once, on that same scan-in pin,
-  and routed in the second.
+- The tile ECO's route step stopped on a pin without an access point
+  (DRT-1231) on a net that the patch did not touch, three times in release
+  1.2, twice in tile-eco-r18 and once in release 1.3's tile-eco-r19, each
+  time on the scan pin of an accumulator-file flop, and the next session
+  routed it. Each of those nets had its wire cut by the tile's route at an
+  edge of the router's workers, beyond the pin's last access point, and the
+  ECO's route meets the same edges (runs/tile_eco_r20.rst). On main the
+  route step takes such nets up with the patch's (19 and 22 nets), and both
+  trial layouts routed in one session with 0 markers (tile-eco-r20 on
+  tile-r21, tile-eco-r21 on tile-r22). On tile-r22 the new route of the
+  rounding cone misses setup by 2.5 ps at SS on the flow's extraction,
+  against +11.8 ps in tile-eco-r18, because the cone's slack moves by 10 to
+  20 ps with any reroute of its own nets, which the ECO's 80 ps sizing
+  margin does not cover. Neither route was signed off, and release 1.3 does
+  not have the change.
 
 ## Size
 
