@@ -73,6 +73,7 @@ tile-r24     ope_tile      GDS, sign-off items pass    +22.5     0         +6.6 
 cluster-r26  ope_cluster   placement, trial route      +48.4     0         +5.1      0         none   35,296 cells, 1,848 spares
 tile-eco-r20 ope_tile      ECO route, flow extraction  +10.2     0         +11.6     0         0      on tile-r21, 1 session, 19 cut nets
 tile-eco-r21 ope_tile      ECO route, flow extraction  -2.5      -2.5      +4.2      0         0      on tile-r22, 1 session, 22 cut nets
+cluster-r27  ope_cluster   timing group of sign-off    +27.1     0         +11.7     0         0      pad rounded, 1,541 hold buffers
 ============ ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -486,8 +486,10 @@ foreach row {0 1} {
   # The tile pins are padded first, to at least the window's lower edge
   # under the latest spine register, and the spine is then trimmed to the
   # tile. Padded afterwards by whole 34 ps buffers, the tile of cluster-r11's
-  # upper row landed 19 ps above the window's centre.
-  set count [expr {int(ceil(($most - $trim_window - $tile_arrival) / $pad_delay))}]
+  # upper row landed 19 ps above the window's centre. A shortfall under half
+  # a buffer is left, because a whole buffer for 1.4 ps moved cluster-r25's
+  # upper row 28.5 ps late, and the spine's trim and hold repair after it.
+  set count [expr {int(round(($most - $trim_window - $tile_arrival) / $pad_delay))}]
   if {$count > 0} {
     pad_root [dict get $roots $row tile] $count
     estimate_parasitics -placement

@@ -249,7 +249,12 @@ Open:
   top (10,605 in all). In the release run the tree step padded the upper
   tile row by one whole buffer for a shortfall of 1.4 ps, which moved the
   row 28.5 ps later and raised the buffers into tile input pins from 211 to
-  645 (runs/signoff_r18.rst, section 1.3). Both levels' remaining buffers
+  645 (runs/signoff_r18.rst, section 1.3). On main the pad is rounded to
+  the nearest buffer. As the second attempt, cluster-r27 repeated release
+  1.3's top from the tree on with that change: 1,541 hold buffers (10,753
+  in the cluster), setup +27.1 ps and hold +11.7 ps in the sign-off
+  command's timing group, whose other groups were not run
+  (runs/cluster_r27.rst). Both levels' remaining buffers
   come from the port budget: each port's hold check launches on the early
   edge of the budget's reference register and captures on the late edge of
   the port register, with no common clock path. The tile's 1,790
