@@ -338,8 +338,8 @@ tests, the testbench with coverage and mutants at both levels through
 `signoff`, the readout's equivalence proof against the top's surviving mutant
 (`make prove-readout`), the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 448 s from a clean clone of 076d028,
-with the view check and the runs tile-r22 to cluster-r24 recorded.
+planted faults. On this machine it took 620 s from a clean clone of dbe5515,
+with the spare cells in the tile's flow, and 583 s from one of 3cb0cdf.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
