@@ -1167,8 +1167,70 @@ dont_touch, the ties within each group, the open outputs, four groups within
 reach of every placed logic cell and at most 1% of the core. Its utilization figure
 leaves the spare cells out, because the outline was sized for the logic alone
 at RTL freeze. An ECO that takes a spare changes its connections only, so the
-ECO's sign-off configuration lists the spare cells that it rewires among the
-exceptions of its frozen check, with the reason.
+frozen check of its base layers, which compares cells, masters and places,
+needs no exception for it.
+
+8.6  Metal-only ECO
+-------------------
+
+The symmetric saturation of section 2.5 is made on the routed ECO tile by
+``flow/tile_metal_eco/rewire.tcl`` with spare cells alone. No cell is added,
+removed, moved or resized, and fill stays as it was. Only bit 0 of a result
+component changes, because -32768 becomes -32767 by setting it. For each of
+the eight 16-bit words w of ``final_data`` the FIFO then stores the bit below
+in place of w[0].
+
+.. code-block:: text
+
+   w[0] | (w[15] & (w[14:1] == 0))
+
+The gates read the inverted outputs (QN) of the
+``final_data`` registers, which are on the scan flip-flops' only output pin,
+so that two bits that must both be 0 meet in one NAND2. Each word takes the
+14 gates below, 112 in the tile.
+
+========== ========= =================================== ===================
+Output     Function  Inputs                              Value
+========== ========= =================================== ===================
+any_1..7   NAND2     QN of bits 1 and 2, ..., 13 and 14  a bit of the pair is 1
+clear_1..3 NOR2      any_1 and any_2, ..., any_5, any_6  bits 1 to 12 clear, by fours
+clear_4    NOR2      any_7, QN of bit 15                 bits 13, 14 clear and bit 15 set
+part_1, 2  NAND2     clear_1, clear_2 and clear_3, 4     low when its half holds
+bit_0      OAI21     part_1, part_2, QN of bit 0         the new bit 0
+========== ========= =================================== ===================
+
+Each gate takes the nearest free spare cell that can do its function, counted
+from the mean place of its inputs (and, for bit_0, of the FIFO pins that it
+drives). A complex gate with one input tied to the group's own high or low net
+stands in for a NAND2 or NOR2, as the table below gives. A plain NAND2, NOR2
+or OAI21 is taken before such a cell unless the other lies more than 2 um
+nearer. The path from a ``final_data`` register to the FIFO had over 700 ps
+of setup slack before the change, so distance alone decides.
+
+========= =========================================================
+Function  Spare cells and the pins tied
+========= =========================================================
+NAND2     NAND2x1, NAND3x1 (C high), AOI22x1 (B1, B2 low), OAI22x1
+          (A2, B2 low), AOI21x1 (B low), OAI21x1 (A2 low)
+NOR2      NOR2x1, NOR3x1 (C low), AOI22x1 (A2, B2 high), OAI22x1
+          (B1, B2 high), AOI21x1 (A2 high), OAI21x1 (B high)
+OAI21     OAI21x1, OAI22x1 (B2 low)
+========= =========================================================
+
+The four FIFO storage pins of bit 0 of a word move from the net of the
+register's inverter to the new gate. Where that net keeps no other reader,
+it is removed and the inverter's output is left open, as a spare's is,
+because a net with its driver alone gets no route guide and stops the
+detailed router (DRT-0222). The spare cells and tie nets that the change
+touches are released from dont_touch for it and held again after.
+
+The wires of every net that the change touched are taken up, and those nets
+alone are routed again among the routed tile's wires, by the rounding ECO's
+route step (``flow/tile_eco/route.tcl``) with its take-up of nets cut at a
+router worker edge. No diode may be added, so an antenna that the route
+leaves fails the stage. The finish, stream and view steps of the tile run
+unchanged on the result. The stage reports the worst path through each
+word's new cells at SS (setup) and at FF (hold).
 
 =============================
 9  Port budgets

@@ -9,6 +9,7 @@ HANDOFF_TILE     ?= $(CLUSTER_ECO_TILE)
 HANDOFF_CLUSTER  ?= $(CLUSTER_ECO_OUT)
 HANDOFF_CORNERS   = SS TT FF
 HANDOFF_MODES     = func shift
+HANDOFF_ECO      ?= ECO
 
 # The ECO stages' outputs, so that make handoff builds them first. A frozen
 # tile standing in (CLUSTER_ECO_TILE_TARGET left empty) is taken as it is,
@@ -46,7 +47,7 @@ define handoff_copy
 	done
 endef
 
-.PHONY: handoff handoff-force handoff-clean
+.PHONY: handoff handoff-force handoff-clean handoff-metal-eco
 handoff-force:
 
 handoff: $(HANDOFF_OUT)/manifest.txt
@@ -122,7 +123,7 @@ $(HANDOFF_WORK)/cluster.txt: $(HANDOFF_OUT)/stamps/cluster
 # One row a file: size, SHA-1, level, corner, mode and the file or script
 # that made it.
 $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/cluster.txt
-	@{ echo "Hand-off views of ope_tile and ope_cluster after the ECO"; \
+	@{ echo "Hand-off views of ope_tile and ope_cluster after the $(HANDOFF_ECO)"; \
 	   echo "commit     $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
 	   echo "written    $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	   echo "tile       $(HANDOFF_TILE)$(if $(CLUSTER_ECO_TILE_TARGET),, (frozen tile standing in for the ECO tile))"; \
@@ -142,3 +143,13 @@ $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/cluster.tx
 
 handoff-clean:
 	rm -rf $(HANDOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# Hand-off after the metal-only ECO
+# ----------------------------------------------------------------------------
+HANDOFF_METAL_OUT = build/handoff_metal_eco
+
+handoff-metal-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(HANDOFF_METAL_OUT) HANDOFF_ECO="metal-only ECO" \
+	    CLUSTER_ECO_OUT=build/cluster_metal_eco CLUSTER_ECO_FROZEN=build/cluster_eco \
+	    CLUSTER_ECO_TILE=build/tile_metal_eco CLUSTER_ECO_TILE_TARGET=tile-metal-eco

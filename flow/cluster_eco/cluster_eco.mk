@@ -97,7 +97,8 @@ $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt: $(CLUSTER_ECO_OUT)/stamps/check
 # ----------------------------------------------------------------------------
 # A top that meets timing on the ECO tile's views keeps its cells and wires:
 # its database is read again from its DEF against the ECO tile's abstract
-# (assemble.tcl).
+# (assemble.tcl). Its repair start is copied too, so that a later round can
+# start from this folder.
 # Otherwise the round repairs the frozen top's routed database before fill,
 # upsizes drivers that miss the slew limit once routed, and the frozen
 # finish script fills it in this folder.
@@ -125,7 +126,7 @@ $(CLUSTER_ECO_OUT)/final.odb: $(CLUSTER_ECO_OUT)/reports/frozen_timing.txt $(CLU
 	    CLUSTER_ECO_LEF_FILES="$(CLUSTER_ECO_LEFS)" $(CLUSTER_ECO_OPENROAD) -threads $(CLUSTER_ECO_THREADS) \
 	        -log $(CLUSTER_ECO_OUT)/logs/6_assemble.log flow/cluster_eco/assemble.tcl > /dev/null || exit 1; \
 	    grep "^assemble:" $(CLUSTER_ECO_OUT)/logs/6_assemble.log; \
-	    cp $(CLUSTER_ECO_FROZEN)/final.def $(CLUSTER_ECO_FROZEN)/final.v $(CLUSTER_ECO_OUT)/; \
+	    cp $(CLUSTER_ECO_FROZEN)/final.def $(CLUSTER_ECO_FROZEN)/final.v $(CLUSTER_ECO_FROZEN)/5_3_eco.odb $(CLUSTER_ECO_OUT)/; \
 	    echo "unchanged" > $(CLUSTER_ECO_OUT)/reports/round.txt; \
 	fi
 
@@ -159,3 +160,13 @@ cluster-eco-round: $(CLUSTER_ECO_OUT)/final.gds $(CLUSTER_ECO_OUT)/reports/eco_s
 
 cluster-eco-clean:
 	rm -rf $(CLUSTER_ECO_OUT)
+
+# ----------------------------------------------------------------------------
+# Round on the metal-only ECO tile
+# ----------------------------------------------------------------------------
+# The same round, started from the top of the rounding ECO
+.PHONY: cluster-metal-eco-round
+cluster-metal-eco-round:
+	$(MAKE) --no-print-directory cluster-eco-round CLUSTER_ECO_OUT=build/cluster_metal_eco \
+	    CLUSTER_ECO_FROZEN=build/cluster_eco CLUSTER_ECO_TILE=build/tile_metal_eco \
+	    CLUSTER_ECO_TILE_TARGET=tile-metal-eco

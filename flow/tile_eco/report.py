@@ -83,7 +83,7 @@ lines = [
     f"{'  of them clock nets':<32s} {len(clock_rerouted):7d}",
 ]
 
-for name in ("eco_patch.txt", "eco_place.txt", "eco_route.txt"):
+for name in ("eco_patch.txt", "eco_place.txt", "eco_rewire.txt", "eco_route.txt"):
     path = os.path.join(reports, name)
     if os.path.exists(path):
         with open(path) as channel:

@@ -265,8 +265,11 @@ proc route_patch {names label} {
         }
         error "route: detailed route stopped: $message"
     }
+    # A metal-only ECO adds no diode (TILE_ECO_DIODES=0), so an antenna that
+    # its route leaves stays in the count, and the make rule fails on it.
     set antennas [check_antennas -report_file $::reports/eco_antennas.txt]
-    if {$antennas} {
+    set diodes [expr {![info exists ::env(TILE_ECO_DIODES)] || $::env(TILE_ECO_DIODES)}]
+    if {$antennas && $diodes} {
         repair_antennas -iterations 5 -ratio_margin 30
         global_connect
         detailed_route -output_drc $::reports/eco_drc.rpt -output_maze $::out/logs/eco_maze_${label}_antenna.log \

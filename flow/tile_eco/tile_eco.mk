@@ -34,15 +34,18 @@ tile-eco-synth: $(TILE_ECO_OUT)/synth/ope_tile.v
 $(TILE_ECO_OUT)/stamps/synth: tile-stamps-force $(TILE_ECO_SRC_TARGET)
 	$(call tile_stamp,$(TILE_ECO_RTL) $(TILE_CONFIG) constraints/ope_tile_flow.sdc,$(TILE_DONT_USE))
 
+# Recipe of a patched RTL's synthesis: $(1) is the folder, $(2) the sources
+define tile_eco_synth
+	@mkdir -p $(1)/synth $(1)/reports $(1)/logs
+	$(TILE_ORFS_MAKE) WORK_HOME=$(abspath $(1))/orfs VERILOG_FILES="$(abspath $(2))" clean_synth
+	$(TILE_ORFS_MAKE) WORK_HOME=$(abspath $(1))/orfs VERILOG_FILES="$(abspath $(2))" synth
+	cp $(1)/orfs/results/asap7/ope_tile/base/1_synth.odb $(1)/synth/1_synth.odb
+	cp $(1)/orfs/reports/asap7/ope_tile/base/synth_stat.txt $(1)/reports/synth_stat.txt
+	cp $(1)/orfs/results/asap7/ope_tile/base/1_2_yosys.v $(1)/synth/ope_tile.v
+endef
+
 $(TILE_ECO_OUT)/synth/ope_tile.v: $(TILE_ECO_OUT)/stamps/synth
-	@mkdir -p $(TILE_ECO_OUT)/synth $(TILE_ECO_OUT)/reports $(TILE_ECO_OUT)/logs
-	$(TILE_ORFS_MAKE) WORK_HOME=$(abspath $(TILE_ECO_ORFS)) \
-	    VERILOG_FILES="$(abspath $(TILE_ECO_RTL))" clean_synth
-	$(TILE_ORFS_MAKE) WORK_HOME=$(abspath $(TILE_ECO_ORFS)) \
-	    VERILOG_FILES="$(abspath $(TILE_ECO_RTL))" synth
-	cp $(TILE_ECO_RESULTS)/1_synth.odb $(TILE_ECO_OUT)/synth/1_synth.odb
-	cp $(TILE_ECO_ORFS)/reports/asap7/ope_tile/base/synth_stat.txt $(TILE_ECO_OUT)/reports/synth_stat.txt
-	cp $(TILE_ECO_RESULTS)/1_2_yosys.v $@
+	$(call tile_eco_synth,$(TILE_ECO_OUT),$(TILE_ECO_RTL))
 
 # ------------------------------------------------------------------------------
 # Patch, placement and routing on the routed database
@@ -62,71 +65,85 @@ $(TILE_ECO_OUT)/eco_2_place.odb: $(TILE_ECO_OUT)/eco_1_patch.odb flow/tile_eco/p
 	@echo "openroad flow/tile_eco/place.tcl > $(TILE_ECO_OUT)/logs/eco_2_place.log"
 	@$(TILE_ECO_OPENROAD) -log $(TILE_ECO_OUT)/logs/eco_2_place.log flow/tile_eco/place.tcl > /dev/null
 
-# Each step is a session of its own: the patch, then a check of the routed
-# patch's timing on extracted parasitics, which changes nothing.
-define tile_eco_route
-	@echo "openroad flow/tile_eco/route.tcl ($(1)) > $(TILE_ECO_OUT)/logs/eco_route_$(4).log"
-	@TILE_ECO_STEP=$(1) TILE_ECO_IN=$(2) TILE_ECO_DB=$(3) $(TILE_ECO_OPENROAD) \
-	    -log $(TILE_ECO_OUT)/logs/eco_route_$(4).log flow/tile_eco/route.tcl > /dev/null
-endef
-
 # A session stopped by a pin without an access point lists the net, and the
-# next one takes it up too (route.tcl); at most four sessions run.
-$(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
-	@stuck=$(TILE_ECO_OUT)/reports/eco_stuck_nets.txt; rm -f $$stuck; \
+# next one takes it up too (route.tcl); at most four sessions run. $(1) is
+# the folder, $(2) the command and $(3) the database that the route starts
+# from.
+define tile_eco_route_sessions
+	@stuck=$(1)/reports/eco_stuck_nets.txt; rm -f $$stuck; \
 	for session in 1 2 3 4; do \
 	    listed=$$(cat $$stuck 2>/dev/null | wc -l); \
-	    echo "openroad flow/tile_eco/route.tcl (patch, session $$session) > $(TILE_ECO_OUT)/logs/eco_route_patch_$$session.log"; \
-	    TILE_ECO_STEP=patch TILE_ECO_IN=eco_2_place.odb TILE_ECO_DB=eco_3_route.odb $(TILE_ECO_OPENROAD) \
-	        -log $(TILE_ECO_OUT)/logs/eco_route_patch_$$session.log flow/tile_eco/route.tcl > /dev/null && break; \
+	    echo "openroad flow/tile_eco/route.tcl (patch, session $$session) > $(1)/logs/eco_route_patch_$$session.log"; \
+	    TILE_ECO_STEP=patch TILE_ECO_IN=$(3) TILE_ECO_DB=eco_3_route.odb $(2) \
+	        -log $(1)/logs/eco_route_patch_$$session.log flow/tile_eco/route.tcl > /dev/null && break; \
 	    [ $$(cat $$stuck 2>/dev/null | wc -l) -gt $$listed ] && [ $$session -lt 4 ] || exit 1; \
 	done
-	@read markers antennas < $(TILE_ECO_OUT)/reports/eco_route_status.txt; \
+	@read markers antennas < $(1)/reports/eco_route_status.txt; \
 	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] || \
-	    { echo "tile-eco: $$markers router markers and $$antennas antenna nets left"; exit 1; }
-	$(call tile_eco_route,check,eco_3_route.odb,none,check)
-	cp $(TILE_ECO_OUT)/eco_3_route.odb $@
-	@cat $(TILE_ECO_OUT)/reports/eco_route.txt
+	    { echo "$(1): $$markers router markers and $$antennas antenna nets left"; exit 1; }
+	@echo "openroad flow/tile_eco/route.tcl (check) > $(1)/logs/eco_route_check.log"
+	@TILE_ECO_STEP=check TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=none $(2) \
+	    -log $(1)/logs/eco_route_check.log flow/tile_eco/route.tcl > /dev/null
+	cp $(1)/eco_3_route.odb $(1)/5_2_route.odb
+	@cat $(1)/reports/eco_route.txt
+endef
+
+$(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
+	$(call tile_eco_route_sessions,$(TILE_ECO_OUT),$(TILE_ECO_OPENROAD),eco_2_place.odb)
 
 # ------------------------------------------------------------------------------
 # Fill, stream, views and report
 # ------------------------------------------------------------------------------
 # The frozen tile's finish, stream and view scripts run unchanged on this
 # folder, because they take every path from TILE_OUT.
-TILE_ECO_TILE_ENV = $(TILE_ENV) TILE_OUT=$(abspath $(TILE_ECO_OUT))
+tile_eco_tile_env = $(TILE_ENV) TILE_OUT=$(abspath $(1))
+
+# Recipes of a routed ECO folder $(1): fill and timing reports, stream and
+# views
+define tile_eco_finish
+	@echo "openroad flow/tile/finish.tcl > $(1)/logs/6_final.log"
+	@$(call tile_eco_tile_env,$(1)) openroad -no_init -exit -threads $(TILE_THREADS) \
+	    -log $(1)/logs/6_final.log flow/tile/finish.tcl > /dev/null
+	@for corner in SS FF; do for mode in func shift; do \
+	    echo "openroad flow/tile/report.tcl (final $$mode $$corner) > $(1)/logs/report_final_$${mode}_$$corner.log"; \
+	    $(call tile_eco_tile_env,$(1)) TILE_STAGE=final TILE_DB=final.odb TILE_MODE=$$mode TILE_CORNER=$$corner \
+	        TILE_THREADS=1 openroad -no_init -exit -threads 1 \
+	        -log $(1)/logs/report_final_$${mode}_$$corner.log flow/tile/report.tcl > /dev/null & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+endef
+
+define tile_eco_stream
+	@echo "klayout flow/tile/stream.py > $(1)/logs/6_stream.log"
+	@klayout -zz -r flow/tile/stream.py \
+	    -rd tech_file=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(TILE_LEFS)" -rd gds_files="$(TILE_GDS)" \
+	    -rd in_def=$(1)/final.def -rd out_file=$(1)/final.gds \
+	    -rd report=$(1)/reports/final_gds.txt > $(1)/logs/6_stream.log 2>&1 \
+	    || { tail -20 $(1)/logs/6_stream.log; exit 1; }
+endef
+
+define tile_eco_views
+	@mkdir -p $(1)/views
+	@for corner in SS FF TT; do \
+	    echo "openroad flow/tile/views_routed.tcl ($$corner) > $(1)/logs/views_$$corner.log"; \
+	    $(call tile_eco_tile_env,$(1)) TILE_CORNER=$$corner openroad -no_init -exit -threads $(TILE_THREADS) \
+	        -log $(1)/logs/views_$$corner.log flow/tile/views_routed.tcl > /dev/null || exit 1; \
+	done
+endef
 
 tile-eco-final: $(TILE_ECO_OUT)/final.gds
 
 $(TILE_ECO_OUT)/final.odb: $(TILE_ECO_OUT)/5_2_route.odb flow/tile/finish.tcl
-	@echo "openroad flow/tile/finish.tcl > $(TILE_ECO_OUT)/logs/6_final.log"
-	@$(TILE_ECO_TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS) \
-	    -log $(TILE_ECO_OUT)/logs/6_final.log flow/tile/finish.tcl > /dev/null
-	@for corner in SS FF; do for mode in func shift; do \
-	    echo "openroad flow/tile/report.tcl (final $$mode $$corner) > $(TILE_ECO_OUT)/logs/report_final_$${mode}_$$corner.log"; \
-	    $(TILE_ECO_TILE_ENV) TILE_STAGE=final TILE_DB=final.odb TILE_MODE=$$mode TILE_CORNER=$$corner \
-	        TILE_THREADS=1 openroad -no_init -exit -threads 1 \
-	        -log $(TILE_ECO_OUT)/logs/report_final_$${mode}_$$corner.log flow/tile/report.tcl > /dev/null & \
-	done; done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	$(call tile_eco_finish,$(TILE_ECO_OUT))
 
 $(TILE_ECO_OUT)/final.gds: $(TILE_ECO_OUT)/final.odb flow/tile/stream.py
-	@echo "klayout flow/tile/stream.py > $(TILE_ECO_OUT)/logs/6_stream.log"
-	@klayout -zz -r flow/tile/stream.py \
-	    -rd tech_file=$(TILE_PLATFORM)/KLayout/asap7.lyt \
-	    -rd lef_files="$(TILE_LEFS)" -rd gds_files="$(TILE_GDS)" \
-	    -rd in_def=$(TILE_ECO_OUT)/final.def -rd out_file=$(TILE_ECO_OUT)/final.gds \
-	    -rd report=$(TILE_ECO_OUT)/reports/final_gds.txt > $(TILE_ECO_OUT)/logs/6_stream.log 2>&1 \
-	    || { tail -20 $(TILE_ECO_OUT)/logs/6_stream.log; exit 1; }
+	$(call tile_eco_stream,$(TILE_ECO_OUT))
 
 tile-eco-views: $(TILE_ECO_OUT)/views/ope_tile.lef $(TILE_ECO_OUT)/reports/eco_summary.txt
 
 $(TILE_ECO_OUT)/views/ope_tile.lef: $(TILE_ECO_OUT)/final.gds flow/tile/views_routed.tcl $(TILE_VIEW_FILES)
-	@mkdir -p $(TILE_ECO_OUT)/views
-	@for corner in SS FF TT; do \
-	    echo "openroad flow/tile/views_routed.tcl ($$corner) > $(TILE_ECO_OUT)/logs/views_$$corner.log"; \
-	    $(TILE_ECO_TILE_ENV) TILE_CORNER=$$corner openroad -no_init -exit -threads $(TILE_THREADS) \
-	        -log $(TILE_ECO_OUT)/logs/views_$$corner.log flow/tile/views_routed.tcl > /dev/null || exit 1; \
-	done
+	$(call tile_eco_views,$(TILE_ECO_OUT))
 
 $(TILE_ECO_OUT)/reports/eco_summary.txt: $(TILE_ECO_OUT)/final.odb flow/tile_eco/report.py
 	@$(TILE_ECO_ENV) openroad -python -no_init -exit -threads $(TILE_THREADS) flow/tile_eco/report.py \
