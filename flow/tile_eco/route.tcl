@@ -303,7 +303,7 @@ switch $step {
         # ----------------------------------------------------------------------
         # Patch nets
         # ----------------------------------------------------------------------
-        foreach file {eco_route_nets.txt eco_route.txt} {
+        foreach file {eco_route_nets.txt eco_route.txt eco_swap.txt} {
             file delete $reports/$file
         }
         set channel [open $reports/eco_nets.txt]
@@ -322,17 +322,56 @@ switch $step {
         lappend touched {*}$cut
         lappend lines [route_line "patch routed" [route_patch $touched patch]]
     }
+    swap {
+
+        # ----------------------------------------------------------------------
+        # Vt swap near setup
+        # ----------------------------------------------------------------------
+        # The new cone's slack moves by 10 to 20 ps with each route of the
+        # patch (tile-eco-r20 to -r22), more than its sizing margin covers,
+        # and its worst path runs through RVT gates of the frozen tile ahead
+        # of the taps (tile-eco-r22: -5.4 ps, 174 ps in one OA211x2). On the
+        # routed tile each combinational cell of a path within swap_margin of
+        # setup at SS takes the SLVT cell of its footprint, so no wire moves.
+        set swap_margin 15.0
+        extract eco_swap
+        lappend lines [slack_line "routed, before the swap"]
+        set swapped {}
+        for {set round 1} {$round <= 4} {incr round} {
+            set changed 0
+            foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $swap_margin \
+                              -group_path_count 200 -endpoint_path_count 1] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                        set inst [get_cells -of_objects $pin]
+                        set master [get_property $inst ref_name]
+                        if {![regexp {^([A-Z][A-Za-z0-9]*)_ASAP7_75t_[RL]$} $master -> stem]} continue
+                        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $stem]} continue
+                        if {[get_lib_cells -quiet */${stem}_ASAP7_75t_SL] eq ""} continue
+                        replace_cell $inst ${stem}_ASAP7_75t_SL
+                        lappend swapped "[get_full_name $inst] $master ${stem}_ASAP7_75t_SL"
+                        incr changed
+                    }
+                }
+            }
+            if {!$changed} break
+        }
+        append_lines $::reports/eco_swap.txt $swapped
+        lappend lines [format "%-28s cells %5d" "swapped to SLVT" [llength $swapped]]
+        lappend lines [slack_line "routed, after the swap"]
+    }
     check {
 
         # ----------------------------------------------------------------------
         # Timing of the routed patch on extracted parasitics
         # ----------------------------------------------------------------------
-        # Nothing is changed here. A Vt-swap repair stood here until
-        # tile-eco-r7: it stopped with signal 11 in repair_timing on every
-        # database that had a violation (tile-eco-r1, -r5, -r6), and where it
-        # ran through with nothing to swap (tile-eco-r7) the database it wrote
-        # had new wires on every one of its 39,537 signal nets. The new cone
-        # is sized with margin before routing instead (place.tcl).
+        # Nothing is changed here. Until tile-eco-r7 a repair_timing Vt swap
+        # stood here: it stopped with signal 11 on every database that had a
+        # violation (tile-eco-r1, -r5, -r6), and where it ran through with
+        # nothing to swap (tile-eco-r7) the database it wrote had new wires on
+        # every one of its 39,537 signal nets. The swap step above replaces
+        # cells by name and leaves the wires as they are.
         extract eco_check
         lappend lines [slack_line "routed, extracted"]
     }

@@ -68,7 +68,8 @@ $(TILE_ECO_OUT)/eco_2_place.odb: $(TILE_ECO_OUT)/eco_1_patch.odb flow/tile_eco/p
 # A session stopped by a pin without an access point lists the net, and the
 # next one takes it up too (route.tcl); at most four sessions run. $(1) is
 # the folder, $(2) the command and $(3) the database that the route starts
-# from.
+# from. A fourth argument adds the Vt swap near setup on the routed patch,
+# which a metal-only change leaves out.
 define tile_eco_route_sessions
 	@stuck=$(1)/reports/eco_stuck_nets.txt; rm -f $$stuck; \
 	for session in 1 2 3 4; do \
@@ -81,15 +82,18 @@ define tile_eco_route_sessions
 	@read markers antennas < $(1)/reports/eco_route_status.txt; \
 	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] || \
 	    { echo "$(1): $$markers router markers and $$antennas antenna nets left"; exit 1; }
+	$(if $(4),@echo "openroad flow/tile_eco/route.tcl (swap) > $(1)/logs/eco_route_swap.log")
+	$(if $(4),@TILE_ECO_STEP=swap TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=eco_4_swap.odb $(2) \
+	    -log $(1)/logs/eco_route_swap.log flow/tile_eco/route.tcl > /dev/null)
 	@echo "openroad flow/tile_eco/route.tcl (check) > $(1)/logs/eco_route_check.log"
-	@TILE_ECO_STEP=check TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=none $(2) \
+	@TILE_ECO_STEP=check TILE_ECO_IN=$(if $(4),eco_4_swap.odb,eco_3_route.odb) TILE_ECO_DB=none $(2) \
 	    -log $(1)/logs/eco_route_check.log flow/tile_eco/route.tcl > /dev/null
-	cp $(1)/eco_3_route.odb $(1)/5_2_route.odb
+	cp $(1)/$(if $(4),eco_4_swap.odb,eco_3_route.odb) $(1)/5_2_route.odb
 	@cat $(1)/reports/eco_route.txt
 endef
 
 $(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
-	$(call tile_eco_route_sessions,$(TILE_ECO_OUT),$(TILE_ECO_OPENROAD),eco_2_place.odb)
+	$(call tile_eco_route_sessions,$(TILE_ECO_OUT),$(TILE_ECO_OPENROAD),eco_2_place.odb,swap)
 
 # ------------------------------------------------------------------------------
 # Fill, stream, views and report
