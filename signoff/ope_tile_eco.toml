@@ -20,7 +20,9 @@ gds   = "build/tile_eco/final.gds"
 # The ECO copies the new cone of the eight round_bit registers into the
 # routed tile and removes the old one, so outline, ports, pins and every
 # other cell and the clock tree stay as routed. The cells below are the old
-# cone, removed as dead by the ECO stage (build/tile_eco/reports/eco_cells.txt).
+# cone, removed as dead by the ECO stage (build/tile_eco/reports/eco_cells.txt
+# of tile-eco-r22, on the base with spare cells). Three placement buffers of
+# the old cone that release 1.3's base held are not on this base.
 [frozen]
 start  = "build/ope_tile/final.odb"
 keep   = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
@@ -50,8 +52,7 @@ except = [
            "u_readout/_7101_", "u_readout/_7102_", "u_readout/_7103_", "u_readout/_7104_", "u_readout/_7107_", "u_readout/_7108_",
            "u_readout/_7111_", "u_readout/_7112_", "u_readout/_7113_", "u_readout/_7114_", "u_readout/_7115_", "u_readout/_7116_",
            "u_readout/_7117_", "u_readout/_7118_", "u_readout/_7119_", "u_readout/_7120_", "u_readout/_7121_", "u_readout/_7122_",
-           "u_readout/_7123_", "u_readout/_7124_", "u_readout/_7125_", "u_readout/_7126_", "u_readout/_7127_", "u_readout/place4355",
-           "u_readout/place4356", "u_readout/place4373",
+           "u_readout/_7123_", "u_readout/_7124_", "u_readout/_7125_", "u_readout/_7126_", "u_readout/_7127_",
 ]
 reason = "the old round_bit cone of the readout, dead after the new cone took its registers, and swept by the ECO stage"
 

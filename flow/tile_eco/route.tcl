@@ -1,9 +1,11 @@
 # ==============================================================================
 # route.tcl : routing and repair of the ECO nets in the tile
 # ==============================================================================
-# TILE_ECO_STEP is patch or check. The patch routes the ECO's nets among the
-# tile's routed wires, and the check times the routed patch on extracted
-# parasitics and changes nothing. Each runs in a session of its own.
+# TILE_ECO_STEP is patch, swap, apply or check. The patch routes the ECO's
+# nets among the tile's routed wires, the swap chooses cells near setup for
+# SLVT and apply swaps them, and the check times the routed patch on
+# extracted parasitics and changes nothing. Each runs in a session of its
+# own.
 set step     $::env(TILE_ECO_STEP)
 set out      $::env(TILE_ECO_OUT)
 set root     $::env(TILE_ROOT)
@@ -303,7 +305,7 @@ switch $step {
         # ----------------------------------------------------------------------
         # Patch nets
         # ----------------------------------------------------------------------
-        foreach file {eco_route_nets.txt eco_route.txt eco_swap.txt} {
+        foreach file {eco_route_nets.txt eco_route.txt} {
             file delete $reports/$file
         }
         set channel [open $reports/eco_nets.txt]
@@ -333,7 +335,13 @@ switch $step {
         # of the taps (tile-eco-r22: -5.4 ps, 174 ps in one OA211x2). On the
         # routed tile each combinational cell of a path within swap_margin of
         # setup at SS takes the SLVT cell of its footprint, so no wire moves.
+        # This session only chooses the cells: a database written after
+        # extract_parasitics has every signal net's wire encoded anew
+        # (33,851 nets on tile-eco-r22), and its stream then lost two M2
+        # shapes that the database still held. The apply step swaps the
+        # listed cells on the routed database itself.
         set swap_margin 15.0
+        file delete $reports/eco_swap.txt
         extract eco_swap
         lappend lines [slack_line "routed, before the swap"]
         set swapped {}
@@ -361,6 +369,29 @@ switch $step {
         lappend lines [format "%-28s cells %5d" "swapped to SLVT" [llength $swapped]]
         lappend lines [slack_line "routed, after the swap"]
     }
+    apply {
+
+        # ----------------------------------------------------------------------
+        # Swaps chosen by the swap step
+        # ----------------------------------------------------------------------
+        set count 0
+        if {[file exists $reports/eco_swap.txt]} {
+            set channel [open $reports/eco_swap.txt]
+            foreach line [split [string trim [read $channel]] \n] {
+                if {$line eq ""} continue
+                lassign $line name old new
+                set inst [$block findInst $name]
+                set master [[ord::get_db] findMaster $new]
+                if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+                    error "route: swap line not applicable: $line"
+                }
+                $inst swapMaster $master
+                incr count
+            }
+            close $channel
+        }
+        lappend lines [format "%-28s cells %5d" "swaps applied" $count]
+    }
     check {
 
         # ----------------------------------------------------------------------
@@ -387,6 +418,6 @@ foreach line $lines {
     puts "route: $line"
 }
 append_lines $reports/eco_route.txt $lines
-if {$step ne "check"} {
+if {$step ni {swap check}} {
     write_db $out/$::env(TILE_ECO_DB)
 }

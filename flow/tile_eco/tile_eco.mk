@@ -82,9 +82,11 @@ define tile_eco_route_sessions
 	@read markers antennas < $(1)/reports/eco_route_status.txt; \
 	    [ $$markers -eq 0 ] && [ $$antennas -eq 0 ] || \
 	    { echo "$(1): $$markers router markers and $$antennas antenna nets left"; exit 1; }
-	$(if $(4),@echo "openroad flow/tile_eco/route.tcl (swap) > $(1)/logs/eco_route_swap.log")
-	$(if $(4),@TILE_ECO_STEP=swap TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=eco_4_swap.odb $(2) \
+	$(if $(4),@echo "openroad flow/tile_eco/route.tcl (swap, apply) > $(1)/logs/eco_route_swap.log")
+	$(if $(4),@TILE_ECO_STEP=swap TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=none $(2) \
 	    -log $(1)/logs/eco_route_swap.log flow/tile_eco/route.tcl > /dev/null)
+	$(if $(4),@TILE_ECO_STEP=apply TILE_ECO_IN=eco_3_route.odb TILE_ECO_DB=eco_4_swap.odb $(2) \
+	    -log $(1)/logs/eco_route_apply.log flow/tile_eco/route.tcl > /dev/null)
 	@echo "openroad flow/tile_eco/route.tcl (check) > $(1)/logs/eco_route_check.log"
 	@TILE_ECO_STEP=check TILE_ECO_IN=$(if $(4),eco_4_swap.odb,eco_3_route.odb) TILE_ECO_DB=none $(2) \
 	    -log $(1)/logs/eco_route_check.log flow/tile_eco/route.tcl > /dev/null
