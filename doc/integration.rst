@@ -827,9 +827,12 @@ frozen tile's settings, copies the changed register cones into the routed tile
 (``place.tcl``), sizes the new cone with an 80 ps margin before routing,
 takes up the wires of the nets with new or lost pins and routes them
 incrementally among the tile's routed wires, where the detailed router moves
-only the neighbours its repair needs (``route.tcl``), checks the routed
-patch's timing on extracted parasitics, and then fills, streams and writes
-the views with the frozen tile's own scripts. The top's ECO stage
+only the neighbours its repair needs (``route.tcl``), swaps each cell on a
+path within 15 ps of setup at SS for the SLVT cell of the same footprint,
+checks the routed patch's timing on extracted parasitics, and then fills,
+streams and writes the views with the frozen tile's own scripts. The swap
+keeps every wire, because the kit's Vt flavours of a cell differ only in
+their implant layers. The top's ECO stage
 (``flow/cluster_eco/``) times the frozen top on the ECO tile's views in each
 mode and corner. A top that meets timing there keeps every cell and wire:
 its database is read again from the frozen top's DEF against the ECO tile's
@@ -839,6 +842,19 @@ database before fill. Both stages are run by ``make
 tile-eco cluster-eco-round``, and each has its own sign-off configuration
 (``signoff/ope_tile_eco.toml`` and ``ope_cluster_eco.toml``) with the same
 limits.
+
+A second change, symmetric saturation (specification, section 2.5), is made
+on the routed ECO tile in metal and vias only, with the spare cells of the
+base (specification, sections 8.5 and 8.6). Its patches are in
+``eco/metal/`` and apply after the rounding patches (``make eco-metal-src``).
+``make tile-metal-eco`` rewires the spare cells (``rewire.tcl``), routes the
+touched nets with the rounding ECO's route step and no diode, and runs the
+tile's finish, stream and view scripts on ``build/tile_metal_eco``. ``make
+cluster-metal-eco-round`` runs the top's round on its views from the top of
+the rounding ECO into ``build/cluster_metal_eco``, and ``make
+flat-timing-metal-eco``, ``view-check-metal-eco`` and ``handoff-metal-eco``
+follow it as they follow the rounding ECO. The sign-off configurations are
+``signoff/ope_tile_metal_eco.toml`` and ``ope_cluster_metal_eco.toml``.
 
 From a clean checkout the ECO databases are rebuilt by ``make signoff``,
 which builds the frozen levels, the ECO tile and the ECO top and runs every
@@ -850,8 +866,10 @@ are in the README and in the run records of ``runs/``.
 --------------
 
 ``make handoff`` (``flow/handoff.mk``) collects the hand-off views of the ECO
-tile and the ECO cluster into ``build/handoff/``, as listed below, and writes
-``build/handoff/manifest.txt`` with one row a file that gives its size,
+tile and the ECO cluster into ``build/handoff/``, as listed below, and ``make
+handoff-metal-eco`` those of the metal-only ECO into
+``build/handoff_metal_eco/`` in the same way. Each writes
+``manifest.txt`` in its folder with one row a file that gives its size,
 SHA-1, level, corner, mode and the file or script that made it.
 
 =============== ============================================ =========================================

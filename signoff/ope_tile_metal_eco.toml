@@ -80,7 +80,15 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 # ------------------------------------------------------------------------------
 # Size of the ECO
 # ------------------------------------------------------------------------------
-# Spare cells are rewired, never added.
+# Spare cells are rewired, never added. Measured on tile-metal-eco-r2, the
+# stage on the routed ECO tile of tile-eco-r22: 112 spare cells rewired, 0
+# cells added, and 313 nets rerouted (275 that the change touched, 3 taken up
+# at router worker edges and the nets that the router moved around them).
+# The bound on rerouted nets leaves about 10% for a rebuild.
 [[goal]]
 figure = "cells_added"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 340
