@@ -23,8 +23,12 @@ gds   = "build/cluster_metal_eco/final.gds"
 # the same placement. Either way the interface, the logic, the tree and the
 # layers above the signal routing stay as they were. No cell is excepted: a
 # cell that the round sizes and legalization moves fails this check.
+# The metal-only change leaves the tile's abstract as it was, so a kept top
+# is the rounding ECO's database byte for byte, which the command does not
+# take as a start (cluster-metal-eco-r1). The check therefore starts from
+# the frozen top, as the rounding ECO's does.
 [frozen]
-start  = "build/cluster_eco/final.odb"
+start  = "build/ope_cluster/final.odb"
 keep   = ["outline", "ports", "pins", "pin_order", "logic", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 

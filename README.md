@@ -50,18 +50,29 @@ tile, 2,059 at the top), above the target of 8,000; the tables by class and
 kind against release 1.2 are in runs/release_compare.rst.
 
 Main has moved on from 883634f toward release 1.4 (spare cells and a
-metal-only ECO of the tile). It holds the specification of symmetric
-saturation (section 2.5), the model's mode, the RTL and bench patches in
-eco/metal/ with `make eco-metal-src`, `make eco-metal-bench` and `make
-prove-readout-metal`, and the sign-off configurations of the metal-only ECO
-levels. Both levels' bases now hold spare-cell groups (specification,
-section 8.5): 51 groups of 21 cells in the tile and 84 in the spine, fixed
-on a regular grid before global placement. A trial tile with them
-(tile-r24, at 3 and 4 threads) routed to GDS and passed every sign-off
-group that was run; the spine with them (cluster-r26) was taken to global
-placement only (runs/tile_r24.rst). The metal-only ECO stage and its
-sign-off runs do not exist yet, and `make signoff` has not run on this
-base.
+metal-only ECO of the tile), which has not had its clean run yet. Both
+levels' bases hold spare-cell groups (specification, section 8.5): 51 groups
+of 21 cells in the tile and 84 in the spine. `make signoff` from a clean
+clone of 3e4dd1d, the first commit with them, gave SIGNOFF PASS at
+`ope_tile` (+22.5 ps, +6.2 ps) and `ope_cluster` (+28.9 ps, +10.1 ps), with
+flat timing and every own check that it ran passing (runs/signoff_r19.rst).
+The ECO tile failed on 5.4 ps of setup on the rounding cone and on three
+names of the frozen check's exception list that the new base does not hold,
+and the ECO top on `levels` alone. Main fixes both: the ECO's route now ends
+with a Vt swap to SLVT on paths within 15 ps of setup, which keeps every
+wire, and the list is the new base's. On that routed patch the swap gave
++21.1 ps and every sign-off group passed (tile-eco-r24, on a copy of the
+configuration).
+
+The metal-only ECO (specification, section 8.6) builds symmetric
+saturation from 112 spare cells of the routed ECO tile, with no cell added,
+removed, moved or resized, and routes its 275 nets in one session
+(runs/tile_metal_eco_r1.rst). On tile-eco-r24 (run tile-metal-eco-r3) the
+sign-off command passed every group on a copy of its configuration (setup
++19.0 ps, hold +6.8 ps, base layers unchanged, equivalence with the patched
+RTL proved), and the top kept its cells on the metal tile's views
+(cluster-metal-eco-r1). `make signoff` now runs the metal-only stage, its
+top round, their sign-off runs, flat timing and the view check after it.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
 Scan chains are ordered along the clock tree once it is built, at the tile
@@ -185,15 +196,13 @@ Closed:
   at both metal-only ECO configurations.
 
 Open:
-- Release 1.4 is in work. The spare cells are in the base of both levels
-  but have not been through `make signoff`, the tile's ECO stage has not run
-  on a base that holds them, and the spine with them has been taken only to
-  global placement. The metal-only ECO stage on the routed ECO tile and its
-  sign-off runs do not exist yet. The routed ECO tile of release 1.3 holds
-  no spare logic cell (its only cells with open outputs are the clock
-  tree's dummy loads). The spares are dont_touch, which odb enforces by
-  refusing to connect their pins, so the metal-only ECO stage must release
-  them first.
+- Release 1.4 is in work: its one clean `make signoff` of all six
+  configurations, `signoff run --release` at each, and `make
+  handoff-metal-eco` have not run. The sign-off runs of the Vt swap and of
+  the metal-only ECO used copies of the configurations with the copies' file
+  paths (runs/signoff_r19.rst, section 4), so their `record` group could not
+  pass there, and the top's metal-only sign-off and flat timing after it
+  were not finished when this was written.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -275,15 +284,14 @@ Open:
   time on the scan pin of an accumulator-file flop, and the next session
   routed it. Each of those nets had its wire cut by the tile's route at an
   edge of the router's workers, beyond the pin's last access point, and the
-  ECO's route meets the same edges (runs/tile_eco_r20.rst). On main the
-  route step takes such nets up with the patch's (19 and 22 nets), and both
-  trial layouts routed in one session with 0 markers (tile-eco-r20 on
-  tile-r21, tile-eco-r21 on tile-r22). On tile-r22 the new route of the
-  rounding cone misses setup by 2.5 ps at SS on the flow's extraction,
-  against +11.8 ps in tile-eco-r18, because the cone's slack moves by 10 to
-  20 ps with any reroute of its own nets, which the ECO's 80 ps sizing
-  margin does not cover. Neither route was signed off, and release 1.3 does
-  not have the change.
+  ECO's route meets the same edges (runs/tile_eco_r20.rst). The route step
+  now takes such nets up with the patch's, and every ECO route since has
+  finished in one session with 0 markers: tile-eco-r20, -r21 and -r22 (3 to
+  22 nets taken up) and the metal-only ECO's tile-metal-eco-r1 to -r3. The
+  four-session retry stays in the make rule as a bound. The rounding cone's
+  slack moves by 10 to 20 ps with each route of the patch, which the
+  sizing margin before routing does not cover; the Vt swap after the route
+  answers that, and has run on one routed patch so far (tile-eco-r24).
 
 ## Size
 
