@@ -2,9 +2,9 @@
 .. signoff_r19.rst : make signoff on the base with spare cells
 .. ============================================================================
 
-==============================================================
+===============================================================
 Run signoff-r19: the base with spare cells through make signoff
-==============================================================
+===============================================================
 
 1  Run
 ======
