@@ -122,3 +122,34 @@ queue, 4 buffers) in one round:
    route: routed, after the swap        slow setup    21.1 tns      0.0 hold    19.4 tns      0.0  fast setup   214.7 tns      0.0 hold     6.2 tns      0.0
 
 The metal-only stage runs no swap, because a swap changes a base layer.
+
+5  On the swapped ECO tile
+==========================
+
+tile-metal-eco-r3 ran the stage on tile-eco-r24, the ECO tile with the swap,
+at 4 threads. It used the same 112 cells, routed 278 nets in one session
+with 3 taken up at worker edges, and ended at +19.0 ps of setup at SS and
++6.8 ps of hold at FF on the flow's extraction. The worst path through the
+new cells has +610.6 ps at SS and the worst hold +27.7 ps at FF. The
+sign-off command, on a copy of ``ope_tile_metal_eco.toml`` that names these
+files and tile-eco-r24 as the start, passed every group but ``record``
+(29 groups), which has no row for the copy's name:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL scratch_metal (not signed off): 29 passed; failed: record
+
+The top's round on its views (cluster-metal-eco-r1, from cluster-r28's top)
+found timing met and kept every cell and wire. Its database equals the
+rounding ECO top's byte for byte, because the metal-only change leaves the
+tile's abstract as it was, and the sign-off command refuses such a start for
+the frozen check (``frozen.start is the final layout itself``). The top's
+metal-only configuration therefore starts its frozen check from the frozen
+top, as the rounding ECO top's does. Flat timing over the metal-only tile
+in the four places of that top passed: setup +19.0 ps at SS, hold +10.1 ps
+at FF, port register skew 37.3 ps at SS and 27.7 ps at FF.

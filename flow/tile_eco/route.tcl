@@ -358,7 +358,7 @@ switch $step {
                         if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $stem]} continue
                         if {[get_lib_cells -quiet */${stem}_ASAP7_75t_SL] eq ""} continue
                         replace_cell $inst ${stem}_ASAP7_75t_SL
-                        lappend swapped "[get_full_name $inst] $master ${stem}_ASAP7_75t_SL"
+                        lappend swapped "[[sta::sta_to_db_inst $inst] getName] $master ${stem}_ASAP7_75t_SL"
                         incr changed
                     }
                 }
@@ -379,7 +379,7 @@ switch $step {
             set channel [open $reports/eco_swap.txt]
             foreach line [split [string trim [read $channel]] \n] {
                 if {$line eq ""} continue
-                lassign $line name old new
+                lassign [split $line " "] name old new
                 set inst [$block findInst $name]
                 set master [[ord::get_db] findMaster $new]
                 if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
