@@ -192,6 +192,14 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 10
 lappend lines [slack_line "after setup repair"]
 set before_hold [llength [$block getInsts]]
+# The kit's hold delay cells are barred with every xp cell but freed for a
+# first pass, which keeps the setup margin. A link input then takes one
+# HB4xp67 instead of three or four BUFx2. The second pass, on BUFx2 as
+# before, takes what the first could not place.
+set delay_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -setup_margin 10
+set_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 lappend lines [slack_line "after hold repair"]

@@ -74,6 +74,12 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100 -setup_margin 25
+    # Hold delay cells first, within the setup margin, then BUFx2 as in
+    # the tree stage
+    set delay_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 15 -setup_margin 25
+    set_dont_use $delay_cells
     repair_timing -hold -hold_margin 15
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
