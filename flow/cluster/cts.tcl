@@ -691,6 +691,15 @@ lappend lines [slack_line "after setup repair"]
 # A hold repair that runs out of buffers (RSZ-0060) keeps what it inserted,
 # so the stage goes on and the remaining misses stand in the report.
 set before_hold [llength [$block getInsts]]
+# The kit's hold delay cells are freed for a first pass that keeps the 20 ps
+# of setup that global route repairs to. BUFx2 then take the rest.
+set delay_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 20} message]} {
+  puts "cts: hold repair on delay cells stopped: $message"
+  lappend lines "hold repair on delay cells stopped: $message"
+}
+set_dont_use $delay_cells
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "cts: hold repair stopped: $message"
   lappend lines "hold repair stopped: $message"
