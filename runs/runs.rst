@@ -82,13 +82,17 @@ tile-metal-eco-r1    ope_tile      metal-only ECO, GDS         +21.8     0      
 tile-metal-eco-r2    ope_tile      metal-only ECO, sign-off    -5.6      -5.6      +6.8      0         0      on tile-eco-r22, 313 nets
 tile-metal-eco-r3    ope_tile      metal-only ECO, sign-off    +19.0     0         +6.8      0         0      on tile-eco-r24, groups pass
 cluster-metal-eco-r1 ope_cluster   top round, metal-only ECO   +40.2     0         +9.5      0         0      on tile-metal-eco-r3, top kept
+tile-r26             ope_tile      sign-off, SIGNOFF PASS      +10.8     0         +8.2      0         0      HB4xp67 hold cells, 813 hold buffers
+tile-eco-r23         ope_tile      ECO route, flow extraction  -35.5     -35.9     +13.9     0         0      on tile-r26, 1 session, 12 cut nets
+tile-eco-r25         ope_tile      Vt swap on tile-eco-r23     +19.4     0         +13.9     0         0      54 cells to SLVT, not signed off
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
 MAC_COUNT 2, the current default. For the top, the figures after a
 trial route are the estimate after global routing. Runs tile-r24 and
-cluster-r26 ran on 3 threads in place of the pinned 8. Runs
-tile-metal-eco-r1 to -r3, cluster-metal-eco-r1 and tile-eco-r24's swap ran on
-4 threads.
+cluster-r26 ran on 3 threads in place of the pinned 8, and so did tile-r26
+and tile-eco-r23. Runs
+tile-metal-eco-r1 to -r3, cluster-metal-eco-r1 and the swaps of tile-eco-r24
+and -r25 ran on 4 threads.
 The sign-off runs of tile-eco-r24 and the metal-only runs used copies of
 the configurations that name their files (runs/signoff_r19.rst).
