@@ -1074,7 +1074,8 @@ tie            ``TIEHIx1``   1
 ============== ============= ======= ============
 
 The logic cells take x1, the smallest drive that the flow maps to, because
-its don't-use list bars every xp and x1p cell. One ``INVx2`` and the
+its don't-use list bars every xp and x1p cell (the hold delay cells
+``HB*xp67`` are freed for hold repair alone). One ``INVx2`` and the
 ``BUFx2`` serve an ECO net of some load. The cells are LVT, the flavour that
 the flow gives its flip-flops, ties and clock buffers, because a spare closes
 a path in metal only and cannot be resized afterwards. The group holds no
