@@ -201,8 +201,9 @@ Open:
   handoff-metal-eco` have not run. The sign-off runs of the Vt swap and of
   the metal-only ECO used copies of the configurations with the copies' file
   paths (runs/signoff_r19.rst, section 4), so their `record` group could not
-  pass there, and the top's metal-only sign-off and flat timing after it
-  were not finished when this was written.
+  pass there. Main's hold repair with delay cells (below) was taken to
+  sign-off at the tile only, so the next clean run is the first to build
+  the top with it.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -252,29 +253,25 @@ Open:
   frozen and 35.2 ps after the ECO (both at SS), under the 40 ps aim (41.9 ps
   on release 1.0).
 - The cluster's hold buffers are 11,271 in release 1.3 (2,303 a tile,
-  2,059 at the top), above the target of 8,000, after the first of three
-  allowed attempts (the views, the input room and the load input root).
-  The working folder's cluster-r24, from the same scripts, had 1,389 at the
-  top (10,605 in all). In the release run the tree step padded the upper
-  tile row by one whole buffer for a shortfall of 1.4 ps, which moved the
-  row 28.5 ps later and raised the buffers into tile input pins from 211 to
-  645 (runs/signoff_r18.rst, section 1.3). On main the pad is rounded to
-  the nearest buffer. As the second attempt, cluster-r27 repeated release
-  1.3's top from the tree on with that change: 1,541 hold buffers (10,753
-  in the cluster), setup +27.1 ps and hold +11.7 ps in the sign-off
-  command's timing group, whose other groups were not run
-  (runs/cluster_r27.rst). Both levels' remaining buffers
-  come from the port budget: each port's hold check launches on the early
-  edge of the budget's reference register and captures on the late edge of
-  the port register, with no common clock path. The tile's 1,790
-  link-input buffers pad link registers that capture 28 ps after the
-  reference launches at FF, half the skew of their clock gate's branch and
-  half OCV, and the top's 1,092 pad the load inputs at about 300 ps of
-  insertion (runs/tile_r22.rst, section 3). The link inputs end with
-  +20.6 ps of hold at the median; a trial judged at global route only, with
-  the flow SDC's minimum input delay at +10 ps on them, placed 419 fewer
-  buffers a tile. The cluster places 161,156 standard cells in release
-  1.3, 28% over the statement of work's 126,000.
+  2,059 at the top), above the target of 8,000. The first attempt (the
+  views, the input room and the load input root) gave that figure. The
+  second rounds the top's tile pin pad to the nearest buffer: cluster-r27
+  placed 1,541 at the top (10,753 in the cluster, runs/cluster_r27.rst), and
+  the spare base's clean run 10,513 (2,234 a tile, 1,577 at the top,
+  runs/signoff_r19.rst). The remaining buffers come from the port budget:
+  each port's hold check launches on the early edge of the budget's
+  reference register and captures on the late edge of the port register,
+  with no common clock path, and a link input took three or four `BUFx2`
+  (runs/tile_r22.rst, section 3). The third attempt, now on main, frees the
+  kit's `HB*xp67` delay cells for a first hold pass that keeps the setup
+  margin, so that a link input takes one `HB4xp67` (runs/hold_delay_cells.rst).
+  The routed tile with it (tile-r26, 3 threads) signs off with 813 hold
+  buffers, setup +10.8 ps and hold +8.2 ps, and the top's tree stage on
+  release 1.3's placement placed 378 instead of 1,079. The cluster's figure
+  with it is an estimate of about 4,100 until a clean run builds the top on
+  the new tile. Its rounding ECO missed setup by 35.5 ps at flow extraction
+  before the Vt swap and had +19.4 ps after it (tile-eco-r25), and was not
+  signed off.
 - Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
   top and in flat timing, against +11.5 and +10.2 ps in release 1.2, since
   the repairs stop at their margins without the input room.
