@@ -49,6 +49,10 @@ ope_cluster        SIGNOFF PASS    +28.9 ps    +10.1 ps   205.7 mW   1.85%
 ope_cluster_eco    SIGNOFF FAIL    +28.9 ps    +10.1 ps   206.1 mW   1.85%
 =================  ==============  ==========  =========  =========  ===========
 
+Flat timing after the ECO failed on the same -5.4 ps in each of the four
+tile instances (TNS -21.5 ps), and the planted fault of flat timing was
+caught.
+
 Both levels therefore close with the spare cells in. The tile places 2,234
 hold buffers (1,673 after the tree, 561 at global route) and the top 1,577
 (1,439 and 138), 10,513 in the cluster against 11,271 in release 1.3; the
@@ -110,6 +114,8 @@ tile-metal-eco-r3      tile-eco-r24          sign-off: 29 groups pass, record (t
                                              name); setup +19.0 ps, hold +6.8 ps
 cluster-metal-eco-r1   cluster-r28's top     timing met on tile-metal-eco-r3's views, top
                                              kept, 0 cells added, 0 nets rerouted
+flat timing            cluster-metal-eco-r1  passes: setup +19.0 ps, hold +10.1 ps at FF,
+                                             port register skew 37.3 ps (SS), 27.7 ps (FF)
 =====================  ====================  ===============================================
 
 The sign-off runs used copies of the configurations with the copies' file
