@@ -51,7 +51,12 @@ ope_cluster_eco    SIGNOFF FAIL    +28.9 ps    +10.1 ps   206.1 mW   1.85%
 
 Flat timing after the ECO failed on the same -5.4 ps in each of the four
 tile instances (TNS -21.5 ps), and the planted fault of flat timing was
-caught.
+caught. The view check of the frozen design failed on 38 port checks, up to
++5.6 ps better on the views than flat (the cluster's ``scan_in[18]``, hold at FF; in the tile up to +4.5 ps on ``u_tile2/cmd_data[9]``),
+against 12 up to +4.0 ps in release 1.3, with the same cause (the lumped
+capacitance of a Liberty input pin, signoff/pending); the tile's worst
+class mean is +1.1 ps. Its planted fault was caught. The view check after the ECO had
+not ended when this record was written.
 
 Both levels therefore close with the spare cells in. The tile places 2,234
 hold buffers (1,673 after the tree, 561 at global route) and the top 1,577
