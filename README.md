@@ -245,7 +245,11 @@ Open:
   those ports. A trial with a capacitance range on each input pin, its
   minimum the near capacitance of the net's pi model, removed the optimism
   at FF hold but read the spine inputs 11.0 ps worse on average, over the
-  10 ps bound (runs/signoff_r18.rst, section 1.5).
+  10 ps bound (runs/signoff_r18.rst, section 1.5). On the spare base's
+  clean run the frozen check failed on 38 port checks, up to +5.6 ps (the
+  cluster's `scan_in[18]`) and +4.5 ps in the tile, with the same cause
+  (runs/signoff_r19.rst), so the 4 ps margin of the integration notes does
+  not cover that base.
   Release 1.2's own views still read up to 179 ps better than flat timing;
   its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
   after the ECO (doc/integration.rst, section 7.5).
