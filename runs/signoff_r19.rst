@@ -118,11 +118,19 @@ tile-metal-eco-r2      tile-eco-r22          sign-off: 28 groups pass, slack fai
 tile-metal-eco-r3      tile-eco-r24          sign-off: 29 groups pass, record (the copy's
                                              name); setup +19.0 ps, hold +6.8 ps
 cluster-metal-eco-r1   cluster-r28's top     timing met on tile-metal-eco-r3's views, top
-                                             kept, 0 cells added, 0 nets rerouted
+                                             kept, 0 cells added, 0 nets rerouted;
+                                             sign-off: 29 groups pass, levels and record
+                                             fail (the copy's tile run and name)
 flat timing            cluster-metal-eco-r1  passes: setup +19.0 ps, hold +10.1 ps at FF,
                                              port register skew 37.3 ps (SS), 27.7 ps (FF)
 =====================  ====================  ===============================================
 
 The sign-off runs used copies of the configurations with the copies' file
 paths; they are evidence for the stage, not a sign-off of release 1.4,
-which needs one clean ``make signoff`` of all six configurations.
+which needs one clean ``make signoff`` of all six configurations. In the
+top's copy, ``levels`` found no run of the tile's own configuration on the
+tile's GDS, because that ran as a copy under another name, and for the same
+reason the power check counted the tiles at their Liberty power alone
+(15.9 mW for the cluster, against 206.1 mW with the tiles' own runs in
+``ope_cluster_eco``). Its frozen check, from the frozen top, passed with 0
+cells added and 0 nets rerouted.

@@ -150,6 +150,9 @@ rounding ECO top's byte for byte, because the metal-only change leaves the
 tile's abstract as it was, and the sign-off command refuses such a start for
 the frozen check (``frozen.start is the final layout itself``). The top's
 metal-only configuration therefore starts its frozen check from the frozen
-top, as the rounding ECO top's does. Flat timing over the metal-only tile
+top, as the rounding ECO top's does. With that start the sign-off command
+passed 29 groups of the top's copy, frozen among them, and failed ``levels``
+and ``record``, which look for the tile's own run and the copy's row under
+names that a copy does not have. Flat timing over the metal-only tile
 in the four places of that top passed: setup +19.0 ps at SS, hold +10.1 ps
 at FF, port register skew 37.3 ps at SS and 27.7 ps at FF.
