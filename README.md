@@ -71,7 +71,9 @@ removed, moved or resized, and routes its 275 nets in one session
 sign-off command passed every group on a copy of its configuration (setup
 +19.0 ps, hold +6.8 ps, base layers unchanged, equivalence with the patched
 RTL proved), and the top kept its cells on the metal tile's views
-(cluster-metal-eco-r1). `make signoff` now runs the metal-only stage, its
+(cluster-metal-eco-r1), passing 29 groups on a copy of its configuration,
+all but `levels` and `record`, which a copy cannot pass. Flat timing over
+it passes (+19.0 ps, hold +10.1 ps at FF). `make signoff` now runs the metal-only stage, its
 top round, their sign-off runs, flat timing and the view check after it.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
