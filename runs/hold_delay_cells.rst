@@ -374,7 +374,25 @@ The ECO tile was not filled, streamed or signed off after the swap.
 
 The change is on main as the third attempt at the cluster's hold buffers.
 The tile signs off with it (tile-r26), and with the swap its ECO has room
-again at flow extraction (tile-eco-r25). The cluster's count with it is an
-estimate of about 4,100 (4 x 813 at the tile, 378 after the top's tree and
-the 462 that cluster-r27 added after its tree), below the target of 8,000,
-and stands until a clean ``make signoff`` builds the top on the new tile.
+again at flow extraction (tile-eco-r25).
+
+Run cluster-r29 took the top through its tree and global route with main's
+scripts, at the pinned 8 threads, from cluster-r28's placement (the spare
+base's clean run) on tile-r26's views. The table below counts ``hold*``
+instances against cluster-r28 at the same stages.
+
+===========================  ============  ============
+Figure                       cluster-r28   cluster-r29
+===========================  ============  ============
+after the tree               1,439         574
+added at global route        561           253
+after the detailed route     138           not run
+setup, global route (SS)     +23.7 ps      +26.3 ps
+hold, global route (FF)      +12.4 ps      +13.8 ps
+===========================  ============  ============
+
+With four tiles of tile-r26 the cluster holds 4 x 813 + 827 = 4,079 hold
+buffers at the top's global route, against 10,630 in the spare base's clean
+run (4 x 2,123 + 2,138, runs/signoff_r19.rst). The top's repair after
+detailed routing, its sign-off and flat timing with the new tile have not
+run, so the figure below the target of 8,000 is not yet a signed-off one.

@@ -33,7 +33,15 @@ signoff-tile-eco          fail    1,192
 signoff-cluster           pass    2,010
 flat-timing               pass    1,260
 signoff-cluster-eco       fail    1,714
+flat-timing-eco           fail    1,282
+flat-timing-fault         pass    298
+view-check                fail    1,428
+view-check-fault          pass    53
+view-check-eco            fail    1,444
 ========================  ======  =======
+
+The whole run took 15,886 s, against 12,536 s for release 1.3, since trial
+runs shared the machine with it from the ECO step on.
 
 2  Results
 ==========
@@ -55,13 +63,15 @@ caught. The view check of the frozen design failed on 38 port checks, up to
 +5.6 ps better on the views than flat (the cluster's ``scan_in[18]``, hold at FF; in the tile up to +4.5 ps on ``u_tile2/cmd_data[9]``),
 against 12 up to +4.0 ps in release 1.3, with the same cause (the lumped
 capacitance of a Liberty input pin, signoff/pending); the tile's worst
-class mean is +1.1 ps. Its planted fault was caught. The view check after the ECO had
-not ended when this record was written.
+class mean is +1.1 ps. Its planted fault was caught. The view check after the ECO
+failed in the same way, on 36 port checks.
 
-Both levels therefore close with the spare cells in. The tile places 2,234
-hold buffers (1,673 after the tree, 561 at global route) and the top 1,577
-(1,439 and 138), 10,513 in the cluster against 11,271 in release 1.3; the
-top's tree now rounds its tile pin pad (runs/cluster_r27.rst). Flat timing
+Both levels therefore close with the spare cells in. The tile holds 2,123
+hold buffers (1,673 placed after the tree, the rest at global route) and the
+top 2,138 (1,439 after the tree, 561 at global route and 138 after the
+detailed route), 10,630 in the cluster against 11,271 in release 1.3. The
+counts are of ``hold*`` instances in the final databases; the top's tree
+rounds its tile pin pad (runs/cluster_r27.rst). Flat timing
 over both levels passes: setup +22.5 ps, hold +10.1 ps at FF, port register
 skew 36.4 ps at SS and 26.6 ps at FF. The reset check, the scan flush at
 both levels, the floorplan checks with the spare-cell items, the bump feed

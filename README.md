@@ -263,7 +263,7 @@ Open:
   views, the input room and the load input root) gave that figure. The
   second rounds the top's tile pin pad to the nearest buffer: cluster-r27
   placed 1,541 at the top (10,753 in the cluster, runs/cluster_r27.rst), and
-  the spare base's clean run 10,513 (2,234 a tile, 1,577 at the top,
+  the spare base's clean run 10,630 (2,123 a tile, 2,138 at the top,
   runs/signoff_r19.rst). The remaining buffers come from the port budget:
   each port's hold check launches on the early edge of the budget's
   reference register and captures on the late edge of the port register,
@@ -272,10 +272,13 @@ Open:
   kit's `HB*xp67` delay cells for a first hold pass that keeps the setup
   margin, so that a link input takes one `HB4xp67` (runs/hold_delay_cells.rst).
   The routed tile with it (tile-r26, 3 threads) signs off with 813 hold
-  buffers, setup +10.8 ps and hold +8.2 ps, and the top's tree stage on
-  release 1.3's placement placed 378 instead of 1,079. The cluster's figure
-  with it is an estimate of about 4,100 until a clean run builds the top on
-  the new tile. Its rounding ECO missed setup by 35.5 ps at flow extraction
+  buffers, setup +10.8 ps and hold +8.2 ps. The top's tree and global
+  route on the spare base's placement and that tile's views (cluster-r29,
+  8 threads) placed 827 (574 after the tree, 253 at global route, against
+  2,000 in cluster-r28 by then) and ended at +26.3 ps and +13.8 ps at FF,
+  so the cluster holds about 4,080 before the top's repair after detailed
+  routing, which added 138 in cluster-r28. The top was not routed further
+  or signed off. Its rounding ECO missed setup by 35.5 ps at flow extraction
   before the Vt swap and had +19.4 ps after it (tile-eco-r25), and was not
   signed off.
 - Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
