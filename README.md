@@ -353,7 +353,9 @@ tests, the testbench with coverage and mutants at both levels through
 (`make prove-readout`), the tile's flow through placement, `signoff --early` at both
 levels, and the floorplan and scan check on the placed tile together with its
 planted faults. On this machine it took 620 s from a clean clone of dbe5515,
-with the spare cells in the tile's flow, and 583 s from one of 3cb0cdf.
+with the spare cells in the tile's flow, 766 s from one of bf90a15, with the
+metal-only ECO stage, and 667 s from one of 2aba412, while other runs shared
+the machine.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
