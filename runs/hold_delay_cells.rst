@@ -386,13 +386,16 @@ Figure                       cluster-r28   cluster-r29
 ===========================  ============  ============
 after the tree               1,439         574
 added at global route        561           253
-after the detailed route     138           not run
+after the detailed route     138           122
 setup, global route (SS)     +23.7 ps      +26.3 ps
 hold, global route (FF)      +12.4 ps      +13.8 ps
+setup, after the repair      +28.9 ps      +22.0 ps
+hold, after the repair (FF)  +10.1 ps      +11.3 ps
 ===========================  ============  ============
 
-With four tiles of tile-r26 the cluster holds 4 x 813 + 827 = 4,079 hold
-buffers at the top's global route, against 10,630 in the spare base's clean
-run (4 x 2,123 + 2,138, runs/signoff_r19.rst). The top's repair after
-detailed routing, its sign-off and flat timing with the new tile have not
+The top's detailed route and its repair on extracted parasitics then ran
+too (0 pins over the slew limit after it). With four tiles of tile-r26 the
+cluster holds 4 x 813 + 949 = 4,201 hold buffers, against 10,630 in the
+spare base's clean run (4 x 2,123 + 2,138, runs/signoff_r19.rst). The
+top's fill, stream, sign-off and flat timing with the new tile have not
 run, so the figure below the target of 8,000 is not yet a signed-off one.

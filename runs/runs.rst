@@ -85,7 +85,7 @@ cluster-metal-eco-r1 ope_cluster   top round, metal-only ECO   +40.2     0      
 tile-r26             ope_tile      sign-off, SIGNOFF PASS      +10.8     0         +8.2      0         0      HB4xp67 hold cells, 813 hold buffers
 tile-eco-r23         ope_tile      ECO route, flow extraction  -35.5     -35.9     +13.9     0         0      on tile-r26, 1 session, 12 cut nets
 tile-eco-r25         ope_tile      Vt swap on tile-eco-r23     +19.4     0         +13.9     0         0      54 cells to SLVT, not signed off
-cluster-r29          ope_cluster   global route                +26.3     0         +13.8     0         none   on tile-r26's views, 827 hold buffers
+cluster-r29          ope_cluster   detailed route, repair      +22.0     0         +11.3     0         0      on tile-r26's views, 949 hold buffers
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

@@ -276,9 +276,9 @@ Open:
   route on the spare base's placement and that tile's views (cluster-r29,
   8 threads) placed 827 (574 after the tree, 253 at global route, against
   2,000 in cluster-r28 by then) and ended at +26.3 ps and +13.8 ps at FF,
-  so the cluster holds about 4,080 before the top's repair after detailed
-  routing, which added 138 in cluster-r28. The top was not routed further
-  or signed off. Its rounding ECO missed setup by 35.5 ps at flow extraction
+  and its detailed route and repair added 122 more (+22.0 ps, +11.3 ps at
+  FF), so the cluster holds 4,201. The top was not filled, streamed or
+  signed off. Its rounding ECO missed setup by 35.5 ps at flow extraction
   before the Vt swap and had +19.4 ps after it (tile-eco-r25), and was not
   signed off.
 - Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
