@@ -278,7 +278,7 @@ Open:
   2,000 in cluster-r28 by then) and ended at +26.3 ps and +13.8 ps at FF,
   and its detailed route and repair added 122 more (+22.0 ps, +11.3 ps at
   FF), so the cluster holds 4,201. The top was not filled, streamed or
-  signed off. Its rounding ECO missed setup by 35.5 ps at flow extraction
+  signed off. The tile's rounding ECO missed setup by 35.5 ps at flow extraction
   before the Vt swap and had +19.4 ps after it (tile-eco-r25), and was not
   signed off.
 - Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
