@@ -2,11 +2,12 @@
 # release_compare.py : figures of two release builds side by side
 # ============================================================================
 # Run as: python3 flow/common/release_compare.py OUT
-#         LABEL RUNS BUILD KINDS SURVEY  LABEL RUNS BUILD KINDS SURVEY
+#         LABEL RUNS BUILD KINDS SURVEY LEVELS  LABEL RUNS BUILD KINDS SURVEY LEVELS
 # LABEL names the release and its commit, RUNS the runs of runs/runs.rst
 # that its build holds. KINDS is the table of flow/common/cell_kinds.py for
-# that build, SURVEY the folder that make hold-survey wrote for it. The
-# output names releases, commits and runs, never the folders read.
+# that build, SURVEY the folder that make hold-survey wrote for it, LEVELS
+# the comma-separated configurations that the release signs off. The output
+# names releases, commits and runs, never the folders read.
 
 import collections
 import csv
@@ -18,12 +19,16 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "hold_survey"))
 from hold_survey import CLUSTER_CLASSES, TILE_CLASSES
 
-if len(sys.argv) != 12:
-    sys.exit("release_compare: give OUT and LABEL RUNS BUILD KINDS SURVEY twice")
+if len(sys.argv) != 14:
+    sys.exit("release_compare: give OUT and LABEL RUNS BUILD KINDS SURVEY LEVELS twice")
 output_path = sys.argv[1]
-releases = [sys.argv[2:7], sys.argv[7:12]]
+releases = [sys.argv[2:8], sys.argv[8:14]]
 
-levels = ["ope_tile", "ope_tile_eco", "ope_cluster", "ope_cluster_eco"]
+levels = ["ope_tile", "ope_tile_eco", "ope_tile_metal_eco", "ope_cluster", "ope_cluster_eco", "ope_cluster_metal_eco"]
+required = {"ope_tile", "ope_tile_eco", "ope_cluster", "ope_cluster_eco"}
+# Flat timing folder of each stage, with the configuration that brings it
+flat_stages = [("flat", "frozen", "ope_cluster"), ("flat_eco", "after ECO", "ope_cluster_eco"),
+               ("flat_metal_eco", "after metal ECO", "ope_cluster_metal_eco")]
 
 
 def fail(message):
@@ -102,11 +107,16 @@ def read_survey(folder, level):
 
 
 data = []
-for label, runs, build, kinds_path, survey in releases:
-    entry = {"label": label, "runs": runs}
-    entry["reports"] = {level: read_report(build, level) for level in levels}
-    entry["flat"] = read_flat(build, "flat")
-    entry["flat_eco"] = read_flat(build, "flat_eco")
+for label, runs, build, kinds_path, survey, signed in releases:
+    signed = signed.split(",")
+    unknown = [level for level in signed if level not in levels]
+    if unknown or not required <= set(signed):
+        fail(f"{label}: levels {','.join(signed)} are not {', '.join(sorted(required))} and optional metal levels")
+    entry = {"label": label, "runs": runs, "levels": signed}
+    entry["reports"] = {level: read_report(build, level) for level in signed}
+    for folder, _, level in flat_stages:
+        if level in signed:
+            entry[folder] = read_flat(build, folder)
     entry["kinds"] = read_kinds(kinds_path)
     entry["survey"] = {"tile": read_survey(survey, "tile"), "cluster": read_survey(survey, "cluster")}
     data.append(entry)
@@ -140,8 +150,8 @@ def picoseconds(value):
     return f"{value * 1000:+.1f} ps"
 
 
-def pair(getter):
-    return [getter(entry) for entry in data]
+def pair(getter, needs=None):
+    return [getter(entry) if needs is None or needs in entry["levels"] else "not in release" for entry in data]
 
 
 labels = [entry["label"] for entry in data]
@@ -179,6 +189,7 @@ for scope, column, name in (("tile", 0, "tile"), ("cluster", 1, "top's own")):
 lines.append("Placed instances by kind (tile, top's own, and four tiles with the top):")
 lines.append("")
 kinds = [kind for kind in data[0]["kinds"] if kind not in ("fill", "decap", "macros")]
+kinds += [kind for kind in data[1]["kinds"] if kind not in kinds and kind not in ("fill", "decap", "macros")]
 rows = []
 for kind in kinds:
     row = [kind]
@@ -198,6 +209,8 @@ lines.append("workload):")
 lines.append("")
 rows = []
 for level in levels:
+    if not any(level in entry["levels"] for entry in data):
+        continue
     for name, key, form in (
         ("verdict", None, None),
         ("placed cells", "placed_cells", lambda v: count(int(v))),
@@ -207,25 +220,27 @@ for level in levels:
         ("hold", "hold_slack_ns", picoseconds),
     ):
         if key is None:
-            rows.append([f"{level} {name}"] + pair(lambda e: str(e["reports"][level][0])))
+            rows.append([f"{level} {name}"] + pair(lambda e: str(e["reports"][level][0]), level))
         else:
-            rows.append([f"{level} {name}"] + pair(lambda e: form(e["reports"][level][1][key])))
+            rows.append([f"{level} {name}"] + pair(lambda e: form(e["reports"][level][1][key]), level))
 lines += table(["Figure"] + labels, rows)
 lines.append("")
 
 # Flat timing
-lines.append("Flat timing of the cluster with its tiles, frozen and after the ECO:")
+lines.append("Flat timing of the cluster with its tiles, frozen and after each ECO:")
 lines.append("")
 rows = []
-for folder, name in (("flat", "frozen"), ("flat_eco", "after ECO")):
-    rows.append([f"{name} verdict"] + pair(lambda e: "PASS" if e[folder][0] else "FAIL"))
+for folder, name, level in flat_stages:
+    if not any(level in entry["levels"] for entry in data):
+        continue
+    rows.append([f"{name} verdict"] + pair(lambda e: "PASS" if e[folder][0] else "FAIL", level))
     for mode, corner, key in (
         ("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "FF", "hold"),
         ("func", "SS", "skew"), ("func", "FF", "skew"),
     ):
         form = (lambda v: f"{v:.1f} ps") if key == "skew" else (lambda v: f"{v:+.1f} ps")
         label = "port skew" if key == "skew" else key
-        rows.append([f"{name} {mode} {corner} {label}"] + pair(lambda e: form(e[folder][1][(mode, corner)][key])))
+        rows.append([f"{name} {mode} {corner} {label}"] + pair(lambda e: form(e[folder][1][(mode, corner)][key]), level))
 lines += table(["Figure"] + labels, rows)
 lines.append("")
 

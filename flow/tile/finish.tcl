@@ -7,7 +7,9 @@ set reports  $out/reports
 file mkdir $reports
 set_thread_count $::env(TILE_THREADS)
 
-read_db $out/5_2_route.odb
+# The frozen tile finishes its Vt swap, an ECO its own route
+set start [expr {[info exists ::env(TILE_FINISH_IN)] ? $::env(TILE_FINISH_IN) : "5_2_route.odb"}]
+read_db $out/$start
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -134,7 +134,7 @@ $(TILE_OUT)/views/ope_tile.lef: $(TILE_OUT)/$(TILE_VIEWS_DB) $(TILE_OUT)/stamps/
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
-.PHONY: tile-cts tile-grt tile-route tile-final
+.PHONY: tile-cts tile-grt tile-route tile-swap tile-final
 
 TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(TILE_VT),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
@@ -159,6 +159,9 @@ $(TILE_OUT)/stamps/cts: tile-stamps-force
 
 $(TILE_OUT)/stamps/route: tile-stamps-force
 	$(call tile_stamp,flow/tile/route.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+
+$(TILE_OUT)/stamps/swap: tile-stamps-force
+	$(call tile_stamp,flow/tile/swap.tcl flow/common/vt_swap.tcl constraints/ope_tile_func.sdc,$(TILE_VT))
 
 $(TILE_OUT)/stamps/final: tile-stamps-force
 	$(call tile_stamp,flow/tile/finish.tcl flow/tile/stream.py flow/tile/report.tcl $(TILE_SDC),$(TILE_VT) $(TILE_LEFS) $(TILE_GDS))
@@ -188,11 +191,19 @@ $(TILE_OUT)/5_2_route.odb: $(TILE_OUT)/5_1_grt.odb
 	@TILE_ROUTE=detailed $(TILE_OPENROAD) -log $(TILE_OUT)/logs/5_2_route.log flow/tile/route.tcl
 	$(call tile_timing,route,5_2_route.odb)
 
+tile-swap: $(TILE_OUT)/5_3_swap.odb
+
+$(TILE_OUT)/5_3_swap.odb: $(TILE_OUT)/5_2_route.odb $(TILE_OUT)/stamps/swap
+	@echo "openroad flow/tile/swap.tcl (choose, apply) > $(TILE_OUT)/logs/5_3_swap_choose.log, 5_3_swap.log"
+	@TILE_SWAP=choose $(TILE_OPENROAD) -log $(TILE_OUT)/logs/5_3_swap_choose.log flow/tile/swap.tcl > /dev/null
+	@TILE_SWAP=apply $(TILE_OPENROAD) -log $(TILE_OUT)/logs/5_3_swap.log flow/tile/swap.tcl > /dev/null
+	@cat $(TILE_OUT)/reports/route_swap_slack.txt
+
 tile-final: $(TILE_OUT)/final.gds
 
-$(TILE_OUT)/final.odb: $(TILE_OUT)/5_2_route.odb $(TILE_OUT)/stamps/final
+$(TILE_OUT)/final.odb: $(TILE_OUT)/5_3_swap.odb $(TILE_OUT)/stamps/final
 	@echo "openroad flow/tile/finish.tcl > $(TILE_OUT)/logs/6_final.log"
-	@$(TILE_OPENROAD) -log $(TILE_OUT)/logs/6_final.log flow/tile/finish.tcl
+	@TILE_FINISH_IN=5_3_swap.odb $(TILE_OPENROAD) -log $(TILE_OUT)/logs/6_final.log flow/tile/finish.tcl
 	$(call tile_timing,final,final.odb)
 
 $(TILE_OUT)/final.gds: $(TILE_OUT)/final.odb

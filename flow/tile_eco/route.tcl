@@ -35,6 +35,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
+source $root/flow/common/vt_swap.tcl
 
 proc slack_line {label} {
     set line [format "%-28s" $label]
@@ -332,41 +333,12 @@ switch $step {
         # The new cone's slack moves by 10 to 20 ps with each route of the
         # patch (tile-eco-r20 to -r22), more than its sizing margin covers,
         # and its worst path runs through RVT gates of the frozen tile ahead
-        # of the taps (tile-eco-r22: -5.4 ps, 174 ps in one OA211x2). On the
-        # routed tile each combinational cell of a path within swap_margin of
-        # setup at SS takes the SLVT cell of its footprint, so no wire moves.
-        # This session only chooses the cells: a database written after
-        # extract_parasitics has every signal net's wire encoded anew
-        # (33,851 nets on tile-eco-r22), and its stream then lost two M2
-        # shapes that the database still held. The apply step swaps the
-        # listed cells on the routed database itself.
+        # of the taps (tile-eco-r22: -5.4 ps, 174 ps in one OA211x2).
         set swap_margin 15.0
-        file delete $reports/eco_swap.txt
         extract eco_swap
         lappend lines [slack_line "routed, before the swap"]
-        set swapped {}
-        for {set round 1} {$round <= 4} {incr round} {
-            set changed 0
-            foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $swap_margin \
-                              -group_path_count 200 -endpoint_path_count 1] {
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-                        set inst [get_cells -of_objects $pin]
-                        set master [get_property $inst ref_name]
-                        if {![regexp {^([A-Z][A-Za-z0-9]*)_ASAP7_75t_[RL]$} $master -> stem]} continue
-                        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $stem]} continue
-                        if {[get_lib_cells -quiet */${stem}_ASAP7_75t_SL] eq ""} continue
-                        replace_cell $inst ${stem}_ASAP7_75t_SL
-                        lappend swapped "[[sta::sta_to_db_inst $inst] getName] $master ${stem}_ASAP7_75t_SL"
-                        incr changed
-                    }
-                }
-            }
-            if {!$changed} break
-        }
-        append_lines $::reports/eco_swap.txt $swapped
-        lappend lines [format "%-28s cells %5d" "swapped to SLVT" [llength $swapped]]
+        set count [vt_swap::choose $swap_margin $reports/eco_swap.txt slow]
+        lappend lines [format "%-28s cells %5d" "swapped to SLVT" $count]
         lappend lines [slack_line "routed, after the swap"]
     }
     apply {
@@ -374,22 +346,7 @@ switch $step {
         # ----------------------------------------------------------------------
         # Swaps chosen by the swap step
         # ----------------------------------------------------------------------
-        set count 0
-        if {[file exists $reports/eco_swap.txt]} {
-            set channel [open $reports/eco_swap.txt]
-            foreach line [split [string trim [read $channel]] \n] {
-                if {$line eq ""} continue
-                lassign [split $line " "] name old new
-                set inst [$block findInst $name]
-                set master [[ord::get_db] findMaster $new]
-                if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
-                    error "route: swap line not applicable: $line"
-                }
-                $inst swapMaster $master
-                incr count
-            }
-            close $channel
-        }
+        set count [vt_swap::apply $block $reports/eco_swap.txt]
         lappend lines [format "%-28s cells %5d" "swaps applied" $count]
     }
     check {

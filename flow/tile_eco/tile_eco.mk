@@ -94,7 +94,7 @@ define tile_eco_route_sessions
 	@cat $(1)/reports/eco_route.txt
 endef
 
-$(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl
+$(TILE_ECO_OUT)/5_2_route.odb: $(TILE_ECO_OUT)/eco_2_place.odb flow/tile_eco/route.tcl flow/common/vt_swap.tcl
 	$(call tile_eco_route_sessions,$(TILE_ECO_OUT),$(TILE_ECO_OPENROAD),eco_2_place.odb,swap)
 
 # ------------------------------------------------------------------------------

@@ -45,7 +45,7 @@ $(TILE_METAL_OUT)/eco_1_rewire.odb: $(TILE_METAL_START) flow/tile_metal_eco/rewi
 	@$(TILE_METAL_OPENROAD) -log $(TILE_METAL_OUT)/logs/eco_1_rewire.log flow/tile_metal_eco/rewire.tcl > /dev/null
 	@grep "^rewire:" $(TILE_METAL_OUT)/logs/eco_1_rewire.log
 
-$(TILE_METAL_OUT)/5_2_route.odb: $(TILE_METAL_OUT)/eco_1_rewire.odb flow/tile_eco/route.tcl
+$(TILE_METAL_OUT)/5_2_route.odb: $(TILE_METAL_OUT)/eco_1_rewire.odb flow/tile_eco/route.tcl flow/common/vt_swap.tcl
 	$(call tile_eco_route_sessions,$(TILE_METAL_OUT),$(TILE_METAL_OPENROAD),eco_1_rewire.odb)
 
 # ------------------------------------------------------------------------------
