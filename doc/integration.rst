@@ -177,6 +177,16 @@ netlist                     routed netlist with scan chains stitched
 SPEF                        extracted parasitics for flat timing
 =========================== =================================================
 
+The tile has no timing repair after detailed routing. Its global route keeps
+25 ps of setup margin, and a last stage (``flow/tile/swap.tcl``) swaps each
+combinational cell on a path within 15 ps of setup at SS, timed on extracted
+parasitics, for the SLVT cell of the same footprint, so that no wire moves.
+It was added after the route at the pinned eight threads took 25.2 ps from
+the readout's ``round_bit`` cone (tile-r27: +16.6 ps at global route,
+-8.6 ps routed). There 43 cells were swapped, for +16.5 ps at SS and an
+unchanged +6.1 ps of hold at FF. The readout ECO uses the same procedures
+(``flow/common/vt_swap.tcl``, section 12.1).
+
 The views are written from the routed database by
 ``flow/tile/views_routed.tcl``, one corner a session, because a session that
 loads several corners can write the fast view with the slow delays and hide
