@@ -602,12 +602,25 @@ the cluster's ``scan_in[17]`` and ``scan_in[18]`` at FF hold (+2.4 and
 the form: a Liberty input pin is one lumped capacitance, so the parent's
 driver sees the net behind the pin without its resistance, 11.1 fF on
 ``load_valid`` and a slow scan wire (440 ps of transition) on the upper
-tiles' ``scan_in``. Until those ports pass, an integration that times the
-cluster on its views should keep 4 ps of margin on them (setup of the scan
-ports, hold of ``load_valid``, ``cmd_data`` and the cluster's scan inputs),
-or time them flat. The check writes its figures to
-``build/view_check/view_check.txt`` and
-``build/view_check_eco/view_check.txt``.
+tiles' ``scan_in``. On the spare base (signoff-r19) 38 port checks broke
+the bound, up to +5.6 ps (the cluster's ``scan_in[18]`` at FF hold). Until
+those ports pass, an integration that times the cluster on lumped views
+should keep 6 ps of margin on them (setup of the scan ports, hold of
+``load_valid``, ``cmd_data`` and the cluster's scan inputs), or time them
+flat. The check writes its figures to ``build/view_check/view_check.txt``
+and ``build/view_check_eco/view_check.txt``.
+
+Views written after commit beab83c give each input pin a capacitance range
+(runs/views_r2.rst): the lumped value for late analysis and, for early
+analysis, the effective capacitance of the net behind the pin, from the pi
+model of its SPEF and the ramp of ``INVx1_ASAP7_75t_R``, the weakest driver
+that the top puts on a tile pin (``flow/common/pin_load.py``). On
+signoff-r19's databases no port then reads hold more than 1.4 ps better
+than flat. The check still fails there: setup at SS of nine ``scan_in``
+pins reads up to 3.4 ps better on the views, and the tile's scan ports read
+hold at FF up to 28.4 ps worse, their class's worst slack 11.2 ps worse.
+Both come from nets of up to 2.1 kOhm between a pin and its first buffer
+inside the tile.
 
 ==========================
 8  Pins and layers

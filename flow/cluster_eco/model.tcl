@@ -52,5 +52,6 @@ set clock_transitions [dict get {
 } $corner]
 
 source $root/flow/common/write_view.tcl
-write_view::write ope_cluster $corner $::env(MODEL_LIB) $work $clock_transitions read_parasitics
+write_view::write ope_cluster $corner $::env(MODEL_LIB) $work $clock_transitions read_parasitics \
+    $::env(MODEL_CLUSTER_SPEF) $platform
 puts "views: wrote $::env(MODEL_LIB)"

@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+import pin_load
+
 TEMPLATE = "check_transition"
 
 
@@ -196,12 +198,34 @@ def fix_output(block, name, arrivals, slews, loads, derates, counts):
     return "".join(output)
 
 
+def capacitance_range(block, name, net, table, counts):
+    """Early analysis reads an input pin at the effective capacitance of the
+    net behind it, late analysis at the whole of it. A lumped pin shows the
+    parent's driver the net without its resistance, which slows that driver
+    and hides hold misses at the pin."""
+    match = re.search(r"(\n(\s*)capacitance\s*:\s*([-0-9.eE+]+)\s*;)", block)
+    if not match:
+        raise ValueError(f"{name}: input pin without capacitance")
+    total = float(match.group(3))
+    indent = match.group(2)
+    lines = [match.group(1)]
+    for edge in ("rise", "fall"):
+        least = pin_load.pin_minimum(net, total, table[edge])
+        lines.append(f"\n{indent}{edge}_capacitance : {total:.4f};")
+        lines.append(f"\n{indent}{edge}_capacitance_range ({least:.4f}, {total:.4f});")
+        counts["ranges"].append(total - least)
+    return block[:match.start()] + "".join(lines) + block[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Put derated port timing into a Liberty view from write_timing_model")
     parser.add_argument("--lib", required=True)
     parser.add_argument("--arcs", required=True)
     parser.add_argument("--derate-early", type=float, default=0.95)
     parser.add_argument("--derate-late", type=float, default=1.05)
+    parser.add_argument("--spef", required=True, help="the level's parasitics at the view's corner")
+    parser.add_argument("--driver-lib", required=True, help="Liberty file that holds the driver cell")
+    parser.add_argument("--driver-cell", required=True, help="the parent's driver that the pin range assumes")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -209,7 +233,12 @@ def main():
         arcs = read_arcs(arguments.arcs)
         text = Path(arguments.lib).read_text()
         derates = {"early": arguments.derate_early, "late": arguments.derate_late}
-        counts = {"constraints": 0, "delays": 0, "changes": {"early": [], "late": []}}
+        counts = {"constraints": 0, "delays": 0, "changes": {"early": [], "late": []}, "ranges": []}
+        driver = pin_load.driver_transitions(arguments.driver_lib, arguments.driver_cell)
+        nets = pin_load.spef_nets(arguments.spef, set(arcs["inputs"]))
+        missing = sorted(set(arcs["inputs"]) - set(nets))
+        if missing:
+            raise ValueError(f"{arguments.spef}: no net on {len(missing)} timed inputs, such as {missing[0]}")
         pins = list(re.finditer(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text))
         output = []
         position = 0
@@ -222,6 +251,7 @@ def main():
             block = text[match.start():end]
             if name in arcs["inputs"]:
                 block = fix_input(block, name, arcs["inputs"][name], arcs["transitions"], counts)
+                block = capacitance_range(block, name, nets.get(name), driver, counts)
             else:
                 block = fix_output(block, name, arcs["outputs"][name], arcs["slews"].get(name, {}), arcs["loads"], derates, counts)
             seen.add(name)
@@ -254,6 +284,10 @@ def main():
     for side, changes in counts["changes"].items():
         if changes:
             summary += f", {side} moved {min(changes):+.1f} to {max(changes):+.1f} ps"
+    if counts["ranges"]:
+        ranges = counts["ranges"]
+        summary += (f", input capacitance ranges {min(ranges):.2f} to {max(ranges):.2f} fF below the lumped value"
+                    f" ({sum(1 for value in ranges if value > 0.01)} of {len(ranges)} below)")
     print(summary + f", {len(arcs['untimed'])} ports untimed")
     return 0
 

@@ -6,9 +6,10 @@
 # counts a port's driver into every arc. The model from write_timing_model
 # keeps its pins, capacitances and transition tables; model_fix.py puts in
 # the constraints and clock-to-output delays that model_arcs.tcl times with
-# the SDC's derates. The session's constraints are changed on the way, so it
-# writes nothing else afterwards. REREAD is the command that reads the
-# session's parasitics again.
+# the SDC's derates, and gives each input pin a capacitance range from SPEF
+# (flow/common/pin_load.py). The session's constraints are changed on the
+# way, so it writes nothing else afterwards. REREAD is the command that reads
+# the session's parasitics again.
 source [file join [file dirname [info script]] model_arcs.tcl]
 
 namespace eval write_view {
@@ -20,17 +21,26 @@ namespace eval write_view {
     # Output loads, fF, as the index of write_timing_model's tables
     variable loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 
-    proc write {cell corner lib work clock_transitions reread} {
+    # Driver whose ramp sets the low end of each input pin's capacitance
+    # range: the weakest one that the top puts on a tile pin. A stronger
+    # driver sees less of the net's far capacitance, but its delay depends
+    # less on the load, so the weakest driver's range errs least.
+    variable driver_cell INVx1_ASAP7_75t_R
+
+    proc write {cell corner lib work clock_transitions reread spef platform} {
         variable script_dir
         variable transitions
         variable loads
+        variable driver_cell
         file mkdir $work
         set raw $work/${cell}_${corner}_model.lib
         set arcs $work/${cell}_${corner}_arcs.txt
         write_timing_model -library_name ${cell}_$corner -cell_name $cell $raw
         lassign [model_arcs::measure $arcs $transitions $loads $clock_transitions $reread] inputs outputs untimed
         puts "views: $inputs inputs and $outputs outputs timed, $untimed ports without a clock"
-        set log [exec python3 $script_dir/model_fix.py --lib $raw --arcs $arcs --out $lib 2>@1]
+        set driver_lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]] 0]
+        set log [exec python3 $script_dir/model_fix.py --lib $raw --arcs $arcs --spef $spef \
+                     --driver-lib $driver_lib --driver-cell $driver_cell --out $lib 2>@1]
         puts "views: $log"
         return $lib
     }

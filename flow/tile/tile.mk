@@ -84,7 +84,7 @@ TILE_VIEWS_DB     := $(if $(filter route,$(TILE_VIEWS_SOURCE)),final.odb,3_3_pla
 TILE_VIEWS_SCRIPT := $(if $(filter route,$(TILE_VIEWS_SOURCE)),flow/tile/views_routed.tcl,flow/tile/views.tcl)
 
 # Scripts that write the routed tile's Liberty views
-TILE_VIEW_FILES = flow/common/write_view.tcl flow/common/model_arcs.tcl flow/common/model_fix.py \
+TILE_VIEW_FILES = flow/common/write_view.tcl flow/common/model_arcs.tcl flow/common/model_fix.py flow/common/pin_load.py \
                   flow/common/at_port.tcl flow/common/sdc_copy.tcl
 
 $(TILE_OUT)/stamps/views: tile-stamps-force

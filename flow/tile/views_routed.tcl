@@ -67,5 +67,5 @@ if {$corner eq "TT"} {
 # Timing model, last, because its timing changes the session's constraints
 source $root/flow/common/write_view.tcl
 write_view::write ope_tile $corner $views/ope_tile_$corner.lib $work [list core_clk $clock_transition] \
-    [list read_spef $spef]
+    [list read_spef $spef] $spef $platform
 puts "views: wrote $views/ope_tile_$corner.lib"
