@@ -86,6 +86,9 @@ tile-r26             ope_tile      sign-off, SIGNOFF PASS      +10.8     0      
 tile-eco-r23         ope_tile      ECO route, flow extraction  -35.5     -35.9     +13.9     0         0      on tile-r26, 1 session, 12 cut nets
 tile-eco-r25         ope_tile      Vt swap on tile-eco-r23     +19.4     0         +13.9     0         0      54 cells to SLVT, not signed off
 cluster-r29          ope_cluster   detailed route, repair      +22.0     0         +11.3     0         0      on tile-r26's views, 949 hold buffers
+tile-r27             ope_tile      make signoff, clean clone   -8.6      -8.6      +6.1      0         0      250ecd2, FAIL, run stopped
+tile-r27 swapped     ope_tile      sign-off, record fails      +16.5     0         +6.1      0         0      43 cells to SLVT, groups pass
+tile-eco-r26         ope_tile      ECO route, flow extraction  +17.2     0         +13.5     0         0      on tile-r27, 1 session, 30 swaps
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
@@ -95,5 +98,7 @@ cluster-r26 ran on 3 threads in place of the pinned 8, and so did tile-r26
 and tile-eco-r23. Runs
 tile-metal-eco-r1 to -r3, cluster-metal-eco-r1 and the swaps of tile-eco-r24
 and -r25 ran on 4 threads.
-The sign-off runs of tile-eco-r24 and the metal-only runs used copies of
-the configurations that name their files (runs/signoff_r19.rst).
+The sign-off runs of tile-eco-r24, the metal-only runs and the swapped
+tile-r27 used copies of the configurations that name their files
+(runs/signoff_r19.rst, runs/signoff_r20.rst). The swap of tile-r27 ran on
+4 threads.

@@ -53,6 +53,9 @@ less on its load, so the weakest driver's range errs least. The ranges run
 from 0 to 11.6 fF below the lumped value at FF, on 1,075 of 1,190 pin edges.
 A ``BUFx4_ASAP7_75t_R`` ramp, the SDCs' boundary driver, gave the same
 result on hold optimism with 13.9 ps of mean pessimism on the scan ports.
+The trial of release 1.3 (runs/signoff_r18.rst, section 1.5) took the near
+capacitance of the pi model as the low end, which is below any effective
+capacitance, and read the spine inputs 11.0 ps worse on average.
 
 3  Result
 =========
