@@ -50,19 +50,26 @@ tile, 2,059 at the top), above the target of 8,000; the tables by class and
 kind against release 1.2 are in runs/release_compare.rst.
 
 Main has moved on from 883634f toward release 1.4 (spare cells and a
-metal-only ECO of the tile), which has not had its clean run yet. Both
-levels' bases hold spare-cell groups (specification, section 8.5): 51 groups
-of 21 cells in the tile and 84 in the spine. `make signoff` from a clean
-clone of 3e4dd1d, the first commit with them, gave SIGNOFF PASS at
+metal-only ECO of the tile), which has not had its clean run to the end yet.
+Both levels' bases hold spare-cell groups (specification, section 8.5): 51
+groups of 21 cells in the tile and 84 in the spine. `make signoff` from a
+clean clone of 3e4dd1d, the first commit with them, gave SIGNOFF PASS at
 `ope_tile` (+22.5 ps, +6.2 ps) and `ope_cluster` (+28.9 ps, +10.1 ps), with
 flat timing and every own check that it ran passing (runs/signoff_r19.rst).
-The ECO tile failed on 5.4 ps of setup on the rounding cone and on three
-names of the frozen check's exception list that the new base does not hold,
-and the ECO top on `levels` alone. Main fixes both: the ECO's route now ends
-with a Vt swap to SLVT on paths within 15 ps of setup, which keeps every
-wire, and the list is the new base's. On that routed patch the swap gave
-+21.1 ps and every sign-off group passed (tile-eco-r24, on a copy of the
-configuration).
+The ECO tile failed on 5.4 ps of setup on the rounding cone, and main fixes
+that with a Vt swap to SLVT after the ECO's route, on paths within 15 ps of
+setup, which keeps every wire (tile-eco-r24: +21.1 ps, every sign-off group
+passed on a copy of the configuration).
+
+The first clean run with delay cells for hold (250ecd2, signoff-r20) was
+stopped after the frozen tile failed sign-off on one path at SS: the
+readout's `round_bit[7]` cone lost 25.2 ps in detailed routing, from
++16.6 ps to -8.6 ps (tile-r27; runs/signoff_r20.rst). The frozen tile now
+runs the ECO's swap as a stage after its detailed route (commit beab83c):
+on tile-r27 it took 43 cells to SLVT, for +16.5 ps at SS and +6.1 ps of
+hold at FF, and every sign-off group passed on a copy of the configuration.
+The next clean run, from a clone of beab83c (signoff-r21), started at
+09:47 UTC and repeated tile-r27's databases bit for bit up to global route.
 
 The metal-only ECO (specification, section 8.6) builds symmetric
 saturation from 112 spare cells of the routed ECO tile, with no cell added,
@@ -235,23 +242,24 @@ Open:
   sign-off's count; the draw and the design are unchanged.
 - The view check (`make view-check`) fails in release 1.3 on 12 port
   checks, frozen and after the ECO alike, none more than 4.0 ps better on
-  the views than flat: `scan_in[0]` of `u_tile0` and `u_tile3` at SS setup,
-  `u_tile1/load_valid` and `u_tile3/cmd_data[6]` at FF hold and the
-  cluster's `scan_in[17]` and `scan_in[18]` at FF hold, each in both modes. The cause
-  is that a Liberty input pin is one lumped capacitance, so the top's driver
-  sees the tile's net behind the pin without its resistance: on
-  `load_valid` (11.1 fF) and on the slow scan wires to the upper tiles
-  (440 ps of transition at `u_tile3/scan_in[0]`), as traced on release
-  1.2's databases (runs/views_r1.rst, section 4). The row stands in
-  signoff/pending, and the integration notes keep a margin of 4 ps on
-  those ports. A trial with a capacitance range on each input pin, its
-  minimum the near capacitance of the net's pi model, removed the optimism
-  at FF hold but read the spine inputs 11.0 ps worse on average, over the
-  10 ps bound (runs/signoff_r18.rst, section 1.5). On the spare base's
-  clean run the frozen check failed on 38 port checks, up to +5.6 ps (the
-  cluster's `scan_in[18]`) and +4.5 ps in the tile, with the same cause
-  (runs/signoff_r19.rst), so the 4 ps margin of the integration notes does
-  not cover that base.
+  the views than flat, and on the spare base's clean run on 38, up to
+  +5.6 ps (the cluster's `scan_in[18]` at FF hold; runs/signoff_r19.rst).
+  The cause is that a Liberty input pin is one lumped capacitance, so the
+  top's driver sees the tile's net behind the pin without its resistance
+  (runs/views_r1.rst, section 4; runs/views_r2.rst, section 1). The row
+  stands in signoff/pending, and the integration notes keep a margin of
+  6 ps on those ports. The second attempt, on main since 3e92322, gives
+  each input pin a capacitance range whose low end is the effective
+  capacitance of the net's pi model under an `INVx1` ramp
+  (`flow/common/pin_load.py`). With views written again on signoff-r19's
+  databases no port reads hold more than 1.4 ps better than flat, but the
+  check still fails on setup at SS of nine tile `scan_in` pins (up to
+  +3.4 ps, unchanged) and on the tile's scan-port class at FF hold, whose
+  worst slack reads 11.2 ps worse than flat against the 10 ps bound
+  (runs/views_r2.rst). Both come from nets of up to 2.1 kOhm between a pin
+  and its first buffer inside the tile; putting each input's first buffer
+  at its pin is the candidate for the third attempt. A clean run has not
+  built the top on views with ranges.
   Release 1.2's own views still read up to 179 ps better than flat timing;
   its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
   after the ECO (doc/integration.rst, section 7.5).
