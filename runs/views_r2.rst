@@ -97,3 +97,35 @@ Both come from long nets inside the tile between a pin and its first cell.
 A candidate for the next attempt is to place each input's first buffer at
 its pin, so that the net behind every pin is short and its lumped
 capacitance is exact. It changes the tile's layout and has not been run.
+
+4  Trial: input buffers at their pins
+=====================================
+
+A trial tile (3e92322 with the ranges, 4 threads, not on main) put the
+buffer of each input that ``buffer_ports`` made onto its pin after global
+placement, 596 cells, for detailed placement to legalize. It routed and
+signed off in the flow's own reports at +18.5 ps (29 cells swapped to SLVT)
+and +7.8 ps of hold at FF, with 780 hold buffers. Its views were checked
+against signoff-r19's top, whose drivers and wires both sides share:
+
+=========================================  ===============  ===============
+Figure                                     Ranges           Ranges, buffers
+                                                            at the pins
+=========================================  ===============  ===============
+failures                                   12               10
+mean lumped input capacitance, FF          --               1.6 fF
+tile spine inputs, FF hold, mean / least   -2.2 / -14.8 ps  +0.2 / -0.4 ps
+tile scan ports, FF hold, class worst      59.3 / 70.5 ps   55.4 / 69.7 ps
+SS setup checks over +2 ps                 9                5
+FF hold checks over +2 ps                  0                2 (+2.1 ps)
+=========================================  ===============  ===============
+
+The spine inputs then read as flat. The scan ports do not, because the chain
+reorder after the tree puts the scan-in buffer beside the chain's new first
+flop and the hold repair puts its buffers on the pin's net
+(``u_tile0/scan_in[0]`` reaches ``scan_in_buffer_05500`` 94 um from its
+pin). Two inner link inputs read hold 2.0 and 2.1 ps better, and one result
+output and four ``scan_in`` pins read setup up to 2.9 ps better. Keeping the
+first cell of every input at its pin through the tree and the later repairs
+is the rest of the candidate; it has not been run, and the trial's change is
+not on main.

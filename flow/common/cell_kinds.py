@@ -39,7 +39,7 @@ kinds = [
     "macros",
 ]
 
-clock_pattern  = re.compile(r"^(clkbuf_|clkload\d|clk_(pad|trunk|pin|branch|tap|tile|gate|spine|axi_root|input|trim))")
+clock_pattern  = re.compile(r"^(clkbuf_|clkload\d|delaybuf_\d+_|clk_(pad|trunk|pin|branch|tap|tile|gate|spine|axi_root|input|trim))")
 eco_pattern    = re.compile(r"^eco_")
 hold_pattern   = re.compile(r"^hold\d+$")
 port_pattern   = re.compile(r"^(input|output)\d+$")
@@ -151,8 +151,9 @@ for kind, a, b, c in rows:
 lines.append(rule)
 lines.append("")
 lines.append("Logic is every cell that synthesis named, with its flip-flops after the scan")
-lines.append("swap. The clock tree holds the CTS buffers and dummy loads (``clkbuf_*``,")
-lines.append("``clkload*``), the top's own trunk, tap, pad and trim buffers (``clk_*``) and the")
+lines.append("swap. The clock tree holds the CTS buffers, delay buffers and dummy loads")
+lines.append("(``clkbuf_*``, ``delaybuf_*``, ``clkload*``), the top's own trunk, tap, pad and")
+lines.append("trim buffers (``clk_*``) and the")
 lines.append("clock gates (``ICGx1``). Port buffers are ``input*`` and ``output*``, and repair")
 lines.append("buffers ``place*``, ``rebuffer*``, ``split*``, ``wire*``, ``load_slew*`` and")
 lines.append("``clone*``. Hold buffers are ``hold*``, and taps include the row end cells,")
