@@ -103,9 +103,10 @@ capacitance is exact. It changes the tile's layout and has not been run.
 
 A trial tile (3e92322 with the ranges, 4 threads, not on main) put the
 buffer of each input that ``buffer_ports`` made onto its pin after global
-placement, 596 cells, for detailed placement to legalize. It routed and
-signed off in the flow's own reports at +18.5 ps (29 cells swapped to SLVT)
-and +7.8 ps of hold at FF, with 780 hold buffers. Its views were checked
+placement, 596 cells, for detailed placement to legalize. It routed, and
+the flow's own reports read +18.5 ps at SS (29 cells swapped to SLVT) and
++7.8 ps of hold at FF, with 780 hold buffers; the sign-off command did not
+run on it. Its views were checked
 against signoff-r19's top, whose drivers and wires both sides share:
 
 =========================================  ===============  ===============
