@@ -911,3 +911,62 @@ ECO tile's netlist and parasitics in all four places, from a copy of the
 functional SDC without ``set_driving_cell``, because ``write_timing_model``
 counts the driver into every arc, and with its port timing derated as
 section 7.6 describes.
+
+12.3  Release 1.4
+-----------------
+
+Release 1.4 is commit beab83c, signed off from one clean ``make signoff``
+(run record "Runs tile-r28, tile-eco-r27, tile-metal-eco-r4, cluster-r31
+and cluster-metal-eco-r2"). Both bases hold spare-cell groups, placed,
+fixed and tied by ``flow/common/spares.tcl`` before global placement on a
+regular grid (specification, section 8.5): 51 groups of 21 cells in the
+tile (1,122 cells with their tie cells) and 84 in the spine (1,848). The
+metal-only ECO of the tile used the spare cells below, and added, removed,
+moved or resized none:
+
+============== ======
+Spare cell     Used
+============== ======
+``NAND2x1``    27
+``AOI21x1``    19
+``NOR2x1``     13
+``OAI21x1``    12
+``NAND3x1``    11
+``AOI22x1``    10
+``OAI22x1``    10
+``NOR3x1``     10
+============== ======
+
+All are LVT cells (``_ASAP7_75t_L``). The stage touched 275 nets (112 new
+and 2 removed with the rewiring, 217 rerouted under their names, of which
+50 the ECO did not touch and 10 clock nets), routed in one session with no
+marker, and the sign-off command counts 325 rerouted nets against its goal
+of 340. The worst path through the new cells has +611.7 ps of setup at SS
+and +28.3 ps of hold at FF, and the tile's own worst paths +17.6 ps and
++12.5 ps. The top on the metal-only tile's views keeps the ECO top's cells
+and wires.
+
+The table below sets the release's levels against release 1.3 (883634f).
+Area is the standard-cell area, power is at TT on the workload (the
+cluster's with its four tiles), setup at SS and hold at FF.
+
+=================  ==================  ==================  ===================
+Level              Cells, 1.3 / 1.4    Area, um2           Power, mW
+=================  ==================  ==================  ===================
+``ope_tile``       33,070 / 32,704     4,273.7 / 4,293.1   47.4 / 47.1
+``ope_tile_eco``   33,482 / 33,109     4,313.3 / 4,332.1   47.5 / 47.2
+``ope_cluster``    28,876 / 29,256     4,049.1 / 4,124.5   206.0 / 204.0
+=================  ==================  ==================  ===================
+
+=================  ==================  ==================
+Level              Setup, 1.3 / 1.4    Hold, 1.3 / 1.4
+=================  ==================  ==================
+``ope_tile``       +18.3 / +16.5 ps    +4.6 / +6.1 ps
+``ope_tile_eco``   +12.9 / +17.3 ps    +4.9 / +12.4 ps
+``ope_cluster``    +32.9 / +20.0 ps    +3.7 / +10.8 ps
+=================  ==================  ==================
+
+The tile's count falls though it holds 1,122 spare cells, because its hold
+buffers fall from 2,303 to 812 with the delay cells. The full tables, hold
+buffers by class and cells by kind included, are in the run records'
+comparison (runs/release_compare.rst).

@@ -89,6 +89,11 @@ cluster-r29          ope_cluster   detailed route, repair      +22.0     0      
 tile-r27             ope_tile      make signoff, clean clone   -8.6      -8.6      +6.1      0         0      250ecd2, FAIL, run stopped
 tile-r27 swapped     ope_tile      sign-off, record fails      +16.5     0         +6.1      0         0      43 cells to SLVT, groups pass
 tile-eco-r26         ope_tile      ECO route, flow extraction  +17.2     0         +13.5     0         0      on tile-r27, 1 session, 30 swaps
+tile-r28             ope_tile      make signoff, clean clone   +16.5     0         +6.1      0         0      beab83c, SIGNOFF PASS, 812 hold
+tile-eco-r27         ope_tile      make signoff, clean clone   +17.3     0         +12.4     0         0      beab83c, SIGNOFF PASS, 1 session
+tile-metal-eco-r4    ope_tile      make signoff, clean clone   +17.6     0         +12.5     0         0      beab83c, SIGNOFF PASS, 0 added
+cluster-r31          ope_cluster   make signoff, clean clone   +20.0     0         +10.8     0         0      beab83c, SIGNOFF PASS, 788 hold
+cluster-metal-eco-r2 ope_cluster   make signoff, clean clone   +20.0     0         +10.8     0         0      beab83c, SIGNOFF PASS, top kept
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs

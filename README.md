@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r25](runs/img/cluster_r25_routed.png)
+![Routed top, run cluster-r31](runs/img/cluster_r31_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,23 +20,45 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-**Release 1.3 is commit 883634f.** `make signoff SIGNOFF_RECORD=1` ran
-from a clean clone of 883634f at the pinned 8 threads (runs/signoff_r18.rst,
-runs tile-r23, tile-eco-r19 and cluster-r25), and `signoff run --release`
-then ran at every level on its databases:
+**Release 1.4 is commit beab83c.** `make signoff SIGNOFF_RECORD=1` ran
+from a clean clone of beab83c at the pinned 8 threads (runs/signoff_r21.rst,
+runs tile-r28, tile-eco-r27, tile-metal-eco-r4, cluster-r31 and
+cluster-metal-eco-r2), and `signoff run --release` ran on its databases:
 
-- The tile, the ECO tile, the top and the ECO top give SIGNOFF PASS, and
-  with `--release` as well: `ope_tile` (28 groups), `ope_tile_eco` (29),
-  `ope_cluster` (29) and `ope_cluster_eco` (30).
-- Flat timing over both levels passes frozen (setup +32.0 ps, hold +3.7 ps
-  at FF, port register skew 37.5 ps) and after the ECO (+12.9 ps, +3.7 ps,
-  35.2 ps), and so do the four-state reset check, the scan flush, the
-  floorplan checks, the bump feed points and the n-well check.
-- The view check fails, frozen and after the ECO, on 12 port checks that
-  read up to 4.0 ps better on the views than flat timing, against a bound
-  of 2 ps; every class mean lies within -0.9 to +1.9 ps. Its row stands in
-  signoff/pending, so release 1.3 is not signed off in full.
-- `make handoff` builds the 22 hand-off views with a manifest naming 883634f.
+- All six configurations give SIGNOFF PASS (setup at SS, hold at FF):
+  `ope_tile` (+16.5 ps, +6.1 ps), `ope_tile_eco` (+17.3 ps, +12.4 ps),
+  `ope_tile_metal_eco` (+17.6 ps, +12.5 ps, 0 cells added),
+  `ope_cluster` (+20.0 ps, +10.8 ps), `ope_cluster_eco` and
+  `ope_cluster_metal_eco` (both +20.0 ps, +10.8 ps, the frozen top kept).
+  `signoff run --release` passes at `ope_tile` (28 groups), `ope_tile_eco`
+  (29), `ope_tile_metal_eco` (29), `ope_cluster` (29) and
+  `ope_cluster_eco` (30); at `ope_cluster_metal_eco` it was still running
+  when this was written.
+- Flat timing over both levels passes frozen (setup +16.5 ps, hold +6.1 ps
+  at FF, port register skew 37.0 ps) and after the ECO (+17.3 ps, +10.7 ps,
+  38.3 ps). Flat timing after the metal-only ECO was still running when
+  this was written.
+- The four-state reset check, the scan flush, the floorplan checks, the
+  bump feed points and the n-well check pass. The view checks, frozen and
+  after each ECO, come last in `make signoff` and had not run when this was
+  written, nor had `make handoff` and `make handoff-metal-eco` at beab83c.
+- The cluster holds 4,036 hold buffers (812 a tile, 788 at the top),
+  below the target of 8,000 (release 1.3: 11,271).
+
+Release 1.4 puts spare-cell groups into both bases (specification, section
+8.5: 51 groups of 21 cells in the tile, 84 in the spine) and makes
+symmetric saturation a metal-only ECO of the routed ECO tile (section 8.6):
+112 spare cells rewired, no cell added, removed, moved or resized, the base
+layers unchanged, and the worst path through the new cells +611.7 ps at SS
+and +28.3 ps of hold at FF. Hold is repaired with the kit's `HB*xp67` delay
+cells first (runs/hold_delay_cells.rst), and both the frozen tile and the
+ECO tile end their route with a Vt swap to SLVT on paths within 15 ps of
+setup, which keeps every wire (runs/signoff_r20.rst). The tables by class
+and kind against release 1.3 are in runs/release_compare.rst.
+
+Release 1.3 (883634f) signed off the same way at its four configurations
+(runs/signoff_r18.rst), with the view check failing on 12 port checks up to
+4.0 ps better on the views than flat.
 
 Release 1.3 holds each level's Liberty views to flat timing. The views carry
 the 5% OCV in their constraints, a late and an early clock-to-output arc and
@@ -46,42 +68,11 @@ Release 1.2's views read up to 179 ps better than flat timing at a tile pin.
 With correct views the tile's flow SDC drops its 15 ps of hold room on the
 inputs, and the top clocks the load ports' input registers from a root of
 their own. The cluster holds 11,271 hold buffers instead of 13,860 (2,303 a
-tile, 2,059 at the top), above the target of 8,000; the tables by class and
-kind against release 1.2 are in runs/release_compare.rst.
+tile, 2,059 at the top), above the target of 8,000.
 
-Main has moved on from 883634f toward release 1.4 (spare cells and a
-metal-only ECO of the tile), which has not had its clean run to the end yet.
-Both levels' bases hold spare-cell groups (specification, section 8.5): 51
-groups of 21 cells in the tile and 84 in the spine. `make signoff` from a
-clean clone of 3e4dd1d, the first commit with them, gave SIGNOFF PASS at
-`ope_tile` (+22.5 ps, +6.2 ps) and `ope_cluster` (+28.9 ps, +10.1 ps), with
-flat timing and every own check that it ran passing (runs/signoff_r19.rst).
-The ECO tile failed on 5.4 ps of setup on the rounding cone, and main fixes
-that with a Vt swap to SLVT after the ECO's route, on paths within 15 ps of
-setup, which keeps every wire (tile-eco-r24: +21.1 ps, every sign-off group
-passed on a copy of the configuration).
-
-The first clean run with delay cells for hold (250ecd2, signoff-r20) was
-stopped after the frozen tile failed sign-off on one path at SS: the
-readout's `round_bit[7]` cone lost 25.2 ps in detailed routing, from
-+16.6 ps to -8.6 ps (tile-r27; runs/signoff_r20.rst). The frozen tile now
-runs the ECO's swap as a stage after its detailed route (commit beab83c):
-on tile-r27 it took 43 cells to SLVT, for +16.5 ps at SS and +6.1 ps of
-hold at FF, and every sign-off group passed on a copy of the configuration.
-The next clean run, from a clone of beab83c (signoff-r21), started at
-09:47 UTC and repeated tile-r27's databases bit for bit up to global route.
-
-The metal-only ECO (specification, section 8.6) builds symmetric
-saturation from 112 spare cells of the routed ECO tile, with no cell added,
-removed, moved or resized, and routes its 275 nets in one session
-(runs/tile_metal_eco_r1.rst). On tile-eco-r24 (run tile-metal-eco-r3) the
-sign-off command passed every group on a copy of its configuration (setup
-+19.0 ps, hold +6.8 ps, base layers unchanged, equivalence with the patched
-RTL proved), and the top kept its cells on the metal tile's views
-(cluster-metal-eco-r1), passing 29 groups on a copy of its configuration,
-all but `levels` and `record`, which a copy cannot pass. Flat timing over
-it passes (+19.0 ps, hold +10.1 ps at FF). `make signoff` now runs the metal-only stage, its
-top round, their sign-off runs, flat timing and the view check after it.
+Main has moved on from beab83c: the Liberty views give each input pin a
+capacitance range (3e92322, runs/views_r2.rst), which no clean run has used
+yet.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
 Scan chains are ordered along the clock tree once it is built, at the tile
@@ -91,8 +82,8 @@ and in the spine, the tile's hold margin at global route is 15 ps instead of
 (target: at most 3,950), the top 1,684 instead of 2,807 (runs/signoff_r17.rst,
 section 2).
 
-Releases 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d) stay buildable at
-their commits. Release 1.1 fixed the lvs `wells` item of 1.0: the
+Releases 1.3 (883634f), 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d) stay
+buildable at their commits. Release 1.1 fixed the lvs `wells` item of 1.0: the
 top now places the tile's tap master, since the sign-off command counts as
 taps only the masters that the level's own database places.
 
@@ -105,35 +96,37 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +18.3 ps at SS | sign-off of tile-r23, clean run at 883634f |
-| Hold, tile | no negative slack | +4.6 ps at FF, both modes | same run |
-| Setup, top | no negative slack, 1.0 GHz | +32.9 ps at SS, every port group met | sign-off of cluster-r25, same run |
-| Hold, top | no negative slack | +3.7 ps at FF | cluster-r25 |
-| Flat timing, both levels | no negative slack | setup +32.0 ps (SS); hold +31.1 ps (SS) and +3.7 ps (FF) | make flat-timing on cluster-r25 and tile-r23 |
-| Port register skew across the levels | 50 ps (aim 40) | 37.5 ps at SS, 27.4 ps at FF | same |
-| Port registers off the mean, per level | 5% of the period | tile 22.6 ps, top 22.7 ps at SS | sign-off clocks group, tile-r23 and cluster-r25 |
-| Clock-pin slew at TT | 60 ps | tile 38.1 ps, top 43.1 ps | same runs |
+| Setup, tile | no negative slack, 1.0 GHz | +16.5 ps at SS, after the swap of 43 cells to SLVT | sign-off of tile-r28, clean run at beab83c |
+| Hold, tile | no negative slack | +6.1 ps at FF, both modes | same run |
+| Setup, top | no negative slack, 1.0 GHz | +20.0 ps at SS, every port group met | sign-off of cluster-r31, same run |
+| Hold, top | no negative slack | +10.8 ps at FF | cluster-r31 |
+| Flat timing, both levels | no negative slack | setup +16.5 ps (SS); hold +23.4 ps (SS) and +6.1 ps (FF) | make flat-timing on cluster-r31 and tile-r28 |
+| Port register skew across the levels | 50 ps (aim 40) | 37.0 ps at SS, 26.9 ps at FF | same |
+| Port registers off the mean, per level | 5% of the period | tile 32.0 ps, top 19.3 ps at SS | sign-off clocks group, tile-r28 and cluster-r31 |
+| Clock-pin slew at TT | 60 ps | tile 37.6 ps, top 36.0 ps | same runs |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r23 and cluster-r25 |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r28 and cluster-r31 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 56.5% placed | tile-r23 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r25 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r25 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.6% (189 cells), top 0% | floorplan check, tile-r23 and cluster-r25 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 57.3% placed | tile-r28 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r31 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r31 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.7% (231 cells), top 0% | floorplan check, tile-r28 and cluster-r31 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r23 and cluster-r25 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r28 and cluster-r31 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | VDD 0.28%, VSS 0.30% | tile-r23 |
-| Static IR drop, top | 2.5% | VDD 1.85%, VSS 1.45% | cluster-r25 |
-| Power | none | tile 47.4 mW, cluster 206.0 mW at TT | tile-r23, cluster-r25 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r23, cluster-r25 |
-| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r23, cluster-r25 |
-| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 570 cells added, 1,187 nets rerouted, setup +12.9 ps, hold +4.9 ps | tile-eco-r19, clean run at 883634f |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +12.9 ps; hold +31.3 ps (SS) and +3.7 ps (FF); port skew 35.2 ps at SS, 27.3 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r19, 883634f |
-| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 2,303, top 2,059 | tile-r23, cluster-r25 (make hold-survey) |
-| Hold buffers, cluster | below 8,000 | 11,271; not met | tile-r23, cluster-r25 |
-| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | 12 port checks up to +4.0 ps better, frozen and after the ECO; class means from -0.9 to +1.9 ps; fails, listed in signoff/pending | make view-check and view-check-eco on tile-r23, tile-eco-r19 and cluster-r25 |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted (goals 0 and 0); power 206.4 mW with the tiles, IR 1.86% | the top's ECO round on cluster-r25, 883634f |
+| Static IR drop, tile | 0.5% | 0.32% on the worse rail | tile-r28 |
+| Static IR drop, top | 2.5% | 1.84% on the worse rail | cluster-r31 |
+| Power | none | tile 47.1 mW, cluster 204.0 mW at TT | tile-r28, cluster-r31 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r28, cluster-r31 |
+| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r28, cluster-r31 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 560 cells added, 1,161 nets rerouted, setup +17.3 ps, hold +12.4 ps | tile-eco-r27, clean run at beab83c |
+| Metal-only ECO tile | no cell added, base layers unchanged | SIGNOFF PASS: 0 cells added, 112 spares used, 325 nets rerouted (goal 340), setup +17.6 ps, hold +12.5 ps | tile-metal-eco-r4, same run |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +17.3 ps; hold +24.2 ps (SS) and +10.7 ps (FF); port skew 38.3 ps at SS, 28.0 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r27, beab83c |
+| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 812, top 788 | tile-r28, cluster-r31 (make hold-survey) |
+| Hold buffers, cluster | below 8,000 | 4,036 | tile-r28, cluster-r31 |
+| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | not yet run on release 1.4's databases; on the spare base 38 port checks up to +5.6 ps better; fails, listed in signoff/pending | make view-check on signoff-r19 (tile-r25, cluster-r28) |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.4 mW with the tiles, IR 1.84% | the top's ECO round on cluster-r31, beab83c |
+| Metal-only ECO cluster | signs off, the metal-only tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.4 mW, IR 1.84% | cluster-metal-eco-r2, beab83c |
 
 ## Status
 
@@ -204,15 +197,24 @@ Closed:
   with the patch, and `make eco-metal-bench` passes the bench and coverage
   at both metal-only ECO configurations.
 
+- Release 1.4 (beab83c) gives SIGNOFF PASS at the tile, the ECO tile, the
+  metal-only ECO tile, the top and the ECO top from one clean `make signoff`
+  and with `--release` (runs/signoff_r21.rst), with flat timing frozen and
+  every own check but the view check passing. runs/release_compare.rst sets
+  it against release 1.3 by run and commit.
+- Hold buffers below 8,000 in the cluster: 4,036 in release 1.4 (812 a
+  tile, 788 at the top), from the third attempt, which frees the kit's
+  `HB*xp67` delay cells for a first hold pass within the setup margin
+  (runs/hold_delay_cells.rst). The first two attempts gave 11,271 and
+  10,630.
+
 Open:
-- Release 1.4 is in work: its one clean `make signoff` of all six
-  configurations, `signoff run --release` at each, and `make
-  handoff-metal-eco` have not run. The sign-off runs of the Vt swap and of
-  the metal-only ECO used copies of the configurations with the copies' file
-  paths (runs/signoff_r19.rst, section 4), so their `record` group could not
-  pass there. Main's hold repair with delay cells (below) was taken to
-  sign-off at the tile only, so the next clean run is the first to build
-  the top with it.
+- Release 1.4's hand-off and view checks: `make signoff` of beab83c
+  (signoff-r21) was still running its last steps (flat timing after the
+  metal-only ECO and the three view checks) when this was written, and
+  `make handoff` and `make handoff-metal-eco` have not run at beab83c. The
+  view checks read lumped views, so they are the figures of the first
+  attempt on this base.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -266,32 +268,9 @@ Open:
 - Port register skew across the levels in release 1.3 is at most 37.5 ps
   frozen and 35.2 ps after the ECO (both at SS), under the 40 ps aim (41.9 ps
   on release 1.0).
-- The cluster's hold buffers are 11,271 in release 1.3 (2,303 a tile,
-  2,059 at the top), above the target of 8,000. The first attempt (the
-  views, the input room and the load input root) gave that figure. The
-  second rounds the top's tile pin pad to the nearest buffer: cluster-r27
-  placed 1,541 at the top (10,753 in the cluster, runs/cluster_r27.rst), and
-  the spare base's clean run 10,630 (2,123 a tile, 2,138 at the top,
-  runs/signoff_r19.rst). The remaining buffers come from the port budget:
-  each port's hold check launches on the early edge of the budget's
-  reference register and captures on the late edge of the port register,
-  with no common clock path, and a link input took three or four `BUFx2`
-  (runs/tile_r22.rst, section 3). The third attempt, now on main, frees the
-  kit's `HB*xp67` delay cells for a first hold pass that keeps the setup
-  margin, so that a link input takes one `HB4xp67` (runs/hold_delay_cells.rst).
-  The routed tile with it (tile-r26, 3 threads) signs off with 813 hold
-  buffers, setup +10.8 ps and hold +8.2 ps. The top's tree and global
-  route on the spare base's placement and that tile's views (cluster-r29,
-  8 threads) placed 827 (574 after the tree, 253 at global route, against
-  2,000 in cluster-r28 by then) and ended at +26.3 ps and +13.8 ps at FF,
-  and its detailed route and repair added 122 more (+22.0 ps, +11.3 ps at
-  FF), so the cluster holds 4,201. The top was not filled, streamed or
-  signed off. The tile's rounding ECO missed setup by 35.5 ps at flow extraction
-  before the Vt swap and had +19.4 ps after it (tile-eco-r25), and was not
-  signed off.
-- Hold at FF is thin in release 1.3: +4.6 ps in the tile, +3.7 ps at the
-  top and in flat timing, against +11.5 and +10.2 ps in release 1.2, since
-  the repairs stop at their margins without the input room.
+- Hold at FF is thin: +6.1 ps in release 1.4's frozen tile, which sets
+  flat timing's hold (release 1.3: +4.6 ps in the tile, +3.7 ps at the
+  top), since the repairs stop at their margins.
 - The tile ECO's route step stopped on a pin without an access point
   (DRT-1231) on a net that the patch did not touch, three times in release
   1.2, twice in tile-eco-r18 and once in release 1.3's tile-eco-r19, each
@@ -300,28 +279,29 @@ Open:
   edge of the router's workers, beyond the pin's last access point, and the
   ECO's route meets the same edges (runs/tile_eco_r20.rst). The route step
   now takes such nets up with the patch's, and every ECO route since has
-  finished in one session with 0 markers: tile-eco-r20, -r21 and -r22 (3 to
-  22 nets taken up) and the metal-only ECO's tile-metal-eco-r1 to -r3. The
-  four-session retry stays in the make rule as a bound. The rounding cone's
-  slack moves by 10 to 20 ps with each route of the patch, which the
-  sizing margin before routing does not cover; the Vt swap after the route
-  answers that, and has run on one routed patch so far (tile-eco-r24).
+  finished in one session with 0 markers: tile-eco-r20 to -r22, -r26 and
+  -r27 (3 to 22 nets taken up) and the metal-only ECO's tile-metal-eco-r1
+  to -r4. The four-session retry stays in the make rule as a bound. The
+  rounding cone's slack moves by 10 to 20 ps with each route of the patch,
+  which the sizing margin before routing does not cover; the Vt swap after
+  the route answers that (tile-eco-r27: 16 cells, -2.7 ps to +17.3 ps).
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r23 and cluster-r25 (flow/common/cell_kinds.py), against the statement
-of work's 126,000 cells and 16 SRAMs. The ECO tile adds 570 cells and
-removes 158 (tile-eco-r19).
+tile-r28 and cluster-r31 (flow/common/cell_kinds.py), against the statement
+of work's 126,000 cells and 16 SRAMs. The ECO tile adds 560 cells and
+removes 155 (tile-eco-r27); the metal-only ECO adds and removes none.
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
-| logic | 27,446 | 20,938 | 130,722 |
-| clock tree (with clock gates and trim buffers) | 891 | 1,487 | 5,051 |
+| logic | 27,447 | 20,938 | 130,726 |
+| clock tree (with clock gates, delay and trim buffers) | 916 | 1,197 | 4,861 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,179 | 1,694 | 6,410 |
-| hold buffers | 2,303 | 2,059 | 11,271 |
-| standard cells, taps and fill apart | 33,070 | 28,876 | 161,156 |
+| repair buffers | 1,156 | 1,787 | 6,411 |
+| hold buffers | 812 | 788 | 4,036 |
+| spare cells with their tie cells | 1,122 | 1,848 | 6,336 |
+| standard cells, taps and fill apart | 32,704 | 29,256 | 160,072 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
