@@ -81,6 +81,8 @@ after the ECO       +17.3      +10.7      38.3       28.0
 1.1  The tile and its ECOs
 --------------------------
 
+![Routed metal-only ECO tile, run tile-metal-eco-r4](img/tile_metal_eco_r4_routed.png)
+
 The frozen tile routed to -8.6 ps and its swap took it to +16.5 ps, as in
 runs/signoff_r20.rst. The rounding ECO (tile-eco-r27) added 560 cells,
 removed 155 and resized 16, routed in one session with 0 markers (12 nets
