@@ -6,7 +6,8 @@
 Run tile-r27 and the tile's swap after routing
 =================================================
 
-![Routed tile, run tile-r27](img/tile_r27_routed.png)
+.. image:: img/tile_r27_routed.png
+   :alt: Routed tile, run tile-r27
 
 1  Clean run at 250ecd2
 =======================

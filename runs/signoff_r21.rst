@@ -6,7 +6,8 @@
 Runs tile-r28, tile-eco-r27, tile-metal-eco-r4, cluster-r31 and cluster-metal-eco-r2
 ====================================================================================
 
-![Routed top, run cluster-r31](img/cluster_r31_routed.png)
+.. image:: img/cluster_r31_routed.png
+   :alt: Routed top, run cluster-r31
 
 1  Clean run at beab83c
 =======================
@@ -81,7 +82,8 @@ after the ECO       +17.3      +10.7      38.3       28.0
 1.1  The tile and its ECOs
 --------------------------
 
-![Routed metal-only ECO tile, run tile-metal-eco-r4](img/tile_metal_eco_r4_routed.png)
+.. image:: img/tile_metal_eco_r4_routed.png
+   :alt: Routed metal-only ECO tile, run tile-metal-eco-r4
 
 The frozen tile routed to -8.6 ps and its swap took it to +16.5 ps, as in
 runs/signoff_r20.rst. The rounding ECO (tile-eco-r27) added 560 cells,
