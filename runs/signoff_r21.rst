@@ -46,12 +46,13 @@ signoff-cluster-eco          pass    2,242 s (SIGNOFF PASS)
 cluster-metal-eco-round      pass    150 s (frozen top kept)
 flat-timing-eco              pass    1,477 s (FLAT TIMING PASS)
 signoff-cluster-metal-eco    pass    1,997 s (SIGNOFF PASS)
+flat-timing-metal-eco        pass    1,400 s (FLAT TIMING PASS)
 ===========================  ======  ==============================
 
-The steps after these (flat timing after the metal-only ECO, its planted
-fault, the three view checks with theirs, and the hand-off of the
-metal-only ECO that the last view check builds) were still running when
-this record was written; section 4 lists them.
+The steps after these (the planted flat timing fault, the three view checks
+with theirs, and the hand-off of the metal-only ECO that the last view check
+builds) were still running when this record was written; section 4 lists
+them.
 
 The sign-off figures of each level:
 
@@ -77,6 +78,7 @@ Stage               Setup, SS  Hold, FF   Skew, SS   Skew, FF
 ==================  =========  =========  =========  =========
 frozen              +16.5      +6.1       37.0       26.9
 after the ECO       +17.3      +10.7      38.3       28.0
+after metal ECO     +17.6      +10.7      38.5       28.1
 ==================  =========  =========  =========  =========
 
 1.1  The tile and its ECOs
@@ -128,15 +130,15 @@ Configuration              Verdict
 ``ope_tile_metal_eco``     SIGNOFF PASS, 29 passed
 ``ope_cluster``            SIGNOFF PASS, 29 passed
 ``ope_cluster_eco``        SIGNOFF PASS, 30 passed
+``ope_cluster_metal_eco``  SIGNOFF PASS, 30 passed
 =========================  ==========================
 
-The ``--release`` run of ``ope_cluster_metal_eco`` started at 13:49 UTC and
-was still running when this record was written.
+The six ran from 11:14 to 14:06 UTC, beside the clean run's later steps.
 
 4  Not yet run
 ==============
 
-- Flat timing after the metal-only ECO and ``flat-timing-fault``.
+- ``flat-timing-fault``.
 - ``view-check``, ``view-check-fault``, ``view-check-eco`` and
   ``view-check-metal-eco``. They read the lumped views of beab83c; the
   ranges of runs/views_r2.rst came after it.
