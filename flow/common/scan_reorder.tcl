@@ -10,8 +10,10 @@
 # skew the hold repair then pads. Once the tree is built, each chain keeps its
 # flops and its length but is ordered along the tree: leaf by leaf, the leaves
 # in depth-first order with the branches of each node taken in serpentine
-# order, and the flops of a leaf in serpentine order. Scan-in buffers and end
-# inverters follow the new first and last flops, and the caller legalizes.
+# order, and the flops of a leaf in serpentine order. The scan-in buffer and
+# the inverter that drives the scan-out pin stay at their pins
+# (pin_cells.tcl); the first of two end inverters follows the new last flop,
+# and the caller legalizes.
 
 # Clock drivers from the port down to the flop's own leaf.
 proc scan::clock_path {inst} {
@@ -114,7 +116,6 @@ proc scan::reorder {chains {in_base scan_in} {out_base scan_out} {report ""}} {
             error "scan: chain $chain reaches no flop"
         }
         set in_net [[[lindex $members 0] findITerm SI] getNet]
-        set in_buffer [[$in_net getFirstOutput] getInst]
         set inverter [$block findInst "scan_out_inverter_$chain"]
         set last_net [[$inverter findITerm A] getNet]
         if {$last_net ne [[[lindex $members end] findITerm QN] getNet]} {
@@ -159,15 +160,11 @@ proc scan::reorder {chains {in_base scan_in} {out_base scan_out} {report ""}} {
         }
         drop_dead_buffers $in_net
 
-        # Port cells beside their new flops
-        lassign [[lindex $ordered 0] getLocation] x y
-        $in_buffer setLocation $x $y
+        # The cells at the pins stay; an inverter that drives another
+        # follows the new last flop.
         lassign [[lindex $ordered end] getLocation] x y
-        foreach name [list "scan_out_inverter_$chain" "scan_out_inverter_${chain}_b"] {
-            set inst [$block findInst $name]
-            if {$inst ne "NULL"} {
-                $inst setLocation $x $y
-            }
+        if {[$block findInst "scan_out_inverter_${chain}_b"] ne "NULL"} {
+            $inverter setLocation $x $y
         }
         lappend lines [format "chain %2d  flops %5d  first %s  last %s" $chain [llength $ordered] \
             [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]

@@ -8,6 +8,7 @@ set reports  $out/reports
 file mkdir $reports
 set_thread_count $::env(TILE_THREADS)
 source $root/flow/common/scan_insert.tcl
+source $root/flow/common/pin_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Design and libraries
@@ -167,6 +168,17 @@ global_placement -timing_driven -routability_driven -density $density
 set flavour [string map {VT ""} [lindex $::env(TILE_VT) 0]]
 scan::stitch {{core_clk {0 1 2 3}}} scan_in scan_out INVx2_ASAP7_75t_$flavour \
     $reports/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Port cells at their pins
+# ------------------------------------------------------------------------------
+# The port buffers, scan-in buffers and chain-end inverters go to their pins,
+# and the pins' nets become dont_touch (flow/common/pin_cells.tcl). The
+# clock port's net is the tree's.
+set pin_lines [pin_cells::place {core_clk}]
+foreach line $pin_lines {
+    puts "place: $line"
+}
 estimate_parasitics -placement
 check_constraints global_placement
 check_macros
@@ -186,6 +198,17 @@ write_db $out/3_2_resized.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set file [open $reports/place_pin_cells.txt w]
+puts $file "Port cells moved to their pins after global placement"
+foreach line $pin_lines {
+    puts $file $line
+}
+puts $file "After detailed placement"
+foreach line [pin_cells::report] {
+    puts "place: $line"
+    puts $file $line
+}
+close $file
 estimate_parasitics -placement
 check_constraints detailed_placement
 check_macros

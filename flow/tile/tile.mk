@@ -74,7 +74,7 @@ $(TILE_OUT)/stamps/floorplan: tile-stamps-force
 	$(call tile_stamp,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/common/scan_insert.tcl flow/common/spares.tcl,$(TILE_VT))
 
 $(TILE_OUT)/stamps/place: tile-stamps-force
-	$(call tile_stamp,flow/tile/place.tcl flow/common/scan_insert.tcl $(TILE_SDC),$(TILE_VT))
+	$(call tile_stamp,flow/tile/place.tcl flow/common/scan_insert.tcl flow/common/pin_cells.tcl $(TILE_SDC),$(TILE_VT))
 
 # The top reads the tile from views/. They are written from the routed tile
 # once it exists, and from the placed tile before (CI). A target of the top
@@ -155,10 +155,10 @@ define tile_timing
 endef
 
 $(TILE_OUT)/stamps/cts: tile-stamps-force
-	$(call tile_stamp,flow/tile/cts.tcl flow/common/clock_trim.tcl flow/common/scan_insert.tcl flow/common/scan_reorder.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+	$(call tile_stamp,flow/tile/cts.tcl flow/common/clock_trim.tcl flow/common/scan_insert.tcl flow/common/scan_reorder.tcl flow/common/pin_cells.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
 
 $(TILE_OUT)/stamps/route: tile-stamps-force
-	$(call tile_stamp,flow/tile/route.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
+	$(call tile_stamp,flow/tile/route.tcl flow/common/pin_cells.tcl flow/tile/report.tcl $(TILE_SDC),$(TILE_VT))
 
 $(TILE_OUT)/stamps/swap: tile-stamps-force
 	$(call tile_stamp,flow/tile/swap.tcl flow/common/vt_swap.tcl constraints/ope_tile_func.sdc,$(TILE_VT))
