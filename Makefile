@@ -118,9 +118,10 @@ ci-flow:
 # round on its routed database, which runs beside the top's flow, the top's
 # round on the ECO tile's views, their sign-off runs and flat timing again.
 # The metal-only ECO then rewires spare cells of the ECO tile, and the top's
-# round, sign-off and flat timing follow it in the same way. Last, each
-# level's Liberty views are held against flat timing, frozen and after each
-# ECO, with a planted fault (scripts/view_check).
+# round, sign-off and flat timing follow it in the same way. Each level's
+# Liberty views are held against flat timing, frozen and after each ECO,
+# with a planted fault (scripts/view_check), each check as soon as its flat
+# timing has extracted the top.
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_STEPS = tile-final \
@@ -148,17 +149,20 @@ SIGNOFF_STEPS = tile-final \
                 cluster-metal-eco-round \
                 wait \
                 @flat-timing-eco \
+                @view-check \
                 signoff-cluster-metal-eco \
                 wait \
-                flat-timing-metal-eco \
+                @flat-timing-metal-eco \
                 flat-timing-fault \
-                view-check \
-                view-check-fault \
+                @view-check-fault \
                 view-check-eco \
+                wait \
                 view-check-metal-eco
 
 # A step written @name runs in the background beside the steps after it,
-# which build nothing that it reads; wait waits for every such step. Sign-off
+# which build nothing that it reads; wait waits for every such step.
+# flat-timing-fault extracts the frozen top again into build/flat, so it
+# runs before the planted view fault that reads those files. Sign-off
 # runs and flat timing call no flow target; the tile's ECO builds only
 # build/tile_eco and reads only the routed tile, which cluster-final leaves
 # as it is. Each step's output goes to build/signoff_steps/NAME.log.
