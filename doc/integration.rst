@@ -622,6 +622,22 @@ hold at FF up to 28.4 ps worse, their class's worst slack 11.2 ps worse.
 Both come from nets of up to 2.1 kOhm between a pin and its first buffer
 inside the tile.
 
+Release 1.4's views are lumped (beab83c). Its check fails on 46 port
+checks frozen, 43 after the ECO and 41 after the metal-only ECO, up to
++5.2 ps (the cluster's ``scan_in[18]`` at FF hold) and +3.3 ps at a tile
+pin (runs/signoff_r21.rst, section 4), inside the 6 ps of margin above.
+
+From commit 5d75cdf the tile's placement puts each port's first or last
+cell at its pin (``flow/common/pin_cells.tcl``): the input and output
+buffers, the scan-in buffers and the inverters that drive ``scan_out``,
+with each pin's net dont_touch, so no repair comes between them, and the
+chain reorder leaves them there. After the tree the mean distance from a
+pin to its cell is 4.0 um. With that and the ranges, a trial tile
+(tile-r29) held against release 1.4's top passes the check with no
+failure, every bounded port within +1.9 ps and no class worst slack more
+than 1.0 ps worse than flat (runs/views_r3.rst). No clean run of both
+levels has used it yet.
+
 ==========================
 8  Pins and layers
 ==========================

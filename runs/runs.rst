@@ -94,6 +94,7 @@ tile-eco-r27         ope_tile      make signoff, clean clone   +17.3     0      
 tile-metal-eco-r4    ope_tile      make signoff, clean clone   +17.6     0         +12.5     0         0      beab83c, SIGNOFF PASS, 0 added
 cluster-r31          ope_cluster   make signoff, clean clone   +20.0     0         +10.8     0         0      beab83c, SIGNOFF PASS, 788 hold
 cluster-metal-eco-r2 ope_cluster   make signoff, clean clone   +20.0     0         +10.8     0         0      beab83c, SIGNOFF PASS, top kept
+tile-r29             ope_tile      port cells at pins, views   +19.4     0         +8.7      0         0      5d75cdf, view check 0 failures
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
@@ -106,4 +107,6 @@ and -r25 ran on 4 threads.
 The sign-off runs of tile-eco-r24, the metal-only runs and the swapped
 tile-r27 used copies of the configurations that name their files
 (runs/signoff_r19.rst, runs/signoff_r20.rst). The swap of tile-r27 ran on
-4 threads.
+4 threads. tile-r29 is a trial from beab83c's synthesis and floorplan; its
+figures are the flow's own final report, and it was not signed off
+(runs/views_r3.rst).

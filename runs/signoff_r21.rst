@@ -50,9 +50,7 @@ flat-timing-metal-eco        pass    1,400 s (FLAT TIMING PASS)
 ===========================  ======  ==============================
 
 The steps after these (the planted flat timing fault, the three view checks
-with theirs, and the hand-off of the metal-only ECO that the last view check
-builds) were still running when this record was written; section 4 lists
-them.
+with theirs, and the hand-offs) are in section 4.
 
 The sign-off figures of each level:
 
@@ -135,15 +133,39 @@ Configuration              Verdict
 
 The six ran from 11:14 to 14:06 UTC, beside the clean run's later steps.
 
-4  Not yet run
-==============
+4  Last steps
+=============
 
-- ``flat-timing-fault``.
-- ``view-check``, ``view-check-fault``, ``view-check-eco`` and
-  ``view-check-metal-eco``. They read the lumped views of beab83c; the
-  ranges of runs/views_r2.rst came after it.
-- ``make handoff`` and ``make handoff-metal-eco`` at beab83c, with
-  runs/signoff.csv put back to the committed file.
+The session that started the clean run ended at 14:17 UTC while
+``view-check`` was running, which stopped ``make signoff`` there, so the
+command as a whole gave no verdict. The four steps left ran in the next
+session in the same clone and build folder, each with the command that
+``make signoff`` gives it (``make STEP TILE_VIEWS_SOURCE=route``), one after
+the other from 14:32 UTC; ``flat-timing-fault`` had passed (299 s) before
+the stop. The clone's runs/signoff.csv was put back to the committed file
+first, so the hand-off manifests name commit beab83c without changes.
+
+=========================  ======  =======  ==========================================
+Step                       Result  Time     Figures
+=========================  ======  =======  ==========================================
+flat-timing-fault          pass    299 s    planted fault caught
+view-check                 fail    1,060 s  46 failures, up to +5.2 ps
+view-check-fault           pass    34 s     planted fault caught, 2,380 failures
+view-check-eco             fail    1,106 s  43 failures, up to +5.2 ps
+view-check-metal-eco       fail    1,015 s  41 failures, up to +5.2 ps
+make handoff               pass    3 s      manifest: commit beab83c, 15:39 UTC
+make handoff-metal-eco     pass    1 s      manifest: commit beab83c, 15:20 UTC
+=========================  ======  =======  ==========================================
+
+``view-check-eco`` and ``view-check-metal-eco`` had already written the
+cluster's hand-off views that the two hand-off targets then found up to
+date. The view checks read beab83c's lumped views. Their failures, frozen:
+hold at FF on 40 tile port checks (22 ports, 18 of them in both modes) up to +3.3 ps
+(``u_tile2/load_data[29]``, the spine inputs), setup at SS in shift mode of
+four ``scan_in`` pins up to +2.5 ps, and the cluster's ``scan_in[18]`` at
+FF hold, +5.2 ps in both modes. No class reads more than 2.5 ps worse than
+flat in its worst slack. The figures stand in the ``view_check`` row of
+signoff/pending; runs/views_r3.rst has the third attempt at them.
 
 The renewed runs/signoff.csv of the record runs is committed with this
 record.

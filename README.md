@@ -37,9 +37,15 @@ cluster-metal-eco-r2), and `signoff run --release` ran on its databases:
   at FF, port register skew 37.0 ps) and after the ECO (+17.3 ps, +10.7 ps,
   38.3 ps) and after the metal-only ECO (+17.6 ps, +10.7 ps, 38.5 ps).
 - The four-state reset check, the scan flush, the floorplan checks, the
-  bump feed points and the n-well check pass. The view checks, frozen and
-  after each ECO, come last in `make signoff` and had not run when this was
-  written, nor had `make handoff` and `make handoff-metal-eco` at beab83c.
+  bump feed points and the n-well check pass. The view check fails, as
+  listed in signoff/pending: on release 1.4's lumped views 46 port checks
+  frozen, 43 after the ECO and 41 after the metal-only ECO read more than
+  2 ps better than flat, up to +5.2 ps; its planted fault is caught.
+  These last steps ran in the same clone and build after the session that
+  started `make signoff` had ended during the first view check, so the
+  command gave no verdict of its own (runs/signoff_r21.rst, section 4).
+- `make handoff` and `make handoff-metal-eco` ran at beab83c; both
+  manifests name the commit without changes.
 - The cluster holds 4,036 hold buffers (812 a tile, 788 at the top),
   below the target of 8,000 (release 1.3: 11,271).
 
@@ -69,8 +75,11 @@ their own. The cluster holds 11,271 hold buffers instead of 13,860 (2,303 a
 tile, 2,059 at the top), above the target of 8,000.
 
 Main has moved on from beab83c: the Liberty views give each input pin a
-capacitance range (3e92322, runs/views_r2.rst), which no clean run has used
-yet.
+capacitance range (3e92322, runs/views_r2.rst), and the tile puts each
+port's first or last cell at its pin (5d75cdf, runs/views_r3.rst). A trial
+tile with both (tile-r29), held against release 1.4's top, passes the view
+check with no failure. A clean `make signoff` of both levels with them
+(signoff-r22, commit 1365f34) was still running when this was written.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
 Scan chains are ordered along the clock tree once it is built, at the tile
@@ -123,7 +132,7 @@ derated by 10%, and are estimates.
 | Flat timing after the metal-only ECO | no negative slack, skew 50 ps | setup +17.6 ps; hold +24.1 ps (SS) and +10.7 ps (FF); port skew 38.5 ps at SS, 28.1 ps at FF | make flat-timing-metal-eco on the metal-only top and tile-metal-eco-r4, beab83c |
 | Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 812, top 788 | tile-r28, cluster-r31 (make hold-survey) |
 | Hold buffers, cluster | below 8,000 | 4,036 | tile-r28, cluster-r31 |
-| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | not yet run on release 1.4's databases; on the spare base 38 port checks up to +5.6 ps better; fails, listed in signoff/pending | make view-check on signoff-r19 (tile-r25, cluster-r28) |
+| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | fails, listed in signoff/pending: 46 port checks frozen, 43 after the ECO, 41 after the metal-only ECO, up to +5.2 ps; trial tile-r29 on main's code held against cluster-r31: 0 failures, worst +1.9 ps | make view-check, -eco and -metal-eco on signoff-r21, beab83c; runs/views_r3.rst |
 | ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.4 mW with the tiles, IR 1.84% | the top's ECO round on cluster-r31, beab83c |
 | Metal-only ECO cluster | signs off, the metal-only tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.4 mW, IR 1.84% | cluster-metal-eco-r2, beab83c |
 
@@ -209,12 +218,12 @@ Closed:
   10,630.
 
 Open:
-- Release 1.4's hand-off and view checks: `make signoff` of beab83c
-  (signoff-r21) was still running its last steps (the planted flat timing
-  fault and the three view checks) when this was written, and
-  `make handoff` and `make handoff-metal-eco` have not run at beab83c. The
-  view checks read lumped views, so they are the figures of the first
-  attempt on this base.
+- Release 1.5 with views that pass the view check: the clean
+  `make signoff SIGNOFF_RECORD=1` of 1365f34 (signoff-r22: the capacitance
+  ranges and the port cells at their pins at both levels' views) started at
+  15:40 UTC and was still running when this was written; it has to be
+  recorded, followed by `signoff run --release` at every level and
+  `make handoff`.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -259,9 +268,13 @@ Open:
   +3.4 ps, unchanged) and on the tile's scan-port class at FF hold, whose
   worst slack reads 11.2 ps worse than flat against the 10 ps bound
   (runs/views_r2.rst). Both come from nets of up to 2.1 kOhm between a pin
-  and its first buffer inside the tile; putting each input's first buffer
-  at its pin is the candidate for the third attempt. A clean run has not
-  built the top on views with ranges.
+  and its first buffer inside the tile. Release 1.4's lumped views fail on
+  46 port checks frozen, up to +5.2 ps (runs/signoff_r21.rst, section 4).
+  The third attempt, on main since 5d75cdf, puts each port's first or last
+  cell at its pin and keeps it there (`flow/common/pin_cells.tcl`): a
+  trial tile (tile-r29) with its views held against release 1.4's top
+  passes the check with no failure, every bounded port within +1.9 ps
+  (runs/views_r3.rst). No clean run of both levels with it has finished.
   Release 1.2's own views still read up to 179 ps better than flat timing;
   its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
   after the ECO (doc/integration.rst, section 7.5).
@@ -355,7 +368,9 @@ command's own parallel jobs and does not change a result.
 top on them to GDS while the tile's ECO runs on the routed tile beside it,
 runs every own check and the sign-off command at both levels and flat
 timing, and then the top's round on the ECO tile's views, the ECO's sign-off
-runs and flat timing again. Sign-off runs run beside the next steps. Each
+runs and flat timing again, and the same for the metal-only ECO. Sign-off
+runs run beside the next steps, and each view check beside the steps after
+its flat timing (from 1365f34). Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
 The steps' times on the release run are in runs/signoff_r18.rst (12,536 s
