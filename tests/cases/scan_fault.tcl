@@ -1,8 +1,10 @@
 # ==============================================================================
 # scan_fault.tcl : deliberate test bug, chain 1 skips one flop
 # ==============================================================================
-# The second flop of chain 1 takes its SI from scan_in[1] as the first flop
-# does, so the chain is one flop short and inverts its data.
+# The second flop of chain 1 takes its SI from the net that feeds the first
+# flop's SI, behind the scan-in buffer, so the chain is one flop short and
+# inverts its data. The port's own net is dont_touch from placement on
+# (flow/common/pin_cells.tcl), so the fault joins the buffer's output.
 
 proc scan_load {net} {
     foreach iterm [$net getITerms] {
@@ -28,8 +30,9 @@ set input_net [[$block findBTerm "scan_in\[1\]"] getNet]
 set first     [scan_load $input_net]
 set second    [scan_load [[[$first getInst] findITerm QN] getNet]]
 
+set first_net [$first getNet]
 $second disconnect
-$second connect $input_net
-puts "scan fault: [[$second getInst] getName] SI moved to scan_in\[1\], bypassing [[$first getInst] getName]"
+$second connect $first_net
+puts "scan fault: [[$second getInst] getName] SI moved to [$first_net getName] from scan_in\[1\], bypassing [[$first getInst] getName]"
 
 write_db $::env(SCAN_FAULT_OUT)
