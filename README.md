@@ -79,7 +79,7 @@ capacitance range (3e92322, runs/views_r2.rst), and the tile puts each
 port's first or last cell at its pin (5d75cdf, runs/views_r3.rst). A trial
 tile with both (tile-r29), held against release 1.4's top, passes the view
 check with no failure. A clean `make signoff` of both levels with them
-(signoff-r22, commit 1365f34) was still running when this was written.
+(signoff-r22, commit 2e82ac5) was still running when this was written.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
 Scan chains are ordered along the clock tree once it is built, at the tile
@@ -219,9 +219,9 @@ Closed:
 
 Open:
 - Release 1.5 with views that pass the view check: the clean
-  `make signoff SIGNOFF_RECORD=1` of 1365f34 (signoff-r22: the capacitance
-  ranges and the port cells at their pins at both levels' views) started at
-  15:40 UTC and was still running when this was written; it has to be
+  `make signoff SIGNOFF_RECORD=1` of 2e82ac5 (signoff-r22: capacitance ranges
+  in both levels' views and the tile's port cells at their pins) started at
+  15:51 UTC and was still running when this was written; it has to be
   recorded, followed by `signoff run --release` at every level and
   `make handoff`.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
