@@ -109,3 +109,30 @@ link inputs, +1.9 ps, as in release 1.4.
 This is a trial: the top was not built again on tile-r29's views, and the
 check after the ECOs did not run. The clean run of the next release builds
 both levels with the change and runs every check.
+
+5  Margin left at the cluster's link inputs
+============================================
+
+The cluster's link inputs read setup at SS 1.85 ps better on the views than
+flat, 0.15 ps inside the bound, uniformly over the class (2,698 ports with a
+mean of +0.8 ps over all cluster inputs). The path of ``west_in_data1[50]``
+in func mode shows where the difference comes from, at the cluster's clock
+pin rather than at the data pin:
+
+======================================  ==============  ==============
+Stage                                   On the views    Flat
+======================================  ==============  ==============
+load on the ``core_clk`` port           2.63 fF         2.02 fF
+delay of the port's driving cell        5.14 ps         4.13 ps
+transition at the clock pin             20.23 ps        17.78 ps
+data arrival at the pin                 501.15 ps       501.19 ps
+setup slack                             708.21 ps       706.36 ps
+======================================  ==============  ==============
+
+The view's clock pin is one lumped capacitance, larger than the load that
+flat timing reads on the same net, and it has no capacitance range, so the
+capture clock arrives 1.0 ps later at the pin on the views; the view's
+constraint also starts from the fixed clock transition of 19.7 ps where
+flat timing has 17.8 ps. A capacitance range on the clock pins, as on the
+data pins, is the candidate to take this margin back; it has not been
+written or run.
