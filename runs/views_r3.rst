@@ -114,8 +114,8 @@ both levels with the change and runs every check.
 ============================================
 
 The cluster's link inputs read setup at SS 1.85 ps better on the views than
-flat, 0.15 ps inside the bound, uniformly over the class (2,698 ports with a
-mean of +0.8 ps over all cluster inputs). The path of ``west_in_data1[50]``
+flat, 0.15 ps inside the bound, alike on every port of the east and west
+link input classes (most, mean and least +1.8 to +1.9 ps). The path of ``west_in_data1[50]``
 in func mode shows where the difference comes from, at the cluster's clock
 pin rather than at the data pin:
 
