@@ -129,10 +129,13 @@ data arrival at the pin                 501.15 ps       501.19 ps
 setup slack                             708.21 ps       706.36 ps
 ======================================  ==============  ==============
 
-The view's clock pin is one lumped capacitance, larger than the load that
-flat timing reads on the same net, and it has no capacitance range, so the
-capture clock arrives 1.0 ps later at the pin on the views; the view's
-constraint also starts from the fixed clock transition of 19.7 ps where
-flat timing has 17.8 ps. A capacitance range on the clock pins, as on the
-data pins, is the candidate to take this margin back; it has not been
-written or run.
+The net behind the cluster's ``core_clk`` port is 0.37 fF of wire (SPEF)
+into the input of the trunk's first ``BUFx16f_ASAP7_75t_L``, whose
+Liberty pin carries its own capacitance range, 1.64 to 2.25 fF on the rise.
+The view's clock pin lumps the wire with the upper end, 2.63 fF, and has no
+range, while flat timing reads the capture clock, an early path, at the low
+end, 2.02 fF. The capture clock thus arrives 1.0 ps later at the pin on the
+views, and the view's constraint starts from the fixed clock transition of
+19.7 ps where flat timing has 17.8 ps. A capacitance range on the clock
+pins, its low end taking each load pin's own low end, is the candidate to
+take this margin back; it has not been written or run.
