@@ -198,11 +198,14 @@ def fix_output(block, name, arrivals, slews, loads, derates, counts):
     return "".join(output)
 
 
-def capacitance_range(block, name, net, table, counts):
+def capacitance_range(block, name, net, table, counts, ranges):
     """Early analysis reads an input pin at the effective capacitance of the
     net behind it, late analysis at the whole of it. A lumped pin shows the
     parent's driver the net without its resistance, which slows that driver
-    and hides hold misses at the pin."""
+    and hides hold misses at the pin. The low end takes each load pin at
+    the low end of its own Liberty range, as flat timing's early analysis
+    does; the clock pins get a range too, since the parent's capture clock
+    is an early path."""
     match = re.search(r"(\n(\s*)capacitance\s*:\s*([-0-9.eE+]+)\s*;)", block)
     if not match:
         raise ValueError(f"{name}: input pin without capacitance")
@@ -210,7 +213,9 @@ def capacitance_range(block, name, net, table, counts):
     indent = match.group(2)
     lines = [match.group(1)]
     for edge in ("rise", "fall"):
-        least = pin_load.pin_minimum(net, total, table[edge])
+        lower, unknown = pin_load.low_total(net, total, ranges, edge)
+        counts["unknown"] += unknown
+        least = pin_load.pin_minimum(net, lower, table[edge])
         lines.append(f"\n{indent}{edge}_capacitance : {total:.4f};")
         lines.append(f"\n{indent}{edge}_capacitance_range ({least:.4f}, {total:.4f});")
         counts["ranges"].append(total - least)
@@ -233,10 +238,18 @@ def main():
         arcs = read_arcs(arguments.arcs)
         text = Path(arguments.lib).read_text()
         derates = {"early": arguments.derate_early, "late": arguments.derate_late}
-        counts = {"constraints": 0, "delays": 0, "changes": {"early": [], "late": []}, "ranges": []}
+        counts = {"constraints": 0, "delays": 0, "changes": {"early": [], "late": []}, "ranges": [], "unknown": 0}
         driver = pin_load.driver_transitions(arguments.driver_lib, arguments.driver_cell)
-        nets = pin_load.spef_nets(arguments.spef, set(arcs["inputs"]))
-        missing = sorted(set(arcs["inputs"]) - set(nets))
+        clocks = set(arcs["clock_transitions"])
+        nets = pin_load.spef_nets(arguments.spef, set(arcs["inputs"]) | clocks)
+        missing = sorted((set(arcs["inputs"]) | clocks) - set(nets))
+        # The buffers and inverters of the driver's library, in each Vt,
+        # give the load pins' ranges; other load cells stay lumped.
+        libraries = sorted({re.sub(r"_(L|R|SL)VT_", f"_{vt}_", arguments.driver_lib)
+                            for vt in ("LVT", "RVT", "SLVT")})
+        libraries = [path for path in libraries if Path(path).exists()]
+        cells = {cell for net in nets.values() for cell, _ in net["cells"] if cell}
+        ranges = pin_load.pin_ranges(libraries, cells)
         if missing:
             raise ValueError(f"{arguments.spef}: no net on {len(missing)} timed inputs, such as {missing[0]}")
         pins = list(re.finditer(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text))
@@ -245,13 +258,16 @@ def main():
         seen = set()
         for match in pins:
             name = match.group(1)
-            if name not in arcs["inputs"] and name not in arcs["outputs"]:
+            if name not in arcs["inputs"] and name not in arcs["outputs"] and name not in clocks:
                 continue
             end = block_end(text, match.start())
             block = text[match.start():end]
-            if name in arcs["inputs"]:
+            if name in clocks:
+                block = capacitance_range(block, name, nets.get(name), driver, counts, ranges)
+                counts["clock_ranges"] = counts.get("clock_ranges", 0) + 1
+            elif name in arcs["inputs"]:
                 block = fix_input(block, name, arcs["inputs"][name], arcs["transitions"], counts)
-                block = capacitance_range(block, name, nets.get(name), driver, counts)
+                block = capacitance_range(block, name, nets.get(name), driver, counts, ranges)
             else:
                 block = fix_output(block, name, arcs["outputs"][name], arcs["slews"].get(name, {}), arcs["loads"], derates, counts)
             seen.add(name)
@@ -259,7 +275,7 @@ def main():
             output.append(block)
             position = end
         output.append(text[position:])
-        missing = (set(arcs["inputs"]) | set(arcs["outputs"])) - seen
+        missing = (set(arcs["inputs"]) | set(arcs["outputs"]) | clocks) - seen
         if missing:
             raise ValueError(f"{len(missing)} timed ports have no pin in the view, such as {sorted(missing)[0]}")
         text = "".join(output)
@@ -287,7 +303,8 @@ def main():
     if counts["ranges"]:
         ranges = counts["ranges"]
         summary += (f", input capacitance ranges {min(ranges):.2f} to {max(ranges):.2f} fF below the lumped value"
-                    f" ({sum(1 for value in ranges if value > 0.01)} of {len(ranges)} below)")
+                    f" ({sum(1 for value in ranges if value > 0.01)} of {len(ranges)} below,"
+                    f" {counts.get('clock_ranges', 0)} clock pins, {counts['unknown']} load pins of other cells lumped)")
     print(summary + f", {len(arcs['untimed'])} ports untimed")
     return 0
 

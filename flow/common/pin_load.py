@@ -33,7 +33,7 @@ def spef_nets(path, wanted):
                 section = "map"
             elif key == "*D_NET":
                 section = None
-                current = {"caps": [], "res": [], "port": None, "loads": []}
+                current = {"caps": [], "res": [], "port": None, "loads": [], "cells": []}
             elif section == "map" and len(fields) == 2 and key.startswith("*"):
                 names[key] = fields[1]
             elif current is None:
@@ -51,6 +51,10 @@ def spef_nets(path, wanted):
                     nets[port] = current
             elif section == "*CONN" and key == "*I":
                 current["loads"].append(fields[1])
+                if len(fields) >= 5 and fields[3] == "*D":
+                    current["cells"].append((fields[4], fields[1].rsplit(":", 1)[-1]))
+                else:
+                    current["cells"].append((None, None))
             elif section == "*CAP" and len(fields) == 3:
                 current["caps"].append(([fields[1]], float(fields[2]) * units["C"]))
             elif section == "*CAP" and len(fields) == 4:
@@ -233,6 +237,55 @@ def lookup(table, slew, load):
     low = rows[i][j] + (rows[i][j + 1] - rows[i][j]) * y
     high = rows[i + 1][j] + (rows[i + 1][j + 1] - rows[i + 1][j]) * y
     return low + (high - low) * x
+
+
+def pin_ranges(paths, cells):
+    """Input-pin capacitances of the named cells: for each cell and pin, the
+    pin's capacitance and the low end of its rise and fall ranges (fF), or
+    the capacitance where the Liberty gives no range."""
+    found = {}
+    for path in paths:
+        with gzip.open(path, "rt") if str(path).endswith(".gz") else open(path) as library:
+            text = library.read()
+        for cell in cells:
+            if cell in found:
+                continue
+            start = re.search(r"\bcell\s*\(\s*\"?" + re.escape(cell) + r"\"?\s*\)\s*\{", text)
+            if not start:
+                continue
+            following = re.search(r"\n\s*cell\s*\(", text[start.end():])
+            body = text[start.end():start.end() + following.start()] if following else text[start.end():]
+            pins = {}
+            for match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                chunk = body[match.end():match.end() + 2000]
+                if not re.search(r"direction\s*:\s*input", chunk.split("timing")[0]):
+                    continue
+                value = re.search(r"\bcapacitance\s*:\s*([-0-9.eE+]+)", chunk)
+                if not value:
+                    continue
+                lumped = float(value.group(1))
+                lows = {}
+                for edge in ("rise", "fall"):
+                    low = re.search(edge + r"_capacitance_range\s*\(\s*([-0-9.eE+]+)\s*,", chunk)
+                    lows[edge] = float(low.group(1)) if low else lumped
+                pins[match.group(1)] = (lumped, lows)
+            found[cell] = pins
+    return found
+
+
+def low_total(net, total, ranges, edge):
+    """The lumped capacitance with each load pin at the low end of its
+    Liberty range, and the number of load pins whose cell was not found."""
+    unknown = 0
+    lower = total
+    for cell, pin in net.get("cells", []):
+        entry = ranges.get(cell, {}).get(pin) if cell else None
+        if entry is None:
+            unknown += 1
+            continue
+        lumped, lows = entry
+        lower -= lumped - lows[edge]
+    return lower, unknown
 
 
 def pin_minimum(net, total, table, slew=0.0):
