@@ -95,6 +95,11 @@ tile-metal-eco-r4    ope_tile      make signoff, clean clone   +17.6     0      
 cluster-r31          ope_cluster   make signoff, clean clone   +20.0     0         +10.8     0         0      beab83c, SIGNOFF PASS, 788 hold
 cluster-metal-eco-r2 ope_cluster   make signoff, clean clone   +20.0     0         +10.8     0         0      beab83c, SIGNOFF PASS, top kept
 tile-r29             ope_tile      port cells at pins, views   +19.4     0         +8.7      0         0      5d75cdf, view check 0 failures
+tile-r30             ope_tile      make signoff, clean clone   +19.4     0         +8.7      0         0      2e82ac5, SIGNOFF PASS, 811 hold
+tile-eco-r28         ope_tile      make signoff, clean clone   +20.4     0         +9.5      0         0      2e82ac5, SIGNOFF PASS, 1 session
+tile-metal-eco-r5    ope_tile      make signoff, clean clone   +19.9     0         +9.0      0         0      2e82ac5, SIGNOFF PASS, 0 added
+cluster-r32          ope_cluster   make signoff, clean clone   +27.0     0         +9.8      0         0      2e82ac5, SIGNOFF PASS, 743 hold
+cluster-metal-eco-r3 ope_cluster   make signoff, clean clone   +27.0     0         +9.8      0         0      2e82ac5, SIGNOFF PASS, top kept
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
