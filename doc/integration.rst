@@ -13,12 +13,15 @@ vector core on its east edge and a neighbour on its north edge, which carries
 no pins. Ports and registers are defined in the Outer-Product Engine Cluster
 Interface, and behaviour in the Outer-Product Engine Cluster Specification.
 
-These notes describe release 1.3, commit 883634f, whose clean sign-off run
-built the tile tile-r23, the ECO tile tile-eco-r19 and the top cluster-r25
-(run record "Runs tile-r23, tile-eco-r19, cluster-r25 and the ECO top:
-release 1.3"). Every figure below names the run it comes from, and figures
-of earlier runs are kept where they explain a choice. ``runs/signoff.csv``
-and ``signoff/pending`` follow release 1.3.
+These notes describe release 1.5, commit 2e82ac5, whose clean sign-off run
+built the tile tile-r30, the ECO tiles tile-eco-r28 and tile-metal-eco-r5
+and the top cluster-r32 (run record "Runs tile-r30, tile-eco-r28,
+tile-metal-eco-r5, cluster-r32 and cluster-metal-eco-r3"); sections 12.3
+and 12.4 give what releases 1.4 and 1.5 changed. Sections written for
+release 1.3 (commit 883634f, run record "Runs tile-r23, tile-eco-r19,
+cluster-r25 and the ECO top: release 1.3") keep its figures where they
+explain a choice, and every figure below names the run it comes from.
+``runs/signoff.csv`` and ``signoff/pending`` follow release 1.5.
 
 ====================
 1  Clocks
@@ -635,8 +638,24 @@ chain reorder leaves them there. After the tree the mean distance from a
 pin to its cell is 4.0 um. With that and the ranges, a trial tile
 (tile-r29) held against release 1.4's top passes the check with no
 failure, every bounded port within +1.9 ps and no class worst slack more
-than 1.0 ps worse than flat (runs/views_r3.rst). No clean run of both
-levels has used it yet.
+than 1.0 ps worse than flat (runs/views_r3.rst).
+
+Release 1.5 (2e82ac5) has both. Its frozen check passes at both levels,
+at most +2.0 ps at a tile pin; after the ECO and after the metal-only ECO it
+fails on the cluster's ``scan_in[1]`` and ``scan_in[5]`` at SS setup in
+shift mode, +2.03 and +2.06 ps (runs/signoff_r22.rst, section 2). Their
+margin goes at the cluster's clock pin: its net is 0.37 fF of wire into
+the trunk's first ``BUFx16f``, whose Liberty input carries a range of 1.64
+to 2.25 fF, and the view lumped the pin at the upper end, 2.63 fF, with no
+range, where flat timing reads the capture clock, an early path, at the low
+end, 2.02 fF. From 5bbdd29 ``flow/common/model_fix.py`` gives the clock pins
+a range as well, and the low end of every range takes each load pin of a
+buffer or inverter at the low end of its own Liberty range. Written on
+release 1.5's raw models, all three checks then pass, every bounded port
+within +1.7 ps (runs/signoff_r22.rst, section 3); no clean run has built
+the top on such views yet. An integration of release 1.5 that times the
+cluster on its views should keep 0.5 ps of margin on the scan inputs' setup
+in shift mode, or time them flat.
 
 ==========================
 8  Pins and layers
@@ -986,3 +1005,40 @@ The tile's count falls though it holds 1,122 spare cells, because its hold
 buffers fall from 2,303 to 812 with the delay cells. The full tables, hold
 buffers by class and cells by kind included, are in the run records'
 comparison (runs/release_compare.rst).
+
+12.4  Release 1.5
+-----------------
+
+Release 1.5 is commit 2e82ac5, signed off from one clean ``make signoff``
+(run record "Runs tile-r30, tile-eco-r28, tile-metal-eco-r5, cluster-r32
+and cluster-metal-eco-r3"). It changes the tile's placement, which puts each
+port's first or last cell at its pin, and the views, whose input pins carry
+capacitance ranges (section 7.6); the spare plan, the ECOs and the top's
+flow are those of release 1.4. The metal-only ECO used the same 112 spare
+cells by kind as in section 12.3, added, removed, moved or resized none,
+touched 275 nets and routed them in one session with no marker; the
+sign-off command counts 305 rerouted nets against its goal of 340. The
+worst path through the new cells has +612.3 ps of setup at SS and +27.0 ps
+of hold at FF.
+
+=======================  ==================  ==================  ===================
+Level                    Cells, 1.4 / 1.5    Area, um2           Power, mW
+=======================  ==================  ==================  ===================
+``ope_tile``             32,704 / 32,669     4,293.1 / 4,290.6   47.1 / 47.1
+``ope_tile_eco``         33,109 / 33,074     4,332.1 / 4,329.7   47.2 / 47.3
+``ope_tile_metal_eco``   33,109 / 33,074     4,332.1 / 4,329.7   47.2 / 47.3
+``ope_cluster``          29,256 / 29,177     4,124.5 / 4,110.3   204.0 / 204.2
+=======================  ==================  ==================  ===================
+
+=======================  ==================  ==================
+Level                    Setup, 1.4 / 1.5    Hold, 1.4 / 1.5
+=======================  ==================  ==================
+``ope_tile``             +16.5 / +19.4 ps    +6.1 / +8.7 ps
+``ope_tile_eco``         +17.3 / +20.4 ps    +12.4 / +9.5 ps
+``ope_tile_metal_eco``   +17.6 / +19.9 ps    +12.5 / +9.0 ps
+``ope_cluster``          +20.0 / +27.0 ps    +10.8 / +9.8 ps
+=======================  ==================  ==================
+
+The cluster holds 3,987 hold buffers (811 a tile, 743 at the top) against
+release 1.4's 4,036. The full tables are in the run records' comparison
+(runs/release_compare.rst).
