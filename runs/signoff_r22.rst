@@ -154,3 +154,40 @@ This is a trial of the views alone: the top of this run was built and
 signed off on the tile's views of 2e82ac5, and the planted view fault and
 the sign-off runs did not run on the new views. A clean run at 5bbdd29 or
 later is needed for a release with them.
+
+4  Release runs
+===============
+
+``signoff run signoff/NAME.toml --release`` ran on the databases of the
+clean run, each into its own folder, with the clone's runs/signoff.csv as
+the record runs had renewed it, the tile's three beside the clean run's
+later steps from 17:47 UTC and the top's three from 18:43:
+
+=========================  ==========================
+Configuration              Verdict
+=========================  ==========================
+``ope_tile``               SIGNOFF PASS, 28 passed
+``ope_tile_eco``           SIGNOFF PASS, 29 passed
+``ope_tile_metal_eco``     SIGNOFF PASS, 29 passed
+``ope_cluster``            SIGNOFF PASS, 29 passed
+``ope_cluster_eco``        SIGNOFF PASS, 30 passed
+``ope_cluster_metal_eco``  SIGNOFF PASS, 30 passed
+=========================  ==========================
+
+The last ended at 19:28 UTC.
+
+5  Hand-off
+===========
+
+The clone's runs/signoff.csv was then put back to the committed file, and
+``make handoff`` and ``make handoff-metal-eco`` ran in the clone (2 s and
+1 s: ``view-check-eco`` and ``view-check-metal-eco`` had written the views).
+The metal-only hand-off's manifest, written by ``view-check-metal-eco``
+while the record runs' csv was still changed, named ``2e82ac5-dirty``; it
+was removed and written again, and both manifests now name 2e82ac5. That
+``make signoff`` builds the metal-only hand-off in full, where the ECO's
+view check builds only the cluster's views, is a weakness of the schedule:
+its manifest comes out dirty in any recorded run.
+
+The renewed runs/signoff.csv of the record runs is committed with this
+record.

@@ -12,7 +12,7 @@ onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
 half to even in place of half up, is made as an ECO on the routed tile.
 
-![Routed top, run cluster-r31](runs/img/cluster_r31_routed.png)
+![Routed top, run cluster-r32](runs/img/cluster_r32_routed.png)
 
 RTL freeze is declared from commit a9a4d53 on (specification, section 1.5):
 the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
@@ -20,34 +20,61 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-**Release 1.4 is commit beab83c.** `make signoff SIGNOFF_RECORD=1` ran
-from a clean clone of beab83c at the pinned 8 threads (runs/signoff_r21.rst,
-runs tile-r28, tile-eco-r27, tile-metal-eco-r4, cluster-r31 and
-cluster-metal-eco-r2), and `signoff run --release` ran on its databases:
+**Release 1.5 is commit 2e82ac5.** `make signoff SIGNOFF_RECORD=1` ran
+from a clean clone of 2e82ac5 at the pinned 8 threads in 2 hours 57 minutes
+(runs/signoff_r22.rst, runs tile-r30, tile-eco-r28, tile-metal-eco-r5,
+cluster-r32 and cluster-metal-eco-r3), and `signoff run --release` ran on
+its databases:
 
 - All six configurations give SIGNOFF PASS (setup at SS, hold at FF):
-  `ope_tile` (+16.5 ps, +6.1 ps), `ope_tile_eco` (+17.3 ps, +12.4 ps),
-  `ope_tile_metal_eco` (+17.6 ps, +12.5 ps, 0 cells added),
-  `ope_cluster` (+20.0 ps, +10.8 ps), `ope_cluster_eco` and
-  `ope_cluster_metal_eco` (both +20.0 ps, +10.8 ps, the frozen top kept).
-  `signoff run --release` passes at every one: `ope_tile` (28 groups),
-  `ope_tile_eco` (29), `ope_tile_metal_eco` (29), `ope_cluster` (29),
-  `ope_cluster_eco` (30) and `ope_cluster_metal_eco` (30).
-- Flat timing over both levels passes frozen (setup +16.5 ps, hold +6.1 ps
-  at FF, port register skew 37.0 ps) and after the ECO (+17.3 ps, +10.7 ps,
-  38.3 ps) and after the metal-only ECO (+17.6 ps, +10.7 ps, 38.5 ps).
+  `ope_tile` (+19.4 ps, +8.7 ps), `ope_tile_eco` (+20.4 ps, +9.5 ps),
+  `ope_tile_metal_eco` (+19.9 ps, +9.0 ps, 0 cells added, 305 nets
+  rerouted against the goal of 340), `ope_cluster` (+27.0 ps, +9.8 ps),
+  `ope_cluster_eco` and `ope_cluster_metal_eco` (both +27.0 ps, +9.8 ps,
+  the frozen top kept). `signoff run --release` passes at every one:
+  `ope_tile` (28 groups), `ope_tile_eco` (29), `ope_tile_metal_eco` (29),
+  `ope_cluster` (29), `ope_cluster_eco` (30) and `ope_cluster_metal_eco`
+  (30).
+- Flat timing over both levels passes frozen (setup +19.4 ps, hold +9.8 ps
+  at FF, port register skew 35.9 ps) and after the ECO (+20.4 ps, +9.8 ps,
+  34.3 ps) and after the metal-only ECO (+19.9 ps, +9.8 ps, 34.7 ps).
+- The view check passes frozen at both levels, with no port more than
+  2 ps better on the views than flat (release 1.4: 46 failures). After the
+  ECO and after the metal-only ECO it fails on two cluster ports,
+  `scan_in[1]` and `scan_in[5]` at SS setup in shift mode, up to +2.06 ps;
+  the cause is the cluster's clock pin, which the view lumps at the upper
+  end of the trunk buffer's own Liberty range (runs/views_r3.rst,
+  section 5). `make signoff` therefore fails in `view-check-eco` and
+  `view-check-metal-eco`, and the row stands in signoff/pending. Both
+  planted faults are caught.
 - The four-state reset check, the scan flush, the floorplan checks, the
-  bump feed points and the n-well check pass. The view check fails, as
-  listed in signoff/pending: on release 1.4's lumped views 46 port checks
-  frozen, 43 after the ECO and 41 after the metal-only ECO read more than
-  2 ps better than flat, up to +5.2 ps; its planted fault is caught.
-  These last steps ran in the same clone and build after the session that
-  started `make signoff` had ended during the first view check, so the
-  command gave no verdict of its own (runs/signoff_r21.rst, section 4).
-- `make handoff` and `make handoff-metal-eco` ran at beab83c; both
-  manifests name the commit without changes.
-- The cluster holds 4,036 hold buffers (812 a tile, 788 at the top),
-  below the target of 8,000 (release 1.3: 11,271).
+  bump feed points and the n-well check pass.
+- `make handoff` and `make handoff-metal-eco` ran at 2e82ac5; both
+  manifests name the commit without changes (the metal-only one written
+  again, runs/signoff_r22.rst, section 5).
+- The cluster holds 3,987 hold buffers (811 a tile, 743 at the top),
+  below the target of 8,000 (release 1.4: 4,036).
+
+Release 1.5 puts each tile port's first or last cell at its pin, with the
+pin's net dont_touch (`flow/common/pin_cells.tcl`), and gives the views'
+input pins a capacitance range (`flow/common/pin_load.py`), so that a
+parent reads the tile's pins as flat timing does (doc/integration.rst,
+section 7.6; runs/views_r2.rst, runs/views_r3.rst). runs/release_compare.rst
+sets it against release 1.4 by class, kind, area, power and slack.
+
+Main has moved on from 2e82ac5: the views give the clock pins a range too,
+and take each load pin at the low end of its own Liberty range (5bbdd29).
+Written again on release 1.5's raw models, the three view checks pass with
+no failure, the cluster's scan inputs within +0.8 ps (runs/signoff_r22.rst,
+section 3); no clean run has used it.
+
+Release 1.4 (beab83c) signed off the same way at its six configurations
+(runs/signoff_r21.rst), with `signoff run --release` passing at each and the
+view check failing on lumped views (46 port checks frozen, 43 and 41 after
+the ECOs, up to +5.2 ps). Its last steps ran in the same clone and build
+after the session that started `make signoff` had ended during the first
+view check, so that command gave no verdict of its own; `make handoff` and
+`make handoff-metal-eco` ran at beab83c.
 
 Release 1.4 puts spare-cell groups into both bases (specification, section
 8.5: 51 groups of 21 cells in the tile, 84 in the spine) and makes
@@ -58,7 +85,8 @@ and +28.3 ps of hold at FF. Hold is repaired with the kit's `HB*xp67` delay
 cells first (runs/hold_delay_cells.rst), and both the frozen tile and the
 ECO tile end their route with a Vt swap to SLVT on paths within 15 ps of
 setup, which keeps every wire (runs/signoff_r20.rst). The tables by class
-and kind against release 1.3 are in runs/release_compare.rst.
+and kind against release 1.3 are in that release's copy of
+runs/release_compare.rst.
 
 Release 1.3 (883634f) signed off the same way at its four configurations
 (runs/signoff_r18.rst), with the view check failing on 12 port checks up to
@@ -73,13 +101,6 @@ With correct views the tile's flow SDC drops its 15 ps of hold room on the
 inputs, and the top clocks the load ports' input registers from a root of
 their own. The cluster holds 11,271 hold buffers instead of 13,860 (2,303 a
 tile, 2,059 at the top), above the target of 8,000.
-
-Main has moved on from beab83c: the Liberty views give each input pin a
-capacitance range (3e92322, runs/views_r2.rst), and the tile puts each
-port's first or last cell at its pin (5d75cdf, runs/views_r3.rst). A trial
-tile with both (tile-r29), held against release 1.4's top, passes the view
-check with no failure. A clean `make signoff` of both levels with them
-(signoff-r22, commit 2e82ac5) was still running when this was written.
 
 Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
 Scan chains are ordered along the clock tree once it is built, at the tile
@@ -103,38 +124,38 @@ derated by 10%, and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile | no negative slack, 1.0 GHz | +16.5 ps at SS, after the swap of 43 cells to SLVT | sign-off of tile-r28, clean run at beab83c |
-| Hold, tile | no negative slack | +6.1 ps at FF, both modes | same run |
-| Setup, top | no negative slack, 1.0 GHz | +20.0 ps at SS, every port group met | sign-off of cluster-r31, same run |
-| Hold, top | no negative slack | +10.8 ps at FF | cluster-r31 |
-| Flat timing, both levels | no negative slack | setup +16.5 ps (SS); hold +23.4 ps (SS) and +6.1 ps (FF) | make flat-timing on cluster-r31 and tile-r28 |
-| Port register skew across the levels | 50 ps (aim 40) | 37.0 ps at SS, 26.9 ps at FF | same |
-| Port registers off the mean, per level | 5% of the period | tile 32.0 ps, top 19.3 ps at SS | sign-off clocks group, tile-r28 and cluster-r31 |
-| Clock-pin slew at TT | 60 ps | tile 37.6 ps, top 36.0 ps | same runs |
+| Setup, tile | no negative slack, 1.0 GHz | +19.4 ps at SS, after the swap of 74 cells to SLVT | sign-off of tile-r30, clean run at 2e82ac5 |
+| Hold, tile | no negative slack | +8.7 ps at FF, both modes | same run |
+| Setup, top | no negative slack, 1.0 GHz | +27.0 ps at SS, every port group met | sign-off of cluster-r32, same run |
+| Hold, top | no negative slack | +9.8 ps at FF | cluster-r32 |
+| Flat timing, both levels | no negative slack | setup +19.4 ps (SS); hold +29.1 ps (SS) and +9.8 ps (FF) | make flat-timing on cluster-r32 and tile-r30 |
+| Port register skew across the levels | 50 ps (aim 40) | 35.9 ps at SS, 26.7 ps at FF | same |
+| Port registers off the mean, per level | 5% of the period | tile 22.2 ps, top 16.4 ps at SS | sign-off clocks group, tile-r30 and cluster-r32 |
+| Clock-pin slew at TT | 60 ps | tile 32.6 ps, top 43.7 ps | same runs |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels | same runs |
-| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r28 and cluster-r31 |
+| Throughput, even mix (bench order) | 6.4 MACs a cycle at MAC_COUNT 2 | 7.87 | bench, sign-off runs of tile-r30 and cluster-r32 |
 | Throughput, alternating shapes | 6.4 | 7.727 | same |
-| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 57.3% placed | tile-r28 |
-| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r31 |
-| Channel between tile rows | at most 10 um | 8.1 um | cluster-r31 floorplan check |
-| SLVT share | at most 35% of cells | tile 0.7% (231 cells), top 0% | floorplan check, tile-r28 and cluster-r31 |
+| Tile outline | 79.164 x 159.300 um (12,611 um2) | 12,610.8 um2, 57.2% placed | tile-r30 |
+| Cluster outline | 196.344 x 344.790 um (67,698 um2) | 67,697.4 um2 | cluster-r32 |
+| Channel between tile rows | at most 10 um | 8.1 um | cluster-r32 floorplan check |
+| SLVT share | at most 35% of cells | tile 0.6% (206 cells), top 0% | floorplan check, tile-r30 and cluster-r32 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
-| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r28 and cluster-r31 |
+| Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r30 and cluster-r32 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
-| Static IR drop, tile | 0.5% | 0.32% on the worse rail | tile-r28 |
-| Static IR drop, top | 2.5% | 1.84% on the worse rail | cluster-r31 |
-| Power | none | tile 47.1 mW, cluster 204.0 mW at TT | tile-r28, cluster-r31 |
-| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r28, cluster-r31 |
-| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r28, cluster-r31 |
-| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 560 cells added, 1,161 nets rerouted, setup +17.3 ps, hold +12.4 ps | tile-eco-r27, clean run at beab83c |
-| Metal-only ECO tile | no cell added, base layers unchanged | SIGNOFF PASS: 0 cells added, 112 spares used, 325 nets rerouted (goal 340), setup +17.6 ps, hold +12.5 ps | tile-metal-eco-r4, same run |
-| Flat timing after the ECO | no negative slack, skew 50 ps | setup +17.3 ps; hold +24.2 ps (SS) and +10.7 ps (FF); port skew 38.3 ps at SS, 28.0 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r27, beab83c |
-| Flat timing after the metal-only ECO | no negative slack, skew 50 ps | setup +17.6 ps; hold +24.1 ps (SS) and +10.7 ps (FF); port skew 38.5 ps at SS, 28.1 ps at FF | make flat-timing-metal-eco on the metal-only top and tile-metal-eco-r4, beab83c |
-| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 812, top 788 | tile-r28, cluster-r31 (make hold-survey) |
-| Hold buffers, cluster | below 8,000 | 4,036 | tile-r28, cluster-r31 |
-| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | fails, listed in signoff/pending: 46 port checks frozen, 43 after the ECO, 41 after the metal-only ECO, up to +5.2 ps; trial tile-r29 on main's code held against cluster-r31: 0 failures, worst +1.9 ps | make view-check, -eco and -metal-eco on signoff-r21, beab83c; runs/views_r3.rst |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.4 mW with the tiles, IR 1.84% | the top's ECO round on cluster-r31, beab83c |
-| Metal-only ECO cluster | signs off, the metal-only tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.4 mW, IR 1.84% | cluster-metal-eco-r2, beab83c |
+| Static IR drop, tile | 0.5% | 0.32% on the worse rail | tile-r30 |
+| Static IR drop, top | 2.5% | 1.84% on the worse rail | cluster-r32 |
+| Power | none | tile 47.1 mW, cluster 204.2 mW at TT | tile-r30, cluster-r32 |
+| Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r30, cluster-r32 |
+| LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r30, cluster-r32 |
+| ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 560 cells added, 1,170 nets rerouted, setup +20.4 ps, hold +9.5 ps | tile-eco-r28, clean run at 2e82ac5 |
+| Metal-only ECO tile | no cell added, base layers unchanged | SIGNOFF PASS: 0 cells added, 112 spares used, 305 nets rerouted (goal 340), setup +19.9 ps, hold +9.0 ps | tile-metal-eco-r5, same run |
+| Flat timing after the ECO | no negative slack, skew 50 ps | setup +20.4 ps; hold +29.6 ps (SS) and +9.8 ps (FF); port skew 34.3 ps at SS, 27.5 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r28, 2e82ac5 |
+| Flat timing after the metal-only ECO | no negative slack, skew 50 ps | setup +19.9 ps; hold +29.4 ps (SS) and +9.8 ps (FF); port skew 34.7 ps at SS, 27.0 ps at FF | make flat-timing-metal-eco on the metal-only top and tile-metal-eco-r5, 2e82ac5 |
+| Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 811, top 743 | tile-r30, cluster-r32 (make hold-survey) |
+| Hold buffers, cluster | below 8,000 | 3,987 | tile-r30, cluster-r32 |
+| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | frozen passes (0 failures, at most +2.0 ps); after the ECO and after the metal-only ECO fails on 2 port checks, up to +2.06 ps, listed in signoff/pending; with main's clock-pin ranges (5bbdd29) written on the same run all three pass, at most +1.7 ps | make view-check, -eco and -metal-eco on signoff-r22, 2e82ac5; runs/signoff_r22.rst, section 3 |
+| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.6 mW with the tiles, IR 1.84% | the top's ECO round on cluster-r32, 2e82ac5 |
+| Metal-only ECO cluster | signs off, the metal-only tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.6 mW, IR 1.84% | cluster-metal-eco-r3, 2e82ac5 |
 
 ## Status
 
@@ -208,22 +229,26 @@ Closed:
 - Release 1.4 (beab83c) gives SIGNOFF PASS at the tile, the ECO tile, the
   metal-only ECO tile, the top and the ECO top from one clean `make signoff`
   and with `--release` at all six configurations (runs/signoff_r21.rst),
-  with flat timing frozen and after each ECO and every own check that had
-  run passing. runs/release_compare.rst sets
-  it against release 1.3 by run and commit.
-- Hold buffers below 8,000 in the cluster: 4,036 in release 1.4 (812 a
-  tile, 788 at the top), from the third attempt, which frees the kit's
+  with flat timing frozen and after each ECO and every own check but the
+  view check passing, and its hand-offs at beab83c.
+- Release 1.5 (2e82ac5) gives SIGNOFF PASS at all six configurations from
+  one clean `make signoff` (runs/signoff_r22.rst), with flat timing at all
+  three stages, the frozen view check at both levels and every other own
+  check passing. runs/release_compare.rst sets it against release 1.4 by
+  run and commit.
+- Hold buffers below 8,000 in the cluster: 3,987 in release 1.5 (811 a
+  tile, 743 at the top) and 4,036 in release 1.4, from the third attempt, which frees the kit's
   `HB*xp67` delay cells for a first hold pass within the setup margin
   (runs/hold_delay_cells.rst). The first two attempts gave 11,271 and
   10,630.
 
 Open:
-- Release 1.5 with views that pass the view check: the clean
-  `make signoff SIGNOFF_RECORD=1` of 2e82ac5 (signoff-r22: capacitance ranges
-  in both levels' views and the tile's port cells at their pins) started at
-  15:51 UTC and was still running when this was written; it has to be
-  recorded, followed by `signoff run --release` at every level and
-  `make handoff`.
+- A release with the view check passing after the ECOs as well: main's
+  clock-pin ranges (5bbdd29) pass all three checks when written on release
+  1.5's raw models (runs/signoff_r22.rst, section 3), but the top has not
+  been built and signed off on views that carry them. That needs a clean
+  `make signoff` of 5bbdd29 or later, `signoff run --release` at every level
+  and `make handoff`.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
@@ -274,7 +299,15 @@ Open:
   cell at its pin and keeps it there (`flow/common/pin_cells.tcl`): a
   trial tile (tile-r29) with its views held against release 1.4's top
   passes the check with no failure, every bounded port within +1.9 ps
-  (runs/views_r3.rst). No clean run of both levels with it has finished.
+  (runs/views_r3.rst). In release 1.5's clean run (2e82ac5, signoff-r22)
+  the frozen check passes at both levels; after the ECO and after the
+  metal-only ECO it fails on the cluster's `scan_in[1]` and `scan_in[5]` at
+  SS setup in shift mode, +2.03 and +2.06 ps, from the cluster's clock pin,
+  which the view lumps at the upper end of the trunk buffer's own Liberty
+  range. Main's fourth step (5bbdd29) gives the clock pins a range and
+  takes each load pin at the low end of its range; on release 1.5's raw
+  models all three checks then pass, at most +1.7 ps (runs/signoff_r22.rst,
+  section 3). No clean run has used it.
   Release 1.2's own views still read up to 179 ps better than flat timing;
   its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
   after the ECO (doc/integration.rst, section 7.5).
@@ -302,19 +335,19 @@ Open:
 ## Size
 
 The table below counts placed instances by kind on the final databases of
-tile-r28 and cluster-r31 (flow/common/cell_kinds.py), against the statement
+tile-r30 and cluster-r32 (flow/common/cell_kinds.py), against the statement
 of work's 126,000 cells and 16 SRAMs. The ECO tile adds 560 cells and
-removes 155 (tile-eco-r27); the metal-only ECO adds and removes none.
+removes 155 (tile-eco-r28); the metal-only ECO adds and removes none.
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
 | logic | 27,447 | 20,938 | 130,726 |
-| clock tree (with clock gates, delay and trim buffers) | 916 | 1,197 | 4,861 |
+| clock tree (with clock gates, delay and trim buffers) | 881 | 1,311 | 4,835 |
 | port and scan port buffers | 1,251 | 2,698 | 7,702 |
-| repair buffers | 1,156 | 1,787 | 6,411 |
-| hold buffers | 812 | 788 | 4,036 |
+| repair buffers | 1,157 | 1,639 | 6,267 |
+| hold buffers | 811 | 743 | 3,987 |
 | spare cells with their tie cells | 1,122 | 1,848 | 6,336 |
-| standard cells, taps and fill apart | 32,704 | 29,256 | 160,072 |
+| standard cells, taps and fill apart | 32,669 | 29,177 | 159,853 |
 | taps | 2,399 | 8,210 | 17,806 |
 | macros | 4 SRAMs | 4 tiles | 16 SRAMs |
 
@@ -373,9 +406,10 @@ runs run beside the next steps, and each view check beside the steps after
 its flat timing (from 1365f34). Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the release run are in runs/signoff_r18.rst (12,536 s
-in all: tile 1,430 s to GDS, tile ECO 2,209 s, top 3,537 s, tile sign-off
-576 s, top sign-off 1,465 s, each view check about 1,200 s). `make handoff` collects the hand-off views of the ECO tile and the
+The steps' times on the release run are in runs/signoff_r22.rst (10,620 s
+in all: tile 1,424 s to GDS, tile ECO 1,475 s, metal-only ECO 1,255 s, top
+2,936 s, tile sign-off 573 s, top sign-off 1,185 s, each view check about
+860 s). `make handoff` collects the hand-off views of the ECO tile and the
 ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 SDC per mode) into build/handoff/ with a manifest.
 
