@@ -47,7 +47,7 @@ define handoff_copy
 	done
 endef
 
-.PHONY: handoff handoff-force handoff-clean handoff-metal-eco
+.PHONY: handoff handoff-force handoff-clean handoff-metal-eco handoff-metal-eco-views
 handoff-force:
 
 handoff: $(HANDOFF_OUT)/manifest.txt
@@ -149,7 +149,15 @@ handoff-clean:
 # ----------------------------------------------------------------------------
 HANDOFF_METAL_OUT = build/handoff_metal_eco
 
+HANDOFF_METAL_VARS = HANDOFF_OUT=$(HANDOFF_METAL_OUT) HANDOFF_ECO="metal-only ECO" \
+                     CLUSTER_ECO_OUT=build/cluster_metal_eco CLUSTER_ECO_FROZEN=build/cluster_eco \
+                     CLUSTER_ECO_TILE=build/tile_metal_eco CLUSTER_ECO_TILE_TARGET=tile-metal-eco
+
 handoff-metal-eco:
-	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(HANDOFF_METAL_OUT) HANDOFF_ECO="metal-only ECO" \
-	    CLUSTER_ECO_OUT=build/cluster_metal_eco CLUSTER_ECO_FROZEN=build/cluster_eco \
-	    CLUSTER_ECO_TILE=build/tile_metal_eco CLUSTER_ECO_TILE_TARGET=tile-metal-eco
+	$(MAKE) --no-print-directory handoff $(HANDOFF_METAL_VARS)
+
+# The cluster's views alone, which the metal-only ECO's view check reads.
+# The manifest is left to handoff-metal-eco, so that a check run while
+# runs/signoff.csv is being renewed writes none that names a changed tree.
+handoff-metal-eco-views:
+	$(MAKE) --no-print-directory $(HANDOFF_METAL_OUT)/work/cluster.txt $(HANDOFF_METAL_VARS)

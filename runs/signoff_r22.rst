@@ -187,7 +187,10 @@ while the record runs' csv was still changed, named ``2e82ac5-dirty``; it
 was removed and written again, and both manifests now name 2e82ac5. That
 ``make signoff`` builds the metal-only hand-off in full, where the ECO's
 view check builds only the cluster's views, is a weakness of the schedule:
-its manifest comes out dirty in any recorded run.
+its manifest comes out dirty in any recorded run. On main the check now
+builds only the cluster's views (``make handoff-metal-eco-views``, after
+this run; a dry run of make resolves it, and no ``make signoff`` has run it
+yet).
 
 The renewed runs/signoff.csv of the record runs is committed with this
 record.

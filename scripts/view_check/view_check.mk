@@ -101,7 +101,7 @@ view-check-eco: $(HANDOFF_WORK)/cluster.txt
 # After the metal-only ECO
 # ------------------------------------------------------------------------------
 view-check-metal-eco:
-	$(MAKE) --no-print-directory handoff-metal-eco
+	$(MAKE) --no-print-directory handoff-metal-eco-views
 	$(MAKE) --no-print-directory view-check VIEW_CHECK_OUT=build/view_check_metal_eco \
 	    VIEW_TILE_VIEWS=build/tile_metal_eco/views VIEW_TILE_NETLIST=build/tile_metal_eco/final.v \
 	    VIEW_CLUSTER=build/cluster_metal_eco VIEW_CLUSTER_SPEF=build/flat_metal_eco \
