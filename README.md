@@ -66,7 +66,9 @@ Main has moved on from 2e82ac5: the views give the clock pins a range too,
 and take each load pin at the low end of its own Liberty range (5bbdd29).
 Written again on release 1.5's raw models, the three view checks pass with
 no failure, the cluster's scan inputs within +0.8 ps (runs/signoff_r22.rst,
-section 3); no clean run has used it.
+section 3); no clean run has used it. The metal-only ECO's view check
+builds only the cluster's views since efaf84f, so that a recorded run's
+hand-off manifest names a clean tree.
 
 Release 1.4 (beab83c) signed off the same way at its six configurations
 (runs/signoff_r21.rst), with `signoff run --release` passing at each and the
