@@ -137,3 +137,13 @@ proc pin_cells::report {{count 5}} {
     }
     return $lines
 }
+
+# The report above into a file and the log, each line after the stage name.
+proc pin_cells::write_report {path stage} {
+    set file [open $path w]
+    foreach line [report] {
+        puts "$stage: $line"
+        puts $file $line
+    }
+    close $file
+}

@@ -212,12 +212,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 source $root/flow/common/pin_cells.tcl
-set file [open $reports/cts_pin_cells.txt w]
-foreach line [pin_cells::report] {
-    puts "cts: $line"
-    puts $file $line
-}
-close $file
+pin_cells::write_report $reports/cts_pin_cells.txt cts
 estimate_parasitics -placement
 lappend lines [slack_line "legalized"]
 

@@ -83,12 +83,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin 15
     detailed_placement
     source $root/flow/common/pin_cells.tcl
-    set file [open $reports/grt_pin_cells.txt w]
-    foreach line [pin_cells::report] {
-        puts "route: $line"
-        puts $file $line
-    }
-    close $file
+    pin_cells::write_report $reports/grt_pin_cells.txt route
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
     global_connect
     estimate_parasitics -global_routing
