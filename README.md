@@ -250,7 +250,9 @@ Open:
   1.5's raw models (runs/signoff_r22.rst, section 3), but the top has not
   been built and signed off on views that carry them. That needs a clean
   `make signoff` of 5bbdd29 or later, `signoff run --release` at every level
-  and `make handoff`.
+  and `make handoff`. The changes after 2e82ac5 to the metal-only view
+  check's hand-off target (efaf84f) and to the pin-cell reports of the tree
+  and route stages (4d877c6) have not run inside `make signoff` either.
 - The slew step of the top's flow only swaps RVT drivers for their LVT
   twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
   found no miss; in release 1.2 it swapped two drivers (`_21567_` and
