@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: all model bench mutants early check-floorplan check-floorplan-cluster check-floorplan-faults \
         check-floorplan-final check-scan-final ci ci-verify ci-flow signoff signoff-tile signoff-cluster \
-        signoff-tile-eco signoff-cluster-eco signoff-tile-metal-eco signoff-cluster-metal-eco clean
+        signoff-tile-eco signoff-cluster-eco clean
 
 all: tile-place cluster-place
 
@@ -25,7 +25,6 @@ include model/model.mk
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include flow/tile_eco/tile_eco.mk
-include flow/tile_metal_eco/tile_metal_eco.mk
 include flow/cluster_eco/cluster_eco.mk flow/handoff.mk
 include flow/hold_survey/hold_survey.mk
 
@@ -38,7 +37,6 @@ include scripts/flat_timing/flat.mk
 include scripts/view_check/view_check.mk
 include eco/eco.mk
 include tb/formal/formal.mk
-include eco/metal/formal.mk
 
 # ------------------------------------------------------------------------------
 # Testbench through the sign-off command
@@ -106,7 +104,7 @@ ci:
 	$(MAKE) -j2 ci-verify ci-flow
 
 ci-verify:
-	$(MAKE) -j1 model check-reset bench mutants prove-readout
+	$(MAKE) -j1 model check-reset bench eco-bench mutants prove-readout
 
 ci-flow:
 	$(MAKE) -j1 early check-floorplan check-floorplan-faults check-scan-tile check-scan-fault
@@ -117,11 +115,9 @@ ci-flow:
 # sign-off report. The ECO follows on the frozen databases: the tile's
 # round on its routed database, which runs beside the top's flow, the top's
 # round on the ECO tile's views, their sign-off runs and flat timing again.
-# The metal-only ECO then rewires spare cells of the ECO tile, and the top's
-# round, sign-off and flat timing follow it in the same way. Each level's
-# Liberty views are held against flat timing, frozen and after each ECO,
-# with a planted fault (scripts/view_check), each check as soon as its flat
-# timing has extracted the top.
+# Each level's Liberty views are held against flat timing, frozen and after
+# the ECO, with a planted fault (scripts/view_check), each check as soon as
+# its flat timing has extracted the top.
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_STEPS = tile-final \
@@ -140,24 +136,18 @@ SIGNOFF_STEPS = tile-final \
                 wait \
                 @signoff-cluster \
                 @signoff-tile-eco \
-                @tile-metal-eco \
                 cluster-eco-round \
                 wait \
                 @flat-timing \
-                @signoff-tile-metal-eco \
                 signoff-cluster-eco \
-                cluster-metal-eco-round \
                 wait \
                 @flat-timing-eco \
                 @view-check \
-                signoff-cluster-metal-eco \
                 wait \
-                @flat-timing-metal-eco \
                 flat-timing-fault \
                 @view-check-fault \
                 view-check-eco \
-                wait \
-                view-check-metal-eco
+                wait
 
 # A step written @name runs in the background beside the steps after it,
 # which build nothing that it reads; wait waits for every such step.
@@ -211,12 +201,6 @@ signoff-tile-eco: eco-src
 
 signoff-cluster-eco: eco-src
 	$(SIGNOFF_RUN) signoff/ope_cluster_eco.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_cluster_eco
-
-signoff-tile-metal-eco: eco-metal-src
-	$(SIGNOFF_RUN) signoff/ope_tile_metal_eco.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_tile_metal_eco
-
-signoff-cluster-metal-eco: eco-metal-src
-	$(SIGNOFF_RUN) signoff/ope_cluster_metal_eco.toml $(SIGNOFF_RECORD_FLAG) --out build/signoff/ope_cluster_metal_eco
 
 clean:
 	rm -rf build/*

@@ -29,21 +29,6 @@ ope_cluster_eco,setup_slack_ns,0.026968
 ope_cluster_eco,synth_cells,22512
 ope_cluster_eco,timed_endpoints,28442
 ope_cluster_eco,wire_length_um,284070
-ope_cluster_metal_eco,bench_alternating_macs_per_cycle,7.727
-ope_cluster_metal_eco,bench_cycles,9368
-ope_cluster_metal_eco,bench_macs_per_cycle,7.87
-ope_cluster_metal_eco,cell_area_um2,4110.34
-ope_cluster_metal_eco,core_area_um2,67114.2
-ope_cluster_metal_eco,die_area_um2,67697.4
-ope_cluster_metal_eco,excepted_endpoints,0
-ope_cluster_metal_eco,exceptions,2
-ope_cluster_metal_eco,hold_slack_ns,0.009833
-ope_cluster_metal_eco,period_ns,1
-ope_cluster_metal_eco,power_mw,204.603
-ope_cluster_metal_eco,setup_slack_ns,0.026968
-ope_cluster_metal_eco,synth_cells,22512
-ope_cluster_metal_eco,timed_endpoints,28442
-ope_cluster_metal_eco,wire_length_um,284070
 ope_tile,bench_alternating_macs_per_cycle,7.727
 ope_tile,bench_cycles,9368
 ope_tile,bench_macs_per_cycle,7.87
@@ -74,18 +59,3 @@ ope_tile_eco,setup_slack_ns,0.020449
 ope_tile_eco,synth_cells,29707
 ope_tile_eco,timed_endpoints,16574
 ope_tile_eco,wire_length_um,202965
-ope_tile_metal_eco,bench_alternating_macs_per_cycle,7.727
-ope_tile_metal_eco,bench_cycles,9368
-ope_tile_metal_eco,bench_macs_per_cycle,7.87
-ope_tile_metal_eco,cell_area_um2,4329.72
-ope_tile_metal_eco,core_area_um2,12525.3
-ope_tile_metal_eco,die_area_um2,12610.8
-ope_tile_metal_eco,excepted_endpoints,0
-ope_tile_metal_eco,exceptions,2
-ope_tile_metal_eco,hold_slack_ns,0.009026
-ope_tile_metal_eco,period_ns,1
-ope_tile_metal_eco,power_mw,47.2648
-ope_tile_metal_eco,setup_slack_ns,0.019871
-ope_tile_metal_eco,synth_cells,29690
-ope_tile_metal_eco,timed_endpoints,16574
-ope_tile_metal_eco,wire_length_um,204807

@@ -160,13 +160,3 @@ cluster-eco-round: $(CLUSTER_ECO_OUT)/final.gds $(CLUSTER_ECO_OUT)/reports/eco_s
 
 cluster-eco-clean:
 	rm -rf $(CLUSTER_ECO_OUT)
-
-# ----------------------------------------------------------------------------
-# Round on the metal-only ECO tile
-# ----------------------------------------------------------------------------
-# The same round, started from the top of the rounding ECO
-.PHONY: cluster-metal-eco-round
-cluster-metal-eco-round:
-	$(MAKE) --no-print-directory cluster-eco-round CLUSTER_ECO_OUT=build/cluster_metal_eco \
-	    CLUSTER_ECO_FROZEN=build/cluster_eco CLUSTER_ECO_TILE=build/tile_metal_eco \
-	    CLUSTER_ECO_TILE_TARGET=tile-metal-eco

@@ -43,7 +43,7 @@ FLAT_ENV = FLAT_ROOT=$(CURDIR) \
 
 FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing flat-timing-fault flat-inputs flat-timing-eco flat-timing-metal-eco
+.PHONY: flat-timing flat-timing-fault flat-inputs flat-timing-eco
 
 # ------------------------------------------------------------------------------
 # Inputs and extraction
@@ -132,12 +132,3 @@ flat-timing-eco:
 	    FLAT_TILE_NETLIST=build/tile_eco/final.v FLAT_TILE_SPEF_DIR=build/tile_eco/views \
 	    FLAT_CLUSTER_NETLIST=build/cluster_eco/final.v FLAT_CLUSTER_DB=build/cluster_eco/final.odb \
 	    FLAT_COMPARE="--tile-signoff ope_tile_eco --cluster-signoff ope_cluster_eco --tile-build build/tile_eco --cluster-build build/cluster_eco"
-
-# ------------------------------------------------------------------------------
-# Flat timing after the metal-only ECO
-# ------------------------------------------------------------------------------
-flat-timing-metal-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat_metal_eco \
-	    FLAT_TILE_NETLIST=build/tile_metal_eco/final.v FLAT_TILE_SPEF_DIR=build/tile_metal_eco/views \
-	    FLAT_CLUSTER_NETLIST=build/cluster_metal_eco/final.v FLAT_CLUSTER_DB=build/cluster_metal_eco/final.odb \
-	    FLAT_COMPARE="--tile-signoff ope_tile_metal_eco --cluster-signoff ope_cluster_metal_eco --tile-build build/tile_metal_eco --cluster-build build/cluster_metal_eco"

@@ -36,7 +36,7 @@ endef
 VIEW_CHECK_SESSIONS = $(foreach level,tile cluster,$(foreach source,view flat,$(foreach mode,$(VIEW_CHECK_MODES), \
                         $(foreach corner,$(VIEW_CHECK_CORNERS),$(level):$(source):$(mode):$(corner)))))
 
-.PHONY: view-check view-check-eco view-check-metal-eco view-check-fault view-check-cluster-views
+.PHONY: view-check view-check-eco view-check-fault view-check-cluster-views
 
 # ------------------------------------------------------------------------------
 # Cluster views of the frozen top
@@ -96,16 +96,6 @@ view-check-eco: $(HANDOFF_WORK)/cluster.txt
 	    VIEW_TILE_VIEWS=build/tile_eco/views VIEW_TILE_NETLIST=build/tile_eco/final.v \
 	    VIEW_CLUSTER=build/cluster_eco VIEW_CLUSTER_SPEF=build/flat_eco \
 	    VIEW_CLUSTER_VIEWS=$(HANDOFF_OUT)/ope_cluster
-
-# ------------------------------------------------------------------------------
-# After the metal-only ECO
-# ------------------------------------------------------------------------------
-view-check-metal-eco:
-	$(MAKE) --no-print-directory handoff-metal-eco-views
-	$(MAKE) --no-print-directory view-check VIEW_CHECK_OUT=build/view_check_metal_eco \
-	    VIEW_TILE_VIEWS=build/tile_metal_eco/views VIEW_TILE_NETLIST=build/tile_metal_eco/final.v \
-	    VIEW_CLUSTER=build/cluster_metal_eco VIEW_CLUSTER_SPEF=build/flat_metal_eco \
-	    VIEW_CLUSTER_VIEWS=$(HANDOFF_METAL_OUT)/ope_cluster
 
 # ------------------------------------------------------------------------------
 # Planted fault
