@@ -58,7 +58,7 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=shapes +seed=1",
+      "+test=full_scale +seed=1",
       "+test=rounding +seed=2",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",

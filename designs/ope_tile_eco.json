@@ -47,7 +47,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=shapes +seed=1",
+      "+test=full_scale +seed=1",
       "+test=rounding +seed=2",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",

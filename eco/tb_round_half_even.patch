@@ -25,7 +25,7 @@
        rounded = 32767;
 --- a/tb/ope_cluster_tb.sv
 +++ b/tb/ope_cluster_tb.sv
-@@ -268,6 +268,11 @@
+@@ -268,6 +268,47 @@
    // Reference products
    // ==========================================================================
  
@@ -34,10 +34,46 @@
 +
 +  logic [47:0] directed_words [4][$];
 +
++  // Result beats that must carry values typed from the specification, in the
++  // order of their batches. Beat b of a 2x2 batch holds tiles 2b and 2b + 1.
++  string        required_names [$];
++  logic [255:0] required_data  [$];
++  int           required_pairs [$];
++  int           required_checked = 0;
++
++  task automatic check_required(logic [255:0] seen);
++    string        name;
++    logic [255:0] required;
++    int           pair;
++    int           index;
++    logic [15:0]  seen_value;
++    logic [15:0]  required_value;
++    string        element_names [4] = '{"c00", "c01", "c10", "c11"};
++    name     = required_names.pop_front();
++    required = required_data.pop_front();
++    pair     = required_pairs.pop_front();
++    for (int half = 0; half < 2; half++) begin
++      for (int position = 0; position < 4; position++) begin
++        for (int part = 0; part < 2; part++) begin
++          index          = 128 * half + 32 * position + 16 * part;
++          seen_value     = seen[index +: 16];
++          required_value = required[index +: 16];
++          required_checked++;
++          if (seen_value !== required_value) begin
++            fail($sformatf("%s: tile %0d %s.%s reads 0x%04h (%0d), required 0x%04h (%0d)",
++                           name, 2 * pair + half, element_names[position], part ? "Q" : "I",
++                           seen_value, signed'(seen_value), required_value,
++                           signed'(required_value)));
++          end
++        end
++      end
++    end
++  endtask
++
    function automatic logic [47:0] random_word(int mode);
      logic [47:0] word;
      int          value;
-@@ -342,7 +347,11 @@
+@@ -342,7 +383,11 @@
        // operand words
        for (int tile = 0; tile < 4; tile++) begin
          for (int w = 0; w < words; w++) begin
@@ -50,7 +86,17 @@
            stored = secded_store(product_words[tile][w]);
            if (group == 0) begin
              stored = stored ^ inject_mask[tile][w];
-@@ -1297,6 +1306,301 @@
+@@ -945,6 +990,9 @@
+                            results_seen, expected.tag, result_data, result_last,
+                            expected.data, expected.last));
+           end
++          if (required_data.size() > 0) begin
++            check_required(result_data);
++          end
+           if (expected.last) begin
+             batches_done++;
+             last_done_tag = expected.tag;
+@@ -1297,6 +1345,464 @@
    endtask
  
    // ==========================================================================
@@ -349,13 +395,181 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Test: full scale
++  // ==========================================================================
++
++  function automatic logic [23:0] complex_element(longint value_i, longint value_q);
++    return {12'(value_q), 12'(value_i)};
++  endfunction
++
++  // Splits a sum into eight or fewer terms x y of 12-bit operands and places
++  // x + xj in both rows of column word k and y in both columns of row word k,
++  // so every component of the block holds the sum.
++  function automatic directed_product_t uniform_product(longint sum);
++    directed_product_t words;
++    longint            rest;
++    longint            factor_a;
++    longint            factor_b;
++    words = '0;
++    rest  = sum;
++    for (int k = 0; k < 8 && rest != 0; k++) begin
++      if (rest >= -2048 && rest <= 2047) begin
++        factor_a = rest;
++        factor_b = 1;
++      end else begin
++        factor_a = (rest < 0) ? -2048 : 2047;
++        factor_b = rest / factor_a;
++        factor_b = (factor_b > 2047) ? 2047 : factor_b;
++      end
++      rest         = rest - factor_a * factor_b;
++      words[k]     = {2{complex_element(factor_a, factor_a)}};
++      words[8 + k] = {2{complex_element(factor_b, 0)}};
++    end
++    return words;
++  endfunction
++
++  int full_scale_batches = 0;
++
++  // One 2x2x8 batch of one group with the same words on every lane. The
++  // element sums (c00.I, c00.Q, c01.I, ... c11.Q) and the block are typed from
++  // the specification, and the reference readout must give that block too.
++  // A tag of 0 keeps the one that new_spec gives.
++  task automatic full_scale_batch(string name, int shift, int tag, directed_product_t words,
++                                  longint sums [8], logic [127:0] required);
++    batch_spec_t spec;
++    longint      sum_i;
++    longint      sum_q;
++    logic [15:0] reference;
++    string       element_names [4] = '{"c00", "c01", "c10", "c11"};
++    for (int position = 0; position < 4; position++) begin
++      element_sum(words, position, sum_i, sum_q);
++      if (sum_i != sums[2 * position] || sum_q != sums[2 * position + 1]) begin
++        fail($sformatf("%s: %s sums to %0d, %0d instead of %0d, %0d", name,
++                       element_names[position], sum_i, sum_q, sums[2 * position],
++                       sums[2 * position + 1]));
++      end
++      for (int part = 0; part < 2; part++) begin
++        reference = readout(part ? sum_q : sum_i, shift);
++        if (reference !== required[32 * position + 16 * part +: 16]) begin
++          fail($sformatf("%s: the reference readout of %s.%s is 0x%04h, required 0x%04h", name,
++                         element_names[position], part ? "Q" : "I", reference,
++                         required[32 * position + 16 * part +: 16]));
++        end
++      end
++    end
++
++    for (int tile = 0; tile < 4; tile++) begin
++      for (int w = 0; w < 16; w++) begin
++        directed_words[tile].push_back(words[w]);
++      end
++    end
++    for (int pair = 0; pair < 2; pair++) begin
++      required_names.push_back(name);
++      required_data.push_back({required, required});
++      required_pairs.push_back(pair);
++    end
++    spec = new_spec(2, 2, 8, shift, 1, MODE_DIRECTED);
++    if (tag > 0) begin
++      spec.tag = tag;
++    end
++    queue_spec(spec);
++    full_scale_batches++;
++  endtask
++
++  // Components at -32768, with the blocks that round half to even and then
++  // saturation give (specification, section 2.4).
++  task automatic test_full_scale();
++    directed_product_t words;
++    longint            sums [8];
++    longint            least_i;
++    longint            least_q;
++    longint            tie;
++
++    least_i = -(longint'(1) <<< 26) + (longint'(1) <<< 14);
++    least_q = -(longint'(1) <<< 26) + (longint'(1) <<< 15);
++
++    // both resets at their minimum
++    axi_align();
++    fork
++      core_reset_pulse(8);
++      axi_reset_pulse(4);
++    join
++    forget_core_state();
++    core_steps(20);
++
++    // A[0][k] = -2048 - 2048j and B[k][0] = 2047 - 2048j for every k, with
++    // A[1][0] = 16 and B[0][1] = -2048. The first batch is DESC_SHAPE 0x070
++    // and DESC_BATCH 0x0001, the second the same at s = 1.
++    words = '0;
++    for (int k = 0; k < 8; k++) begin
++      words[k][23:0]     = complex_element(-2048, -2048);
++      words[8 + k][23:0] = complex_element(2047, -2048);
++    end
++    words[0][47:24] = complex_element(16, 0);
++    words[8][47:24] = complex_element(-2048, 0);
++    sums = '{least_i, 16384, 4194304, 4194304, 32752, -32768, -32768, 0};
++    full_scale_batch("mixed block, s = 0", 0, 1, words, sums,
++                     128'h00008000_80007ff0_7fff7fff_40008000);
++    full_scale_batch("mixed block, s = 1", 1, 1, words, sums,
++                     128'h0000c000_c0003ff8_7fff7fff_20008000);
++
++    // exact -32768 in every component
++    words = '0;
++    words[0] = {2{complex_element(16, 0)}};
++    words[8] = {2{complex_element(-2048, -2048)}};
++    sums = '{default: -32768};
++    full_scale_batch("exact -32768, s = 0", 0, 0, words, sums,
++                     {4{32'h8000_8000}});
++
++    // least I: A = -2048 - 2048j, B = 2047 - 2048j in every slot
++    words = '0;
++    for (int k = 0; k < 8; k++) begin
++      words[k]     = {2{complex_element(-2048, -2048)}};
++      words[8 + k] = {2{complex_element(2047, -2048)}};
++    end
++    sums = '{least_i, 16384, least_i, 16384, least_i, 16384, least_i, 16384};
++    full_scale_batch("least I, s = 0", 0, 0, words, sums, {4{32'h4000_8000}});
++    full_scale_batch("least I, s = 1", 1, 0, words, sums, {4{32'h2000_8000}});
++
++    // least Q: A = -2048 - 2048j, B = 2047 + 2047j in every slot
++    for (int k = 0; k < 8; k++) begin
++      words[8 + k] = {2{complex_element(2047, 2047)}};
++    end
++    sums = '{0, least_q, 0, least_q, 0, least_q, 0, least_q};
++    full_scale_batch("least Q, s = 0", 0, 0, words, sums, {4{32'h8000_0000}});
++    full_scale_batch("least Q, s = 1", 1, 0, words, sums, {4{32'h8000_0000}});
++
++    // tie -65535h, q = -32768 even, in every component
++    for (int shift = 1; shift <= 9; shift += 4) begin
++      tie  = -65535 * (longint'(1) <<< (shift - 1));
++      sums = '{default: tie};
++      full_scale_batch($sformatf("tie -65535h, s = %0d", shift), shift, 0, uniform_product(tie),
++                       sums, {4{32'h8000_8000}});
++    end
++
++    wait_drained(20000);
++    if (required_data.size() != 0) begin
++      fail($sformatf("%0d result beats of the full-scale batches were not seen",
++                     required_data.size()));
++    end
++    check_idle();
++    $display("full-scale test: %0d batches, %0d components checked against required values",
++             full_scale_batches, required_checked);
++  endtask
++
++  // ==========================================================================
    // Test: backpressure
    // ==========================================================================
  
-@@ -2255,6 +2559,11 @@
+@@ -2255,6 +2761,16 @@
  
      case (test_name)
        "shapes":       test_shapes();
++      "full_scale": begin
++        // A bench keeps at most twelve runs, so this run also sweeps the shapes.
++        test_full_scale();
++        test_shapes();
++      end
 +      "rounding": begin
 +        // A bench keeps at most twelve runs, so this run also sweeps the shapes.
 +        test_rounding();

@@ -126,3 +126,13 @@ max    = 600
 [[goal]]
 figure = "nets_rerouted"
 max    = 1400
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# The ECO copy with the symmetric saturation of eco/metal gives -32767 for
+# every -32768, which the full-scale run must catch.
+[[fault]]
+patch = "tests/cases/symmetric_saturation_fault.patch"
+build = "make eco-src"
+fails = "bench:run/test=full_scale,seed=1"
