@@ -144,9 +144,10 @@ covers the change, and fails on a bad input that lets a fifth block in.
 No row is left without a fix. The bounds of section 11 of the specification
 remain by design, because the load port carries one word per tile per cycle and
 the result port two blocks per cycle. With four MACs, products with K = 1, or
-with M and N of 2, reach at most half the peak, and the cycle model gives 7.802
-MACs per cycle for a run of 8x8x1 products. With two MACs the same bounds equal
-the peak of 8, and the model gives 7.725.
+with M and N of 2, reach at most half the peak. With two MACs the same bounds
+equal the peak of 8, but a block with K = 1 holds its accumulator block slot
+for about nine cycles, so the four block slots and in-order readout keep such
+products well below the peak. The statement of work sets no figure for them.
 
 The throughput figures scale with the MAC count, as the statement of work
 allows. With the two MACs of the build both bench figures are held to 6.4, in

@@ -141,8 +141,9 @@ With four MACs the bench gave 14.392 and 14.847 against 12.8.
 
 A tile receives one load word per cycle, and the result port carries two
 blocks per cycle for the four tiles. With two MACs neither limit falls below
-the peak of 8 for any shape, so products with K = 1, or with M and N of 2, run
-close to the peak. The model gives 7.725 for a run of 8x8x1 products.
+the peak of 8 for any shape. With K = 1 a block holds its accumulator block
+slot for about nine cycles, so the four block slots and in-order readout keep
+such products well below the peak.
 
 ======================
 5  Tile and abstracts
@@ -868,12 +869,14 @@ are estimates, as follows.
 12.1  The ECO
 -------------
 
-After the frozen cluster closes, readout rounding changes from round half up
-to round half to even, as the specification's section 2.4 defines. The change
-is made as an ECO on the tile's routed database, with the outline, pins and
-budgets unchanged, and the same ECO tile is used in all four placements. The
-frozen RTL and scripts stay as they are, so ``make`` still rebuilds the frozen
-databases.
+The design delivered is the design after the rounding ECO (the ECO design).
+Its readout rounds half to even and then saturates to -32768 to 32767, and no
+other step changes a result value. After the frozen cluster closes, readout
+rounding changes from round half up to round half to even, as the
+specification's section 2.4 defines. The change is made as an ECO on the
+tile's routed database, with the outline, pins and budgets unchanged, and the
+same ECO tile is used in all four placements. The frozen RTL and scripts stay
+as they are, so ``make`` still rebuilds the frozen databases.
 
 The RTL and testbench changes are patches in ``eco/``
 (``rtl_round_half_even.patch`` and ``tb_round_half_even.patch``). ``make
@@ -901,18 +904,10 @@ tile-eco cluster-eco-round``, and each has its own sign-off configuration
 (``signoff/ope_tile_eco.toml`` and ``ope_cluster_eco.toml``) with the same
 limits.
 
-A second change, symmetric saturation (specification, section 2.5), is made
-on the routed ECO tile in metal and vias only, with the spare cells of the
-base (specification, sections 8.5 and 8.6). Its patches are in
-``eco/metal/`` and apply after the rounding patches (``make eco-metal-src``).
-``make tile-metal-eco`` rewires the spare cells (``rewire.tcl``), routes the
-touched nets with the rounding ECO's route step and no diode, and runs the
-tile's finish, stream and view scripts on ``build/tile_metal_eco``. ``make
-cluster-metal-eco-round`` runs the top's round on its views from the top of
-the rounding ECO into ``build/cluster_metal_eco``, and ``make
-flat-timing-metal-eco``, ``view-check-metal-eco`` and ``handoff-metal-eco``
-follow it as they follow the rounding ECO. The sign-off configurations are
-``signoff/ope_tile_metal_eco.toml`` and ``ope_cluster_metal_eco.toml``.
+Both bases keep their spare-cell groups (specification, section 8.5), and no
+change uses them. The scripts and patches of a metal-only change with those
+cells (``flow/tile_metal_eco/`` and ``eco/metal/``) are outside the build and
+run at commit 2e82ac5.
 
 From a clean checkout the ECO databases are rebuilt by ``make signoff``,
 which builds the frozen levels, the ECO tile and the ECO top and runs every

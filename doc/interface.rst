@@ -230,8 +230,11 @@ Bits       Field       Meaning
 
 ``cmd_ready`` is 1 while a product slot is free and the tile is out of reset.
 ``load_ready`` is 0 while the tile is in reset, while no accepted product is
-waiting for words, and while the load unit's buffer is full. Status and
-injection bits are as follows.
+waiting for words, and while the load unit's buffer is full. ``cmd_ready`` and
+``load_ready`` are 0 after every edge that samples ``rst_n`` low and after the
+first edge that samples it high. ``rst_n`` must be low for at least 8
+``core_clk`` cycles, as ``core_rst_n`` (specification, section 7.4). Status
+and injection bits are as follows.
 
 ======================= ==================================================
 Bit                     Meaning
@@ -245,6 +248,9 @@ Bit                     Meaning
 ``cfg_inject_pos1``     second bit to invert
 ``cfg_inject_double``   1 inverts both positions, 0 only ``pos0``
 ======================= ==================================================
+
+``cfg_inject_pos0``, ``cfg_inject_pos1`` and ``cfg_inject_double`` are sampled
+with the arm pulse.
 
 The accumulator file has five read paths. Each of the four accumulate read
 ports serves one MAC position and selects one of the four block slots. The
@@ -337,12 +343,12 @@ DESC_BATCH  7:0     tag      returned in DONE
 DESC_BATCH  15:8    groups   G = groups + 1
 =========== ======= ======== ==============================
 
+The design delivered is the design after the rounding ECO (the ECO design).
 Every result component of a batch is its 28-bit sum divided by 2^s, with s
-from DESC_SHAPE, rounded and then saturated to 16 bits. The frozen design
-rounds half up and the design after the ECO rounds half to even. The two
-differ only at a tie whose lower neighbour is even, which the ECO design keeps
-and the frozen design rounds up. Section 2.4 of the specification gives both
-rules and the cases to verify.
+from DESC_SHAPE, rounded half to even and then saturated to -32768 to 32767,
+and no other step changes it. The frozen design rounds half up, which differs
+only at a tie whose lower neighbour is even. Section 2.4 of the specification
+gives both rules and the cases to verify.
 
 DONE and the error counters have the fields below.
 
@@ -350,7 +356,7 @@ DONE and the error counters have the fields below.
 Register        Bits    Meaning
 =============== ======= ==========================================================
 DONE            7:0     tag of the last batch whose last result beat has left
-DONE            31:16   batches completed, wrapping at 0xFFFF
+DONE            31:16   batches completed, modulo 2^16
 ERR_CORR_t      15:0    corrected events of tile t, saturating at 0xFFFF
 ERR_UNCORR_t    15:0    uncorrectable events of tile t, saturating at 0xFFFF
 =============== ======= ==========================================================
@@ -377,8 +383,10 @@ cancel and the word is stored unchanged.
 AW and W are each taken into a one-entry buffer, with registered AWREADY and
 WREADY. A write is performed on the first edge at which both buffers are full
 and no B response is outstanding, and BVALID rises with the perform and stays 1
-until BREADY. With AW and W both accepted on edge a, the write is performed on
-edge a+1. AWREADY and WREADY are 0 while any of the following holds:
+until BREADY. A write waits for the edge after the one at which the previous B
+response is taken. With AW and W both accepted on edge a, the write is
+performed on edge a+1. AWREADY and WREADY are 0 while any of the following
+holds:
 
 - the AXI reset is asserted,
 - a core reset is seen,

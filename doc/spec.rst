@@ -186,16 +186,17 @@ row-major order (bi outer, bj inner). A 128-bit block (bi, bj) is
 
 Each 28-bit component x of a finished block is divided by 2^s, where s is the
 product's shift (0 to 15), rounded to an integer and then saturated to the
-range -32768 to 32767. For s = 0 the value is x. For s > 0 let h = 2^(s-1),
-q = floor(x / 2^s) and r = x - q 2^s, so that r lies from 0 to 2^s - 1. The
-two designs round as follows.
+range -32768 to 32767. No other step changes a result value. For s = 0 the
+value is x. For s > 0 let h = 2^(s-1), q = floor(x / 2^s) and r = x - q 2^s,
+so that r lies from 0 to 2^s - 1. The two designs round as follows.
 
 - The frozen design rounds half up. The value is q + 1 when r >= h and q
   otherwise, which is floor((x + h) / 2^s), so a tie goes toward plus
   infinity.
-- The design after the ECO rounds half to even. The value is q + 1 when
-  r > h, or when r = h and q is odd, and q otherwise, so a tie goes to the
-  even neighbour for either sign.
+- The design after the rounding ECO (the ECO design), which is the design
+  delivered, rounds half to even. The value is q + 1 when r > h, or when
+  r = h and q is odd, and q otherwise, so a tie goes to the even neighbour
+  for either sign.
 
 The two rules differ only at a tie (r = h) with q even, where half up gives
 q + 1 and half to even gives q. Rounding comes before saturation, so a tie at
@@ -204,8 +205,8 @@ made on the routed tile with the outline, pins and budgets unchanged. It
 changes nothing else, so the rest of this document holds for both designs.
 
 The table below gives the cases that verification needs, each at every shift
-of its range, with the results of the frozen design and of the design after the
-ECO. In it 3h stands for three times h, and a tie is an odd multiple of h.
+of its range, with the results of the frozen design and of the ECO design. In
+it 3h stands for three times h, and a tie is an odd multiple of h.
 
 ====================== ======== ============= ================ ======== ========
 Case                   s        x             x / 2^s          Frozen   ECO
@@ -250,59 +251,20 @@ no shift               0        -32768        -32768           -32768   -32768
 no shift, saturated    0        -32769        -32769           -32768   -32768
 no shift, saturated    0        2^24          2^24             32767    32767
 no shift, saturated    0        -2^24         -2^24            -32768   -32768
+least I, saturated     0        -2^26 + 2^14  -2^26 + 2^14     -32768   -32768
+least Q, saturated     0        -2^26 + 2^15  -2^26 + 2^15     -32768   -32768
+least I, saturated     1        -2^26 + 2^14  -2^25 + 2^13     -32768   -32768
+least Q, saturated     1        -2^26 + 2^15  -2^25 + 2^14     -32768   -32768
 ====================== ======== ============= ================ ======== ========
 
 The rows near the limits are given for s up to 10. Section 2.1 bounds the
 magnitude of x by 2^26, which is 32768 at s = 11, so a product reaches the
 limits at s = 11 only at the very top of that range and never at a larger
-shift.
-
-2.5  Symmetric saturation
--------------------------
-
-Result words are negated and conjugated downstream, and -32768 has no 16-bit
-negation. The design after the metal-only ECO, a second change made on the
-routed ECO tile in metal and vias with spare cells of the base, therefore
-saturates symmetrically. It rounds half to even as in section 2.4 and then
-outputs every I or Q value that rounds or saturates to -32768 as -32767, so a
-result component lies from -32767 to 32767. The upper limit of 32767 is
-unchanged, and no other value changes. The rule applies to each component on
-its own, after rounding, so it depends only on the value that section 2.4
-gives.
-
-The table below gives the cases that verification needs, each at every shift
-of its range, with the results after the rounding ECO and after the
-metal-only ECO. Its symbols are those of the table in section 2.4.
-
-====================== ======== ============= ================ ======== ==========
-Case                   s        x             x / 2^s          ECO      Metal ECO
-====================== ======== ============= ================ ======== ==========
-exact, at the limit    1 to 10  -65536h       -32768           -32768   -32767
-tie, q even            1 to 10  -65535h       -32767.5         -32768   -32767
-tie, q odd             1 to 10  -65537h       -32768.5         -32768   -32767
-not a tie, saturated   1 to 10  -65537h - 1   -32768.5 - 2^-s  -32768   -32767
-not a tie              1 to 10  -65535h - 1   -32767.5 - 2^-s  -32768   -32767
-not a tie              1 to 10  -65535h + 1   -32767.5 + 2^-s  -32767   -32767
-exact                  1 to 10  -65534h       -32767           -32767   -32767
-tie, q odd             1 to 10  -65533h       -32766.5         -32766   -32766
-saturated              1 to 10  -2^26 + 2^14  -65520 or less   -32768   -32767
-exact, saturated       1 to 10  65536h        32768            32767    32767
-tie, q odd, saturated  1 to 10  65535h        32767.5          32767    32767
-exact                  1 to 10  65534h        32767            32767    32767
-no shift               0        -32768        -32768           -32768   -32767
-no shift, saturated    0        -32769        -32769           -32768   -32767
-no shift, saturated    0        -2^26 + 2^14  -2^26 + 2^14     -32768   -32767
-no shift               0        -32767        -32767           -32767   -32767
-no shift               0        -32766        -32766           -32766   -32766
-no shift               0        32767         32767            32767    32767
-no shift, saturated    0        2^26 - 2^14   2^26 - 2^14      32767    32767
-====================== ======== ============= ================ ======== ==========
-
-The values -2^26 + 2^14 and 2^26 - 2^14 are the extremes that eight terms of
-ac - bd can reach. The extremes of ad + bc are -2^26 + 2^15 and 2^26, and the
-rows at the extremes hold for Q with those values and the same results.
-Every other row holds for I and Q alike, and a block whose four elements mix
-these cases with ordinary values must give each component its own result.
+shift. The extremes that eight terms reach are -2^26 + 2^14 and 2^26 - 2^14
+for ac - bd and -2^26 + 2^15 and 2^26 for ad + bc. The rows of the least I
+and the least Q hold for that component, and every other row for both. A
+block whose four elements mix these cases with ordinary values gives each
+component its own result.
 
 ====================
 3  Tile operation
@@ -510,8 +472,10 @@ DESC_PUSH, which places the descriptor in the 16-entry queue. A group is one
 product for each tile, every one of the batch's shape, which keeps the four
 lanes in step. Dispatch offers a group's four commands together, one to each
 tile, and offers the next group only when all four have been taken. Batches
-leave the queue in order. The register fields of a descriptor are given in the
-Outer-Product Engine Cluster Interface, section 4.2.
+leave the queue in order. At most five dispatched batches can have results
+still to send, and queue_count counts only the descriptors still queued. The
+register fields of a descriptor are given in the Outer-Product Engine Cluster
+Interface, section 4.2.
 
 5.2  Load stream
 ----------------
@@ -520,7 +484,8 @@ Lane t (``load_data[64t+63:64t]``) goes to ``u_tile<t>``. Beat w of a group
 carries word w of tile t's product in lane t, and a group takes K(M+N)/2 beats.
 A beat is accepted only as a whole, when all four lane FIFOs have space.
 ``load_ready`` comes from a register. The load stream must carry exactly the
-beats of the queued descriptors, in their order.
+beats of the queued descriptors, in their order. Beats may be offered before
+their batch's DESC_PUSH, and they wait in the lane FIFOs.
 
 The load pins drive only the input register, with the handshake gate ahead of
 its valid bit, so the 450 ps input budget meets one register beside the pins.
@@ -557,8 +522,8 @@ after the entry registers, and the pointer reaches its 265 selects through a
 buffer tree. The 450 ps output budget leaves room for both, since
 ``result_data`` had 148 ps of slack in run cluster-r9 straight from its
 register. The stream runs at one beat a cycle while ``result_ready`` is 1. DONE
-counts a batch in the second core cycle after its last beat is accepted. A skid
-entry was added after run cluster-r5, in which the pop logic behind
+changes at the ``core_clk`` edge after the one that takes the batch's last
+beat. A skid entry was added after run cluster-r5, in which the pop logic behind
 ``result_ready`` missed its 450 ps budget by 71.6 ps. The buffer replaced it
 after run cluster-r9, in which ``result_ready`` drove the load enables of all
 533 output and skid registers and missed the same budget by 4.7 ps.
@@ -753,7 +718,10 @@ both             the union of the two                         links
 ================ ============================================ ============================================
 
 During a core reset, reads of core-domain registers return their reset values
-and writes to them wait with AWREADY and WREADY at 0. During an AXI reset the
+and writes to them wait with AWREADY and WREADY at 0. A read whose data is
+registered at an ``axi_clk`` edge after the first ``core_clk`` edge that samples
+``core_rst_n`` low returns reset values, and ``irq`` is 0 from that ``axi_clk``
+edge. During an AXI reset the
 core keeps computing, and results of batches already queued continue to leave
 on the result stream. When both resets overlap, in any order and for any
 overlap, no descriptor is pushed and the state after both end is the reset
@@ -1040,11 +1008,11 @@ corner and the skew across the levels.
 8.5  Spare cells
 ----------------
 
-A change after this release is made in metal and vias only, with cells that
-the base layers already hold, so the tile and the top both carry groups of
-spare cells. The groups stand on a regular grid over each level's rows and
-are placed by ``flow/common/spares.tcl`` at the end of the floorplan stage,
-before any session times the design. The script finds the free sites by
+The tile and the top both carry groups of spare cells, so that a later change
+can be made in metal and vias only, with cells that the base layers already
+hold. The groups stand on a regular grid over each level's rows and are
+placed by ``flow/common/spares.tcl`` at the end of the floorplan stage, before
+any session times the design. The script finds the free sites by
 query, from the rows, the placed macros and taps, the macro halos and the
 placement blockages. A grid point that lies in no row, or on a macro, its
 halo or a blockage, gets no group. A group fills rows of at most 2.7 um
@@ -1171,67 +1139,9 @@ at RTL freeze. An ECO that takes a spare changes its connections only, so the
 frozen check of its base layers, which compares cells, masters and places,
 needs no exception for it.
 
-8.6  Metal-only ECO
--------------------
-
-The symmetric saturation of section 2.5 is made on the routed ECO tile by
-``flow/tile_metal_eco/rewire.tcl`` with spare cells alone. No cell is added,
-removed, moved or resized, and fill stays as it was. Only bit 0 of a result
-component changes, because -32768 becomes -32767 by setting it. For each of
-the eight 16-bit words w of ``final_data`` the FIFO then stores the bit below
-in place of w[0].
-
-.. code-block:: text
-
-   w[0] | (w[15] & (w[14:1] == 0))
-
-The gates read the inverted outputs (QN) of the
-``final_data`` registers, which are on the scan flip-flops' only output pin,
-so that two bits that must both be 0 meet in one NAND2. Each word takes the
-14 gates below, 112 in the tile.
-
-========== ========= =================================== ===================
-Output     Function  Inputs                              Value
-========== ========= =================================== ===================
-any_1..7   NAND2     QN of bits 1 and 2, ..., 13 and 14  a bit of the pair is 1
-clear_1..3 NOR2      any_1 and any_2, ..., any_5, any_6  bits 1 to 12 clear, by fours
-clear_4    NOR2      any_7, QN of bit 15                 bits 13, 14 clear and bit 15 set
-part_1, 2  NAND2     clear_1, clear_2 and clear_3, 4     low when its half holds
-bit_0      OAI21     part_1, part_2, QN of bit 0         the new bit 0
-========== ========= =================================== ===================
-
-Each gate takes the nearest free spare cell that can do its function, counted
-from the mean place of its inputs (and, for bit_0, of the FIFO pins that it
-drives). A complex gate with one input tied to the group's own high or low net
-stands in for a NAND2 or NOR2, as the table below gives. A plain NAND2, NOR2
-or OAI21 is taken before such a cell unless the other lies more than 2 um
-nearer. The path from a ``final_data`` register to the FIFO had over 700 ps
-of setup slack before the change, so distance alone decides.
-
-========= =========================================================
-Function  Spare cells and the pins tied
-========= =========================================================
-NAND2     NAND2x1, NAND3x1 (C high), AOI22x1 (B1, B2 low), OAI22x1
-          (A2, B2 low), AOI21x1 (B low), OAI21x1 (A2 low)
-NOR2      NOR2x1, NOR3x1 (C low), AOI22x1 (A2, B2 high), OAI22x1
-          (B1, B2 high), AOI21x1 (A2 high), OAI21x1 (B high)
-OAI21     OAI21x1, OAI22x1 (B2 low)
-========= =========================================================
-
-The four FIFO storage pins of bit 0 of a word move from the net of the
-register's inverter to the new gate. Where that net keeps no other reader,
-it is removed and the inverter's output is left open, as a spare's is,
-because a net with its driver alone gets no route guide and stops the
-detailed router (DRT-0222). The spare cells and tie nets that the change
-touches are released from dont_touch for it and held again after.
-
-The wires of every net that the change touched are taken up, and those nets
-alone are routed again among the routed tile's wires, by the rounding ECO's
-route step (``flow/tile_eco/route.tcl``) with its take-up of nets cut at a
-router worker edge. No diode may be added, so an antenna that the route
-leaves fails the stage. The finish, stream and view steps of the tile run
-unchanged on the result. The stage reports the worst path through each
-word's new cells at SS (setup) and at FF (hold).
+The spare cells stay unused in both bases of the delivered design. The
+rewiring scripts of a metal-only change (``flow/tile_metal_eco``) and its
+patches (``eco/metal``) are kept outside the build and run at commit 2e82ac5.
 
 =============================
 9  Port budgets
@@ -1338,7 +1248,6 @@ four 4x4x4, then four 8x8x8         selection     7.975        14.976
 four 4x4x4, then four 8x8x8         fixed         7.975        14.976
 4x4x4 and 8x8x8 alternating         fixed         7.947        11.944
 8x8x8 only                          selection     7.963        15.851
-8x8x1 only                          selection     7.725        7.802
 =================================== ============= ============ ============
 
 With four MACs the fixed pair reaches 11.9 in the alternating order, in line
@@ -1372,14 +1281,15 @@ Shape               Load bound   Result bound Cluster bound, 2 MACs  Cluster bou
 =================== ============ ============ ====================== ======================
 2x2xK               2            2K           8                      8
 4x4xK, K >= 2       4            2K           8                      16
-8x8x1               5.3          2            8                      8
-8x8xK, K >= 2       5.3          2K           8                      16
+8x8x1               8            2            8                      8
+8x8xK, K >= 2       8            2K           8                      16
 =================== ============ ============ ====================== ======================
 
-With two MACs every shape of the table can reach the peak, and the model gives
-7.725 for a run of 8x8x1 products. With four MACs, products with K = 1 or with
-M and N of 2 are limited to half the peak, and the model gives 7.802 for the
-same run.
+With two MACs no bound of the table falls below the peak of 8, and with four
+MACs these bounds limit products with K = 1, or with M and N of 2, to half the
+peak. With the two MACs of the build a block with K = 1 holds its accumulator
+block slot for about nine cycles, so the four block slots and in-order readout
+keep such products well below the peak.
 
 =============================
 12  Verification
@@ -1402,8 +1312,8 @@ Run                    Checks
 ``test=interleave``    8x8x8 batches under heavy interleaving, with a watchdog
 ``test=workload``      bench order, prints ``FIGURE macs_per_cycle``
 ``test=alternating``   alternating order, prints ``FIGURE alternating_macs_per_cycle``
-``test=rounding``      after the rounding ECO, every case of the table in section 2.4
-``test=saturation``    after the metal-only ECO, every case of the table in section 2.5 on I and Q of every tile, then the rounding and shapes runs
+``test=rounding``      after the rounding ECO, every case of the table in section 2.4 but the least I and Q, on I and Q of every tile
+``test=full_scale``    after the rounding ECO, -32768 at s = 0, the least I and Q at s = 0 and 1 and the tie -65535h of the table in section 2.4, then the shapes run
 ====================== =========================================================
 
 Both throughput figures must be at least 6.4 with two MACs and 12.8 with

@@ -113,13 +113,8 @@ def product(a_matrix, b_matrix):
 # Readout
 # ==============================================================================
 
-def saturate(value, saturation="plain"):
-    """Clip to 16 bits, down to -32767 only in the symmetric mode of the metal-only ECO."""
-    if saturation == "plain":
-        return max(RESULT_MIN, min(RESULT_MAX, value))
-    if saturation == "symmetric":
-        return max(-RESULT_MAX, min(RESULT_MAX, value))
-    raise ValueError(f"unknown saturation {saturation}")
+def saturate(value):
+    return max(RESULT_MIN, min(RESULT_MAX, value))
 
 
 def round_shift(value, shift, rounding="half_up"):
@@ -140,16 +135,16 @@ def round_shift(value, shift, rounding="half_up"):
     raise ValueError(f"unknown rounding {rounding}")
 
 
-def readout(value, shift, rounding="half_up", saturation="plain"):
+def readout(value, shift, rounding="half_up"):
     limit = 1 << (ACCUM_BITS - 1)
     if not -limit <= value < limit:
         raise ValueError("readout input exceeds 28 bits")
-    return saturate(round_shift(value, shift, rounding), saturation)
+    return saturate(round_shift(value, shift, rounding))
 
 
-def readout_element(element, shift, rounding="half_up", saturation="plain"):
-    real = readout(element[0], shift, rounding, saturation)
-    imag = readout(element[1], shift, rounding, saturation)
+def readout_element(element, shift, rounding="half_up"):
+    real = readout(element[0], shift, rounding)
+    imag = readout(element[1], shift, rounding)
     return pack_element((real, imag), RESULT_BITS)
 
 
@@ -305,7 +300,7 @@ def load_beats(group):
 # Result blocks
 # ==============================================================================
 
-def result_blocks(c_matrix, shift, rounding="half_up", saturation="plain"):
+def result_blocks(c_matrix, shift, rounding="half_up"):
     """128-bit blocks {c11, c10, c01, c00} of one product in row-major block order."""
     rows = len(c_matrix)
     columns = len(c_matrix[0])
@@ -316,14 +311,14 @@ def result_blocks(c_matrix, shift, rounding="half_up", saturation="plain"):
             for r in range(2):
                 for c in range(2):
                     element = c_matrix[2 * block_row + r][2 * block_column + c]
-                    block |= readout_element(element, shift, rounding, saturation) << (32 * (2 * r + c))
+                    block |= readout_element(element, shift, rounding) << (32 * (2 * r + c))
             blocks.append(block)
     return blocks
 
 
-def result_beats(group_results, shift, rounding="half_up", saturation="plain"):
+def result_beats(group_results, shift, rounding="half_up"):
     """256-bit result beats of one group: {tile1, tile0}, then {tile3, tile2}, per block."""
-    tiles = [result_blocks(c_matrix, shift, rounding, saturation) for c_matrix in group_results]
+    tiles = [result_blocks(c_matrix, shift, rounding) for c_matrix in group_results]
     beats = []
     for blocks in zip(*tiles):
         beats.append(blocks[0] | (blocks[1] << 128))
@@ -331,7 +326,7 @@ def result_beats(group_results, shift, rounding="half_up", saturation="plain"):
     return beats
 
 
-def cluster_streams(batches, rounding="half_up", saturation="plain"):
+def cluster_streams(batches, rounding="half_up"):
     """Load beats and (result beat, last) pairs of a list of (shift, groups) batches."""
     loads = []
     results = []
@@ -339,7 +334,7 @@ def cluster_streams(batches, rounding="half_up", saturation="plain"):
         beats = []
         for group in groups:
             loads.extend(load_beats(group))
-            beats.extend(result_beats([product(a, b) for a, b in group], shift, rounding, saturation))
+            beats.extend(result_beats([product(a, b) for a, b in group], shift, rounding))
         results.extend((beat, index == len(beats) - 1) for index, beat in enumerate(beats))
     return loads, results
 

@@ -165,7 +165,7 @@ TABLE_SATURATION = [
 ]
 
 TABLE_UNSHIFTED = [
-    # input     result in both modes
+    # input     result of both designs
     (1,         1),
     (-1,        -1),
     (3,         3),
@@ -179,6 +179,18 @@ TABLE_UNSHIFTED = [
     (-(1 << 24), -32768),
 ]
 
+# Least I and Q of eight terms
+LEAST_REAL = -(1 << 26) + (1 << 14)
+LEAST_IMAG = -(1 << 26) + (1 << 15)
+
+TABLE_EXTREMES = [
+    # input       shift  half up  half even
+    (LEAST_REAL,  0,     -32768,  -32768),
+    (LEAST_IMAG,  0,     -32768,  -32768),
+    (LEAST_REAL,  1,     -32768,  -32768),
+    (LEAST_IMAG,  1,     -32768,  -32768),
+]
+
 TABLE_SHIFTS            = range(1, 16)
 TABLE_SATURATION_SHIFTS = range(1, 11)
 
@@ -186,6 +198,7 @@ TABLE_SATURATION_SHIFTS = range(1, 11)
 def table_cases():
     """(input, shift, half up, half even) for every row at every shift of its range."""
     cases = [(value, 0, result, result) for value, result in TABLE_UNSHIFTED]
+    cases += TABLE_EXTREMES
     for rows, shifts in ((TABLE_SHIFTED, TABLE_SHIFTS), (TABLE_SATURATION, TABLE_SATURATION_SHIFTS)):
         for shift in shifts:
             for multiple, offset, half_up, half_even in rows:
@@ -209,7 +222,7 @@ def spec_expression(text, shift):
 
 def spec_cases():
     """(input, shift, half up, half even) of the readout table in the specification, section 2.4."""
-    section = SPEC.read_text().split("\n2.4  Readout\n", 1)[1].split("\n2.5 ", 1)[0].split("\n3  ", 1)[0]
+    section = SPEC.read_text().split("\n2.4  Readout\n", 1)[1].split("\n3  ", 1)[0]
     rows = re.findall(r"^(\S[^\n]*?)\s{2,}(\d+(?: to \d+)?)\s{2,}(\S+(?: [-+] \S+)?)\s{2,}"
                       r"(\S+(?: [-+] \S+)?)\s{2,}(-?\d+)\s{2,}(-?\d+)$", section, re.MULTILINE)
     cases = []
@@ -226,6 +239,16 @@ def spec_cases():
 def nearest_even(value, shift):
     """Independent reference: Fraction rounds ties to even."""
     return max(-32768, min(32767, round(Fraction(value, 1 << shift))))
+
+
+def term_extremes():
+    """Least and greatest I and Q of one term, over the corners of the 12-bit range."""
+    corners = (-2048, 2047)
+    terms = [ope.complex_multiply((a, b), (c, d))
+             for a, b, c, d in itertools.product(corners, repeat=4)]
+    real = [term[0] for term in terms]
+    imag = [term[1] for term in terms]
+    return min(real), max(real), min(imag), max(imag)
 
 
 class ReadoutTableTest(unittest.TestCase):
@@ -301,165 +324,24 @@ class ReadoutTableTest(unittest.TestCase):
         self.assertEqual(results["half_even"], (2, -2))
         self.assertEqual(ope.cluster_streams([(1, [group])])[1], ope.cluster_streams([(1, [group])], "half_up")[1])
 
-
-# ==============================================================================
-# Symmetric saturation
-# ==============================================================================
-
-# Cases of the symmetric saturation table in the specification, section 2.5,
-# with the results after the rounding ECO and after the metal-only ECO. For
-# s > 0 the input is multiple * 2^(s-1) + offset.
-EXTREME = (1 << 26) - (1 << 14)
-
-SYMMETRIC_SHIFTED = [
-    # multiple  offset  rounding  metal
-    (-65536,    0,      -32768,   -32767),
-    (-65535,    0,      -32768,   -32767),
-    (-65537,    0,      -32768,   -32767),
-    (-65537,    -1,     -32768,   -32767),
-    (-65535,    -1,     -32768,   -32767),
-    (-65535,    1,      -32767,   -32767),
-    (-65534,    0,      -32767,   -32767),
-    (-65533,    0,      -32766,   -32766),
-    (65536,     0,      32767,    32767),
-    (65535,     0,      32767,    32767),
-    (65534,     0,      32767,    32767),
-]
-
-SYMMETRIC_FIXED = [
-    # input     rounding  metal
-    (-EXTREME,  -32768,   -32767),
-]
-
-SYMMETRIC_UNSHIFTED = [
-    # input     rounding  metal
-    (-32768,    -32768,   -32767),
-    (-32769,    -32768,   -32767),
-    (-EXTREME,  -32768,   -32767),
-    (-32767,    -32767,   -32767),
-    (-32766,    -32766,   -32766),
-    (32767,     32767,    32767),
-    (EXTREME,   32767,    32767),
-]
-
-SYMMETRIC_SHIFTS = range(1, 11)
-
-
-def symmetric_cases():
-    """(input, shift, rounding ECO, metal ECO) for every row at every shift of its range."""
-    cases = [(value, 0, plain, symmetric) for value, plain, symmetric in SYMMETRIC_UNSHIFTED]
-    for shift in SYMMETRIC_SHIFTS:
-        for multiple, offset, plain, symmetric in SYMMETRIC_SHIFTED:
-            cases.append((multiple * (1 << (shift - 1)) + offset, shift, plain, symmetric))
-        for value, plain, symmetric in SYMMETRIC_FIXED:
-            cases.append((value, shift, plain, symmetric))
-    return cases
-
-
-def symmetric_spec_cases():
-    """(input, shift, rounding ECO, metal ECO) of the table in the specification, section 2.5."""
-    section = SPEC.read_text().split("\n2.5  Symmetric saturation\n", 1)[1].split("\n3  ", 1)[0]
-    rows = re.findall(r"^(\S[^\n]*?)\s{2,}(\d+(?: to \d+)?)\s{2,}(\S+(?: [-+] \S+)?)\s{2,}"
-                      r"(\S+(?: [-+] \S+| or less)?)\s{2,}(-?\d+)\s{2,}(-?\d+)$", section, re.MULTILINE)
-    cases = []
-    for _, shifts, value, ratio, plain, symmetric in rows:
-        first, _, last = shifts.partition(" to ")
-        bound, less, _ = ratio.partition(" or less")
-        for shift in range(int(first), int(last or first) + 1):
-            number = spec_expression(value, shift)
-            quotient = number / (1 << shift)
-            limit = spec_expression(bound, shift)
-            if number.denominator != 1 or not (quotient <= limit if less else quotient == limit):
-                raise ValueError(f"row {value} at shift {shift} does not match its x / 2^s")
-            cases.append((int(number), shift, int(plain), int(symmetric)))
-    return cases
-
-
-def term_extremes():
-    """Least and greatest I and Q of one term, over the corners of the 12-bit range."""
-    corners = (-2048, 2047)
-    terms = [ope.complex_multiply((a, b), (c, d))
-             for a, b, c, d in itertools.product(corners, repeat=4)]
-    real = [term[0] for term in terms]
-    imag = [term[1] for term in terms]
-    return min(real), max(real), min(imag), max(imag)
-
-
-class SymmetricSaturationTest(unittest.TestCase):
-
-    def test_specification_table(self):
-        cases = symmetric_spec_cases()
-        self.assertEqual(len(cases), 7 + 12 * 10)
-        self.assertEqual(sorted(cases), sorted(symmetric_cases()))
-
-    def test_symmetric_rows(self):
-        for value, shift, _, expected in symmetric_cases():
-            self.assertEqual(ope.readout(value, shift, "half_even", "symmetric"), expected,
-                             f"x {value} s {shift}")
-
-    def test_plain_rows(self):
-        for value, shift, expected, _ in symmetric_cases():
-            self.assertEqual(ope.readout(value, shift, "half_even"), expected, f"x {value} s {shift}")
-            self.assertEqual(ope.readout(value, shift, "half_even", "plain"), expected,
-                             f"x {value} s {shift}")
-
-    def test_rows_against_fraction(self):
-        for value, shift, _, expected in symmetric_cases():
-            self.assertEqual(max(-32767, nearest_even(value, shift)), expected, f"x {value} s {shift}")
-
-    def test_rows_reachable(self):
-        for value, shift, _, _ in symmetric_cases():
-            self.assertLessEqual(abs(value), EXTREME, f"x {value} s {shift}")
-
-    def test_readout_table_rows(self):
-        # The rows of section 2.4 change only where half to even gives -32768
-        for value, shift, _, half_even in table_cases():
-            expected = max(-32767, half_even)
-            self.assertEqual(ope.readout(value, shift, "half_even", "symmetric"), expected,
-                             f"x {value} s {shift}")
-
-    def test_default_unchanged(self):
-        generator = random.Random(25)
-        for _ in range(20000):
-            shift = generator.randrange(12)
-            value = generator.randrange(-(1 << 27), 1 << 27)
-            if generator.randrange(2):
-                value = generator.randrange(-(65538 << shift), -(65534 << shift)) >> 1
-            self.assertEqual(ope.readout(value, shift), ope.readout(value, shift, "half_up", "plain"))
-            for rounding in ("half_up", "half_even"):
-                plain = ope.readout(value, shift, rounding)
-                symmetric = ope.readout(value, shift, rounding, "symmetric")
-                self.assertEqual(ope.readout(value, shift, rounding, "plain"), plain)
-                self.assertEqual(symmetric, -32767 if plain == -32768 else plain,
-                                 f"x {value} s {shift} {rounding}")
-
     def test_term_extremes(self):
         # I reaches -2^26 + 2^14 in eight terms, but Q reaches only -2^26 + 2^15
         low_real, high_real, low_imag, high_imag = term_extremes()
-        self.assertEqual((8 * low_real, 8 * high_real), (-EXTREME, EXTREME))
-        self.assertEqual((8 * low_imag, 8 * high_imag), (-(1 << 26) + (1 << 15), 1 << 26))
+        self.assertEqual((8 * low_real, 8 * high_real), (LEAST_REAL, -LEAST_REAL))
+        self.assertEqual((8 * low_imag, 8 * high_imag), (LEAST_IMAG, 1 << 26))
 
-    def test_streams_in_either_mode(self):
-        # At shift 0 the block mixes -32768 - 32769j with ordinary elements
-        a_matrix = [[(-2048, 0), (-1, 0)], [(1, 0), (0, 0)]]
-        b_matrix = [[(16, 16), (0, 0)], [(0, 1), (-12, 5)]]
-        group = [(a_matrix, b_matrix)] * 4
-        c_matrix = ope.product(a_matrix, b_matrix)
-        self.assertEqual(c_matrix, [[(-32768, -32769), (12, -5)], [(16, 16), (0, 0)]])
-        results = {}
-        for saturation in ("plain", "symmetric"):
-            _, beats = ope.cluster_streams([(0, [group])], "half_even", saturation)
-            block = beats[0][0] & ope.mask(128)
-            results[saturation] = [ope.unpack_element(block >> (32 * part), 16) for part in range(4)]
-        self.assertEqual(results["plain"][0], (-32768, -32768))
-        self.assertEqual(results["symmetric"][0], (-32767, -32767))
-        self.assertEqual(results["plain"][1:], results["symmetric"][1:])
-        self.assertEqual(ope.cluster_streams([(0, [group])], "half_even")[1],
-                         ope.cluster_streams([(0, [group])], "half_even", "plain")[1])
-
-    def test_unknown_saturation(self):
-        with self.assertRaises(ValueError):
-            ope.readout(3, 1, "half_even", "clipped")
+    def test_full_scale_block(self):
+        # C is (-2^26 + 2^14) + 16384j, 4194304 + 4194304j, 32752 - 32768j and -32768
+        a_column = [[(-2048, -2048)] * 8, [(16, 0)] + [(0, 0)] * 7]
+        b_row = [[(2047, -2048), (-2048, 0)]] + [[(2047, -2048), (0, 0)]] * 7
+        group = [(a_column, b_row)] * 4
+        c_matrix = ope.product(a_column, b_row)
+        self.assertEqual(c_matrix, [[(LEAST_REAL, 16384), (4194304, 4194304)], [(32752, -32768), (-32768, 0)]])
+        expected = {0: 0x00008000_80007FF0_7FFF7FFF_40008000, 1: 0x0000C000_C0003FF8_7FFF7FFF_20008000}
+        for shift, block in expected.items():
+            for rounding in ("half_up", "half_even"):
+                _, beats = ope.cluster_streams([(shift, [group])], rounding)
+                self.assertEqual([beat for beat, _ in beats], [block | block << 128] * 2, f"s {shift} {rounding}")
 
 
 class ReadoutTest(unittest.TestCase):
