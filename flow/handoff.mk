@@ -22,11 +22,9 @@ HANDOFF_TILE_COPIES = ope_tile.gds=$(HANDOFF_TILE)/final.gds \
                       ope_tile.lef=$(HANDOFF_TILE)/views/ope_tile.lef \
                       ope_tile.v=$(HANDOFF_TILE)/final.v \
                       $(foreach corner,$(HANDOFF_CORNERS),ope_tile_$(corner).lib=$(HANDOFF_TILE)/views/ope_tile_$(corner).lib) \
-                      $(foreach corner,$(HANDOFF_CORNERS),ope_tile_$(corner).spef=$(HANDOFF_TILE)/views/ope_tile_$(corner).spef) \
-                      $(foreach mode,$(HANDOFF_MODES),ope_tile_$(mode).sdc=constraints/ope_tile_$(mode).sdc)
+                      $(foreach corner,$(HANDOFF_CORNERS),ope_tile_$(corner).spef=$(HANDOFF_TILE)/views/ope_tile_$(corner).spef)
 HANDOFF_CLUSTER_COPIES = ope_cluster.gds=$(HANDOFF_CLUSTER)/final.gds \
-                         ope_cluster.v=$(HANDOFF_CLUSTER)/final.v \
-                         $(foreach mode,$(HANDOFF_MODES),ope_cluster_$(mode).sdc=constraints/ope_cluster_$(mode).sdc)
+                         ope_cluster.v=$(HANDOFF_CLUSTER)/final.v
 
 HANDOFF_ENV = CLUSTER_ROOT=$(CURDIR) \
               PLATFORM_DIR=$(CLUSTER_PLATFORM) \
@@ -47,7 +45,7 @@ define handoff_copy
 	done
 endef
 
-.PHONY: handoff handoff-force handoff-clean handoff-metal-eco handoff-metal-eco-views
+.PHONY: handoff handoff-force handoff-clean
 handoff-force:
 
 handoff: $(HANDOFF_OUT)/manifest.txt
@@ -118,23 +116,87 @@ $(HANDOFF_WORK)/cluster.txt: $(HANDOFF_OUT)/stamps/cluster
 	@echo "handoff: ope_cluster from $(HANDOFF_CLUSTER)"
 
 # ----------------------------------------------------------------------------
+# SDCs resolved on the routed databases
+# ----------------------------------------------------------------------------
+# flow/common/handoff_sdc.tcl reads a level's routed database with the
+# hand-off's Liberty and SPEF of one corner, sources the project's SDC of
+# one mode after the clock tree and writes it resolved: clocks propagated
+# and every port budget on the reference pin that sign-off measures at that
+# corner. One corner a session, several sessions side by side.
+HANDOFF_SDC_JOBS    ?= 3
+HANDOFF_SDC_THREADS ?= 1
+HANDOFF_SDC_SCRIPTS  = flow/common/handoff_sdc.tcl /opt/signoff/sdc.tcl
+
+HANDOFF_SDC_ENV = HANDOFF_ROOT=$(CURDIR) \
+                  HANDOFF_PLATFORM=$(CLUSTER_PLATFORM) \
+                  HANDOFF_THREADS=$(HANDOFF_SDC_THREADS) \
+                  QT_QPA_PLATFORM=offscreen
+
+# Macro Liberty of a level at a corner
+handoff_sdc_macros = $(if $(filter ope_tile,$(1)),$(CLUSTER_PLATFORM)/lib/NLDM/fakeram_256x64.lib,$(abspath $(HANDOFF_OUT))/ope_tile/ope_tile_$(2).lib)
+
+# Level and database: one session a mode and corner, a manifest row a file
+define handoff_sdc
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $(HANDOFF_OUT)/$(1)/$(1)_*_*.sdc $@.new
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo "$$mode $$corner"; done; done | \
+	    xargs -P $(HANDOFF_SDC_JOBS) -L 1 bash -c 'mode=$$0 corner=$$1; \
+	        log=$(HANDOFF_WORK)/sdc_$(1)_$${mode}_$$corner.log; \
+	        echo "openroad flow/common/handoff_sdc.tcl ($(1) $$mode $$corner) > $$log"; \
+	        $(HANDOFF_SDC_ENV) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_DB=$(abspath $(2)) \
+	            HANDOFF_SPEF=$(abspath $(HANDOFF_OUT))/$(1)/$(1)_$$corner.spef \
+	            HANDOFF_MACRO_LIBS="$(call handoff_sdc_macros,$(1),$$corner)" \
+	            HANDOFF_SDC=$(abspath $(HANDOFF_OUT))/$(1)/$(1)_$${mode}_$$corner.sdc \
+	            openroad -exit -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) \
+	            flow/common/handoff_sdc.tcl > $$log 2>&1 || { grep -h "^handoff_sdc:\|^\[ERROR\|^Error" $$log | tail -5; exit 1; }' \
+	    || status=1; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    file=$(1)/$(1)_$${mode}_$$corner.sdc; \
+	    if [ -f $(HANDOFF_OUT)/$$file ]; then \
+	        echo "$$file flow/common/handoff_sdc.tcl(constraints/$(1)_$$mode.sdc, $(2))" >> $@.new; \
+	    else echo "handoff: no $$file"; status=1; fi; \
+	done; done; exit $$status
+	@mv -f $@.new $@
+endef
+
+$(HANDOFF_OUT)/stamps/tile_sdc: handoff-force $(HANDOFF_TILE_DEPENDS)
+	$(call cluster_eco_stamp,$(HANDOFF_SDC_SCRIPTS) $(foreach mode,$(HANDOFF_MODES),constraints/ope_tile_$(mode).sdc) \
+	    $(HANDOFF_TILE)/final.odb,$(HANDOFF_TILE))
+
+$(HANDOFF_OUT)/stamps/cluster_sdc: handoff-force $(HANDOFF_CLUSTER_DEPENDS)
+	$(call cluster_eco_stamp,$(HANDOFF_SDC_SCRIPTS) $(foreach mode,$(HANDOFF_MODES),constraints/ope_cluster_$(mode).sdc) \
+	    $(HANDOFF_CLUSTER)/final.odb,$(HANDOFF_CLUSTER))
+
+# Each reads the Liberty and SPEF that its level's copies and views put in
+# place, so each follows them.
+$(HANDOFF_WORK)/tile_sdc.txt: $(HANDOFF_OUT)/stamps/tile_sdc $(HANDOFF_WORK)/tile.txt
+	$(call handoff_sdc,ope_tile,$(HANDOFF_TILE)/final.odb)
+	@echo "handoff: ope_tile SDCs from $(HANDOFF_TILE)/final.odb"
+
+$(HANDOFF_WORK)/cluster_sdc.txt: $(HANDOFF_OUT)/stamps/cluster_sdc $(HANDOFF_WORK)/cluster.txt $(HANDOFF_WORK)/tile.txt
+	$(call handoff_sdc,ope_cluster,$(HANDOFF_CLUSTER)/final.odb)
+	@echo "handoff: ope_cluster SDCs from $(HANDOFF_CLUSTER)/final.odb"
+
+# ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
 # One row a file: size, SHA-1, level, corner, mode and the file or script
 # that made it.
-$(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/cluster.txt
+$(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/tile_sdc.txt \
+                              $(HANDOFF_WORK)/cluster.txt $(HANDOFF_WORK)/cluster_sdc.txt
 	@{ echo "Hand-off views of ope_tile and ope_cluster after the $(HANDOFF_ECO)"; \
 	   echo "commit     $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
 	   echo "written    $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	   echo "tile       $(HANDOFF_TILE)$(if $(CLUSTER_ECO_TILE_TARGET),, (frozen tile standing in for the ECO tile))"; \
 	   echo "cluster    $(HANDOFF_CLUSTER), $$(cat $(HANDOFF_CLUSTER)/reports/round.txt) round"; \
 	   echo; \
-	   printf '%-34s %10s  %-40s  %-11s %-6s %-6s %s\n' file bytes sha1 level corner mode "made by"; \
+	   printf '%-38s %10s  %-40s  %-11s %-6s %-6s %s\n' file bytes sha1 level corner mode "made by"; \
 	   cat $^ | while read file source; do \
 	       base=$$(basename $$file); \
 	       corner=$$(echo $$base | sed -n 's/.*_\(SS\|TT\|FF\)\..*/\1/p'); \
-	       mode=$$(echo $$base | sed -n 's/.*_\(func\|shift\)\..*/\1/p'); \
-	       printf '%-34s %10d  %-40s  %-11s %-6s %-6s %s\n' $$file \
+	       mode=$$(echo $$base | sed -n 's/.*_\(func\|shift\)[_.].*/\1/p'); \
+	       printf '%-38s %10d  %-40s  %-11s %-6s %-6s %s\n' $$file \
 	           $$(stat -c %s $(HANDOFF_OUT)/$$file) $$(sha1sum $(HANDOFF_OUT)/$$file | cut -d' ' -f1) \
 	           $${file%%/*} $${corner:--} $${mode:--} "$$source"; \
 	   done; } > $@.new
@@ -143,21 +205,3 @@ $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_WORK)/tile.txt $(HANDOFF_WORK)/cluster.tx
 
 handoff-clean:
 	rm -rf $(HANDOFF_OUT)
-
-# ----------------------------------------------------------------------------
-# Hand-off after the metal-only ECO
-# ----------------------------------------------------------------------------
-HANDOFF_METAL_OUT = build/handoff_metal_eco
-
-HANDOFF_METAL_VARS = HANDOFF_OUT=$(HANDOFF_METAL_OUT) HANDOFF_ECO="metal-only ECO" \
-                     CLUSTER_ECO_OUT=build/cluster_metal_eco CLUSTER_ECO_FROZEN=build/cluster_eco \
-                     CLUSTER_ECO_TILE=build/tile_metal_eco CLUSTER_ECO_TILE_TARGET=tile-metal-eco
-
-handoff-metal-eco:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_METAL_VARS)
-
-# The cluster's views alone, which the metal-only ECO's view check reads.
-# The manifest is left to handoff-metal-eco, so that a check run while
-# runs/signoff.csv is being renewed writes none that names a changed tree.
-handoff-metal-eco-views:
-	$(MAKE) --no-print-directory $(HANDOFF_METAL_OUT)/work/cluster.txt $(HANDOFF_METAL_VARS)
