@@ -25,7 +25,7 @@ include model/model.mk
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include flow/tile_eco/tile_eco.mk
-include flow/cluster_eco/cluster_eco.mk flow/handoff.mk
+include flow/cluster_eco/cluster_eco.mk flow/handoff.mk scripts/handoff_check/handoff_check.mk
 include flow/hold_survey/hold_survey.mk
 
 # ------------------------------------------------------------------------------

@@ -29,6 +29,53 @@ foreach lib $::env(HANDOFF_MACRO_LIBS) {
 }
 read_db $::env(HANDOFF_DB)
 
+# ------------------------------------------------------------------------------
+# Case analysis past the clock gates
+# ------------------------------------------------------------------------------
+# A constant 1 on a clock gate's SE makes OpenSTA take the kit ICG's
+# conditional falling arc and drop its one rising arc, so the registers
+# behind the gate lose their clock. The gate is transparent then anyway, so
+# a port constant is set instead on the pins that its buffer tree reaches,
+# all but those SE pins, and the written SDC carries it so.
+proc constant_leaves {net value} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set instance [get_cells -of_objects $pin]
+        set cell [get_property $instance ref_name]
+        if {[regexp {^(BUF|HB|INV)} $cell]} {
+            set next [expr {[string match INV* $cell] ? 1 - $value : $value}]
+            set output [get_pins -of_objects $instance -filter "direction == output"]
+            lappend found {*}[constant_leaves [get_nets -of_objects $output] $next]
+        } else {
+            lappend found [list $pin $value [string match ICG* $cell]]
+        }
+    }
+    return $found
+}
+
+set gate_pins_freed 0
+rename set_case_analysis set_case_analysis_at_pins
+proc set_case_analysis {value objects} {
+    set ports [get_ports -quiet $objects]
+    if {$value ne "1" || [llength $ports] != 1 || [llength $objects] != 1} {
+        return [set_case_analysis_at_pins $value $objects]
+    }
+    set leaves [constant_leaves [get_nets [get_full_name $ports]] 1]
+    set gates [lsearch -all -index 2 $leaves 1]
+    if {![llength $gates]} {
+        return [set_case_analysis_at_pins $value $objects]
+    }
+    foreach leaf $leaves {
+        lassign $leaf pin level gate
+        if {!$gate} {
+            set_case_analysis_at_pins $level $pin
+        }
+    }
+    incr ::gate_pins_freed [llength $gates]
+    puts "handoff_sdc: [get_full_name $ports] held at 1 on [expr {[llength $leaves] - [llength $gates]}] pins,\
+          not on [llength $gates] clock gate SE pins"
+}
+
 # The SDC picks its reference registers from the parasitics read before it.
 # A load that it sets is timed wrongly until they are read again.
 read_spef $spef
@@ -113,6 +160,12 @@ lappend lines "# Resolved from constraints/${level}_$mode.sdc on the routed data
 lappend lines "# $corner parasitics of the hand-off. Times in ps, capacitances in fF. Clocks"
 lappend lines "# are propagated, and every port delay counts from the clock arrival at the"
 lappend lines "# reference pin of its clock, the register nearest the mean arrival at $corner."
+if {$gate_pins_freed} {
+    lappend lines "# The mode's constant on scan_en stands on the pins that its buffer tree"
+    lappend lines "# reaches, but for the SE pins of $gate_pins_freed clock gates, which stay free. A"
+    lappend lines "# constant 1 there makes OpenSTA drop the kit ICG's rising clock arc, and"
+    lappend lines "# the gates pass the clock in this mode anyway."
+}
 lappend lines "#"
 lappend lines {*}$notes
 set first [lsearch -regexp $body {^current_design }]
