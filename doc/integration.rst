@@ -13,15 +13,16 @@ vector core on its east edge and a neighbour on its north edge, which carries
 no pins. Ports and registers are defined in the Outer-Product Engine Cluster
 Interface, and behaviour in the Outer-Product Engine Cluster Specification.
 
-These notes describe release 1.5, commit 2e82ac5, whose clean sign-off run
-built the tile tile-r30, the ECO tiles tile-eco-r28 and tile-metal-eco-r5
-and the top cluster-r32 (run record "Runs tile-r30, tile-eco-r28,
-tile-metal-eco-r5, cluster-r32 and cluster-metal-eco-r3"); sections 12.3
-and 12.4 give what releases 1.4 and 1.5 changed. Sections written for
-release 1.3 (commit 883634f, run record "Runs tile-r23, tile-eco-r19,
-cluster-r25 and the ECO top: release 1.3") keep its figures where they
-explain a choice, and every figure below names the run it comes from.
-``runs/signoff.csv`` and ``signoff/pending`` follow release 1.5.
+The design delivered is the ECO design, whose readout rounds half to even
+(section 12.1). Its figures in these notes come from release 1.5, commit
+2e82ac5, whose clean sign-off run built the tile tile-r30, the ECO tile
+tile-eco-r28 and the top cluster-r32 and signed off the ECO design as
+``ope_tile_eco`` and ``ope_cluster_eco`` (run record "Runs tile-r30,
+tile-eco-r28, tile-metal-eco-r5, cluster-r32 and cluster-metal-eco-r3").
+Sections written for release 1.3 (commit 883634f, run record "Runs tile-r23,
+tile-eco-r19, cluster-r25 and the ECO top: release 1.3") keep its figures
+where they explain a choice, and every figure below names the run it comes
+from.
 
 ====================
 1  Clocks
@@ -596,67 +597,33 @@ Setup at FF and hold at SS are reported beside them and not bounded. The
 fault planted by ``make view-check-fault``, a tile FF view with every hold
 constraint 5 ps lower, must fail the check.
 
-In release 1.3 (tile-r23, cluster-r25 and, after the ECO, tile-eco-r19) every
-class mean of the bounded checks lies from -0.9 to +1.9 ps, and 12 port
-checks break the 2 ps bound, frozen and after the ECO alike: ``scan_in[0]``
-of ``u_tile0`` and ``u_tile3`` at SS setup (+4.0 and +3.9 ps),
-``u_tile1/load_valid`` and ``u_tile3/cmd_data[6]`` at FF hold (+2.1 ps) and
-the cluster's ``scan_in[17]`` and ``scan_in[18]`` at FF hold (+2.4 and
-+3.6 ps), each in both modes. The paths of release 1.2 show the limit of
-the form: a Liberty input pin is one lumped capacitance, so the parent's
-driver sees the net behind the pin without its resistance, 11.1 fF on
-``load_valid`` and a slow scan wire (440 ps of transition) on the upper
-tiles' ``scan_in``. On the spare base (signoff-r19) 38 port checks broke
-the bound, up to +5.6 ps (the cluster's ``scan_in[18]`` at FF hold). Until
-those ports pass, an integration that times the cluster on lumped views
-should keep 6 ps of margin on them (setup of the scan ports, hold of
-``load_valid``, ``cmd_data`` and the cluster's scan inputs), or time them
-flat. The check writes its figures to ``build/view_check/view_check.txt``
-and ``build/view_check_eco/view_check.txt``.
+The views' input pins carry a capacitance range: the lumped value for late
+analysis and, for early analysis, the effective capacitance of the net
+behind the pin, from the pi model of its SPEF and the ramp of
+``INVx1_ASAP7_75t_R``, the weakest driver that the top puts on a tile pin
+(``flow/common/pin_load.py``). Clock pins carry a range as well, and the low
+end of every range takes each buffer or inverter load pin at the low end of
+its own Liberty range (``flow/common/model_fix.py``), because flat timing
+reads an early path there. The tile's placement puts each port's first or
+last cell at its pin (``flow/common/pin_cells.tcl``): the input and output
+buffers, the scan-in buffers and the inverters that drive ``scan_out``, with
+each pin's net dont_touch, so that no repair comes between them, and the
+chain reorder leaves them there. Without these a Liberty pin hides the
+resistance of the net behind it, and earlier releases failed the check by
+up to 5.6 ps at the cluster's scan inputs (run records of releases 1.3 to
+1.5).
 
-Views written after commit beab83c give each input pin a capacitance range
-(runs/views_r2.rst): the lumped value for late analysis and, for early
-analysis, the effective capacitance of the net behind the pin, from the pi
-model of its SPEF and the ramp of ``INVx1_ASAP7_75t_R``, the weakest driver
-that the top puts on a tile pin (``flow/common/pin_load.py``). On
-signoff-r19's databases no port then reads hold more than 1.4 ps better
-than flat. The check still fails there: setup at SS of nine ``scan_in``
-pins reads up to 3.4 ps better on the views, and the tile's scan ports read
-hold at FF up to 28.4 ps worse, their class's worst slack 11.2 ps worse.
-Both come from nets of up to 2.1 kOhm between a pin and its first buffer
-inside the tile.
-
-Release 1.4's views are lumped (beab83c). Its check fails on 46 port
-checks frozen, 43 after the ECO and 41 after the metal-only ECO, up to
-+5.2 ps (the cluster's ``scan_in[18]`` at FF hold) and +3.3 ps at a tile
-pin (runs/signoff_r21.rst, section 4), inside the 6 ps of margin above.
-
-From commit 5d75cdf the tile's placement puts each port's first or last
-cell at its pin (``flow/common/pin_cells.tcl``): the input and output
-buffers, the scan-in buffers and the inverters that drive ``scan_out``,
-with each pin's net dont_touch, so no repair comes between them, and the
-chain reorder leaves them there. After the tree the mean distance from a
-pin to its cell is 4.0 um. With that and the ranges, a trial tile
-(tile-r29) held against release 1.4's top passes the check with no
-failure, every bounded port within +1.9 ps and no class worst slack more
-than 1.0 ps worse than flat (runs/views_r3.rst).
-
-Release 1.5 (2e82ac5) has both. Its frozen check passes at both levels,
-at most +2.0 ps at a tile pin; after the ECO and after the metal-only ECO it
-fails on the cluster's ``scan_in[1]`` and ``scan_in[5]`` at SS setup in
-shift mode, +2.03 and +2.06 ps (runs/signoff_r22.rst, section 2). Their
-margin goes at the cluster's clock pin: its net is 0.37 fF of wire into
-the trunk's first ``BUFx16f``, whose Liberty input carries a range of 1.64
-to 2.25 fF, and the view lumped the pin at the upper end, 2.63 fF, with no
-range, where flat timing reads the capture clock, an early path, at the low
-end, 2.02 fF. From 5bbdd29 ``flow/common/model_fix.py`` gives the clock pins
-a range as well, and the low end of every range takes each load pin of a
-buffer or inverter at the low end of its own Liberty range. Written on
-release 1.5's raw models, all three checks then pass, every bounded port
-within +1.7 ps (runs/signoff_r22.rst, section 3); no clean run has built
-the top on such views yet. An integration of release 1.5 that times the
-cluster on its views should keep 0.5 ps of margin on the scan inputs' setup
-in shift mode, or time them flat.
+In release 1.5 the frozen check passes at both levels, at most +2.0 ps at a
+tile pin. After the ECO it fails on the cluster's ``scan_in[1]`` and
+``scan_in[5]`` at SS setup in shift mode, +2.03 and +2.06 ps, because that
+release's cluster view lumps its clock pin at the upper end of the trunk
+buffer's Liberty range. The views of main give the clock pins a range, and
+written again on release 1.5's raw models they pass the check frozen and
+after the ECO, every bounded port within +1.7 ps (run record of release 1.5,
+section 3). Until a release passes it, an integration that times the cluster
+on its views should keep 0.5 ps of margin on the scan inputs' setup in shift
+mode, or time them flat. The check writes its figures to
+``build/view_check/view_check.txt`` and ``build/view_check_eco/view_check.txt``.
 
 ==========================
 8  Pins and layers
@@ -919,21 +886,21 @@ are in the README and in the run records of ``runs/``.
 --------------
 
 ``make handoff`` (``flow/handoff.mk``) collects the hand-off views of the ECO
-tile and the ECO cluster into ``build/handoff/``, as listed below, and ``make
-handoff-metal-eco`` those of the metal-only ECO into
-``build/handoff_metal_eco/`` in the same way. Each writes
-``manifest.txt`` in its folder with one row a file that gives its size,
-SHA-1, level, corner, mode and the file or script that made it.
+tile and the ECO cluster into ``build/handoff/``, as listed below, and writes
+``manifest.txt`` there with one row a file that gives its size, SHA-1, level,
+corner, mode and the file or script that made it.
 
 =============== ============================================ =========================================
 Level           Copied                                       Written
 =============== ============================================ =========================================
-``ope_tile``    GDS, LEF, netlist, Liberty and SPEF at SS,   none
-                TT and FF, SDC of ``func`` and ``shift``
-``ope_cluster`` GDS, netlist, SDC of ``func`` and ``shift``  LEF and SPEF at SS, TT and FF by
+``ope_tile``    GDS, LEF, netlist, Liberty and SPEF at SS,   SDC of ``func`` and ``shift`` at SS, TT
+                TT and FF                                    and FF by ``flow/common/handoff_sdc.tcl``
+``ope_cluster`` GDS, netlist                                 LEF and SPEF at SS, TT and FF by
                                                              ``flow/cluster_eco/views.tcl``, Liberty
                                                              at SS, TT and FF by
-                                                             ``flow/cluster_eco/model.tcl``
+                                                             ``flow/cluster_eco/model.tcl``, SDC of
+                                                             ``func`` and ``shift`` at SS, TT and FF
+                                                             by ``flow/common/handoff_sdc.tcl``
 =============== ============================================ =========================================
 
 The cluster's timing models are written one corner a session, flat with the
@@ -942,98 +909,54 @@ functional SDC without ``set_driving_cell``, because ``write_timing_model``
 counts the driver into every arc, and with its port timing derated as
 section 7.6 describes.
 
-12.3  Release 1.4
------------------
+Each hand-off SDC is written for one level, mode and corner, in a session
+that reads the routed database with that corner's Liberty and the
+hand-off's SPEF and sources the project's SDC of the mode after the clock
+tree. It is plain SDC that sources nothing. Clocks are propagated, and
+every port budget carries ``-reference_pin`` of the register that the
+sign-off run measures at that corner, the one nearest the mean clock
+arrival, so that a budget counts from that register's clock arrival and not
+from the edge at the port. A comment at the head of the file gives that pin
+and its arrival for each clock. Read the SDC of the corner whose Liberty
+and SPEF are loaded, one corner a session.
 
-Release 1.4 is commit beab83c, signed off from one clean ``make signoff``
-(run record "Runs tile-r28, tile-eco-r27, tile-metal-eco-r4, cluster-r31
-and cluster-metal-eco-r2"). Both bases hold spare-cell groups, placed,
-fixed and tied by ``flow/common/spares.tcl`` before global placement on a
-regular grid (specification, section 8.5): 51 groups of 21 cells in the
-tile (1,122 cells with their tie cells) and 84 in the spine (1,848). The
-metal-only ECO of the tile used the spare cells below, and added, removed,
-moved or resized none:
+In ``shift`` the SDC holds ``scan_en`` at 1 on the pins that its buffer tree
+reaches and leaves the ``SE`` pins of the clock gates free. A constant 1 on
+``SE`` makes OpenSTA take the kit ICG's conditional falling arc and drop its
+one rising arc, so the registers behind the gate would lose their clock.
+The gates are transparent in that mode, so the result is the sign-off
+run's.
 
-============== ======
-Spare cell     Used
-============== ======
-``NAND2x1``    27
-``AOI21x1``    19
-``NOR2x1``     13
-``OAI21x1``    12
-``NAND3x1``    11
-``AOI22x1``    10
-``OAI22x1``    10
-``NOR3x1``     10
-============== ======
+``make handoff-check`` times each level alone in ``sta`` on the hand-off's
+netlist, SPEF and SDC with the kit's Liberty (and, for the cluster, the
+hand-off's tile Liberty), and compares the worst setup slack at SS and hold
+slack at FF of the paths from inputs, to outputs and to the other endpoints
+with the sign-off run, in both modes, to within 0.5 ps.
+``make handoff-check-fault`` reads the project's unresolved SDC in place of
+the hand-off's and must fail.
 
-All are LVT cells (``_ASAP7_75t_L``). The stage touched 275 nets (112 new
-and 2 removed with the rewiring, 217 rerouted under their names, of which
-50 the ECO did not touch and 10 clock nets), routed in one session with no
-marker, and the sign-off command counts 325 rerouted nets against its goal
-of 340. The worst path through the new cells has +611.7 ps of setup at SS
-and +28.3 ps of hold at FF, and the tile's own worst paths +17.6 ps and
-+12.5 ps. The top on the metal-only tile's views keeps the ECO top's cells
-and wires.
+12.3  Figures of the ECO design
+-------------------------------
 
-The table below sets the release's levels against release 1.3 (883634f).
-Area is the standard-cell area, power is at TT on the workload (the
-cluster's with its four tiles), setup at SS and hold at FF.
+The ECO tile of release 1.5 (tile-eco-r28) adds 560 cells to the routed
+frozen tile and removes 155, with 1,170 nets routed again, and the top meets
+timing on its views with every cell and wire of the frozen top kept. The
+table below gives the sign-off figures of the four levels. Area is the
+standard-cell area, power is at TT on the workload (the cluster's with its
+four tiles), setup at SS and hold at FF, in both modes.
 
-=================  ==================  ==================  ===================
-Level              Cells, 1.3 / 1.4    Area, um2           Power, mW
-=================  ==================  ==================  ===================
-``ope_tile``       33,070 / 32,704     4,273.7 / 4,293.1   47.4 / 47.1
-``ope_tile_eco``   33,482 / 33,109     4,313.3 / 4,332.1   47.5 / 47.2
-``ope_cluster``    28,876 / 29,256     4,049.1 / 4,124.5   206.0 / 204.0
-=================  ==================  ==================  ===================
+===================  ======  =========  ========  ========  ========
+Level                Cells   Area, um2  Setup     Hold      Power
+===================  ======  =========  ========  ========  ========
+``ope_tile``         32,669  4,290.6    +19.4 ps  +8.7 ps   47.1 mW
+``ope_tile_eco``     33,074  4,329.7    +20.4 ps  +9.5 ps   47.3 mW
+``ope_cluster``      29,177  4,110.3    +27.0 ps  +9.8 ps   204.2 mW
+``ope_cluster_eco``  29,177  4,110.3    +27.0 ps  +9.8 ps   204.6 mW
+===================  ======  =========  ========  ========  ========
 
-=================  ==================  ==================
-Level              Setup, 1.3 / 1.4    Hold, 1.3 / 1.4
-=================  ==================  ==================
-``ope_tile``       +18.3 / +16.5 ps    +4.6 / +6.1 ps
-``ope_tile_eco``   +12.9 / +17.3 ps    +4.9 / +12.4 ps
-``ope_cluster``    +32.9 / +20.0 ps    +3.7 / +10.8 ps
-=================  ==================  ==================
-
-The tile's count falls though it holds 1,122 spare cells, because its hold
-buffers fall from 2,303 to 812 with the delay cells. The full tables, hold
-buffers by class and cells by kind included, are in the run records'
-comparison (runs/release_compare.rst).
-
-12.4  Release 1.5
------------------
-
-Release 1.5 is commit 2e82ac5, signed off from one clean ``make signoff``
-(run record "Runs tile-r30, tile-eco-r28, tile-metal-eco-r5, cluster-r32
-and cluster-metal-eco-r3"). It changes the tile's placement, which puts each
-port's first or last cell at its pin, and the views, whose input pins carry
-capacitance ranges (section 7.6); the spare plan, the ECOs and the top's
-flow are those of release 1.4. The metal-only ECO used the same 112 spare
-cells by kind as in section 12.3, added, removed, moved or resized none,
-touched 275 nets and routed them in one session with no marker; the
-sign-off command counts 305 rerouted nets against its goal of 340. The
-worst path through the new cells has +612.3 ps of setup at SS and +27.0 ps
-of hold at FF.
-
-=======================  ==================  ==================  ===================
-Level                    Cells, 1.4 / 1.5    Area, um2           Power, mW
-=======================  ==================  ==================  ===================
-``ope_tile``             32,704 / 32,669     4,293.1 / 4,290.6   47.1 / 47.1
-``ope_tile_eco``         33,109 / 33,074     4,332.1 / 4,329.7   47.2 / 47.3
-``ope_tile_metal_eco``   33,109 / 33,074     4,332.1 / 4,329.7   47.2 / 47.3
-``ope_cluster``          29,256 / 29,177     4,124.5 / 4,110.3   204.0 / 204.2
-=======================  ==================  ==================  ===================
-
-=======================  ==================  ==================
-Level                    Setup, 1.4 / 1.5    Hold, 1.4 / 1.5
-=======================  ==================  ==================
-``ope_tile``             +16.5 / +19.4 ps    +6.1 / +8.7 ps
-``ope_tile_eco``         +17.3 / +20.4 ps    +12.4 / +9.5 ps
-``ope_tile_metal_eco``   +17.6 / +19.9 ps    +12.5 / +9.0 ps
-``ope_cluster``          +20.0 / +27.0 ps    +10.8 / +9.8 ps
-=======================  ==================  ==================
-
-The cluster holds 3,987 hold buffers (811 a tile, 743 at the top) against
-release 1.4's 4,036. The full tables are in the run records' comparison
-(runs/release_compare.rst).
+Flat timing over both levels after the ECO gives +20.4 ps of setup at SS and
++9.8 ps of hold at FF, with 34.3 ps of port register skew at SS and 27.5 ps
+at FF. The cluster holds 3,987 hold buffers (811 a tile, 743 at the top).
+Release 1.5's hand-off was written before the SDCs of section 12.2, and it
+carried the metal-only design; the hand-off of the ECO design with resolved
+SDCs comes with the next release.

@@ -100,6 +100,9 @@ tile-eco-r28         ope_tile      make signoff, clean clone   +20.4     0      
 tile-metal-eco-r5    ope_tile      make signoff, clean clone   +19.9     0         +9.0      0         0      2e82ac5, SIGNOFF PASS, 0 added
 cluster-r32          ope_cluster   make signoff, clean clone   +27.0     0         +9.8      0         0      2e82ac5, SIGNOFF PASS, 743 hold
 cluster-metal-eco-r3 ope_cluster   make signoff, clean clone   +27.0     0         +9.8      0         0      2e82ac5, SIGNOFF PASS, top kept
+tile-r31             ope_tile      make tile-final, dev build  +19.4     0         +8.7      0         0      87e2ce8, hand-off SDC trial
+tile-r32             ope_tile      make signoff, clean clone   +19.4     0         +8.7      0         0      1b82d38, SIGNOFF PASS, = tile-r31
+tile-eco-r29         ope_tile      make signoff, clean clone   +20.4     0         +9.5      0         0      1b82d38, --release PASS
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
@@ -114,4 +117,7 @@ tile-r27 used copies of the configurations that name their files
 (runs/signoff_r19.rst, runs/signoff_r20.rst). The swap of tile-r27 ran on
 4 threads. tile-r29 is a trial from beab83c's synthesis and floorplan; its
 figures are the flow's own final report, and it was not signed off
-(runs/views_r3.rst).
+(runs/views_r3.rst). tile-r31 is the frozen tile built by ``make tile-final``
+in a development folder; tile-r32, of the clean run at 1b82d38, has the
+same netlist and database. That run stopped before the top
+(runs/signoff_r23.rst).

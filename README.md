@@ -10,7 +10,9 @@ array of two complex MACs. The spine takes batch descriptors over AXI4-Lite,
 splits a 256-bit operand stream into the four tiles and merges their results
 onto a 256-bit result stream. Two 257-bit links pass through the cluster from
 west to east and back in exactly three cycles. A late change, readout rounding
-half to even in place of half up, is made as an ECO on the routed tile.
+half to even in place of half up, is made as an ECO on the routed tile. The
+design delivered is the ECO design: its readout rounds half to even and then
+saturates to -32768 to 32767 (specification, section 2.4).
 
 ![Routed top, run cluster-r32](runs/img/cluster_r32_routed.png)
 
@@ -20,102 +22,67 @@ the tile's outline is fixed at 79.164 um x 159.300 um and the cluster's at
 result merge's port registers) give their reason in their commit messages
 and in runs/port_survey_r9.rst.
 
-**Release 1.5 is commit 2e82ac5.** `make signoff SIGNOFF_RECORD=1` ran
-from a clean clone of 2e82ac5 at the pinned 8 threads in 2 hours 57 minutes
-(runs/signoff_r22.rst, runs tile-r30, tile-eco-r28, tile-metal-eco-r5,
-cluster-r32 and cluster-metal-eco-r3), and `signoff run --release` ran on
-its databases:
+**Release 1.5 is commit 2e82ac5**, signed off from one clean `make signoff
+SIGNOFF_RECORD=1` at the pinned 8 threads (runs/signoff_r22.rst, runs
+tile-r30, tile-eco-r28 and cluster-r32), with `signoff run --release`
+passing at every configuration. Its ECO tile and ECO top are the design
+delivered:
 
-- All six configurations give SIGNOFF PASS (setup at SS, hold at FF):
-  `ope_tile` (+19.4 ps, +8.7 ps), `ope_tile_eco` (+20.4 ps, +9.5 ps),
-  `ope_tile_metal_eco` (+19.9 ps, +9.0 ps, 0 cells added, 305 nets
-  rerouted against the goal of 340), `ope_cluster` (+27.0 ps, +9.8 ps),
-  `ope_cluster_eco` and `ope_cluster_metal_eco` (both +27.0 ps, +9.8 ps,
-  the frozen top kept). `signoff run --release` passes at every one:
-  `ope_tile` (28 groups), `ope_tile_eco` (29), `ope_tile_metal_eco` (29),
-  `ope_cluster` (29), `ope_cluster_eco` (30) and `ope_cluster_metal_eco`
-  (30).
+- `ope_tile_eco` gives SIGNOFF PASS with +20.4 ps of setup at SS and +9.5 ps
+  of hold at FF, and `ope_cluster_eco` with +27.0 ps and +9.8 ps, the frozen
+  top kept. The frozen levels pass as well: `ope_tile` (+19.4 ps, +8.7 ps)
+  and `ope_cluster` (+27.0 ps, +9.8 ps).
 - Flat timing over both levels passes frozen (setup +19.4 ps, hold +9.8 ps
   at FF, port register skew 35.9 ps) and after the ECO (+20.4 ps, +9.8 ps,
-  34.3 ps) and after the metal-only ECO (+19.9 ps, +9.8 ps, 34.7 ps).
-- The view check passes frozen at both levels, with no port more than
-  2 ps better on the views than flat (release 1.4: 46 failures). After the
-  ECO and after the metal-only ECO it fails on two cluster ports,
-  `scan_in[1]` and `scan_in[5]` at SS setup in shift mode, up to +2.06 ps;
-  the cause is the cluster's clock pin, which the view lumps at the upper
-  end of the trunk buffer's own Liberty range (runs/views_r3.rst,
-  section 5). `make signoff` therefore fails in `view-check-eco` and
-  `view-check-metal-eco`, and the row stands in signoff/pending. Both
-  planted faults are caught.
+  34.3 ps).
+- The view check passes frozen at both levels. After the ECO it fails on two
+  cluster ports, `scan_in[1]` and `scan_in[5]` at SS setup in shift mode, up
+  to +2.06 ps, and the row stands in signoff/pending.
 - The four-state reset check, the scan flush, the floorplan checks, the
-  bump feed points and the n-well check pass.
-- `make handoff` and `make handoff-metal-eco` ran at 2e82ac5; both
-  manifests name the commit without changes (the metal-only one written
-  again, runs/signoff_r22.rst, section 5).
-- The cluster holds 3,987 hold buffers (811 a tile, 743 at the top),
-  below the target of 8,000 (release 1.4: 4,036).
+  bump feed points and the n-well check pass. The cluster holds 3,987 hold
+  buffers (811 a tile, 743 at the top), below the target of 8,000.
 
-Release 1.5 puts each tile port's first or last cell at its pin, with the
-pin's net dont_touch (`flow/common/pin_cells.tcl`), and gives the views'
-input pins a capacitance range (`flow/common/pin_load.py`), so that a
-parent reads the tile's pins as flat timing does (doc/integration.rst,
-section 7.6; runs/views_r2.rst, runs/views_r3.rst). runs/release_compare.rst
-sets it against release 1.4 by class, kind, area, power and slack.
+Release 1.5's hand-off carried a second ECO of the tile, symmetric
+saturation in spare cells, which gave -32767 for every -32768 and so broke
+the readout that the requirements fix. Main has taken it out of `make`,
+`make signoff`, CI, the sign-off configurations and the hand-off (e7c1e70).
+Its scripts (flow/tile_metal_eco) and patches (eco/metal) stay in the tree
+outside the build and run at commit 2e82ac5.
 
-Main has moved on from 2e82ac5: the views give the clock pins a range too,
-and take each load pin at the low end of its own Liberty range (5bbdd29).
-Written again on release 1.5's raw models, the three view checks pass with
-no failure, the cluster's scan inputs within +0.8 ps (runs/signoff_r22.rst,
-section 3); no clean run has used it. The metal-only ECO's view check
-builds only the cluster's views since efaf84f, so that a recorded run's
-hand-off manifest names a clean tree.
+Main since 2e82ac5 adds the following, which no complete `make signoff`
+has yet run:
 
-Release 1.4 (beab83c) signed off the same way at its six configurations
-(runs/signoff_r21.rst), with `signoff run --release` passing at each and the
-view check failing on lumped views (46 port checks frozen, 43 and 41 after
-the ECOs, up to +5.2 ps). Its last steps ran in the same clone and build
-after the session that started `make signoff` had ended during the first
-view check, so that command gave no verdict of its own; `make handoff` and
-`make handoff-metal-eco` ran at beab83c.
+- a directed run of the ECO bench, `test=full_scale`, that holds every
+  result component at -32768 to the required readout, exact at s = 0, at
+  the extremes of I (-2^26 + 2^14) and Q (-2^26 + 2^15) at s = 0 and 1, and
+  at the tie -65535h with q even. It passes on the ECO design's RTL and
+  fails on the metal-only ECO's, which both ECO configurations plant as a
+  fault (runs/signoff_r23.rst, section 2);
+- hand-off SDCs resolved on the routed database, one per level, mode and
+  corner, with clocks propagated and every port budget on the reference
+  register that sign-off measures (doc/integration.rst, section 12.2).
+  `make handoff-check` times them alone in OpenSTA on the hand-off files
+  and the kit's Liberty; on the frozen tile (tile-r31) and the ECO tile
+  (tile-eco-r29) all twelve worst slacks agree with the sign-off runs to
+  0.0 ps in both modes, and the unresolved SDC fails (runs/signoff_r23.rst,
+  section 3);
+- views whose clock pins carry a capacitance range too (5bbdd29), which on
+  release 1.5's raw models pass all the view checks, at most +1.7 ps
+  (runs/signoff_r22.rst, section 3).
 
-Release 1.4 puts spare-cell groups into both bases (specification, section
-8.5: 51 groups of 21 cells in the tile, 84 in the spine) and makes
-symmetric saturation a metal-only ECO of the routed ECO tile (section 8.6):
-112 spare cells rewired, no cell added, removed, moved or resized, the base
-layers unchanged, and the worst path through the new cells +611.7 ps at SS
-and +28.3 ps of hold at FF. Hold is repaired with the kit's `HB*xp67` delay
-cells first (runs/hold_delay_cells.rst), and both the frozen tile and the
-ECO tile end their route with a Vt swap to SLVT on paths within 15 ps of
-setup, which keeps every wire (runs/signoff_r20.rst). The tables by class
-and kind against release 1.3 are in that release's copy of
-runs/release_compare.rst.
+A clean `make signoff` of main at 1b82d38 ran on this machine, which takes
+about three times as long for each step as the one of release 1.5 (the tile
+to GDS in 4,608 s against 1,424 s). It built the tile (tile-r32, the same
+database as release 1.5's tile-r30), its views and the ECO tile
+(tile-eco-r29), and `ope_tile` and `ope_tile_eco` give SIGNOFF PASS with
+`--release` (runs/signoff_r23.rst). The top's steps could not finish in
+the time left and were stopped. Release 1.6, which hands off the ECO design
+with these SDCs, therefore still needs one clean `make signoff`, `signoff
+run --release` at every level and `make handoff` at one commit.
 
-Release 1.3 (883634f) signed off the same way at its four configurations
-(runs/signoff_r18.rst), with the view check failing on 12 port checks up to
-4.0 ps better on the views than flat.
-
-Release 1.3 holds each level's Liberty views to flat timing. The views carry
-the 5% OCV in their constraints, a late and an early clock-to-output arc and
-tables over data transition and load, and the cluster's model is written
-flat with its tiles (doc/integration.rst, section 7.6; runs/views_r1.rst).
-Release 1.2's views read up to 179 ps better than flat timing at a tile pin.
-With correct views the tile's flow SDC drops its 15 ps of hold room on the
-inputs, and the top clocks the load ports' input registers from a root of
-their own. The cluster holds 11,271 hold buffers instead of 13,860 (2,303 a
-tile, 2,059 at the top), above the target of 8,000.
-
-Release 1.2 (ae1ef40) signed off the same way and recovered hold buffers.
-Scan chains are ordered along the clock tree once it is built, at the tile
-and in the spine, the tile's hold margin at global route is 15 ps instead of
-30, and the top's repair after routing uses 12 ps instead of 20
-(runs/tile_r20.rst). The tile placed 3,044 hold buffers instead of 7,900
-(target: at most 3,950), the top 1,684 instead of 2,807 (runs/signoff_r17.rst,
-section 2).
-
-Releases 1.3 (883634f), 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d) stay
-buildable at their commits. Release 1.1 fixed the lvs `wells` item of 1.0: the
-top now places the tile's tap master, since the sign-off command counts as
-taps only the masters that the level's own database places.
+Earlier releases stay buildable at their commits: 1.4 (beab83c), 1.3
+(883634f), 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d). Their records
+are in runs/, and runs/release_compare.rst sets 1.5 against 1.4.
 
 ## Targets and results
 
@@ -142,6 +109,7 @@ derated by 10%, and are estimates.
 | Channel between tile rows | at most 10 um | 8.1 um | cluster-r32 floorplan check |
 | SLVT share | at most 35% of cells | tile 0.6% (206 cells), top 0% | floorplan check, tile-r30 and cluster-r32 |
 | Link latency | exactly 3 cycles edge to edge | passes | bench test=links |
+| Readout of the ECO design | round half to even, then saturate to -32768 to 32767 | every component at -32768 as required; the metal-only ECO's RTL fails the run | ECO bench test=full_scale; its planted fault caught in the --release run of ope_tile_eco on tile-eco-r29, 1b82d38 |
 | Coverage | 90% of lines and branches | cluster 100% lines, 99.3% branches; tile 100% and 100% | sign-off runs of tile-r30 and cluster-r32 |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 96.7% and 100%; tile 100% and 100% | same runs |
 | Static IR drop, tile | 0.5% | 0.32% on the worse rail | tile-r30 |
@@ -150,14 +118,12 @@ derated by 10%, and are estimates.
 | Router markers, DRC | none, clean | 0 markers; drc and routing pass at both levels | tile-r30, cluster-r32 |
 | LVS | clean | passes at both levels, wells included; the own n-well check passes on both levels | tile-r30, cluster-r32 |
 | ECO tile | signs off inside the frozen outline and pins | SIGNOFF PASS: 560 cells added, 1,170 nets rerouted, setup +20.4 ps, hold +9.5 ps | tile-eco-r28, clean run at 2e82ac5 |
-| Metal-only ECO tile | no cell added, base layers unchanged | SIGNOFF PASS: 0 cells added, 112 spares used, 305 nets rerouted (goal 340), setup +19.9 ps, hold +9.0 ps | tile-metal-eco-r5, same run |
 | Flat timing after the ECO | no negative slack, skew 50 ps | setup +20.4 ps; hold +29.6 ps (SS) and +9.8 ps (FF); port skew 34.3 ps at SS, 27.5 ps at FF | make flat-timing-eco on the ECO top and tile-eco-r28, 2e82ac5 |
-| Flat timing after the metal-only ECO | no negative slack, skew 50 ps | setup +19.9 ps; hold +29.4 ps (SS) and +9.8 ps (FF); port skew 34.7 ps at SS, 27.0 ps at FF | make flat-timing-metal-eco on the metal-only top and tile-metal-eco-r5, 2e82ac5 |
 | Hold buffers | at most 3,950 a tile (half of release 1.0's) | tile 811, top 743 | tile-r30, cluster-r32 (make hold-survey) |
 | Hold buffers, cluster | below 8,000 | 3,987 | tile-r30, cluster-r32 |
-| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | frozen passes (0 failures, at most +2.0 ps); after the ECO and after the metal-only ECO fails on 2 port checks, up to +2.06 ps, listed in signoff/pending; with main's clock-pin ranges (5bbdd29) written on the same run all three pass, at most +1.7 ps | make view-check, -eco and -metal-eco on signoff-r22, 2e82ac5; runs/signoff_r22.rst, section 3 |
-| ECO cluster | signs off, the tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.6 mW with the tiles, IR 1.84% | the top's ECO round on cluster-r32, 2e82ac5 |
-| Metal-only ECO cluster | signs off, the metal-only tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.6 mW, IR 1.84% | cluster-metal-eco-r3, 2e82ac5 |
+| Views against flat timing | no port more than 2 ps better, no class more than 10 ps worse, setup at SS and hold at FF | frozen passes (0 failures, at most +2.0 ps); after the ECO fails on 2 port checks, up to +2.06 ps, listed in signoff/pending; with main's clock-pin ranges (5bbdd29) written on the same run both pass, at most +1.7 ps | make view-check and view-check-eco on signoff-r22, 2e82ac5; runs/signoff_r22.rst, section 3 |
+| ECO cluster | signs off, the ECO tile in all four places | SIGNOFF PASS: 29 groups; frozen passes with 0 cells added and 0 nets rerouted; power 204.6 mW with the tiles, IR 1.84% | the top's ECO round on cluster-r32, 2e82ac5 |
+| Hand-off SDCs | time the routed block in a session of their own as sign-off did | tile and ECO tile: worst setup at SS and hold at FF of inputs, outputs and other endpoints equal to sign-off (0.0 ps) in both modes; the cluster's not yet written | make handoff-check on tile-r31 and tile-eco-r29, 6f72d7d |
 
 ## Status
 
@@ -167,181 +133,83 @@ Closed:
   (model/).
 - Full-size RTL of every unit of the plan, and a self-checking cluster
   testbench written from the specification, passing all twelve runs at both
-  levels, with coverage and mutants at both levels in CI. After RTL freeze
-  the load split and the result merge were changed, each for a setup miss on
-  an input port that sign-off reported (runs/port_survey_r9.rst): the load
-  pins now reach only their input registers, and `result_ready` four
-  registers instead of 533.
+  levels, frozen and after the ECO, with coverage and mutants in CI. After
+  RTL freeze the load split and the result merge were changed, each for a
+  setup miss on an input port that sign-off reported
+  (runs/port_survey_r9.rst).
 - The readout ECO (round half to even): section 2.4 with the table of cases,
   the model in both modes, eco/rtl_round_half_even.patch and
   eco/tb_round_half_even.patch, which `make eco-src` applies to a copy, and
-  a directed bench run that checks every case; the frozen bench still passes
-  on the frozen RTL.
+  the directed runs `test=rounding` (every case of the table) and
+  `test=full_scale` (the components at -32768), the second caught failing
+  on the metal-only ECO's RTL by the planted fault of both ECO
+  configurations.
 - Constraints for `func` and `shift` at both levels, with the port budgets
   counted from the register at the mean clock arrival in every flow session
   and in flat timing as in sign-off.
-- The tile's flow from synthesis to GDS and its views one corner a session,
-  with the mean arrival of its port registers per corner; the top's flow on
-  those views from synthesis to GDS, its tree balanced to the tile's port
-  registers and the spine's port registers trimmed to them, far leaf sinks
-  moved to a near leaf buffer, a repair on extracted parasitics after
-  routing and a Vt swap of drivers that miss slew once routed.
+- The tile's flow from synthesis to GDS and its views one corner a session;
+  the top's flow on those views, its tree balanced to the tile's port
+  registers, a repair on extracted parasitics after routing and a Vt swap of
+  drivers that miss slew once routed.
+- The ECO stage on the routed tile, with the patch's nets routed
+  incrementally among the tile's routed wires and a Vt swap after the
+  route, and the top's ECO round, which keeps the frozen top's cells and
+  wires where it meets timing on the ECO tile's views.
 - The project's own checks: floorplan, pins, scan chains, SLVT share and
   routing layers on the placed and final databases, a four-state reset
   check, a scan flush through every chain of both levels, the bump feed
-  points, n-well taps on the GDS of both levels, and flat timing with the
-  port register skew over both levels, each shown to fail on a planted
-  fault.
-- The ECO stage on the routed tile: the patch's nets routed incrementally
-  among the tile's routed wires (runs/tile_eco_r11.rst), after taps through
-  a buffer at each tapped net's driver, fanout buffers on the new nets and
-  an 80 ps sizing margin (runs/tile_eco_r2.rst). The ECO tile signs off.
-- The top's ECO round on the ECO tile's views: where timing is met, the
-  frozen top's cells and wires are kept and its database is read again
-  against the ECO tile's abstract, so that the frozen check compares two
-  databases.
-- `make handoff` builds the 22 hand-off views with a manifest.
-- Release 1.1 (b2dd7f5) signs off at every level from one clean
-  `make signoff` and passes `--release` at all four configurations; the
-  top places the tile's tap master, and no row stands in signoff/pending.
-- Release 1.2 (ae1ef40) signs off the same way with the hold buffers
-  recovered: 3,044 in the tile (target 3,950) and 1,684 at the top, every
-  buffer classed by the path it pads (`make hold-survey`, runs/tile_r20.rst
-  and runs/signoff_r17.rst).
-- Views that agree with flat timing: the tile's and the cluster's Liberty
-  views carry the 5% OCV in their constraints, a late and an early
-  clock-to-output arc, and tables over data transition and load; the
-  cluster's model is written flat with its tiles; flat timing grounds the
-  tile's port couplings; `make view-check` holds each level's views to flat
-  timing port by port, and `make view-check-fault` shows it failing on a
-  view made optimistic on purpose (runs/views_r1.rst).
-- Release 1.3 (883634f) gives SIGNOFF PASS at every level from one clean
-  `make signoff` and with `--release`, with flat timing and every own check
-  but the view check passing (runs/signoff_r18.rst). runs/release_compare.rst
-  sets it against release 1.2 by run and commit.
-- Symmetric saturation for the metal-only ECO of release 1.4: section 2.5
-  of the specification with its table of cases, the model's mode, the RTL
-  patch (the result FIFO's write data, where the routed ECO tile has
-  +761 ps of setup slack) and the bench patch in eco/metal/, and a directed
-  run, `test=saturation`, that checks every case on I and Q in every tile.
-  It fails on the rounding ECO's RTL alone (2,016 result words) and passes
-  with the patch, and `make eco-metal-bench` passes the bench and coverage
-  at both metal-only ECO configurations.
-
-- Release 1.4 (beab83c) gives SIGNOFF PASS at the tile, the ECO tile, the
-  metal-only ECO tile, the top and the ECO top from one clean `make signoff`
-  and with `--release` at all six configurations (runs/signoff_r21.rst),
-  with flat timing frozen and after each ECO and every own check but the
-  view check passing, and its hand-offs at beab83c.
-- Release 1.5 (2e82ac5) gives SIGNOFF PASS at all six configurations from
-  one clean `make signoff` (runs/signoff_r22.rst), with flat timing at all
-  three stages, the frozen view check at both levels and every other own
-  check passing. runs/release_compare.rst sets it against release 1.4 by
-  run and commit.
-- Hold buffers below 8,000 in the cluster: 3,987 in release 1.5 (811 a
-  tile, 743 at the top) and 4,036 in release 1.4, from the third attempt, which frees the kit's
-  `HB*xp67` delay cells for a first hold pass within the setup margin
-  (runs/hold_delay_cells.rst). The first two attempts gave 11,271 and
-  10,630.
+  points, n-well taps on the GDS of both levels, flat timing with the port
+  register skew over both levels, the views held to flat timing, and the
+  hand-off SDCs timed alone, each shown to fail on a planted fault.
+- Hold buffers below 8,000 in the cluster (3,987 in release 1.5), from hold
+  repair with the kit's `HB*xp67` delay cells first
+  (runs/hold_delay_cells.rst).
+- `make handoff` writes the hand-off views of the ECO design (GDS, LEF,
+  Liberty and SPEF per corner, netlist, and an SDC per mode and corner at
+  each level) with a manifest.
 
 Open:
-- A release with the view check passing after the ECOs as well: main's
-  clock-pin ranges (5bbdd29) pass all three checks when written on release
-  1.5's raw models (runs/signoff_r22.rst, section 3), but the top has not
-  been built and signed off on views that carry them. That needs a clean
-  `make signoff` of 5bbdd29 or later, `signoff run --release` at every level
-  and `make handoff`. The changes after 2e82ac5 to the metal-only view
-  check's hand-off target (efaf84f) and to the pin-cell reports of the tree
-  and route stages (4d877c6) have not run inside `make signoff` either.
+- Release 1.6: one clean `make signoff` of main, `signoff run --release` at
+  the four configurations and `make handoff` at one commit, then
+  `make handoff-check` on that hand-off. The resolved hand-off SDCs have been
+  checked on the frozen and the ECO tile; the cluster's have not been
+  written, since no routed top of main exists yet.
+- The view check after the ECO (signoff/pending): release 1.5 fails on two
+  cluster ports by up to +2.06 ps. Main's clock-pin ranges (5bbdd29) pass it
+  when written on that release's raw models, but no clean run has built the
+  top on them.
+- The flow's own shift-mode sessions read the kit's Liberty as it is, so
+  with `scan_en` at 1 the link registers behind the tile's two clock gates
+  have no clock there (the kit ICG's rising arc is disabled by the
+  constant; section 3 of runs/signoff_r23.rst). Their paths are the same
+  in `func`, where the flow times and repairs them, and sign-off times
+  them in both modes (hold +8.7 ps at FF in `shift`).
 - The slew step of the top's flow only swaps RVT drivers for their LVT
-  twins, and an LVT miss stops the flow. The release runs of 1.0 and 1.1
-  found no miss; in release 1.2 it swapped two drivers (`_21567_` and
-  `_21942_`, RVT to LVT) and the misses cleared. A miss on an LVT driver
-  has not occurred.
-- The tile's flow of releases 1.0 and 1.1 was not repeatable to the bit at
-  the pinned thread count. Six clean runs gave one of two tiles: tile-r14 and tile-r16 (38,665 cells,
-  setup +12.9 ps), tile-r13, tile-r15 and tile-r17 (38,662 cells, setup
-  +8.0, +3.2 and +8.0 ps). Both sign off. The databases of tile-r16 and
-  tile-r17 are equal up to detailed placement; `optimize_mirroring` then
-  orients two flops (`u_link_outward/out_data[175]` and `[176]`) the other
-  way, a tie of 0.2 um of wire, and the layouts part from there. Run alone
-  on the same database, twelve times, the step always gave tile-r17's
-  orientation, so the cause lies in the tool's session and not in the
-  project's scripts (runs/tile_r20.rst, section 5). The flow of release
-  1.2 has run once at 8 threads (tile-r21) and once at 4 (tile-r20), with
-  the same cell and hold-buffer counts and a different detailed route.
+  twins, and an LVT miss stops the flow. It has swapped two drivers once
+  (release 1.2) and met no LVT miss.
 - Mutant 30 survives at the top (ope_fifo.sv line 75, in the logic of
   `not_full` of the readout's result FIFO in `u_tile0`; the group passes at
-  96.7%, as on the earlier runs). `make prove-readout` (tb/formal) proves it
-  equivalent at the readout's outputs by k-induction with SymbiYosys, on the
-  frozen and on the ECO RTL: from reset, the readout's occupancy counter
-  keeps the FIFO from being offered a block while full, so `not_full` is
-  read only where both versions agree. A cover shows the mutant's change is
-  reached (the FIFO full and the two flags apart), and a bad input that lets
-  a fifth block in fails the proof on the outputs. The survivor stays in the
-  sign-off's count; the draw and the design are unchanged.
-- The view check (`make view-check`) fails in release 1.3 on 12 port
-  checks, frozen and after the ECO alike, none more than 4.0 ps better on
-  the views than flat, and on the spare base's clean run on 38, up to
-  +5.6 ps (the cluster's `scan_in[18]` at FF hold; runs/signoff_r19.rst).
-  The cause is that a Liberty input pin is one lumped capacitance, so the
-  top's driver sees the tile's net behind the pin without its resistance
-  (runs/views_r1.rst, section 4; runs/views_r2.rst, section 1). The row
-  stands in signoff/pending, and the integration notes keep a margin of
-  6 ps on those ports. The second attempt, on main since 3e92322, gives
-  each input pin a capacitance range whose low end is the effective
-  capacitance of the net's pi model under an `INVx1` ramp
-  (`flow/common/pin_load.py`). With views written again on signoff-r19's
-  databases no port reads hold more than 1.4 ps better than flat, but the
-  check still fails on setup at SS of nine tile `scan_in` pins (up to
-  +3.4 ps, unchanged) and on the tile's scan-port class at FF hold, whose
-  worst slack reads 11.2 ps worse than flat against the 10 ps bound
-  (runs/views_r2.rst). Both come from nets of up to 2.1 kOhm between a pin
-  and its first buffer inside the tile. Release 1.4's lumped views fail on
-  46 port checks frozen, up to +5.2 ps (runs/signoff_r21.rst, section 4).
-  The third attempt, on main since 5d75cdf, puts each port's first or last
-  cell at its pin and keeps it there (`flow/common/pin_cells.tcl`): a
-  trial tile (tile-r29) with its views held against release 1.4's top
-  passes the check with no failure, every bounded port within +1.9 ps
-  (runs/views_r3.rst). In release 1.5's clean run (2e82ac5, signoff-r22)
-  the frozen check passes at both levels; after the ECO and after the
-  metal-only ECO it fails on the cluster's `scan_in[1]` and `scan_in[5]` at
-  SS setup in shift mode, +2.03 and +2.06 ps, from the cluster's clock pin,
-  which the view lumps at the upper end of the trunk buffer's own Liberty
-  range. Main's fourth step (5bbdd29) gives the clock pins a range and
-  takes each load pin at the low end of its range; on release 1.5's raw
-  models all three checks then pass, at most +1.7 ps (runs/signoff_r22.rst,
-  section 3). No clean run has used it.
-  Release 1.2's own views still read up to 179 ps better than flat timing;
-  its flat hold across the levels at FF is +13.4 ps frozen and +10.8 ps
-  after the ECO (doc/integration.rst, section 7.5).
-- Port register skew across the levels in release 1.3 is at most 37.5 ps
-  frozen and 35.2 ps after the ECO (both at SS), under the 40 ps aim (41.9 ps
-  on release 1.0).
-- Hold at FF is thin: +6.1 ps in release 1.4's frozen tile, which sets
-  flat timing's hold (release 1.3: +4.6 ps in the tile, +3.7 ps at the
-  top), since the repairs stop at their margins.
+  96.7%). `make prove-readout` (tb/formal) proves it equivalent at the
+  readout's outputs by k-induction with SymbiYosys, on the frozen and on the
+  ECO RTL, with a cover that reaches its change and a bad input that fails
+  the proof. The survivor stays in the sign-off's count.
+- Hold at FF is thin: +8.7 ps in release 1.5's frozen tile, which sets flat
+  timing's hold, since the repairs stop at their margins.
+- The tile's flow was not repeatable to the bit in releases 1.0 and 1.1
+  (`optimize_mirroring` turned two flops the other way in one of six runs;
+  runs/tile_r20.rst, section 5). Release 1.5's tile equals its trial run
+  byte for byte.
 - The tile ECO's route step stopped on a pin without an access point
-  (DRT-1231) on a net that the patch did not touch, three times in release
-  1.2, twice in tile-eco-r18 and once in release 1.3's tile-eco-r19, each
-  time on the scan pin of an accumulator-file flop, and the next session
-  routed it. Each of those nets had its wire cut by the tile's route at an
-  edge of the router's workers, beyond the pin's last access point, and the
-  ECO's route meets the same edges (runs/tile_eco_r20.rst). The route step
-  now takes such nets up with the patch's, and every ECO route since has
-  finished in one session with 0 markers: tile-eco-r20 to -r22, -r26 and
-  -r27 (3 to 22 nets taken up) and the metal-only ECO's tile-metal-eco-r1
-  to -r4. The four-session retry stays in the make rule as a bound. The
-  rounding cone's slack moves by 10 to 20 ps with each route of the patch,
-  which the sizing margin before routing does not cover; the Vt swap after
-  the route answers that (tile-eco-r27: 16 cells, -2.7 ps to +17.3 ps).
+  (DRT-1231) in releases 1.2 and 1.3; it now takes up such nets with the
+  patch's (runs/tile_eco_r20.rst), and every ECO route since has finished in
+  one session.
 
 ## Size
 
 The table below counts placed instances by kind on the final databases of
 tile-r30 and cluster-r32 (flow/common/cell_kinds.py), against the statement
 of work's 126,000 cells and 16 SRAMs. The ECO tile adds 560 cells and
-removes 155 (tile-eco-r28); the metal-only ECO adds and removes none.
+removes 155 (tile-eco-r28).
 
 | Kind | ope_tile | top's own | 4 x tile + top |
 |---|---|---|---|
@@ -386,36 +254,32 @@ for the n-well check).
 ## Test command
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the model's
-tests, the testbench with coverage and mutants at both levels through
-`signoff`, the readout's equivalence proof against the top's surviving mutant
-(`make prove-readout`), the tile's flow through placement, `signoff --early` at both
-levels, and the floorplan and scan check on the placed tile together with its
-planted faults. On this machine it took 620 s from a clean clone of dbe5515,
-with the spare cells in the tile's flow, 766 s from one of bf90a15, with the
-metal-only ECO stage, and 667 s from one of 2aba412, while other runs shared
-the machine.
+tests, the testbench with coverage and mutants at both levels and the ECO
+bench at both ECO levels through `signoff`, the readout's equivalence proof
+against the top's surviving mutant (`make prove-readout`), the tile's flow
+through placement, `signoff --early` at both levels, and the floorplan and
+scan check on the placed tile together with its planted faults. On this
+machine it took 1,462 s from a clean clone of 1b82d38, while a clean
+`make signoff` shared the machine.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
-repair give other results on another count; even so, two runs of the tile
-with the same inputs were seen to differ (see Open). `SIGNOFF_JOBS` sets the sign-off
+repair give other results on another count. `SIGNOFF_JOBS` sets the sign-off
 command's own parallel jobs and does not change a result.
 
 `make signoff` builds the tile to GDS, writes its routed views, builds the
 top on them to GDS while the tile's ECO runs on the routed tile beside it,
 runs every own check and the sign-off command at both levels and flat
 timing, and then the top's round on the ECO tile's views, the ECO's sign-off
-runs and flat timing again, and the same for the metal-only ECO. Sign-off
-runs run beside the next steps, and each view check beside the steps after
-its flat timing (from 1365f34). Each
+runs, flat timing and the view checks again. Sign-off runs run beside the
+next steps, and each view check beside the steps after its flat timing. Each
 step logs to build/signoff_steps/, and the target fails at the end if any
 step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
-The steps' times on the release run are in runs/signoff_r22.rst (10,620 s
-in all: tile 1,424 s to GDS, tile ECO 1,475 s, metal-only ECO 1,255 s, top
-2,936 s, tile sign-off 573 s, top sign-off 1,185 s, each view check about
-860 s). `make handoff` collects the hand-off views of the ECO tile and the
-ECO cluster (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
-SDC per mode) into build/handoff/ with a manifest.
+On release 1.5's machine it took 2 hours 57 minutes with the metal-only
+ECO's steps (runs/signoff_r22.rst). `make handoff` then collects the
+hand-off views of the ECO tile and the ECO cluster into build/handoff/ with
+a manifest, and `make handoff-check` times its SDCs alone against the
+sign-off runs.
 
 ## Layout
 
@@ -425,8 +289,8 @@ SDC per mode) into build/handoff/ with a manifest.
 | tb/ | cluster testbench |
 | model/ | Python reference and cycle model |
 | constraints/ | SDC by level and mode |
-| flow/ | synthesis, floorplan, pins, grid, placement, clock tree, routing, ECO and hand-off scripts |
-| eco/ | the ECO's RTL and bench patches and the make fragment that applies them |
+| flow/ | synthesis, floorplan, pins, grid, placement, clock tree, routing, ECO and hand-off scripts; flow/tile_metal_eco/ keeps the metal-only ECO's, outside the build |
+| eco/ | the ECO's RTL and bench patches and the make fragment that applies them; eco/metal/ keeps the metal-only ECO's patches, outside the build |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | scripts/ | the project's own checks |
 | tests/cases/ | planted faults for those checks |
