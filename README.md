@@ -75,8 +75,8 @@ about three times as long for each step as the one of release 1.5 (the tile
 to GDS in 4,608 s against 1,424 s). It built the tile (tile-r32, the same
 database as release 1.5's tile-r30), its views and the ECO tile
 (tile-eco-r29), and `ope_tile` and `ope_tile_eco` give SIGNOFF PASS with
-`--release` (runs/signoff_r23.rst). The top's steps could not finish in
-the time left and were stopped. Release 1.6, which hands off the ECO design
+`--release` (runs/signoff_r23.rst). The top's steps could not finish within
+the session. Release 1.6, which hands off the ECO design
 with these SDCs, therefore still needs one clean `make signoff`, `signoff
 run --release` at every level and `make handoff` at one commit.
 
