@@ -27,7 +27,7 @@ tile-final                   pass    4,608 s (release 1.5: 1,424 s)
 tile-views                   pass    957 s (306 s)
 signoff-tile (background)    pass    1,341 s, SIGNOFF PASS (573 s)
 tile-eco (background)        pass    3,410 s, one route session (1,475 s)
-cluster-final                        in detailed routing at 04:55 UTC
+cluster-final                        ended by hand in detailed routing
 ===========================  ======  =====================================
 
 The machine ran every step about three times as long as the one of release
@@ -37,7 +37,9 @@ flow (``cluster-final``) was paused from 03:01 to 04:29 UTC, in its
 synthesis, so that the tile's steps had the machine, and the tile's ECO
 sign-off and release runs were started by hand in the same clone and build
 (section 4). The top reached detailed routing at 04:43 UTC, 14 minutes after
-it resumed, and was still routing when this record was written, so no
+it resumed, and was still in the second iteration of the detailed router
+(8,241 violations after the first) at 05:24 UTC, when the run was ended by
+hand, since its remaining steps could not finish within the session. No
 cluster figure of main comes from this run.
 
 The tile of this run, tile-r32, has the same netlist and database as
