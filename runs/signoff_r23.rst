@@ -37,9 +37,8 @@ flow (``cluster-final``) was paused from 03:01 to 04:29 UTC, in its
 synthesis, so that the tile's steps had the machine, and the tile's ECO
 sign-off and release runs were started by hand in the same clone and build
 (section 4). The top reached detailed routing at 04:43 UTC, 14 minutes after
-it resumed, and was still in the second iteration of the detailed router
-(8,241 violations after the first) at 05:24 UTC, when the run was ended by
-hand, since its remaining steps could not finish within the session. No
+it resumed. Its first detailed-routing pass left 8,241 violations, and the
+router was in the next pass at 05:24 UTC, when the run was ended by hand, since its remaining steps could not finish within the session. No
 cluster figure of main comes from this run.
 
 The tile of this run, tile-r32, has the same netlist and database as
