@@ -259,8 +259,8 @@ bench at both ECO levels through `signoff`, the readout's equivalence proof
 against the top's surviving mutant (`make prove-readout`), the tile's flow
 through placement, `signoff --early` at both levels, and the floorplan and
 scan check on the placed tile together with its planted faults. On this
-machine it took 1,462 s from a clean clone of 1b82d38, while a clean
-`make signoff` shared the machine.
+machine it took 1,139 s from a clean clone of 8be9b64, while the top's flow
+of a clean `make signoff` shared the machine.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
