@@ -110,72 +110,27 @@ ci-flow:
 	$(MAKE) -j1 early check-floorplan check-floorplan-faults check-scan-tile check-scan-fault
 
 # make signoff builds both levels to GDS, the top on views of the routed
-# tile, then runs every own check and the sign-off command at both levels.
-# Flat timing comes after, as it compares its figures with each level's
-# sign-off report. The ECO follows on the frozen databases: the tile's
-# round on its routed database, which runs beside the top's flow, the top's
-# round on the ECO tile's views, their sign-off runs and flat timing again.
-# Each level's Liberty views are held against flat timing, frozen and after
-# the ECO, with a planted fault (scripts/view_check), each check as soon as
-# its flat timing has extracted the top.
-# Each step runs even when an earlier one fails, and the target fails at the
-# end if any did.
-SIGNOFF_STEPS = tile-final \
-                tile-views \
-                @signoff-tile \
-                @tile-eco \
-                cluster-final \
-                check-reset \
-                check-floorplan \
-                check-floorplan-cluster \
-                check-floorplan-final \
-                check-scan \
-                check-scan-final \
-                check-ir-sources \
-                check-wells \
-                wait \
-                @signoff-cluster \
-                @signoff-tile-eco \
-                cluster-eco-round \
-                wait \
-                @flat-timing \
-                signoff-cluster-eco \
-                wait \
-                @flat-timing-eco \
-                @view-check \
-                wait \
-                flat-timing-fault \
-                @view-check-fault \
-                view-check-eco \
-                wait
-
-# A step written @name runs in the background beside the steps after it,
-# which build nothing that it reads; wait waits for every such step.
-# flat-timing-fault extracts the frozen top again into build/flat, so it
-# runs before the planted view fault that reads those files. Sign-off
-# runs and flat timing call no flow target; the tile's ECO builds only
-# build/tile_eco and reads only the routed tile, which cluster-final leaves
-# as it is. Each step's output goes to build/signoff_steps/NAME.log.
+# tile, then runs every own check and the sign-off command at both levels,
+# the ECO on the frozen databases (the tile's round on its routed database,
+# the top's on the ECO tile's views), their sign-off runs, flat timing over
+# both levels, frozen and after the ECO, and the check of each level's
+# Liberty views against flat timing, with their planted faults
+# (scripts/view_check, scripts/flat_timing). scripts/signoff_steps.mk gives
+# the steps and what each reads; up to SIGNOFF_PARALLEL of them run side by
+# side, each flow step on its pinned threads. Each step runs even when an
+# earlier one fails, and the target fails at the end if any did. Each
+# step's output goes to build/signoff_steps/NAME.log.
 SIGNOFF_STEP_LOGS := build/signoff_steps
+SIGNOFF_PARALLEL  ?= 6
 
 signoff:
-	@rm -rf $(SIGNOFF_STEP_LOGS); mkdir -p $(SIGNOFF_STEP_LOGS); \
-	run_step() { \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$1 TILE_VIEWS_SOURCE=route > $(SIGNOFF_STEP_LOGS)/$$1.log 2>&1; \
-	    then result=pass; else result=fail; fi; \
-	    echo "signoff step $$1: $$result, $$(( $$(date +%s) - start )) s" | tee $(SIGNOFF_STEP_LOGS)/$$1.result; \
-	}; \
-	for step in $(SIGNOFF_STEPS); do \
-	    case $$step in \
-	        wait) wait ;; \
-	        @*) run_step $${step#@} & ;; \
-	        *) run_step $$step ;; \
-	    esac; \
+	@rm -rf $(SIGNOFF_STEP_LOGS); mkdir -p $(SIGNOFF_STEP_LOGS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -f scripts/signoff_steps.mk SIGNOFF_STEP_LOGS=$(SIGNOFF_STEP_LOGS)
+	@steps=$$($(MAKE) --no-print-directory -s -f scripts/signoff_steps.mk print-steps); \
+	failed=""; for step in $$steps; do \
+	    grep -q ": pass," $(SIGNOFF_STEP_LOGS)/$$step.result 2>/dev/null || failed="$$failed $$step"; \
 	done; \
-	wait; \
-	failed=$$(grep -l ": fail," $(SIGNOFF_STEP_LOGS)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' '); \
-	if [ -n "$$failed" ]; then echo "make signoff failed in: $$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi; \
 	echo "make signoff passed every step"
 
 check-floorplan-final:

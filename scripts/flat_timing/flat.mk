@@ -43,7 +43,8 @@ FLAT_ENV = FLAT_ROOT=$(CURDIR) \
 
 FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing flat-timing-fault flat-inputs flat-timing-eco
+.PHONY: flat-timing flat-timing-fault flat-inputs flat-timing-eco flat-sessions flat-compare \
+        flat-sessions-eco flat-compare-eco
 
 # ------------------------------------------------------------------------------
 # Inputs and extraction
@@ -68,8 +69,11 @@ flat-inputs:
 # Flat timing, one session a mode and corner
 # ------------------------------------------------------------------------------
 # A failed session leaves no summary, which the comparison reports as missing.
-flat-timing: flat-inputs
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+# flat-timing runs the sessions and the comparison; make signoff runs them
+# as two steps, flat-sessions and flat-compare, so that the sessions need
+# not wait for the sign-off runs whose figures the comparison reads.
+define flat_sessions
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    echo "sta scripts/flat_timing/flat_timing.tcl ($$mode $$corner) > $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log"; \
 	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(abspath $(FLAT_OUT)) \
 	        FLAT_TILE_SPEF=$(abspath $(FLAT_OUT))/ope_tile_$${corner}_grounded.spef \
@@ -77,11 +81,24 @@ flat-timing: flat-inputs
 	        FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/ope_cluster_$$mode.sdc \
 	        $(FLAT_STA) scripts/flat_timing/flat_timing.tcl > $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log 2>&1 || \
 	        { grep "^flat: missing\|^Error" $(FLAT_OUT)/logs/flat_$${mode}_$$corner.log; status=1; }; \
-	done; done; \
-	python3 scripts/flat_timing/compare.py --flat $(FLAT_OUT) $(FLAT_COMPARE) \
+	done; done
+endef
+
+flat_compare = python3 scripts/flat_timing/compare.py --flat $(FLAT_OUT) $(FLAT_COMPARE) \
 	    --sessions "$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner)))" \
-	    --out $(FLAT_OUT)/flat_timing.txt || status=1; \
+	    --out $(FLAT_OUT)/flat_timing.txt
+
+flat-timing: flat-inputs
+	@status=0; $(flat_sessions); \
+	$(flat_compare) || status=1; \
 	exit $$status
+
+flat-sessions: flat-inputs
+	@status=0; $(flat_sessions); \
+	exit $$status
+
+flat-compare:
+	$(flat_compare)
 
 # ------------------------------------------------------------------------------
 # Planted fault
@@ -127,8 +144,16 @@ flat-timing-fault: flat-inputs
 # ------------------------------------------------------------------------------
 # The ECO tile's netlist and extracted parasitics in all four places of the
 # ECO top.
+FLAT_ECO_VARS = FLAT_OUT=build/flat_eco \
+    FLAT_TILE_NETLIST=build/tile_eco/final.v FLAT_TILE_SPEF_DIR=build/tile_eco/views \
+    FLAT_CLUSTER_NETLIST=build/cluster_eco/final.v FLAT_CLUSTER_DB=build/cluster_eco/final.odb \
+    FLAT_COMPARE="--tile-signoff ope_tile_eco --cluster-signoff ope_cluster_eco --tile-build build/tile_eco --cluster-build build/cluster_eco"
+
 flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat_eco \
-	    FLAT_TILE_NETLIST=build/tile_eco/final.v FLAT_TILE_SPEF_DIR=build/tile_eco/views \
-	    FLAT_CLUSTER_NETLIST=build/cluster_eco/final.v FLAT_CLUSTER_DB=build/cluster_eco/final.odb \
-	    FLAT_COMPARE="--tile-signoff ope_tile_eco --cluster-signoff ope_cluster_eco --tile-build build/tile_eco --cluster-build build/cluster_eco"
+	$(MAKE) --no-print-directory flat-timing $(FLAT_ECO_VARS)
+
+flat-sessions-eco:
+	$(MAKE) --no-print-directory flat-sessions $(FLAT_ECO_VARS)
+
+flat-compare-eco:
+	$(MAKE) --no-print-directory flat-compare $(FLAT_ECO_VARS)

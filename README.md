@@ -270,11 +270,14 @@ command's own parallel jobs and does not change a result.
 `make signoff` builds the tile to GDS, writes its routed views, builds the
 top on them to GDS while the tile's ECO runs on the routed tile beside it,
 runs every own check and the sign-off command at both levels and flat
-timing, and then the top's round on the ECO tile's views, the ECO's sign-off
-runs, flat timing and the view checks again. Sign-off runs run beside the
-next steps, and each view check beside the steps after its flat timing. Each
-step logs to build/signoff_steps/, and the target fails at the end if any
-step failed. `make signoff SIGNOFF_RECORD=1` also renews runs/signoff.csv.
+timing, and the top's round on the ECO tile's views, the ECO's sign-off
+runs, flat timing and the view checks again. scripts/signoff_steps.mk names
+each step and the steps whose output it reads, and up to `SIGNOFF_PARALLEL`
+(6) steps run side by side as soon as those have ended; flat timing runs
+its sessions as one step and its comparison with the sign-off reports as
+another after them. Each step logs to build/signoff_steps/, and the target
+fails at the end if any step failed. `make signoff SIGNOFF_RECORD=1` also
+renews runs/signoff.csv.
 On release 1.5's machine it took 2 hours 57 minutes with the metal-only
 ECO's steps (runs/signoff_r22.rst). `make handoff` then collects the
 hand-off views of the ECO tile and the ECO cluster into build/handoff/ with
