@@ -103,6 +103,9 @@ cluster-metal-eco-r3 ope_cluster   make signoff, clean clone   +27.0     0      
 tile-r31             ope_tile      make tile-final, dev build  +19.4     0         +8.7      0         0      87e2ce8, hand-off SDC trial
 tile-r32             ope_tile      make signoff, clean clone   +19.4     0         +8.7      0         0      1b82d38, SIGNOFF PASS, = tile-r31
 tile-eco-r29         ope_tile      make signoff, clean clone   +20.4     0         +9.5      0         0      1b82d38, --release PASS
+tile-r33             ope_tile      make signoff, clean clone   +19.4     0         +8.7      0         0      46e4670, SIGNOFF PASS, = tile-r32
+tile-eco-r30         ope_tile      make signoff, clean clone   +20.4     0         +9.5      0         0      46e4670, SIGNOFF PASS, 1 session
+cluster-r33          ope_cluster   make signoff, clean clone   +18.9     0         +11.5     0         0      46e4670, SIGNOFF PASS, 751 hold
 ==================== ============  ==========================  ========  ========  ========  ========  =====  =============================
 
 Runs tile-r1, tile-r2 and cluster-r2 used MAC_COUNT 4, and the later runs
@@ -121,3 +124,6 @@ figures are the flow's own final report, and it was not signed off
 in a development folder; tile-r32, of the clean run at 1b82d38, has the
 same netlist and database. That run stopped before the top
 (runs/signoff_r23.rst).
+In the clean run at 46e4670 the sign-off step of cluster-r33 lost its
+router to the out-of-memory killer and passed when run again alone on the
+same build (runs/signoff_r24.rst).

@@ -2,33 +2,33 @@ name,figure,value
 ope_cluster,bench_alternating_macs_per_cycle,7.727
 ope_cluster,bench_cycles,9368
 ope_cluster,bench_macs_per_cycle,7.87
-ope_cluster,cell_area_um2,4110.34
+ope_cluster,cell_area_um2,4111.53
 ope_cluster,core_area_um2,67114.2
 ope_cluster,die_area_um2,67697.4
 ope_cluster,excepted_endpoints,0
 ope_cluster,exceptions,2
-ope_cluster,hold_slack_ns,0.009833
+ope_cluster,hold_slack_ns,0.011476
 ope_cluster,period_ns,1
-ope_cluster,power_mw,204.152
-ope_cluster,setup_slack_ns,0.026968
+ope_cluster,power_mw,204.161
+ope_cluster,setup_slack_ns,0.018911
 ope_cluster,synth_cells,22512
 ope_cluster,timed_endpoints,28442
-ope_cluster,wire_length_um,284070
+ope_cluster,wire_length_um,283989
 ope_cluster_eco,bench_alternating_macs_per_cycle,7.727
 ope_cluster_eco,bench_cycles,9368
 ope_cluster_eco,bench_macs_per_cycle,7.87
-ope_cluster_eco,cell_area_um2,4110.34
+ope_cluster_eco,cell_area_um2,4111.53
 ope_cluster_eco,core_area_um2,67114.2
 ope_cluster_eco,die_area_um2,67697.4
 ope_cluster_eco,excepted_endpoints,0
 ope_cluster_eco,exceptions,2
-ope_cluster_eco,hold_slack_ns,0.009833
+ope_cluster_eco,hold_slack_ns,0.010996
 ope_cluster_eco,period_ns,1
-ope_cluster_eco,power_mw,204.575
-ope_cluster_eco,setup_slack_ns,0.026968
+ope_cluster_eco,power_mw,204.584
+ope_cluster_eco,setup_slack_ns,0.018911
 ope_cluster_eco,synth_cells,22512
 ope_cluster_eco,timed_endpoints,28442
-ope_cluster_eco,wire_length_um,284070
+ope_cluster_eco,wire_length_um,283989
 ope_tile,bench_alternating_macs_per_cycle,7.727
 ope_tile,bench_cycles,9368
 ope_tile,bench_macs_per_cycle,7.87
