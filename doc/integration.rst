@@ -14,15 +14,14 @@ no pins. Ports and registers are defined in the Outer-Product Engine Cluster
 Interface, and behaviour in the Outer-Product Engine Cluster Specification.
 
 The design delivered is the ECO design, whose readout rounds half to even
-(section 12.1). Its figures in these notes come from release 1.5, commit
-2e82ac5, whose clean sign-off run built the tile tile-r30, the ECO tile
-tile-eco-r28 and the top cluster-r32 and signed off the ECO design as
-``ope_tile_eco`` and ``ope_cluster_eco`` (run record "Runs tile-r30,
-tile-eco-r28, tile-metal-eco-r5, cluster-r32 and cluster-metal-eco-r3").
-Sections written for release 1.3 (commit 883634f, run record "Runs tile-r23,
-tile-eco-r19, cluster-r25 and the ECO top: release 1.3") keep its figures
-where they explain a choice, and every figure below names the run it comes
-from.
+and then saturates to -32768 to 32767 (section 12.1), as release 1.6,
+commit 46e4670, hands it off. Its clean sign-off run built the tile
+tile-r33, the ECO tile tile-eco-r30 and the top cluster-r33 and signed off
+the ECO design as ``ope_tile_eco`` and ``ope_cluster_eco`` (run record
+"Runs tile-r33, tile-eco-r30 and cluster-r33: release 1.6"), and sections
+7.6, 12.2 and 12.3 give its figures. Sections written for earlier releases
+keep their figures where they explain a choice, and every figure below
+names the run it comes from.
 
 ====================
 1  Clocks
@@ -255,9 +254,12 @@ straight into the tiles, whose own scan ports take 400 ps of the cycle.
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis,
 so it carries no timed budget.
 
-On cluster-r9 the sign-off run misses setup by 8.8 ps on six paths from
-``load_valid``, which ``signoff/pending`` lists with its cause. The other
-cluster ports meet their budgets on that run.
+On cluster-r9 the sign-off run missed setup by 8.8 ps on six paths from
+``load_valid``, which the load split's port register has since taken away
+(run record "Port survey of cluster-r9 and the reference of the input
+budgets"). In release 1.6 every cluster port meets its budget: on the ECO
+top of cluster-r33 the worst path from an input has +38.5 ps and the worst
+path to an output +31.7 ps of setup at SS in ``func`` (section 12.2).
 
 6.2  Tile ports
 ---------------
@@ -613,17 +615,12 @@ resistance of the net behind it, and earlier releases failed the check by
 up to 5.6 ps at the cluster's scan inputs (run records of releases 1.3 to
 1.5).
 
-In release 1.5 the frozen check passes at both levels, at most +2.0 ps at a
-tile pin. After the ECO it fails on the cluster's ``scan_in[1]`` and
-``scan_in[5]`` at SS setup in shift mode, +2.03 and +2.06 ps, because that
-release's cluster view lumps its clock pin at the upper end of the trunk
-buffer's Liberty range. The views of main give the clock pins a range, and
-written again on release 1.5's raw models they pass the check frozen and
-after the ECO, every bounded port within +1.7 ps (run record of release 1.5,
-section 3). Until a release passes it, an integration that times the cluster
-on its views should keep 0.5 ps of margin on the scan inputs' setup in shift
-mode, or time them flat. The check writes its figures to
-``build/view_check/view_check.txt`` and ``build/view_check_eco/view_check.txt``.
+In release 1.6 the check passes frozen and after the ECO at both levels,
+with no failure: no bounded port reads more than +1.1 ps better on the views
+than flat (a tile scan port at SS setup), and no cluster port more than
++0.8 ps (run record of release 1.6, section 2). The check writes its
+figures to ``build/view_check/view_check.txt`` and
+``build/view_check_eco/view_check.txt``.
 
 ==========================
 8  Pins and layers
@@ -935,10 +932,27 @@ with the sign-off run, in both modes, to within 0.5 ps.
 ``make handoff-check-fault`` reads the project's unresolved SDC in place of
 the hand-off's and must fail.
 
+In release 1.6 the budgets count from these clock arrivals at the reference
+registers, from the edge at the clock pin:
+
+============  ==========  ==========  ==========
+Clock         SS          TT          FF
+============  ==========  ==========  ==========
+tile          219.5 ps    163.0 ps    131.5 ps
+``core_clk``  446.5 ps    340.4 ps    279.7 ps
+``axi_clk``   450.1 ps    331.8 ps    262.3 ps
+============  ==========  ==========  ==========
+
+The tile's row is its ``core_clk`` on the ECO tile tile-eco-r30, and the
+other two are the cluster's on its ECO top. ``make handoff-check`` on that
+hand-off gave each of the 24 worst slacks of the sign-off runs to 0.0 ps
+and no failure, and ``make handoff-check-fault`` failed as it must, with 14
+failures (run record of release 1.6, section 5).
+
 12.3  Figures of the ECO design
 -------------------------------
 
-The ECO tile of release 1.5 (tile-eco-r28) adds 560 cells to the routed
+The ECO tile of release 1.6 (tile-eco-r30) adds 560 cells to the routed
 frozen tile and removes 155, with 1,170 nets routed again, and the top meets
 timing on its views with every cell and wire of the frozen top kept. The
 table below gives the sign-off figures of the four levels. Area is the
@@ -950,13 +964,12 @@ Level                Cells   Area, um2  Setup     Hold      Power
 ===================  ======  =========  ========  ========  ========
 ``ope_tile``         32,669  4,290.6    +19.4 ps  +8.7 ps   47.1 mW
 ``ope_tile_eco``     33,074  4,329.7    +20.4 ps  +9.5 ps   47.3 mW
-``ope_cluster``      29,177  4,110.3    +27.0 ps  +9.8 ps   204.2 mW
-``ope_cluster_eco``  29,177  4,110.3    +27.0 ps  +9.8 ps   204.6 mW
+``ope_cluster``      29,187  4,111.5    +18.9 ps  +11.5 ps  204.2 mW
+``ope_cluster_eco``  29,187  4,111.5    +18.9 ps  +11.0 ps  204.6 mW
 ===================  ======  =========  ========  ========  ========
 
-Flat timing over both levels after the ECO gives +20.4 ps of setup at SS and
-+9.8 ps of hold at FF, with 34.3 ps of port register skew at SS and 27.5 ps
-at FF. The cluster holds 3,987 hold buffers (811 a tile, 743 at the top).
-Release 1.5's hand-off was written before the SDCs of section 12.2, and it
-carried the metal-only design; the hand-off of the ECO design with resolved
-SDCs comes with the next release.
+Flat timing over both levels after the ECO gives +18.9 ps of setup at SS and
++11.6 ps of hold at FF, with 32.0 ps of port register skew at SS and 26.6 ps
+at FF. The cluster holds 3,995 hold buffers (811 a tile, 751 at the top).
+Release 1.6's hand-off, written by ``make handoff`` at 46e4670, carries the
+ECO design with the SDCs of section 12.2.

@@ -203,6 +203,8 @@ q + 1 and half to even gives q. Rounding comes before saturation, so a tie at
 32767.5 becomes 32768 and then saturates to 32767 under both rules. The ECO is
 made on the routed tile with the outline, pins and budgets unchanged. It
 changes nothing else, so the rest of this document holds for both designs.
+Release 1.6, commit 46e4670, signs off and hands off the ECO design with
+this readout, and no step after it changes a result value.
 
 The table below gives the cases that verification needs, each at every shift
 of its range, with the results of the frozen design and of the ECO design. In
