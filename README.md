@@ -37,8 +37,9 @@ saturates to -32768 to 32767, and nothing more:
 - In the clean run the frozen top's sign-off step ended SIGNOFF FAIL in one
   check, `routing`, whose OpenROAD session the kernel's out-of-memory killer
   ended while two release runs of the top, started by hand, shared the
-  machine with `make signoff`'s own steps; every other check had passed. The step was run again alone on the same build and gave
-  SIGNOFF PASS (runs/signoff_r24.rst, section 1).
+  machine with `make signoff`'s own steps; every other check had passed.
+  The step was run again alone on the same build and gave SIGNOFF PASS
+  (runs/signoff_r24.rst, section 1).
 - Flat timing over both levels passes frozen (setup +18.9 ps, hold
   +11.0 ps at FF, port register skew 33.6 ps) and after the ECO (+18.9 ps,
   +11.6 ps, 32.0 ps).
@@ -63,8 +64,8 @@ RTL, which gives -32767 for -32768 and which both ECO configurations plant
 as a fault and catch (runs/signoff_r23.rst, section 2, and
 runs/signoff_r24.rst, section 4).
 
-Earlier releases stay buildable at their commits: 1.5 (2e82ac5), 1.4 (beab83c), 1.3
-(883634f), 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d). Their records
+Earlier releases stay buildable at their commits: 1.5 (2e82ac5), 1.4
+(beab83c), 1.3 (883634f), 1.2 (ae1ef40), 1.1 (b2dd7f5) and 1.0 (2d2bb6d). Their records
 are in runs/, and runs/release_compare.rst sets 1.5 against 1.4.
 
 ## Targets and results
@@ -246,8 +247,8 @@ bench at both ECO levels through `signoff`, the readout's equivalence proof
 against the top's surviving mutant (`make prove-readout`), the tile's flow
 through placement, `signoff --early` at both levels, and the floorplan and
 scan check on the placed tile together with its planted faults. On this
-machine it took 1,139 s from a clean clone of 8be9b64, while the top's flow
-of a clean `make signoff` shared the machine.
+machine it took 979 s from a clean clone of 53d42f9, with no other job
+running.
 
 Every flow step runs on 8 threads, fixed in the Makefile for `make signoff`,
 CI and every other target on any machine, because placement, routing and
